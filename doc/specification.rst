@@ -1,0 +1,352 @@
+Koror-TSM specification
+=======================
+
+Koror-TSM is the track stitcher of the linear tape drive SoC. It takes the detected byte
+streams of 16 read channels, places each byte at its true offset in a per-track buffer across
+dropouts, holds the tracks against the formatter's data-set sync, and sends each data set to
+the ECC decoder in codeword order with byte-erasure flags. The block is built flat in sky130hd
+as one level, ``koror_tsm``, at 12.0 ns (83.33 MHz) at ss_100C_1v60. Ports and registers are
+given in the interface description (doc/interface.rst). This document is the plan of the
+block and settles every rule that the architecture plan leaves open.
+
+Revision A is described here. Revision B (legacy format) keeps this outline, the pin places
+and the macro places.
+
+Data sets and positions
+-----------------------
+
+A data set is 512 bytes from each of the 16 tracks, 8 KB in all, or 2,048 32-bit words. It
+takes at least 3,072 cycles to arrive, since a track brings at most one byte every 6 cycles,
+and 2,048 cycles to drain at one word per cycle.
+
+Every track has a byte position of 10 bits. Bit 9 is the half, bits 8:0 the byte within the
+data set. Byte ``b`` of a data set lies in word row ``b[8:2]`` at byte lane ``b[1:0]``, and
+lane 0 is bits 7:0 of the word. Consecutive data sets use alternate halves. Positions and the
+reference are compared modulo 1,024, as signed distances from -512 to 511.
+
+SRAM macro m (``sky130_sram_2kbyte_1rw1r_32x512_8``) holds tracks 2m and 2m+1. Port 0
+writes, port 1 reads, and ``dout0`` is unused. The word address is {t[0], half, row[6:0]},
+so a track's 1 KB is two halves of 128 words.
+
+After a core reset every track is at position 0 of half 0, and the first byte that a channel
+delivers after the reset is byte 0 of data set 0.
+
+Tracks
+------
+
+Channel rules
+~~~~~~~~~~~~~
+
+The read channel of track t drives ``ch_byte``, ``ch_byte_valid``, ``ch_resync``,
+``ch_dropout`` and ``ch_state`` for its track. We rely on these rules:
+
+- at most one valid byte every 6 cycles;
+- ``ch_dropout`` and ``ch_resync`` are one-cycle pulses and never high together;
+- ``ch_resync`` comes at least 24 cycles after the track's ``ch_dropout``, and the next
+  ``ch_dropout`` at least 24 cycles after ``ch_resync``;
+- ``ch_state`` is valid in the cycle of ``ch_dropout``. Bits 15:0 are the channel's byte
+  frequency, in bytes per cycle as an unsigned fraction of 16 bits (one byte every 6 cycles is
+  10,923). Bits 31:16 are timing and gain state that the block only stores.
+
+A byte in the cycle of ``ch_dropout`` or between ``ch_dropout`` and ``ch_resync`` is ignored.
+A byte in the cycle of ``ch_resync`` is the first byte after the dropout.
+
+Input stage and restore
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every ``ch_`` input goes straight into an input register in ``tsm_state_store``, beside the
+track's pins. On ``ch_dropout`` the 32-bit ``ch_state`` is saved.
+
+Every ``ch_resync`` returns the state saved at the track's last dropout (zero if there was
+none since the core reset). The channel launches ``ch_resync`` at edge E0. The input register
+captures it at E1, the read stage takes it at E2, and the output register launches
+``ch_restore_valid`` high for one cycle, with ``ch_restore_state``, at E3. The channel
+samples them at E4, so the restore takes exactly 4 cycles, the limit. No logic may be added to
+this path. ``ch_restore_state`` holds its value until the next restore.
+
+The saved 16-bit frequency is sent from the state store to the front end on a one-bit serial
+link, least significant bit first, in the 16 cycles after the dropout is captured.
+
+Positions across a dropout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A track in normal operation places each byte at its position and advances the position by
+one. On a dropout the position stops, the open fragment is closed and a timer counts cycles.
+The timer saturates at 65,535.
+
+At the following ``ch_resync`` the front end asks one of its channel's gap estimators for the
+number of bytes lost:
+
+- elapsed = the number of cycles between the edges at which ``ch_dropout`` and ``ch_resync``
+  were driven, saturated at 65,535;
+- lost bytes = (elapsed x frequency + 32,768) >> 16, with the frequency saved at the dropout.
+
+The next fragment starts at the position of the dropout plus the lost bytes, modulo 1,024.
+The estimate returns within 11 cycles of the resync's capture. Bytes that arrive before it are
+held in a queue of two and placed once it is known. A third early byte can only come from a
+channel that breaks the byte-rate rule. It is dropped, and its position is still counted, so
+the bytes after it keep their offsets.
+
+A ``ch_resync`` with no dropout before it changes no position. A ``ch_dropout`` during a
+dropout restarts the timer.
+
+Packing and writing
+~~~~~~~~~~~~~~~~~~~
+
+The packer gathers the bytes of one word row. It hands the word and its byte mask to the
+holding register when lane 3 is filled, when the next byte lies in another row or half, and at
+a dropout. If the holding register is still occupied then, the packer's word is dropped. The
+holding register writes its word through the slice's arbiter into SRAM port 0, with
+``wmask0`` set to the word's mask.
+
+A track writes only while it is inside the window and while the half it writes is not frozen
+(see Tables and Drain interlock). While a track is lagged out or led out, arriving bytes are
+dropped and the packer and holding register are emptied. Bytes that are never written are not
+covered by a fragment and are sent as erased.
+
+The two tracks of one macro share port 0. When both request in one cycle the slice grants
+them in turn (round robin). A track writes at most once every 4 bytes, so one grant every
+24 cycles, and the arbiter never holds a track back by more than one cycle.
+
+Fragment tables
+---------------
+
+Each track has one table bank for each half. A bank holds ``FRAG_ENTRIES`` + 1 entries of
+(start, end, erased), with start and end as byte offsets 0 to 511 and end inclusive.
+``FRAG_ENTRIES`` is a parameter from 2 to 6.
+
+A fragment is a run of bytes written without a break. The table records what is written:
+
+- a write whose first byte follows the end of the bank's last entry, with no break since that
+  write, extends that entry;
+- any other write opens the next entry at its first byte;
+- a break is a dropout, a resync, a dropped byte or word, and a lag-out or lead-out;
+- a write into the other half opens an entry in that half's bank, so a fragment that is open
+  at a data-set end is closed there and continues in the other bank.
+
+A data set with d dropouts in a track has d + 1 fragments there, so the extra entry lets
+``FRAG_ENTRIES`` dropouts be recorded. When every entry of a bank is in use, a new fragment
+gets none, and its bytes are sent as erased. The ``table_full`` interrupt is raised.
+
+A byte of a frozen bank is good when an entry that is not erased covers it, and erased
+otherwise. When a data set is complete its banks are frozen for the erasure lookup, and they
+are cleared when its drain ends.
+
+Deskew
+------
+
+Reference
+~~~~~~~~~
+
+``ds_sync`` is a one-cycle pulse that marks the start of each data set on the formatter's
+reference. Until the first pulse after a core reset the reference stays at 0 and the window
+check is off. At the first pulse the reference is set to byte 0 of half 0. At each later
+pulse the reference half toggles and the byte is set to 0.
+
+Between pulses the reference advances at the byte rate measured over the previous interval:
+it advances 512 bytes in L cycles, where L is the number of cycles between the last two
+pulses, limited to 3,072 to 65,535. For the first interval L is 3,072, the nominal rate of
+one byte every 6 cycles. A distributed-difference counter adds 512 each cycle and advances the
+reference by one byte when the sum reaches L, keeping the remainder. The reference byte
+saturates at 1,023 if a pulse is late.
+
+A tape that runs slower than nominal by more than the window over the first interval makes
+all tracks lag out in the first data set after reset. From the second data set on the
+measured rate holds them.
+
+Window check and stall
+~~~~~~~~~~~~~~~~~~~~~~
+
+The window register w (0 to 63) gives the bounds ref - w and ref + w. The deskew unit
+broadcasts both bounds from registers, and each front end compares with them:
+
+- lead: the holding register is occupied and its first byte lies beyond ref + w;
+- lag: the track's next position lies below ref - w.
+
+The lead results are ORed over each write channel and then over both, and the stall returns to
+every front end and arbiter in the same cycle, so the very next SRAM write is blocked. The
+check and stall take one cycle.
+
+A stall that lasts 16 cycles ends with a lead-out. Every track that leads in that cycle is led
+out: its open fragment is marked erased, its writes are blocked, and its lead no longer counts
+towards the stall. It stays led out until its next position lies within the window again. A
+healthy track receives at most 3 bytes during a 16-cycle stall, which its packer holds, so one
+track that runs ahead of the window erases only its own bytes.
+
+A track that lags is lagged out: its open fragment is marked erased and its writes are
+blocked. In normal operation the flag follows the comparison. During a dropout and until the
+estimate returns it is held once set, since a track in a long dropout falls so far behind that
+the distance wraps.
+
+The window is limited to 63 bytes so that skew alone never makes a track wait for a frozen
+half (see Drain interlock). Working copies of the window are taken at each ``ds_sync``, so a
+write takes effect from the next data set.
+
+Completion
+~~~~~~~~~~
+
+The deskew unit keeps the oldest half that is not complete. Its data set is complete when every
+track is lagged out or has passed it: its position lies in the other half and it holds no
+unwritten word of this half in its packer or holding register. At completion the half is
+frozen and handed to the merge.
+
+Drain interlock
+---------------
+
+A half stays frozen from its completion until its drain ends. A front end does not write into
+a frozen half. Its word waits in the holding register, and bytes that arrive meanwhile are
+dropped once the packer must hand on a word. Writing resumes with the first word after the
+half is cleared, which starts a new fragment.
+
+With m_ready high, set N drains within about 2,060 cycles of its completion. The first byte
+of set N+2 reaches that half no sooner than (512 - 2w) x 6 cycles after the completion, or
+2,316 cycles at w = 63, so the wait happens only under long backpressure on ``m_ready``. The
+bytes lost then are erased and never sent stale.
+
+Merge
+-----
+
+Order
+~~~~~
+
+The merge drains complete data sets in the order in which they complete. It reads a data set
+row by row, 128 rows of 16 words. Within row r, word p (p = 0 to 15) comes from track
+(p + rotation) mod 16, so consecutive reads go to different tracks. The rotation register is
+copied when a drain starts, so a write takes effect from the next data set.
+
+Read pipeline
+~~~~~~~~~~~~~
+
+The sequencer drives one read-position bus {valid, track, half, row} to every slice and front
+end from registers, launched at edge c. The slice of macro track[3:1] registers it at c+1 into
+the flops that drive ``csb1`` and ``addr1``. The SRAM samples them at c+2 and gives ``dout1``
+after the falling edge, and the capture register beside the macro takes it at c+3. The merge
+registers a read-mux word for each read channel at c+4 (C0: M0 and M1, C2: M2 to M5, C4: M6 and
+M7) and the final word at c+5.
+
+The front end of the addressed track registers the bus at c+1, looks up the four bytes of the
+row in its frozen bank and launches the four erasure bits from a register at c+3. Every other
+front end returns zeros. The merge ORs the returns and registers them at c+4, beside the
+read-mux words.
+
+Stream handshake
+~~~~~~~~~~~~~~~~
+
+A word is transferred at an edge where ``m_valid`` and ``m_ready`` are both high. The live
+``m_ready`` enables the output register. The sequencer issues a read whenever the reads in
+flight plus the words held in the skid buffer and output register leave room for it, whatever
+the state of ``m_ready``. So the first word of a data set is offered while ``m_ready`` is low,
+and the skid buffer, sized for the whole loop from issue to output, keeps one word per cycle
+while ``m_ready`` stays high.
+
+The drain of a half ends once its last read has been issued and its last erasure lookup is
+done. The half is then cleared and may be written again.
+
+Registers
+---------
+
+The AXI4-Lite interface lives in the ``s_axi_aclk`` domain and the registers in the core
+domain. ``s_axi_aclk`` is ``clk`` divided by two upstream, with coincident rising edges, so
+paths between the domains are ordinary timed paths and there are no synchronizers between
+them. A write crosses as a request level held by the interface and an acknowledge level
+returned by the core. A read samples the core registers directly. The register map is in the
+interface description.
+
+Resets
+------
+
+Each raw reset goes only into its own synchronizer of two plain flip-flops, with no
+asynchronous clear, so both assertion and release are synchronous to that domain's clock.
+``test_mode`` bypasses the synchronizer. Every other flop takes the synchronizer output as a
+synchronous reset. A clock gate's enable includes the reset, so that gated registers are reset
+too.
+
+- Core reset (``rst_n``) alone: the front ends, tables, deskew, merge, stream and registers
+  return to their reset values. ``m_valid`` and ``ch_restore_valid`` are low and channel inputs
+  are ignored. The AXI4-Lite port holds its ready outputs low, and a write already accepted
+  gets an SLVERR response without reaching a register.
+- AXI4-Lite reset (``s_axi_aresetn``) alone: the interface drops the transaction in flight and
+  returns to idle. The registers keep their values, and the core is not disturbed.
+
+A reset takes effect on the second rising edge of its clock after the raw reset is sampled
+low. Each domain leaves reset on the second rising edge of its clock after its raw reset is
+sampled high, and the first access after that edge is served.
+
+Clocking, scan and clock gating
+-------------------------------
+
+- ``clk`` (12.0 ns) clocks everything but the AXI4-Lite interface, which runs on
+  ``s_axi_aclk`` (24.0 ns). In shift mode both ports run at 20 MHz.
+- Register banks with an enable (saved state, table entries, packer word, holding register,
+  restore output, counters) are gated by ``tsm_clock_gate``, a wrapper of
+  ``sky130_fd_sc_hd__sdlclkp``, whose test enable is ``scan_en``.
+- Every flop is a scan flop, in 16 chains stitched by placement. ``s_axi_aclk`` flops have a
+  chain of their own. In function mode ``scan_out`` is held at 0 by ``test_mode``.
+
+Units and buses
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit (instances)
+     - job
+   * - ``tsm_state_store`` (16)
+     - input registers of the track's ``ch_`` inputs, saved state, serial frequency link,
+       restore output register
+   * - ``tsm_track_fe`` (16)
+     - dropout timer, early queue, position, packer, holding register, window compare, fragment
+       table, erasure lookup
+   * - ``tsm_gap_arb`` (2), ``tsm_gap_est`` (4)
+     - each arbiter serves the eight tracks of one write channel with two estimators;
+       three-stage multiply pipeline
+   * - ``tsm_deskew`` (1)
+     - reference, bounds, stall and lead-out, completion, frozen halves
+   * - ``tsm_buf_slice`` (8)
+     - write arbitration of two tracks, read-address register, ``tsm_sram``, capture register
+   * - ``tsm_merge`` (1)
+     - sequencer with rotation, read-position bus, read-mux registers, erasure alignment, skid
+       buffer and output register
+   * - ``tsm_axil_regs`` (1)
+     - AXI4-Lite interface, registers, dropout counters, interrupt
+   * - ``tsm_clock_gate``, ``tsm_reset_sync``
+     - clock-gate and reset-synchronizer wrappers
+
+Buses that pass a macro row run only in the west strip and the two gaps. Their widths are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - bits
+     - from, to
+   * - window bounds and check enable
+     - 21
+     - deskew (C2) to front ends (C1, C3)
+   * - lead (per channel OR), stall, lead-out pulse
+     - 2 + 1 + 1
+     - front ends to deskew and back
+   * - completion state (past bits, per channel AND) and lag bits
+     - 4 + 16
+     - front ends to deskew
+   * - frozen halves
+     - 2
+     - deskew to front ends
+   * - read-position bus
+     - 13
+     - merge (C2) to slices and front ends
+   * - erasure bits (per channel OR)
+     - 8
+     - front ends to merge
+   * - register fields (window, rotation)
+     - 10
+     - registers (C4) to deskew and merge
+   * - events (dropout per track, interrupt sources)
+     - 16 + 4
+     - front ends to registers
+   * - partial read words
+     - 2 x 32
+     - read channels C0 and C4 to the output stage (east gap)
+   * - byte lanes and serial frequency links
+     - 16 x 12
+     - west strip to front ends (C1, C3)
