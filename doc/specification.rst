@@ -95,7 +95,9 @@ Packing and writing
 
 The packer gathers the bytes of one word row. It hands the word and its byte mask to the
 holding register when lane 3 is filled, when the next byte lies in another row or half, and at
-a dropout. If the holding register is still occupied then, the packer's word is dropped. The
+a break. A filled word waits in the packer while the holding register is occupied. If the
+holding register is still occupied when the next byte or a break forces the hand-off, the
+packer's word is dropped. The
 holding register writes its word through the slice's arbiter into SRAM port 0, with
 ``wmask0`` set to the word's mask.
 
@@ -174,7 +176,7 @@ healthy track receives at most 3 bytes during a 16-cycle stall, which its packer
 track that runs ahead of the window erases only its own bytes.
 
 A track that lags is lagged out: its open fragment is marked erased and its writes are
-blocked. In normal operation the flag follows the comparison. During a dropout and until the
+blocked. A frozen bank is final, so a fragment that lies in a frozen bank is never marked. In normal operation the flag follows the comparison. During a dropout and until the
 estimate returns it is held once set, since a track in a long dropout falls so far behind that
 the distance wraps.
 
@@ -185,10 +187,12 @@ write takes effect from the next data set.
 Completion
 ~~~~~~~~~~
 
-The deskew unit keeps the oldest half that is not complete. Its data set is complete when every
-track is lagged out or has passed it: its position lies in the other half and it holds no
-unwritten word of this half in its packer or holding register. At completion the half is
-frozen and handed to the merge.
+The deskew unit keeps the oldest half that is not complete. Its data set is complete when the
+reference has left the half and every track is lagged out or has passed it: its position lies
+in the other half and it holds no unwritten word of this half in its packer or holding
+register. At completion the half is frozen and handed to the merge. The condition on the
+reference keeps a stopped tape, on which every track lags out, from completing one half after
+another.
 
 Drain interlock
 ---------------
@@ -255,7 +259,7 @@ interface description.
 Resets
 ------
 
-Each raw reset goes only into its own synchronizer of two plain flip-flops, with no
+Each raw reset goes only into its own synchronizer of three plain flip-flops, with no
 asynchronous clear, so both assertion and release are synchronous to that domain's clock.
 ``test_mode`` bypasses the synchronizer. Every other flop takes the synchronizer output as a
 synchronous reset. A clock gate's enable includes the reset, so that gated registers are reset
@@ -268,9 +272,14 @@ too.
 - AXI4-Lite reset (``s_axi_aresetn``) alone: the interface drops the transaction in flight and
   returns to idle. The registers keep their values, and the core is not disturbed.
 
-A reset takes effect on the second rising edge of its clock after the raw reset is sampled
-low. Each domain leaves reset on the second rising edge of its clock after its raw reset is
+A reset takes effect on the third rising edge of its clock after the raw reset is sampled
+low. Each domain leaves reset on the third rising edge of its clock after its raw reset is
 sampled high, and the first access after that edge is served.
+
+The AXI4-Lite ready outputs are registers. A core reset can begin at the ``clk`` edge in the
+middle of an ``s_axi_aclk`` cycle, so the interface reads the first two stages of the core
+synchronizer and raises a ready only when no core reset can begin in the next ``s_axi_aclk``
+cycle. This is why the synchronizers have three stages.
 
 Clocking, scan and clock gating
 -------------------------------

@@ -1,0 +1,107 @@
+Koror-TSM design review
+=======================
+
+The plan was reviewed before design work by working concrete cases through it, and again
+later by reading the plan against the requirements. Each finding that held is listed below
+with the case that breaks the plan, its severity, the fix that the specification carries, and
+the test or run that covers it. A row is marked covered only when that test or run exists and
+passes. Run names refer to the testbench's ``+test=`` runs and to the records in runs/.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - Dropouts at the tail of set N and the head of set N+1 while N drains need more entries
+       than one shared table holds, or set N's lookup answers from set N+1's entries.
+     - serious
+     - one table bank per half; a fragment open at a set end continues in the other bank; the
+       completed bank is frozen until its drain ends
+     - bench run ``r1_bank_split``
+     - open
+   * - R2
+     - With ``m_ready`` low for 3,500 cycles, set N+2 overwrites undrained rows of set N.
+     - serious
+     - no write into a frozen half; bytes that cannot be held are dropped and sent as erased
+     - bench run ``r2_backpressure``
+     - open
+   * - R3
+     - A registered ``m_ready`` alone drops a refused word and repeats the next.
+     - serious
+     - the live ``m_ready`` enables the output register; reads are issued by credit
+     - bench run ``r3_ready_toggle``; workload figure ``merge_words_per_cycle``
+     - open
+   * - R4
+     - The restore latency was counted two cycles short.
+     - serious
+     - capture is the input register, no logic in the path, the figure counts from the edge
+       that drives ``ch_resync`` to the edge that samples ``ch_restore_valid``, limit 4
+     - assertion on every reacquisition in every run; figure ``restore_latency_cycles``
+     - open
+   * - R5
+     - A reset of one domain disturbs the other, and AXI accepts a write during a core reset.
+     - serious
+     - raw resets reach only their synchronizers; readies low while either reset is active
+     - bench runs ``core_reset`` and ``axi_reset``; sign-off check ``crossings``
+     - open
+   * - R6
+     - Channel C2 was filled to 71% before taps, tree and repair.
+     - serious
+     - estimators in the write channels, window compares in the front ends, channel heights
+       from their contents
+     - placed density per channel, run record of the first placement
+     - open
+   * - R7
+     - About 306 wires had to pass macro row 3 over about 258 tracks.
+     - serious
+     - broadcast bounds with local compares, one read-position bus, estimators in each write
+       channel, serial frequency link, the bus list in the specification
+     - congestion map and overflow at global route
+     - open
+   * - R8
+     - A clock trunk up the west strip spread port-register arrivals by about 1.5 ns.
+     - serious
+     - root buffered to the die centre and the whole tree balanced from there
+     - skew script after the tree; sign-off check ``clocks``
+     - open
+   * - R9
+     - The two-column arrangement had no width slack against the measured outline.
+     - serious
+     - a floor of 1,440 um of core width; below it the east gap moves into the die margin and
+       the strip keeps 40 um
+     - first synthesis area and outline in runs/; the floorplan check holds the strip width
+     - open
+   * - R10
+     - The window-check wire lengths were misstated.
+     - minor
+     - the budget allows 2.4 mm for the compare, the two-level OR and the stall
+     - placed timing report of the stall path
+     - open
+   * - R11
+     - SRAM pin sides and clock partners were misstated.
+     - minor
+     - pin sides from the LEF; ``clk0`` balanced with the write registers, ``clk1`` with the
+       read-address and capture registers
+     - skew script report of the SRAM clock pins
+     - open
+   * - R12
+     - A rotation written during a drain reorders the data set.
+     - minor
+     - working copies of rotation and window taken at each set start
+     - bench run ``r12_config_during_drain``
+     - open
+   * - R13
+     - A scan chain that mixes the two clocks fails if the divider runs in shift.
+     - minor
+     - no chain mixes the clocks; both clock ports at 20 MHz in shift
+     - scan shift simulation through every chain
+     - open

@@ -1,0 +1,82 @@
+// Gap estimator: bytes lost across a dropout from elapsed cycles and saved frequency.
+`default_nettype none
+
+module tsm_gap_est (
+  input  wire        clk,
+  input  wire        reset_n,
+  input  wire        start,
+  input  wire [2:0]  start_track,
+  input  wire [15:0] elapsed,
+  input  wire [15:0] frequency,
+  output logic        done,
+  output logic [2:0]  done_track,
+  output logic [15:0] bytes
+);
+
+  // INPUT STAGE
+
+  logic        input_valid;
+  logic [2:0]  input_track;
+  logic [15:0] input_elapsed;
+  logic [15:0] input_frequency;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      input_valid <= 1'b0;
+      input_track <= '0;
+      input_elapsed <= '0;
+      input_frequency <= '0;
+    end else begin
+      input_valid <= start;
+      input_track <= start_track;
+      input_elapsed <= elapsed;
+      input_frequency <= frequency;
+    end
+  end
+
+  // PARTIAL PRODUCTS
+
+  // The 16 x 16 product is split by the frequency's bytes, so that no stage holds more than a
+  // 16 x 8 multiply or one addition.
+  logic        product_valid;
+  logic [2:0]  product_track;
+  logic [23:0] product_low;
+  logic [23:0] product_high;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      product_valid <= 1'b0;
+      product_track <= '0;
+      product_low <= '0;
+      product_high <= '0;
+    end else begin
+      product_valid <= input_valid;
+      product_track <= input_track;
+      product_low <= input_elapsed * input_frequency[7:0];
+      product_high <= input_elapsed * input_frequency[15:8];
+    end
+  end
+
+  // SUM AND ROUNDING
+
+  logic [31:0] rounded;
+  logic [15:0] fraction_unused;
+
+  assign rounded = {8'h00, product_low} + {product_high, 8'h00} + 32'h0000_8000;
+  assign fraction_unused = rounded[15:0];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      done <= 1'b0;
+      done_track <= '0;
+      bytes <= '0;
+    end else begin
+      done <= product_valid;
+      done_track <= product_track;
+      bytes <= rounded[31:16];
+    end
+  end
+
+endmodule
+
+`default_nettype wire
