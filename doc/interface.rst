@@ -274,8 +274,10 @@ Requests that meet
      - the order is free: the read returns the value before or after the write
    * - an AXI access while either reset is active
      - not accepted: the ready outputs are low
-   * - a core reset while a write is outstanding
-     - the write is lost and answered SLVERR
+   * - a core reset and an accepted write
+     - an accepted write reaches the core registers at the first ``clk`` edge after its
+       acceptance. If the core reset takes effect at that edge or earlier, the write is lost and
+       answered SLVERR; otherwise it is done, answered OKAY, and then cleared by the reset
    * - an AXI reset while a write is outstanding
      - the transaction is dropped; a write already passed to the core completes there
    * - an access in the first cycle after a reset ends

@@ -267,8 +267,9 @@ too.
 
 - Core reset (``rst_n``) alone: the front ends, tables, deskew, merge, stream and registers
   return to their reset values. ``m_valid`` and ``ch_restore_valid`` are low and channel inputs
-  are ignored. The AXI4-Lite port holds its ready outputs low, and a write already accepted
-  gets an SLVERR response without reaching a register.
+  are ignored. The AXI4-Lite port holds its ready outputs low. An accepted write reaches the
+  registers at the first ``clk`` edge after its acceptance, and if the core reset has taken
+  effect by then the write is lost and answered SLVERR.
 - AXI4-Lite reset (``s_axi_aresetn``) alone: the interface drops the transaction in flight and
   returns to idle. The registers keep their values, and the core is not disturbed.
 

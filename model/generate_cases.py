@@ -28,6 +28,7 @@ class TrackPlan:
         self.resyncs = []
         self.quiet = []
         self.extra_bytes = []
+        self.fast_bytes = []
 
 
 class Stimulus:
@@ -70,6 +71,11 @@ class Stimulus:
     def junk_byte(self, track, cycle):
         self.tracks[track].extra_bytes.append(cycle)
 
+    def burst(self, track, cycle, count, gap=12):
+        """Bytes in consecutive cycles, breaking the byte-rate rule, with no other byte for a while."""
+        self.tracks[track].fast_bytes.extend(range(cycle, cycle + count))
+        self.tracks[track].quiet.append((cycle - 6, cycle + gap))
+
     # SHARED INPUTS
     def syncs(self, first, interval, count):
         for index in range(count):
@@ -105,7 +111,8 @@ class Stimulus:
         events = [event for event in self.events if event.cycle <= end_cycle]
         for index, plan in enumerate(self.tracks):
             events.extend(self.build_track(index, plan, end_cycle))
-        return tsm.Scenario(self.name, end_cycle, sorted(events), list(self.ops), self.exact, self.workload)
+        ops = sorted(self.ops, key=lambda op: op.cycle)
+        return tsm.Scenario(self.name, end_cycle, sorted(events), ops, self.exact, self.workload)
 
     def build_track(self, index, plan, end_cycle):
         control = []
@@ -133,7 +140,10 @@ class Stimulus:
             if inside and not all(d[3] for d in inside):
                 continue
             kept.append(cycle)
+        kept = sorted(kept + plan.fast_bytes)
         for previous, following in zip(kept, kept[1:]):
+            if previous in plan.fast_bytes and following in plan.fast_bytes:
+                continue
             if following - previous < 6:
                 raise tsm.ScenarioError(f"{self.name}: bytes {previous} and {following} on track {index} closer than 6 cycles")
         events = [tsm.Event(cycle, tsm.BYTE, index, tsm.byte_value(index, count)) for count, cycle in enumerate(kept)]
@@ -176,6 +186,17 @@ def random_dropouts(stimulus, track, start, stop, count, lengths, rng, inside_sh
                 quiet = 30 if length >= 120 else 0
                 stimulus.dropout(track, cycle, length, inside=rng.random() < inside_share, quiet=quiet)
                 break
+
+
+def borderline_frequency(elapsed, near, odd):
+    """A frequency whose estimate changes when its lowest bit is inverted."""
+    for frequency in range(near, near + 65536):
+        remainder = (elapsed * frequency + 32768) % 65536
+        if odd and frequency % 2 == 1 and remainder < elapsed:
+            return frequency
+        if not odd and frequency % 2 == 0 and remainder >= 65536 - elapsed:
+            return frequency
+    raise tsm.ScenarioError(f"no borderline frequency near {near}")
 
 
 def finish(stimulus, model, sets, horizon):
@@ -246,23 +267,34 @@ def tail_head(model):
     stimulus.syncs(first_sync, tsm.NOMINAL_INTERVAL, 5)
     entries = model.frag_entries
     set_cycles = tsm.NOMINAL_INTERVAL
-    # the tail of set 0 and the head of set 1, which arrives while set 0 drains
-    for track in (3, 11):
+
+    # Each dropout follows byte n of the track's stream and lasts a whole number of byte slots,
+    # so positions keep to the slots and every fragment ends at a chosen lane.
+    def after_byte(track, n, slots):
+        first = first_sync + phases[track] - 6 * skews[track]
+        stimulus.dropout(track, first + 6 * n + 3, 6 * slots)
+
+    def lane(n, wanted):
+        return n - n % 4 + wanted % 4
+
+    spacing = 32 if entries <= 4 else 22
+    for track in range(tsm.TRACKS):
+        # the tail of set 0, and the head of set 1, which arrives while set 0 drains
         for index in range(entries):
-            stimulus.dropout(track, first_sync + 2350 + 150 * index, 36 + 6 * index)
-    for track in (3, 5, 11):
+            after_byte(track, lane(370 + spacing * index, track + index), 6 + index % 4)
         for index in range(entries):
-            stimulus.dropout(track, first_sync + set_cycles + 60 + 170 * index, 30 + 12 * index)
-    # set 2 reuses the bank of set 0 once it is cleared
-    for track in (3, 5):
+            after_byte(track, lane(532 + spacing * index, track + index + 1), 6 + (track + index) % 4)
+        # set 2 reuses the bank of set 0 once it is cleared
         for index in range(entries):
-            stimulus.dropout(track, first_sync + 2 * set_cycles + 120 + 200 * index, 40)
+            after_byte(track, lane(1084 + (spacing + 16) * index, track + index + 2), 6 + index % 3)
     # a dropout that spans the end of set 0, and one at the very end of set 1
     stimulus.dropout(8, first_sync + set_cycles - 40, 96)
     stimulus.dropout(14, first_sync + 2 * set_cycles - 30, 60)
-    for track in (0, 6, 9, 12):
-        random_dropouts(stimulus, track, first_sync, first_sync + 3 * set_cycles - 300, 3, [24, 48, 72], rng)
     stimulus.read(first_sync + 3 * set_cycles + 600, tsm.REG_IRQ_STATUS, mask=tsm.IRQ_TABLE_FULL, label="no table full")
+
+    # the count of drained sets after each drain
+    for drain in model.run(stimulus.build(14000)).drains[:3]:
+        stimulus.read(drain.clear + 100, tsm.REG_STATUS, mask=0xFF00, label=f"sets drained after set {drain.set_index}")
     return finish(stimulus, model, 3, 14000)
 
 
@@ -336,19 +368,45 @@ def core_reset(model):
         stimulus.junk_byte(track, low + 24)
     stimulus.lone_resync(3, low + 15)
     stimulus.dropout(6, low + 10, 24)
+    # a resync driven with rst_n is restored before the reset acts, one a cycle later is not
+    stimulus.lone_resync(10, low)
+    stimulus.lone_resync(12, low + 1)
     stimulus.core_reset(low, high)
-    # the first cycle after the reset: a byte on every track whose phase allows it, and ds_sync
-    restart = high + 3
-    new_phases = [track % 6 for track in range(tsm.TRACKS)]
+    # inputs driven two cycles after the release are still sampled in reset and ignored
+    restart = high + 4
+    ignored = [track for track in range(tsm.TRACKS) if track % 4 < 2]
+    new_phases = [4 + track % 2 if track in ignored else (track // 4) % 4 for track in range(tsm.TRACKS)]
+    for track in ignored:
+        stimulus.junk_byte(track, high + 2)
+    stimulus.lone_resync(2, high + 2)
+    stimulus.lone_resync(7, high + 3)
+    # a second core reset, driven in the middle of an s_axi_aclk cycle during set 1
+    second = restart + 2 * tsm.NOMINAL_INTERVAL + 1200
+    second += second % 2
+    # the first cycle after the reset: a byte on tracks of phase 0, and ds_sync
     for track in range(tsm.TRACKS):
-        stimulus.stream(track, restart + new_phases[track], 6, 20000)
-    stimulus.syncs(restart, tsm.NOMINAL_INTERVAL, 3)
+        stimulus.stream(track, restart + new_phases[track], 6, second - 3)
+    stimulus.syncs(restart, tsm.NOMINAL_INTERVAL, 2)
     for track in range(1, tsm.TRACKS, 2):
         random_dropouts(stimulus, track, restart, restart + 2600, 2, [30, 60], rng)
-    stimulus.read(restart, tsm.REG_WINDOW, expect=tsm.WINDOW_RESET, flags=tsm.FLAG_TIMED, label="first access after core reset")
+    # a read issued after the reset acts and held, so the ready outputs are seen with a request
+    stimulus.read(low + 7, tsm.REG_WINDOW, expect=tsm.WINDOW_RESET, label="read held through the core reset")
     stimulus.read(restart + 40, tsm.REG_ROTATION, expect=0, label="rotation after core reset")
-    stimulus.read(restart + 80, tsm.REG_IRQ_ENABLE, expect=0, alternative=0x1F, label="enable after core reset")
-    return finish(stimulus, model, 1, 16000)
+    stimulus.read(restart + 80, tsm.REG_IRQ_ENABLE, expect=0, label="enable done, then cleared by the reset")
+
+    # A write driven one cycle before this reset is accepted either at the next s_axi_aclk edge,
+    # and done before the reset acts, or at the one after, where the reset acts at the next clk
+    # edge and the write is lost.
+    stimulus.write(second - 1, tsm.REG_ROTATION, 9, flags=tsm.FLAG_CORE_RESET | tsm.FLAG_TIMED, label="write in flight")
+    stimulus.core_reset(second, second + 40)
+    stimulus.read(second + 7, tsm.REG_ROTATION, expect=0, label="read held through the second core reset")
+    restart = second + 44
+    for track in range(tsm.TRACKS):
+        stimulus.stream(track, restart + (track * 5) % 6, 6, 30000)
+    stimulus.syncs(restart, tsm.NOMINAL_INTERVAL, 3)
+    for track in range(0, tsm.TRACKS, 3):
+        random_dropouts(stimulus, track, restart, restart + 2600, 2, [30, 60], rng)
+    return finish(stimulus, model, 1, 20000)
 
 
 def axi_reset(model):
@@ -368,7 +426,7 @@ def axi_reset(model):
     high = low + 40
     stimulus.write(low - 4, tsm.REG_IRQ_ENABLE, 0x3, flags=tsm.FLAG_AXI_RESET | tsm.FLAG_TIMED, label="write in flight")
     stimulus.axi_reset(low, high)
-    stimulus.read(high + 6, tsm.REG_WINDOW, expect=40, flags=tsm.FLAG_TIMED, label="first access after AXI reset")
+    stimulus.read(low + 11, tsm.REG_WINDOW, expect=40, flags=tsm.FLAG_AXI_RESET, label="read held through the AXI reset")
     stimulus.read(high + 40, tsm.REG_ROTATION, expect=3, label="rotation kept")
     stimulus.read(high + 80, tsm.REG_IRQ_ENABLE, expect=0, alternative=0x3, label="write in flight dropped or done")
     return finish(stimulus, model, 2, 12000)
@@ -405,16 +463,27 @@ def table_overflow(model):
     nominal_streams(stimulus, first_sync, 20000, skews, phases)
     stimulus.syncs(first_sync, tsm.NOMINAL_INTERVAL, 3)
     entries = model.frag_entries
-    for index in range(entries + 1):
-        stimulus.dropout(5, first_sync + 300 + 450 * index, 48)
-    for index in range(entries):
-        stimulus.dropout(6, first_sync + 400 + 500 * index, 36)
-    for index in range(entries + 1):
-        stimulus.lone_resync(10, first_sync + 500 + 420 * index)
-    for index in range(entries + 2):
-        stimulus.dropout(13, first_sync + 200 + 380 * index, 30 + 6 * index)
-    stimulus.read(first_sync + 1200, tsm.REG_IRQ_STATUS, mask=tsm.IRQ_TABLE_FULL, expect=0, label="table not full yet")
-    stimulus.read(first_sync + 2900, tsm.REG_IRQ_STATUS, mask=tsm.IRQ_TABLE_FULL, expect=tsm.IRQ_TABLE_FULL, label="table full")
+    # Every track in turn breaks its fragments every 54 cycles in one of four patterns, and its
+    # table_full event is cleared just before its break number FRAG_ENTRIES and read after it.
+    for track in range(tsm.TRACKS):
+        start = first_sync + 40 + 180 * track
+        pattern = track % 4
+        breaks = [start + 54 * index for index in range(entries + 1)]
+        if pattern == 0:
+            for index, cycle in enumerate(breaks):
+                stimulus.dropout(track, cycle, 24 + 6 * (index % 2))
+        elif pattern == 1:
+            for cycle in breaks[:-1]:
+                stimulus.dropout(track, cycle, 30)
+        elif pattern == 2:
+            for cycle in breaks:
+                stimulus.lone_resync(track, cycle)
+        else:
+            for cycle in breaks:
+                stimulus.dropout(track, cycle, 24)
+            stimulus.lone_resync(track, breaks[-1] + 48)
+        stimulus.write(breaks[-1] - 20, tsm.REG_IRQ_STATUS, tsm.IRQ_TABLE_FULL, label=f"clear table full before track {track}")
+        stimulus.read(breaks[-1] + 105, tsm.REG_IRQ_STATUS, mask=tsm.IRQ_TABLE_FULL, label=f"table full of track {track}")
     return finish(stimulus, model, 1, 8000)
 
 
@@ -434,11 +503,30 @@ def deskew(model):
     # track 9 falls 55 bytes behind and is lagged out; later it catches up
     stimulus.dropout(9, first_sync + 600, 330, frequency=0, quiet=30)
     stimulus.dropout(9, first_sync + 1500, 60 + 6 * skews[9] // 5, frequency=0xFFFF, quiet=30)
+    # track 12 stops without a dropout after the last byte of set 0 and lags out while set 0
+    # drains, so its open fragment lies in a frozen bank; it comes back after a dropout
+    last_byte = first_sync + phases[12] - 6 * skews[12] + 6 * 511
+    stimulus.quiet(12, last_byte + 1, last_byte + 400)
+    resync = last_byte + 600
+    skipped = (resync - last_byte + 5) // 6 - 1
+    stimulus.dropout(12, last_byte + 400, 200, frequency=skipped * 65536 // 200)
     stimulus.read(first_sync + 1201, tsm.REG_LAGGED, label="track 9 lagged")
     stimulus.read(first_sync + 1301, tsm.REG_LED_OUT, label="track 3 led out")
     stimulus.read(first_sync + 2701, tsm.REG_LAGGED, label="none lagged")
     stimulus.read(first_sync + 2741, tsm.REG_LED_OUT, label="none led out")
     stimulus.read(first_sync + 2781, tsm.REG_IRQ_STATUS, mask=tsm.IRQ_LAG_OUT | tsm.IRQ_LEAD_OUT, label="lag and lead events")
+    # track 15, in the last slice, jumps ahead after both events are cleared and stays led out
+    stimulus.write(first_sync + 2861, tsm.REG_IRQ_STATUS, tsm.IRQ_LAG_OUT | tsm.IRQ_LEAD_OUT, label="clear lag and lead")
+    stimulus.read(first_sync + 2901, tsm.REG_IRQ_STATUS, mask=0xF, label="lag and lead cleared")
+    stimulus.dropout(15, first_sync + 2941, 60, frequency=0xFFFF)
+    stimulus.read(first_sync + 3101, tsm.REG_IRQ_STATUS, mask=0xF, label="lead event of track 15")
+    stimulus.read(first_sync + 3141, tsm.REG_LED_OUT, label="track 15 led out")
+    stimulus.write(first_sync + 3181, tsm.REG_IRQ_STATUS, tsm.IRQ_LEAD_OUT, label="clear lead")
+    stimulus.read(first_sync + 3401, tsm.REG_IRQ_STATUS, mask=0xF, label="lag event of track 12")
+    stimulus.read(first_sync + 3441, tsm.REG_LAGGED, label="track 12 lagged")
+    # track 14, the other track of the last slice, jumps ahead too
+    stimulus.dropout(14, first_sync + 3221, 60, frequency=0xFFFF)
+    stimulus.read(first_sync + 3481, tsm.REG_LED_OUT, label="tracks 14 and 15 led out")
     return finish(stimulus, model, 1, 8000)
 
 
@@ -448,14 +536,23 @@ def resync_all(model):
     skews = [0] * tsm.TRACKS
     phases = [0] * tsm.TRACKS
     nominal_streams(stimulus, first_sync, 20000, skews, phases)
-    stimulus.syncs(first_sync, tsm.NOMINAL_INTERVAL, 3)
+    stimulus.syncs(first_sync, tsm.NOMINAL_INTERVAL, 4)
     # all tracks drop out in one cycle and reacquire in one cycle, with bytes in the resync cycle
     for track in range(tsm.TRACKS):
         stimulus.dropout(track, first_sync + 1200, 90, inside=track % 2 == 0)
-    frequencies = [NOMINAL_FREQUENCY + 400 * (track % 4) - 600 for track in range(tsm.TRACKS)]
+    # frequencies at which the estimate's rounding turns on the lowest bit
+    frequencies = [borderline_frequency(150, NOMINAL_FREQUENCY + 400 * (track % 4) - 600, track % 2 == 0)
+                   for track in range(tsm.TRACKS)]
     for track in range(tsm.TRACKS):
         stimulus.dropout(track, first_sync + 2403, 150, frequency=frequencies[track])
-    return finish(stimulus, model, 1, 8000)
+    # a stopped tape: every track lags out in the middle of set 1 and comes back in set 2, so
+    # sets 1 and 2 complete only as the reference leaves them
+    # and they come back with four bytes in four cycles, so the last two are dropped but counted
+    back = first_sync + tsm.NOMINAL_INTERVAL + 1500 + 4000
+    for track in range(tsm.TRACKS):
+        stimulus.dropout(track, back - 4000, 4000, inside=track % 3 == 0)
+        stimulus.burst(track, back, 4)
+    return finish(stimulus, model, 3, 14000)
 
 
 def slow_tape(model):
@@ -467,10 +564,23 @@ def slow_tape(model):
     skews = [rng.randint(27, 31) for _ in range(tsm.TRACKS)]
     phases = [rng.randint(0, 6) for _ in range(tsm.TRACKS)]
     nominal_streams(stimulus, first_sync, 20000, skews, phases, period)
+    # track 4 runs at the nominal rate over the first interval, so it is led out without a
+    # break once the reference follows the slow tape, and comes back after a dropout
+    start = first_sync + phases[4] - 6 * skews[4]
+    last = start + 6 * ((first_sync + interval - start) // 6)
+    stimulus.tracks[4].streams = []
+    stimulus.stream(4, start, 6, last)
+    stimulus.stream(4, last + period, period, 20000)
+    stimulus.dropout(4, first_sync + interval + 1000, 600, frequency=0)
     stimulus.syncs(first_sync, interval, 4)
-    stimulus.write(41, tsm.REG_WINDOW, 63, label="widest window for the first interval")
-    stimulus.write(first_sync + 1500, tsm.REG_WINDOW, 36, label="window from the second set")
+    # the other tracks lag out late in the first set, which the reference runs at the nominal rate
+    stimulus.write(41, tsm.REG_WINDOW, 36, label="window for the first interval")
+    stimulus.write(first_sync + 1500, tsm.REG_WINDOW, 40, label="window from the second set")
     slow_frequency = 65536 // period
+    # two breaks on every track early in the first set, so that its lag-out marks the third entry
+    for track in range(tsm.TRACKS):
+        stimulus.dropout(track, first_sync + 400 + 20 * track, 35, frequency=slow_frequency)
+        stimulus.dropout(track, first_sync + 900 + 20 * track, 35, frequency=slow_frequency)
     for track in range(0, tsm.TRACKS, 2):
         stimulus.dropout(track, first_sync + interval + 400 + 37 * track, 49, frequency=slow_frequency)
         stimulus.dropout(track + 1, first_sync + 2 * interval + 300 + 41 * track, 63, frequency=slow_frequency)
@@ -514,17 +624,19 @@ def registers(model):
         (tsm.REG_DROPOUTS + 4 * 2, 0xABCD1234, 0x2, 0x1234),
         (tsm.REG_DROPOUTS + 4 * 2, 0x00000000, 0x3, 0),
     ]
-    for address, data, strobe, expect in accesses:
-        stimulus.write(cycle, address, data, strobe, label=f"write {address:#04x}")
-        stimulus.read(cycle + 12, address, expect=expect, label=f"read back {address:#04x}")
+    # every other access holds bready or rready low while its response waits
+    for index, (address, data, strobe, expect) in enumerate(accesses):
+        slow = tsm.FLAG_SLOW_RESPONSE if index % 2 else 0
+        stimulus.write(cycle, address, data, strobe, flags=slow, label=f"write {address:#04x}")
+        stimulus.read(cycle + 12, address, expect=expect, flags=slow, label=f"read back {address:#04x}")
         cycle += 24
     if cycle > first_sync - 60:
         raise tsm.ScenarioError("register map checks overrun the first ds_sync")
 
-    # short dropouts, counted per track
+    # short dropouts, counted per track, leaving room in the table for the sweep's dropout
     set_cycles = tsm.NOMINAL_INTERVAL
     for track in range(tsm.TRACKS):
-        for index in range(track % 3):
+        for index in range(track % min(3, model.frag_entries)):
             stimulus.dropout(track, first_sync + 200 + 300 * index + 13 * track, 36)
     stimulus.read(first_sync + 40, tsm.REG_STATUS, mask=0x4, expect=0x4, label="window check on")
     for track in range(tsm.TRACKS):
@@ -532,7 +644,7 @@ def registers(model):
 
     # a DROPOUTS write meeting an increment, swept across the write's landing cycle
     sweep = first_sync + 1300
-    offsets = list(range(-8, 24, 2))
+    offsets = list(range(-6, 10))
     for track, offset in enumerate(offsets):
         start = sweep + 48 * track
         stimulus.write(start, tsm.REG_DROPOUTS + 4 * track, 0x1000 + 16 * track, flags=tsm.FLAG_TIMED, label=f"sweep write {track}")
@@ -543,13 +655,14 @@ def registers(model):
                       alternative=value + 1, record=True, label=f"sweep read {track}")
     stimulus.check_order(sweep + 48 * tsm.TRACKS + 60 + 12 * tsm.TRACKS + 20, label="sweep order")
 
-    # saturation
-    saturate = first_sync + 2500
-    stimulus.write(saturate, tsm.REG_DROPOUTS + 4 * 15, 65534, label="near saturation")
-    stimulus.dropout(15, saturate + 60, 30)
-    stimulus.read(saturate + 140, tsm.REG_DROPOUTS + 4 * 15, expect=65535, label="saturated once")
-    stimulus.dropout(15, saturate + 200, 30)
-    stimulus.read(saturate + 280, tsm.REG_DROPOUTS + 4 * 15, expect=65535, label="saturated twice")
+    # every counter counts up to 65,535 with all bits set, and saturates there, in data set 1
+    saturate = first_sync + 3300
+    for track in range(tsm.TRACKS):
+        stimulus.write(saturate + 24 * track, tsm.REG_DROPOUTS + 4 * track, 65534, label=f"near saturation {track}")
+        stimulus.dropout(track, saturate + 400 + 13 * track, 30)
+        stimulus.read(saturate + 700 + 12 * track, tsm.REG_DROPOUTS + 4 * track, expect=65535, label=f"saturated once {track}")
+        stimulus.dropout(track, saturate + 800 + 13 * track, 30)
+        stimulus.read(saturate + 1100 + 12 * track, tsm.REG_DROPOUTS + 4 * track, expect=65535, label=f"saturated twice {track}")
 
     # drain done interrupt, W1C and the enable, placed from the model's drain of set 0
     drained = model.run(stimulus.build(first_sync + 2 * set_cycles)).drains[0].clear
@@ -631,10 +744,11 @@ def main():
     parser = argparse.ArgumentParser(description="Write the Koror-TSM testbench cases, one folder per run.")
     parser.add_argument("--rtl", default="rtl/koror_tsm.sv", help="top RTL file that declares FRAG_ENTRIES")
     parser.add_argument("--out", default="tests/cases", help="folder of the cases")
+    parser.add_argument("--frag-entries", type=int, help="FRAG_ENTRIES to write for instead of the RTL default")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
     arguments = parser.parse_args()
 
-    frag_entries = tsm.frag_entries_from_rtl(arguments.rtl)
+    frag_entries = arguments.frag_entries or tsm.frag_entries_from_rtl(arguments.rtl)
     model = tsm.TsmModel(frag_entries)
     selected = [run for run in RUNS if not arguments.runs or run.__name__ in arguments.runs]
     for run in selected:

@@ -36,6 +36,7 @@ OP_WAIT_IRQ = 4
 FLAG_TIMED = 1
 FLAG_CORE_RESET = 2
 FLAG_AXI_RESET = 4
+FLAG_SLOW_RESPONSE = 8
 
 # REGISTER OFFSETS
 REG_ID = 0x00
@@ -137,6 +138,7 @@ class TrackState:
         self.estimate_cycle = None
         self.estimate_position = 0
         self.queue = []
+        self.dropped = []
         self.lagged = False
         self.led_out = False
         self.run_open = False
@@ -221,6 +223,7 @@ class TsmModel:
         self.restores = []
         self.drains = []
         self.completions = []
+        self.erasure_marks = []
         self.snapshots = {}
         self.stream = deque()
         self.accepted = []
@@ -228,6 +231,7 @@ class TsmModel:
         self.previous_valid = False
         self.in_reset = False
         self.reset_start = None
+        self.release_cycle = None
         self.epoch_word_marks = []
         self.epoch_accept_base = 0
         self.reset_core()
@@ -251,9 +255,11 @@ class TsmModel:
         for cycle in range(scenario.end_cycle + 1):
             self.cycle = cycle
             events = by_cycle.get(cycle, [])
+            if cycle == self.release_cycle:
+                self.leave_reset()
             for event in events:
                 if event.kind == CORE_RESET:
-                    self.core_reset_edge(event.data)
+                    self.core_reset_edge(event.data, events)
                 elif event.kind == READY:
                     self.ready_mode = event.data
             if not self.in_reset:
@@ -289,13 +295,11 @@ class TsmModel:
             else:
                 windows.append((low, cycle))
         for event in events:
-            if event.kind not in (DROPOUT, RESYNC, BYTE, SYNC):
+            if event.kind not in (DROPOUT, BYTE, SYNC):
                 continue
             for low, high in windows:
-                if low > 0 and low - 2 <= event.cycle <= low + 6:
+                if low > 0 and low - 2 <= event.cycle <= low + 7:
                     raise ScenarioError(f"channel event {event} at the start of a core reset")
-                if high - 3 <= event.cycle < high + 3:
-                    raise ScenarioError(f"channel event {event} at the end of a core reset")
 
     def check_register_margins(self):
         for landing in self.rotation_landings:
@@ -307,20 +311,32 @@ class TsmModel:
                 if abs(cycle - landing) < 40:
                     raise ScenarioError(f"window write at {landing} near ds_sync at {cycle}")
 
-    def core_reset_edge(self, level):
+    # The core reset acts at the fourth edge after rst_n is driven low, so a resync driven with
+    # it still launches its restore at the third. Inputs driven up to two cycles after the
+    # release are sampled while the core is still in reset and are ignored.
+    def core_reset_edge(self, level, events):
         if level == 0 and not self.in_reset:
+            for event in events:
+                if event.kind == RESYNC:
+                    state = self.tracks[event.track].saved_state
+                    self.restores.append((self.cycle + RESTORE_CYCLES, event.track, state))
             self.in_reset = True
+            self.release_cycle = None
             self.reset_start = self.cycle
             self.epoch_word_marks.append(len(self.accepted) - self.epoch_accept_base)
             self.stream.clear()
             self.drain = None
             self.drain_queue.clear()
         elif level == 1 and self.in_reset:
-            self.in_reset = False
-            if self.reset_start > 0:
-                self.epoch += 1
-            self.epoch_accept_base = len(self.accepted)
-            self.reset_core()
+            self.release_cycle = self.cycle + 3
+
+    def leave_reset(self):
+        self.in_reset = False
+        self.release_cycle = None
+        if self.reset_start > 0:
+            self.epoch += 1
+        self.epoch_accept_base = len(self.accepted)
+        self.reset_core()
 
     # REGISTER WRITES
     def land_write(self, op):
@@ -413,6 +429,8 @@ class TsmModel:
 
     def resync(self, index, track):
         self.restores.append((self.cycle + RESTORE_CYCLES, index, track.saved_state))
+        if track.packer:
+            self.hand_off(index, track)
         track.run_open = False
         if not track.in_dropout:
             return
@@ -423,6 +441,7 @@ class TsmModel:
         track.estimate_cycle = self.cycle + ESTIMATE_CYCLES
         track.estimate_position = track.dropout_position + lost
         track.queue = []
+        track.dropped = []
 
     def step_estimates(self):
         for index, track in enumerate(self.tracks):
@@ -440,13 +459,33 @@ class TsmModel:
                     key = self.place(index, track, value)
                     if was_lagged and key is not None:
                         self.uncertain.add(key)
+                if track.dropped:
+                    self.drop_early_bytes(index, track)
+
+    # Early bytes beyond the queue of two are dropped and their positions counted. The
+    # estimate may return before some of them, so they are uncertain.
+    def drop_early_bytes(self, index, track):
+        if track.packer:
+            self.hand_off(index, track)
+        track.run_open = False
+        for value in track.dropped:
+            position = track.position
+            track.position += 1
+            key = (self.epoch, index, position // SET_BYTES, position % SET_BYTES)
+            self.placed[key] = value
+            self.uncertain.add(key)
+        track.dropped = []
 
     def byte(self, index, track, value):
         if track.in_dropout:
             return
         if track.estimate_cycle is not None:
             if len(track.queue) >= 2:
-                raise ScenarioError(f"third early byte on track {index}")
+                if self.cycle > track.estimate_cycle - ESTIMATE_CYCLES + 4:
+                    raise ScenarioError(f"third early byte on track {index} near its estimate")
+                track.dropped.append(value)
+                self.irq_status |= IRQ_BYTES_DROPPED
+                return
             track.queue.append((value, track.lagged))
             return
         self.place(index, track, value)
@@ -523,8 +562,6 @@ class TsmModel:
                 if start != track.run_entry.end + 1:
                     raise ScenarioError(f"gap inside an open fragment of track {index}")
                 track.run_entry.end = end
-            else:
-                self.irq_status |= IRQ_TABLE_FULL
         else:
             new_bank = track.run_open
             if len(entries) < self.frag_entries + 1:
@@ -552,9 +589,9 @@ class TsmModel:
         for index, track in enumerate(self.tracks):
             position = track.compare_position()
             lag = position - reference < -self.window
-            if abs(position - reference) > 400:
-                raise ScenarioError(f"track {index} is {position - reference} bytes from the reference")
             held = track.in_dropout or track.estimate_cycle is not None
+            if abs(position - reference) > 400 and not (held and track.lagged):
+                raise ScenarioError(f"track {index} is {position - reference} bytes from the reference")
             if held:
                 new = track.lagged or lag
             else:
@@ -575,9 +612,7 @@ class TsmModel:
                 raise ScenarioError(f"track {index} lags out just after entering a new half")
             self.uncertain.update(track.last_write_keys)
         track.packer = []
-        if track.run_open and track.run_entry is not None:
-            track.run_entry.erased = True
-        track.run_open = False
+        self.mark_erased(index, track)
 
     def lag_end(self, index, track):
         track.lagged = False
@@ -586,10 +621,21 @@ class TsmModel:
     def lead_out(self, index, track):
         track.led_out = True
         self.irq_status |= IRQ_LEAD_OUT
-        if track.run_open and track.run_entry is not None:
-            track.run_entry.erased = True
-        track.run_open = False
+        self.mark_erased(index, track)
         track.packer = []
+
+    # A frozen bank is final, so the open fragment is marked only while its bank is not frozen.
+    def mark_erased(self, index, track):
+        if track.run_open and track.run_entry is not None:
+            bank = track.run_bank
+            frozen = self.frozen[bank % 2] == bank
+            for epoch, set_index, cycle in self.completions:
+                if epoch == self.epoch and set_index == bank and abs(self.cycle - cycle) <= 12:
+                    raise ScenarioError(f"track {index} leaves the window at the completion of set {bank}")
+            if not frozen:
+                track.run_entry.erased = True
+                self.erasure_marks.append((self.epoch, bank, self.cycle, index))
+        track.run_open = False
 
     # The block decides a return into the window a few cycles away from the model, so the bytes
     # placed around that moment may go either way and are checked only for their value.
@@ -603,6 +649,8 @@ class TsmModel:
     def evaluate_completion(self):
         target = self.oldest_incomplete
         boundary = SET_BYTES * (target + 1)
+        if self.reference() < boundary:
+            return
         for track in self.tracks:
             if track.lagged:
                 continue
@@ -613,6 +661,9 @@ class TsmModel:
         half = target % 2
         if self.frozen[half] is not None:
             raise ScenarioError(f"set {target} completes while half {half} is still frozen")
+        for epoch, bank, cycle, index in self.erasure_marks:
+            if epoch == self.epoch and bank == target and self.cycle - cycle <= 12:
+                raise ScenarioError(f"track {index} leaves the window at the completion of set {target}")
         self.frozen[half] = target
         self.clear_times[half] = None
         self.completions.append((self.epoch, target, self.cycle))

@@ -2,7 +2,7 @@
 `default_nettype none
 
 module koror_tsm #(
-  parameter int FRAG_ENTRIES = 4
+  parameter int FRAG_ENTRIES = 2   // 2 to 6; set from the first synthesis count
 ) (
   // Read channels
   input  wire [127:0] ch_byte,

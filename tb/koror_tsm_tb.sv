@@ -31,6 +31,8 @@ module koror_tsm_tb;
   localparam int FLAG_TIMED = 1;
   localparam int FLAG_CORE_RESET = 2;
   localparam int FLAG_AXI_RESET = 4;
+  localparam int FLAG_SLOW_RESPONSE = 8;
+  localparam int RESPONSE_HOLD = 3;
 
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
@@ -146,8 +148,12 @@ module koror_tsm_tb;
 
   int core_low;
   int core_high;
+  int core_effect;
+  int core_leave;
   int axi_low;
   int axi_high;
+  int axi_effect;
+  int axi_leave;
   int epoch;
   bit epoch_switch_pending;
 
@@ -184,6 +190,10 @@ module koror_tsm_tb;
   bit   aw_done;
   bit   w_done;
   bit   ar_done;
+  bit   response_seen;
+  int   response_held;
+  logic [1:0]  response_code;
+  logic [31:0] response_data;
   int   accept_edge;
   int   record_count;
   bit   records [MAX_RECORDS];
@@ -197,6 +207,14 @@ module koror_tsm_tb;
     x = x ^ (x >> 12);
     x = x ^ (x >> 16);
     return x[7:0];
+  endfunction
+
+  // Edge at which a reset driven after edge cycle acts or ends: the third edge of its clock
+  // after the one that samples it. s_axi_aclk rises on odd clk edges only.
+  function automatic int reset_edge(input int cycle, input bit axi);
+    if (!axi)
+      return cycle + 4;
+    return (cycle % 2 == 1 ? cycle + 2 : cycle + 1) + 6;
   endfunction
 
   function automatic logic [31:0] next_noise(input logic [31:0] value);
@@ -235,7 +253,10 @@ module koror_tsm_tb;
   // LOADING
   task automatic load_case(output bit loaded);
     string folder;
-    folder = {"tests/cases/", test_name, "/"};
+    string cases;
+    if (!$value$plusargs("cases=%s", cases))
+      cases = "tests/cases";
+    folder = {cases, "/", test_name, "/"};
     foreach (params[index])
       params[index] = '0;
     $readmemh({folder, "params.hex"}, params);
@@ -285,19 +306,22 @@ module koror_tsm_tb;
         rst_n = data[0];
         if (data[0]) begin
           core_high = cycle;
+          core_leave = reset_edge(cycle, 1'b0);
         end else begin
           core_low = cycle;
+          core_effect = reset_edge(cycle, 1'b0);
           epoch_switch_pending = cycle > 0;
-          for (int index = 0; index < TRACKS; index++)
-            restored_known[index] = 1'b0;
         end
       end
       KIND_AXI_RESET: begin
         s_axi_aresetn = data[0];
-        if (data[0])
+        if (data[0]) begin
           axi_high = cycle;
-        else
+          axi_leave = reset_edge(cycle, 1'b1);
+        end else begin
           axi_low = cycle;
+          axi_effect = reset_edge(cycle, 1'b1);
+        end
       end
       default:
         fail($sformatf("unknown stimulus kind %0d at cycle %0d", kind, cycle));
@@ -400,7 +424,7 @@ module koror_tsm_tb;
   endtask
 
   task automatic sample_stream(input int sample_edge);
-    if (core_low > 0 && sample_edge > core_low && (core_high < core_low || sample_edge <= core_high + 3))
+    if (core_low > 0 && sample_edge > core_low && (core_high < core_low || sample_edge <= core_leave))
       held_valid = 1'b0;
     if (held_valid) begin
       if (!m_valid)
@@ -428,6 +452,9 @@ module koror_tsm_tb;
       end
       restore_index++;
     end
+    if (core_low >= 0 && sample_edge > core_effect && (core_high < core_low || sample_edge <= core_leave))
+      for (int track = 0; track < TRACKS; track++)
+        restored_known[track] = 1'b0;
     for (int track = 0; track < TRACKS; track++) begin
       if (ch_restore_valid[track]) begin
         if (sample_edge - resync_cycle[track] > restore_latency)
@@ -452,7 +479,7 @@ module koror_tsm_tb;
   task automatic sample_resets(input int sample_edge);
     bit core_quiet;
     bit axi_quiet;
-    core_quiet = core_low >= 0 && sample_edge >= core_low + 4 && (core_high < core_low || sample_edge <= core_high + 3);
+    core_quiet = core_low >= 0 && sample_edge > core_effect && (core_high < core_low || sample_edge <= core_leave);
     if (core_quiet) begin
       if (m_valid)
         fail($sformatf("edge %0d: m_valid high during core reset", sample_edge));
@@ -460,16 +487,17 @@ module koror_tsm_tb;
         fail($sformatf("edge %0d: ch_restore_valid high during core reset", sample_edge));
     end
     if (sample_edge % 2 == 1) begin
-      core_quiet = core_low >= 0 && sample_edge >= core_low + 6 && (core_high < core_low || sample_edge <= core_high + 2);
-      axi_quiet = axi_low >= 0 && sample_edge >= axi_low + 8 && (axi_high < axi_low || sample_edge <= axi_high + 4);
+      core_quiet = core_low >= 0 && sample_edge >= core_effect && (core_high < core_low || sample_edge < core_leave);
+      axi_quiet = axi_low >= 0 && sample_edge >= axi_effect && (axi_high < axi_low || sample_edge < axi_leave);
       if (core_quiet && (s_axi_awready || s_axi_wready || s_axi_arready))
         fail($sformatf("edge %0d: AXI ready high during core reset", sample_edge));
       if (axi_quiet && (s_axi_awready || s_axi_wready || s_axi_arready))
         fail($sformatf("edge %0d: AXI ready high during AXI reset", sample_edge));
+      axi_quiet = axi_low >= 0 && sample_edge > axi_effect && (axi_high < axi_low || sample_edge <= axi_leave);
       if (axi_quiet && (s_axi_bvalid || s_axi_rvalid))
         fail($sformatf("edge %0d: AXI response during AXI reset", sample_edge));
     end
-    if (epoch_switch_pending && sample_edge == core_low + 6) begin
+    if (epoch_switch_pending && sample_edge == core_effect + 2) begin
       epoch_switch_pending = 1'b0;
       if (word_index - epoch_base < int'(params[8 + 2*epoch]))
         fail($sformatf("edge %0d: %0d words sent before the core reset, at least %0d expected", sample_edge,
@@ -493,6 +521,31 @@ module koror_tsm_tb;
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
     s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    response_seen = 1'b0;
+    response_held = 0;
+  endtask
+
+  // A response offered while the master holds bready or rready low must stay unchanged.
+  task automatic hold_response(input int sample_edge, input logic valid, input logic [1:0] code,
+                               input logic [31:0] data, output bit held);
+    held = 1'b0;
+    if (response_seen && !valid) begin
+      fail($sformatf("edge %0d: AXI response withdrawn before it was taken", sample_edge));
+      return;
+    end
+    if (!valid)
+      return;
+    if (response_seen && (code != response_code || data != response_data))
+      fail($sformatf("edge %0d: AXI response changed while it waited", sample_edge));
+    if ((op_kind == OP_WRITE && !s_axi_bready) || (op_kind != OP_WRITE && !s_axi_rready)) begin
+      response_seen = 1'b1;
+      response_code = code;
+      response_data = data;
+      response_held++;
+      held = 1'b1;
+    end
   endtask
 
   task automatic check_order();
@@ -513,11 +566,19 @@ module koror_tsm_tb;
     record_count = 0;
   endtask
 
+  // A read flagged for the AXI reset is issued during the reset and held until it is accepted,
+  // so that the ready outputs are seen with a request pending.
   task automatic axi_drive(input int cycle);
     logic [191:0] operation;
-    if (!s_axi_aresetn) begin
+    bit held_read;
+    if (op_active)
+      held_read = (op_flags & FLAG_AXI_RESET) != 0 && op_kind != OP_WRITE;
+    else
+      held_read = op_index < operation_count && (operations[op_index][163:160] & FLAG_AXI_RESET) != 0
+                  && operations[op_index][167:164] != OP_WRITE;
+    if (!s_axi_aresetn && !held_read) begin
       if (op_active && (op_flags & FLAG_AXI_RESET) != 0) begin
-        if (!aw_done || cycle >= axi_low + 8) begin
+        if (!aw_done || cycle >= axi_effect) begin
           $display("NOTE AXI write in flight dropped by the AXI reset at cycle %0d (accepted %0d)", cycle, aw_done);
           finish_operation();
         end
@@ -551,6 +612,10 @@ module koror_tsm_tb;
         aw_done = 1'b0;
         w_done = 1'b0;
         ar_done = 1'b0;
+        if ((op_flags & FLAG_SLOW_RESPONSE) != 0) begin
+          s_axi_bready = 1'b0;
+          s_axi_rready = 1'b0;
+        end
         case (op_kind)
           OP_WRITE: begin
             s_axi_awaddr = op_address;
@@ -578,6 +643,10 @@ module koror_tsm_tb;
     end
 
     if (op_active) begin
+      if (response_held >= RESPONSE_HOLD) begin
+        s_axi_bready = 1'b1;
+        s_axi_rready = 1'b1;
+      end
       if (aw_done)
         s_axi_awvalid = 1'b0;
       if (w_done)
@@ -588,8 +657,9 @@ module koror_tsm_tb;
   endtask
 
   task automatic axi_sample(input int sample_edge);
+    bit held;
     if (!op_active) begin
-      if ((s_axi_bvalid || s_axi_rvalid) && s_axi_aresetn && !(axi_low >= 0 && sample_edge <= axi_low + 12))
+      if ((s_axi_bvalid || s_axi_rvalid) && s_axi_aresetn && !(axi_low >= 0 && sample_edge <= axi_effect + 4))
         fail($sformatf("edge %0d: AXI response with no transaction outstanding", sample_edge));
       return;
     end
@@ -602,6 +672,9 @@ module koror_tsm_tb;
       end
       if (s_axi_wvalid && s_axi_wready)
         w_done = 1'b1;
+      hold_response(sample_edge, s_axi_bvalid, s_axi_bresp, '0, held);
+      if (held)
+        return;
       if (s_axi_bvalid) begin
         if (!(aw_done && w_done)) begin
           fail($sformatf("edge %0d: write response before the write was accepted", sample_edge));
@@ -613,14 +686,13 @@ module koror_tsm_tb;
         end else if ((op_flags & FLAG_CORE_RESET) != 0) begin
           $display("NOTE write in flight: accepted at edge %0d, response %0d at edge %0d, core reset driven at %0d",
                    accept_edge, s_axi_bresp, sample_edge, core_low);
-          if (accept_edge > core_high && core_high > core_low) begin
-            if (s_axi_bresp != OKAY)
-              fail($sformatf("edge %0d: write accepted after the core reset answered %0d", sample_edge, s_axi_bresp));
-          end else if (sample_edge > core_low + 5) begin
+          // The write reaches the registers at the clk edge after its acceptance, and is lost
+          // if the core reset acts at that edge or before.
+          if (core_effect <= accept_edge + 1 && (core_high < core_low || accept_edge < core_leave)) begin
             if (s_axi_bresp != SLVERR)
-              fail($sformatf("edge %0d: write cut by the core reset answered %0d, not SLVERR", sample_edge, s_axi_bresp));
-          end else if (s_axi_bresp != OKAY && s_axi_bresp != SLVERR) begin
-            fail($sformatf("edge %0d: write response %0d", sample_edge, s_axi_bresp));
+              fail($sformatf("edge %0d: write lost to the core reset answered %0d, not SLVERR", sample_edge, s_axi_bresp));
+          end else if (s_axi_bresp != OKAY) begin
+            fail($sformatf("edge %0d: write done before the core reset answered %0d, not OKAY", sample_edge, s_axi_bresp));
           end
         end else if (s_axi_bresp != OKAY) begin
           fail($sformatf("edge %0d: write to %02x answered %0d", sample_edge, op_address, s_axi_bresp));
@@ -631,12 +703,15 @@ module koror_tsm_tb;
     end
 
     if (op_kind == OP_READ || op_kind == OP_READ_RECORD) begin
+      if (s_axi_rvalid && !response_seen && ar_done && sample_edge != accept_edge + 2)
+        fail($sformatf("edge %0d: read data %0d AXI cycles after acceptance", sample_edge, (sample_edge - accept_edge) / 2));
+      hold_response(sample_edge, s_axi_rvalid, s_axi_rresp, s_axi_rdata, held);
+      if (held)
+        return;
       if (s_axi_rvalid) begin
         if (!ar_done) begin
           fail($sformatf("edge %0d: read data before the read was accepted", sample_edge));
         end else begin
-          if (sample_edge != accept_edge + 2)
-            fail($sformatf("edge %0d: read data %0d AXI cycles after acceptance", sample_edge, (sample_edge - accept_edge) / 2));
           if (s_axi_rresp != OKAY)
             fail($sformatf("edge %0d: read of %02x answered %0d", sample_edge, op_address, s_axi_rresp));
           if ((s_axi_rdata & op_mask) != op_expect && (s_axi_rdata & op_mask) != op_alternative)
@@ -748,8 +823,12 @@ module koror_tsm_tb;
     event_index = 0;
     core_low = -1;
     core_high = -1;
+    core_effect = 0;
+    core_leave = 0;
     axi_low = -1;
     axi_high = -1;
+    axi_effect = 0;
+    axi_leave = 0;
     epoch = 0;
     epoch_switch_pending = 1'b0;
     word_index = 0;
@@ -771,6 +850,10 @@ module koror_tsm_tb;
     aw_done = 1'b0;
     w_done = 1'b0;
     ar_done = 1'b0;
+    response_seen = 1'b0;
+    response_held = 0;
+    response_code = '0;
+    response_data = '0;
     accept_edge = 0;
     record_count = 0;
     for (int track = 0; track < TRACKS; track++) begin
