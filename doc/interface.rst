@@ -225,7 +225,9 @@ Registers
      - W1C
      - 0 drain done, 1 table full, 2 lag-out, 3 lead-out, 4 bytes dropped
      - 0
-     - set by the event, cleared by writing 1
+     - set by the event, cleared by writing 1; bytes dropped means a packer word that the
+       holding register could not take, an early byte beyond the queue, or queued early bytes
+       lost to a new dropout
    * - 0x14
      - ``IRQ_ENABLE``
      - RW
