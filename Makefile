@@ -1,0 +1,194 @@
+include flow/settings.mk
+
+.DEFAULT_GOAL := place
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+
+DESIGN ?= designs/koror_tsm.json
+BUILD ?= build/flow
+KIT_DIR ?= build/flow/kit
+SIGNOFF_CONFIG ?= signoff/koror_tsm.toml
+FLOW_DIR = flow
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+export TMPDIR = /tmp
+export FLOW_DIR BUILD KIT_DIR PLATFORM_DIR CELL_LIB_DIR SRAM_NAME SLOW_CORNER FAST_CORNER
+export CLOCK_PERIOD_PS ABC_DRIVER ABC_LOAD_FF DONT_USE SYNTH_DONT_USE
+export SCAN_CHAINS SCAN_CHAIN_AXI SCAN_GATE_CELL
+export UTILIZATION DIE_ASPECT CORE_MARGIN WEST_STRIP_MIN CENTRE_GAP EAST_GAP CHANNEL_HEIGHTS
+export MACRO_ROW_OFFSET MACRO_ROW_GRID MACRO_HALO MANUFACTURING_GRID PLACE_SITE
+export PIN_LAYER_SIDES PIN_LAYER_ENDS PIN_DEPTH PIN_TRACK_STEP
+export TAP_CELL TAP_DISTANCE RAIL_LAYER STRAP_LAYER_VERTICAL STRAP_LAYER_HORIZONTAL
+export STRAP_WIDTH STRAP_PITCH_VERTICAL STRAP_PITCH_HORIZONTAL
+export THREADS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER SUPPLY_LAYER
+export SETUP_SLACK_MARGIN
+
+# DESIGN
+design_field = $(shell $(PYTHON) -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN) $(1))
+DESIGN_TOP := $(call design_field,top)
+RTL_FILES := $(call design_field,files)
+RTL_INCLUDES := $(call design_field,inc)
+RTL_DEFINES := $(call design_field,defines)
+export DESIGN_TOP RTL_FILES RTL_INCLUDES RTL_DEFINES
+
+FUNC_SDC = constraints/koror_tsm.func.sdc
+SHIFT_SDC = constraints/koror_tsm.shift.sdc
+export FUNC_SDC SHIFT_SDC
+
+# STAGE KEYS
+# A stage runs again when the hash of its scripts, settings and input stage changes.
+# The key is part of the stamp's name, so a build folder kept between checkouts is
+# reused exactly as far as nothing upstream has changed.
+key = $(firstword $(shell (echo '$(1) $(3)'; cat $(2)) | sha1sum))
+settings_of = $(foreach name,$(1),$(name)=$($(name)))
+
+STAMPS = $(BUILD)/stamps
+kit_key := $(call key,kit,$(FLOW_DIR)/kit_views.py,$(call settings_of,SRAM_DIR SRAM_NAME))
+synth_key := $(call key,$(kit_key),$(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc_delay.script,\
+    $(call settings_of,DESIGN_TOP RTL_FILES RTL_INCLUDES RTL_DEFINES SLOW_CORNER CLOCK_PERIOD_PS ABC_DRIVER \
+    ABC_LOAD_FF DONT_USE SYNTH_DONT_USE))
+scan_key := $(call key,$(synth_key),$(FLOW_DIR)/scan.tcl $(FLOW_DIR)/libraries.tcl,$(call settings_of,FAST_CORNER DONT_USE))
+floorplan_key := $(call key,$(scan_key),$(FLOW_DIR)/floorplan.py $(FLOW_DIR)/settings.py,\
+    $(call settings_of,UTILIZATION DIE_ASPECT CORE_MARGIN WEST_STRIP_MIN CENTRE_GAP EAST_GAP CHANNEL_HEIGHTS \
+    MACRO_ROW_OFFSET MACRO_ROW_GRID MACRO_HALO MANUFACTURING_GRID PLACE_SITE))
+pins_key := $(call key,$(floorplan_key),$(FLOW_DIR)/pins.py $(FLOW_DIR)/settings.py,\
+    $(call settings_of,PIN_LAYER_SIDES PIN_LAYER_ENDS PIN_DEPTH PIN_TRACK_STEP))
+grid_key := $(call key,$(pins_key),$(FLOW_DIR)/grid.tcl,\
+    $(call settings_of,TAP_CELL TAP_DISTANCE RAIL_LAYER STRAP_LAYER_VERTICAL STRAP_LAYER_HORIZONTAL STRAP_WIDTH \
+    STRAP_PITCH_VERTICAL STRAP_PITCH_HORIZONTAL SUPPLY_LAYER))
+global_key := $(call key,$(grid_key),$(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl $(FUNC_SDC),\
+    $(call settings_of,THREADS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER))
+stitch_key := $(call key,$(global_key),$(FLOW_DIR)/scan_stitch.py $(FLOW_DIR)/settings.py,\
+    $(call settings_of,SCAN_CHAINS SCAN_CHAIN_AXI SCAN_GATE_CELL))
+repair_key := $(call key,$(stitch_key),$(FLOW_DIR)/repair.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl $(FUNC_SDC),\
+    $(call settings_of,THREADS SETUP_SLACK_MARGIN DONT_USE))
+detail_key := $(call key,$(repair_key),$(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/report_place.tcl $(FLOW_DIR)/report_channels.py,\
+    $(call settings_of,THREADS))
+
+SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN_TOP).v
+SCAN_ODB = $(BUILD)/scan/$(DESIGN_TOP).odb
+FLOORPLAN_ODB = $(BUILD)/floorplan/1_macros.odb
+PINS_ODB = $(BUILD)/floorplan/2_pins.odb
+GRID_ODB = $(BUILD)/floorplan/3_grid.odb
+GLOBAL_ODB = $(BUILD)/place/1_global.odb
+STITCH_ODB = $(BUILD)/place/2_stitched.odb
+REPAIR_ODB = $(BUILD)/place/3_repaired.odb
+PLACED_ODB = $(BUILD)/place/4_placed.odb
+LOGS = $(BUILD)/logs
+openroad_run = $(OPENROAD) -exit -no_init -threads $(THREADS)
+python_run = $(OPENROAD) -python -exit
+
+.PHONY: kit synth scan floorplan pins grid place global stitch repair detail early check-floorplan \
+    check-floorplan-fault ci-flow ci clean-flow
+
+kit: $(STAMPS)/kit.$(kit_key)
+synth: $(STAMPS)/synth.$(synth_key)
+scan: $(STAMPS)/scan.$(scan_key)
+floorplan: $(STAMPS)/grid.$(grid_key)
+pins: $(STAMPS)/pins.$(pins_key)
+grid: $(STAMPS)/grid.$(grid_key)
+global: $(STAMPS)/global.$(global_key)
+stitch: $(STAMPS)/stitch.$(stitch_key)
+repair: $(STAMPS)/repair.$(repair_key)
+detail: $(STAMPS)/detail.$(detail_key)
+place: detail
+
+# KIT VIEWS
+$(STAMPS)/kit.$(kit_key):
+	@mkdir -p $(STAMPS) $(KIT_DIR)
+	rm -f $(STAMPS)/kit.*
+	$(PYTHON) $(FLOW_DIR)/kit_views.py --lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef \
+	    --lib $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib --out $(KIT_DIR)
+	touch $@
+
+# SYNTHESIS
+$(STAMPS)/synth.$(synth_key): $(STAMPS)/kit.$(kit_key)
+	@mkdir -p $(BUILD)/synth $(LOGS)
+	rm -f $(STAMPS)/synth.* $(STAMPS)/scan.*
+	SYNTH_DIR=$(BUILD)/synth yosys -q -l $(LOGS)/synth.log -c $(FLOW_DIR)/synth.tcl
+	@grep -A6 "=== design hierarchy ===" $(BUILD)/synth/stat.txt | tail -1
+	@grep "Chip area for top module" $(BUILD)/synth/stat.txt
+	touch $@
+
+# SCAN REPLACEMENT
+$(STAMPS)/scan.$(scan_key): $(STAMPS)/synth.$(synth_key)
+	@mkdir -p $(BUILD)/scan
+	rm -f $(STAMPS)/scan.*
+	NETLIST=$(SYNTH_NETLIST) OUTPUT=$(SCAN_ODB) $(openroad_run) $(FLOW_DIR)/scan.tcl | tee $(LOGS)/scan.log
+	touch $@
+
+# FLOORPLAN, PINS, GRID
+$(STAMPS)/floorplan.$(floorplan_key): $(STAMPS)/scan.$(scan_key)
+	@mkdir -p $(BUILD)/floorplan
+	rm -f $(STAMPS)/floorplan.*
+	INPUT=$(SCAN_ODB) OUTPUT=$(FLOORPLAN_ODB) PLAN=$(BUILD)/floorplan/plan.json \
+	    $(python_run) $(FLOW_DIR)/floorplan.py | tee $(LOGS)/floorplan.log
+	touch $@
+
+$(STAMPS)/pins.$(pins_key): $(STAMPS)/floorplan.$(floorplan_key)
+	rm -f $(STAMPS)/pins.*
+	INPUT=$(FLOORPLAN_ODB) OUTPUT=$(PINS_ODB) PLAN=$(BUILD)/floorplan/plan.json \
+	    $(python_run) $(FLOW_DIR)/pins.py | tee $(LOGS)/pins.log
+	touch $@
+
+$(STAMPS)/grid.$(grid_key): $(STAMPS)/pins.$(pins_key)
+	rm -f $(STAMPS)/grid.*
+	INPUT=$(PINS_ODB) OUTPUT=$(GRID_ODB) $(openroad_run) $(FLOW_DIR)/grid.tcl | tee $(LOGS)/grid.log
+	touch $@
+
+# PLACEMENT
+$(STAMPS)/global.$(global_key): $(STAMPS)/grid.$(grid_key)
+	@mkdir -p $(BUILD)/place $(BUILD)/reports
+	rm -f $(STAMPS)/global.*
+	INPUT=$(GRID_ODB) OUTPUT=$(GLOBAL_ODB) $(openroad_run) $(FLOW_DIR)/global_place.tcl | tee $(LOGS)/global_place.log
+	touch $@
+
+$(STAMPS)/stitch.$(stitch_key): $(STAMPS)/global.$(global_key)
+	rm -f $(STAMPS)/stitch.*
+	INPUT=$(GLOBAL_ODB) OUTPUT=$(STITCH_ODB) CHAINS=$(BUILD)/reports/scan_chains.txt \
+	    $(python_run) $(FLOW_DIR)/scan_stitch.py | tee $(LOGS)/scan_stitch.log
+	touch $@
+
+$(STAMPS)/repair.$(repair_key): $(STAMPS)/stitch.$(stitch_key)
+	rm -f $(STAMPS)/repair.*
+	INPUT=$(STITCH_ODB) OUTPUT=$(REPAIR_ODB) $(openroad_run) $(FLOW_DIR)/repair.tcl | tee $(LOGS)/repair.log
+	touch $@
+
+$(STAMPS)/detail.$(detail_key): $(STAMPS)/repair.$(repair_key)
+	rm -f $(STAMPS)/detail.*
+	INPUT=$(REPAIR_ODB) OUTPUT=$(PLACED_ODB) $(openroad_run) $(FLOW_DIR)/detail_place.tcl | tee $(LOGS)/detail_place.log
+	INPUT=$(PLACED_ODB) $(openroad_run) $(FLOW_DIR)/report_place.tcl | tee $(BUILD)/reports/place_timing.txt
+	INPUT=$(PLACED_ODB) PLAN=$(BUILD)/floorplan/plan.json \
+	    $(python_run) $(FLOW_DIR)/report_channels.py | tee $(BUILD)/reports/channels.txt
+	touch $@
+
+# CHECKS
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
+
+check-floorplan: place
+	$(python_run) scripts/check_floorplan.py --settings $(FLOW_DIR)/settings.mk --netlist $(SCAN_ODB) \
+	    --placed $(PLACED_ODB) --limits signoff/koror_tsm.limits.toml
+
+# The floorplan check must reject a placed design whose macro 2 is mirrored like row 1.
+check-floorplan-fault: place
+	@mkdir -p $(BUILD)/fault
+	printf '%s\n' 'read_db $(PLACED_ODB)' \
+	    'foreach inst [[ord::get_db_block] getInsts] {' \
+	    '    if {[string match {g_slice?\[2?\]*} [$$inst getName]] && [[$$inst getMaster] isBlock]} { $$inst setPlacementStatus PLACED; $$inst setOrient MX; $$inst setPlacementStatus FIRM }' \
+	    '}' 'write_db $(BUILD)/fault/mirrored_macro.odb' > $(BUILD)/fault/mirror_macro.tcl
+	$(OPENROAD) -exit -no_init $(BUILD)/fault/mirror_macro.tcl > $(BUILD)/fault/mirror_macro.log
+	! $(python_run) scripts/check_floorplan.py --settings $(FLOW_DIR)/settings.mk --netlist $(SCAN_ODB) \
+	    --placed $(BUILD)/fault/mirrored_macro.odb --limits signoff/koror_tsm.limits.toml > $(BUILD)/fault/check_floorplan.log 2>&1
+	grep "^FAIL macro 2 " $(BUILD)/fault/check_floorplan.log
+
+ci-flow: early check-floorplan
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) ci-flow
+
+clean-flow:
+	rm -rf $(BUILD)/stamps

@@ -1,0 +1,16 @@
+read_db $::env(INPUT)
+source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/timing.tcl
+set_thread_count $::env(THREADS)
+
+# CONSTRAINT CHECK
+check_constraints 1
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+write_db $::env(OUTPUT)

@@ -1,0 +1,141 @@
+import json
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+sys.path.insert(0, os.environ["FLOW_DIR"])
+import settings
+
+tech_view = Tech()
+design = Design(tech_view)
+design.readDb(settings.text("INPUT"))
+block = design.getBlock()
+tech = design.getTech().getDB().getTech()
+units = block.getDbUnitsPerMicron()
+with open(settings.text("PLAN")) as handle:
+    plan = json.load(handle)
+die = block.getDieArea()
+terms = {term.getName(): term for term in block.getBTerms()}
+
+
+def bit(name, index):
+    return f"{name}[{index}]"
+
+
+def take(names):
+    missing = [name for name in names if name not in terms]
+    if missing:
+        raise SystemExit(f"ports missing from the netlist: {missing[:8]}")
+    return [terms.pop(name) for name in names]
+
+
+# EDGES
+# West: each track's channel pins together, state and restore bits side by side, tracks
+# in order from south to north. East: the merged stream. North: AXI4-Lite, sync, interrupt.
+# South: clocks, resets, test controls and scan.
+west = []
+for track in range(16):
+    names = [bit("ch_byte", 8 * track + index) for index in range(8)]
+    names += [bit("ch_byte_valid", track), bit("ch_resync", track), bit("ch_dropout", track)]
+    for index in range(32):
+        names += [bit("ch_state", 32 * track + index), bit("ch_restore_state", 32 * track + index)]
+    names.append(bit("ch_restore_valid", track))
+    west.append(take(names))
+
+east = take([bit("m_data", index) for index in range(32)] + [bit("m_erasure", index) for index in range(4)]
+            + ["m_valid", "m_ready"])
+
+north_names = ["ds_sync", "irq"]
+for prefix, width in (("s_axi_awaddr", 8), ("s_axi_awvalid", 0), ("s_axi_awready", 0),
+                      ("s_axi_wdata", 32), ("s_axi_wstrb", 4), ("s_axi_wvalid", 0), ("s_axi_wready", 0),
+                      ("s_axi_bresp", 2), ("s_axi_bvalid", 0), ("s_axi_bready", 0),
+                      ("s_axi_araddr", 8), ("s_axi_arvalid", 0), ("s_axi_arready", 0),
+                      ("s_axi_rdata", 32), ("s_axi_rresp", 2), ("s_axi_rvalid", 0), ("s_axi_rready", 0)):
+    north_names += [bit(prefix, index) for index in range(width)] if width else [prefix]
+north = take(north_names)
+
+south_names = []
+for chain in range(8):
+    south_names += [bit("scan_in", chain), bit("scan_out", chain)]
+south_names += ["rst_n", "clk", "s_axi_aclk", "s_axi_aresetn", "test_mode", "scan_en"]
+for chain in range(8, 16):
+    south_names += [bit("scan_in", chain), bit("scan_out", chain)]
+south = take(south_names)
+
+if terms:
+    raise SystemExit(f"ports with no edge: {sorted(terms)[:8]}")
+
+
+# TRACKS
+def tracks(layer, vertical):
+    track_grid = block.findTrackGrid(layer)
+    return sorted(track_grid.getGridX() if vertical else track_grid.getGridY())
+
+
+def place_group(terms_in_order, layer, vertical, centre, low, high):
+    step = int(settings.number("PIN_TRACK_STEP")) * (2 if vertical else 1)
+    candidates = [value for value in tracks(layer, vertical) if low <= value <= high]
+    span = (len(terms_in_order) - 1) * step
+    if span >= len(candidates):
+        raise SystemExit(f"{len(terms_in_order)} pins do not fit between {low / units} and {high / units} um")
+    nearest = min(range(len(candidates)), key=lambda index: abs(candidates[index] - centre))
+    first = min(max(nearest - span // 2, 0), len(candidates) - 1 - span)
+    positions = [candidates[first + index * step] for index in range(len(terms_in_order))]
+    return positions
+
+
+def make_pin(term, layer, vertical, position, edge):
+    width = layer.getWidth()
+    depth = int(settings.number("PIN_DEPTH") * units)
+    half = width // 2
+    if edge == "west":
+        box = (die.xMin(), position - half, die.xMin() + depth, position + half)
+    elif edge == "east":
+        box = (die.xMax() - depth, position - half, die.xMax(), position + half)
+    elif edge == "south":
+        box = (position - half, die.yMin(), position + half, die.yMin() + depth)
+    else:
+        box = (position - half, die.yMax() - depth, position + half, die.yMax())
+    pin = odb.dbBPin_create(term)
+    odb.dbBox_create(pin, layer, *box)
+    pin.setPlacementStatus("FIRM")
+
+
+side_layer = tech.findLayer(settings.text("PIN_LAYER_SIDES"))
+end_layer = tech.findLayer(settings.text("PIN_LAYER_ENDS"))
+channel = {entry["name"]: entry for entry in plan["channels"]}
+
+
+def middle(name):
+    return int((channel[name]["y0"] + channel[name]["y1"]) / 2 * units)
+
+
+# WEST
+# Tracks 0 to 7 write through channel C1 and tracks 8 to 15 through C3, so each half of
+# the west pins is centred on its write channel. The halves may not overlap.
+lower = [term for group in west[:8] for term in group]
+upper = [term for group in west[8:] for term in group]
+split = (middle("C1") + middle("C3")) // 2
+lower_positions = place_group(lower, side_layer, False, middle("C1"), die.yMin(), split)
+upper_positions = place_group(upper, side_layer, False, middle("C3"), split, die.yMax())
+for term, position in zip(lower + upper, lower_positions + upper_positions):
+    make_pin(term, side_layer, False, position, "west")
+
+# EAST
+# The output stage sits at the east end of C2.
+for term, position in zip(east, place_group(east, side_layer, False, middle("C2"), die.yMin(), die.yMax())):
+    make_pin(term, side_layer, False, position, "east")
+
+# NORTH AND SOUTH
+# Both groups are centred on the gap between the macro columns.
+centre_x = int((plan["columns"][0] + plan["macro_width"] + plan["columns"][1]) / 2 * units)
+for terms_in_order, edge in ((north, "north"), (south, "south")):
+    positions = place_group(terms_in_order, end_layer, True, centre_x, die.xMin(), die.xMax())
+    for term, position in zip(terms_in_order, positions):
+        make_pin(term, end_layer, True, position, edge)
+
+design.writeDb(settings.text("OUTPUT"))
+print(f"pins: {sum(len(group) for group in west)} west, {len(east)} east, {len(north)} north, {len(south)} south")

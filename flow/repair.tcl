@@ -1,0 +1,31 @@
+read_db $::env(INPUT)
+global_connect
+source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/timing.tcl
+set_thread_count $::env(THREADS)
+check_constraints 0
+
+# Scan enable and scan inputs change only at the 20 MHz shift rate, so at the core clock
+# only their hold is repaired here.
+set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
+estimate_parasitics -placement
+
+# PORTS AND TIES
+# buffer_ports passes over inputs held by case analysis. The scan inputs switch in shift
+# mode, so they are released first.
+unset_case_analysis [get_ports {scan_in[*]}]
+buffer_ports -inputs -buffer_cell sky130_fd_sc_hd__buf_2
+buffer_ports -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/HI
+
+# ELECTRICAL AND SETUP REPAIR
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+global_connect
+write_db $::env(OUTPUT)

@@ -1,0 +1,448 @@
+import argparse
+import math
+import os
+import re
+import sys
+import tomllib
+
+import odb
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--settings", required=True)
+parser.add_argument("--netlist", required=True, help="database entering placement, after scan replacement")
+parser.add_argument("--placed", required=True)
+parser.add_argument("--limits", required=True)
+arguments = parser.parse_args()
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print("FAIL " + message)
+
+
+def passed(message):
+    print("ok   " + message)
+
+
+# SETTINGS
+# Plain make assignments, with line continuations and references to other settings or to
+# the environment.
+def read_settings(path):
+    values = {}
+    text = open(path).read().replace("\\\n", " ")
+    for line in text.splitlines():
+        line = line.split("#")[0].strip()
+        if not line:
+            continue
+        found = re.fullmatch(r"([A-Z_]+)\s*=\s*(.*)", line)
+        if not found:
+            raise SystemExit(f"unparsed line in {path}: {line}")
+        value = re.sub(r"\$\((\w+)\)", lambda match: values.get(match.group(1), os.environ.get(match.group(1), "")),
+                       found.group(2))
+        values[found.group(1)] = " ".join(value.split())
+    return values
+
+
+settings = read_settings(arguments.settings)
+with open(arguments.limits, "rb") as handle:
+    limits = tomllib.load(handle)
+
+
+def number(name):
+    return float(settings[name])
+
+
+def load(path):
+    if not os.path.exists(path):
+        raise SystemExit(f"missing database {path}")
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    return db, db.getChip().getBlock()
+
+
+netlist_db, netlist = load(arguments.netlist)
+placed_db, placed = load(arguments.placed)
+units = placed.getDbUnitsPerMicron()
+grid = number("MANUFACTURING_GRID")
+sram = settings["SRAM_NAME"]
+
+
+def box_um(box):
+    return [box.xMin() / units, box.yMin() / units, box.xMax() / units, box.yMax() / units]
+
+
+def near(a, b, tolerance=0.001):
+    return abs(a - b) <= tolerance
+
+
+def area(master):
+    return master.getWidth() * master.getHeight() / units**2
+
+
+# UTILIZATION
+# The plan's definition: cell area of the netlist entering placement over the core area
+# less the macros.
+cell_area = sum(area(inst.getMaster()) for inst in netlist.getInsts() if not inst.getMaster().isBlock())
+macros = [inst for inst in placed.getInsts() if inst.getMaster().getName() == sram]
+die = box_um(placed.getDieArea())
+core = box_um(placed.getCoreArea())
+macro_area = sum(area(inst.getMaster()) for inst in macros)
+free = (core[2] - core[0]) * (core[3] - core[1]) - macro_area
+utilization = cell_area / free
+target = number("UTILIZATION")
+if target - 0.002 <= utilization <= target + 0.0001:
+    passed(f"utilization {utilization:.4f} of the free area, target {target}")
+else:
+    fail(f"utilization {utilization:.4f} of the free area, target {target}")
+
+# OUTLINE
+die_width = die[2] - die[0]
+die_height = die[3] - die[1]
+aspect = number("DIE_ASPECT")
+if near(die_height / die_width, aspect, 0.0005) and die_height > die_width:
+    passed(f"die {die_width:.2f} x {die_height:.2f} um, {die_height / die_width:.4f}")
+else:
+    fail(f"die {die_width:.2f} x {die_height:.2f} um is not {aspect} taller than wide")
+margins = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
+margin = number("CORE_MARGIN")
+if all(margin - 0.001 <= value <= margin + 2.72 for value in margins):
+    passed("core margins " + ", ".join(f"{value:.2f}" for value in margins) + " um")
+else:
+    fail("core margins " + ", ".join(f"{value:.2f}" for value in margins) + f" um, planned {margin}")
+
+# MACROS
+# Macro m sits in row m / 2 + 1, west column for even m. Rows 1 and 3 are mirrored.
+numbered = {}
+for inst in macros:
+    found = re.search(r"g_slice\\?\[(\d+)\\?\]", inst.getName())
+    if found:
+        numbered[int(found.group(1))] = inst
+if sorted(numbered) != list(range(8)) or len(macros) != 8:
+    fail(f"expected macros 0 to 7 of {sram}, found {sorted(numbered)}")
+else:
+    macro_width = macros[0].getMaster().getWidth() / units
+    macro_height = macros[0].getMaster().getHeight() / units
+    boxes = {number_: box_um(inst.getBBox()) for number_, inst in numbered.items()}
+    for number_, inst in sorted(numbered.items()):
+        orient = "MX" if number_ // 2 in (0, 2) else "R0"
+        box = boxes[number_]
+        problems = []
+        if inst.getOrient() != orient:
+            problems.append(f"orientation {inst.getOrient()}, planned {orient}")
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+            problems.append(f"status {inst.getPlacementStatus()}")
+        if any(abs(value / grid - round(value / grid)) > 1e-6 for value in box):
+            problems.append("off the manufacturing grid")
+        if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
+            problems.append("outside the core")
+        row_mate = boxes[number_ ^ 1]
+        if not near(box[1], row_mate[1]):
+            problems.append(f"row bottom {box[1]} differs from macro {number_ ^ 1}")
+        if number_ >= 2 and box[1] <= boxes[number_ - 2][3]:
+            problems.append("not above the row below")
+        column = boxes[number_ % 2]
+        if not near(box[0], column[0]):
+            problems.append("out of its column")
+        if problems:
+            fail(f"macro {number_} ({inst.getName()}): " + ", ".join(problems))
+        else:
+            passed(f"macro {number_} at ({box[0]:.3f}, {box[1]:.3f}) {inst.getOrient()}")
+
+    # COLUMNS AND WEST STRIP
+    west_x = boxes[0][0]
+    east_x = boxes[1][0]
+    strip = west_x - core[0]
+    centre_gap = east_x - west_x - macro_width
+    east_gap = core[2] - east_x - macro_width
+    strip_min = number("WEST_STRIP_MIN")
+    inside = core[2] - core[0] - 2 * macro_width - number("CENTRE_GAP") - number("EAST_GAP") >= strip_min
+    planned_east_gap = number("EAST_GAP") if inside else 0.0
+    if not near(centre_gap, number("CENTRE_GAP"), grid):
+        fail(f"centre gap {centre_gap:.3f} um, planned {settings['CENTRE_GAP']}")
+    elif not near(east_gap, planned_east_gap, grid):
+        fail(f"east gap {east_gap:.3f} um inside the core, planned {planned_east_gap}")
+    elif strip < strip_min:
+        fail(f"west strip {strip:.3f} um, at least {strip_min} planned")
+    else:
+        passed(f"west strip {strip:.3f} um, centre gap {centre_gap:.3f} um, east gap {east_gap:.3f} um in the core")
+
+    # CHANNELS
+    # Channel heights follow the planned proportions, each within one step of the row grid.
+    nominal = [float(value) for value in settings["CHANNEL_HEIGHTS"].split()]
+    scale = (core[3] - core[1] - 4 * macro_height) / sum(nominal)
+    edges = [core[1]] + [value for row in range(4) for value in (boxes[2 * row][1], boxes[2 * row][3])] + [core[3]]
+    for index in range(5):
+        height = edges[2 * index + 1] - edges[2 * index]
+        planned = nominal[index] * scale
+        if abs(height - planned) <= number("MACRO_ROW_GRID"):
+            passed(f"channel C{index} {height:.2f} um, planned {planned:.2f}")
+        else:
+            fail(f"channel C{index} {height:.2f} um, planned {planned:.2f}")
+
+    # KEEP-OUTS
+    # Placement blockages cover the centre gap, and the east gap where it lies in the core,
+    # beside every macro row. No cell lies in a gap or in a macro halo.
+    blockages = [box_um(blockage.getBBox()) for blockage in placed.getBlockages() if not blockage.isSoft()]
+    halo = number("MACRO_HALO")
+    for row in range(4):
+        wanted = [("centre", west_x + macro_width, east_x)]
+        if inside:
+            wanted.append(("east", east_x + macro_width, core[2]))
+        for side, x0, x1 in wanted:
+            y0 = boxes[2 * row][1]
+            y1 = boxes[2 * row][3]
+            covered = any(b[0] <= x0 + grid and b[2] >= x1 - grid and b[1] <= y0 + grid and b[3] >= y1 - grid
+                          for b in blockages)
+            if not covered:
+                fail(f"{side} gap of macro row {row + 1} has no placement blockage")
+    keep_outs = blockages + [[b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo] for b in boxes.values()]
+    intruders = []
+    for inst in placed.getInsts():
+        if inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        b = box_um(inst.getBBox())
+        for k in keep_outs:
+            if b[0] < k[2] - 1e-6 and b[2] > k[0] + 1e-6 and b[1] < k[3] - 1e-6 and b[3] > k[1] + 1e-6:
+                intruders.append(inst.getName())
+                break
+    if intruders:
+        fail(f"{len(intruders)} cells in a keep-out, such as {intruders[0]}")
+    else:
+        passed(f"{len(blockages)} placement blockages, no cell in a gap or a macro halo")
+
+# PIN SIDES
+# West: read channels and state return, in track order from south to north. East: the
+# merged stream. North: AXI4-Lite, sync and interrupt. South: clocks, resets, scan.
+widths = {"ch_byte": 8, "ch_byte_valid": 1, "ch_resync": 1, "ch_dropout": 1, "ch_state": 32,
+          "ch_restore_state": 32, "ch_restore_valid": 1}
+
+
+def side_of(name):
+    if name.startswith("ch_"):
+        return "west"
+    if name.startswith("m_"):
+        return "east"
+    if name in ("s_axi_aclk", "s_axi_aresetn"):
+        return "south"
+    if name.startswith("s_axi_") or name in ("ds_sync", "irq"):
+        return "north"
+    return "south"
+
+
+layers = {"west": settings["PIN_LAYER_SIDES"], "east": settings["PIN_LAYER_SIDES"],
+          "north": settings["PIN_LAYER_ENDS"], "south": settings["PIN_LAYER_ENDS"]}
+wrong = []
+west = []
+counts = {"west": 0, "east": 0, "north": 0, "south": 0}
+for term in placed.getBTerms():
+    if term.getSigType() in ("POWER", "GROUND"):
+        continue
+    name = term.getName()
+    side = side_of(name)
+    pins = list(term.getBPins())
+    if len(pins) != 1:
+        wrong.append(f"{name} has {len(pins)} pins")
+        continue
+    shapes = list(pins[0].getBoxes())
+    b = box_um(pins[0].getBBox())
+    touches = {"west": near(b[0], die[0]), "east": near(b[2], die[2]),
+               "south": near(b[1], die[1]), "north": near(b[3], die[3])}
+    if not touches[side] or sum(touches.values()) != 1:
+        wrong.append(f"{name} is not on the {side} edge alone")
+    if any(shape.getTechLayer().getName() != layers[side] for shape in shapes):
+        wrong.append(f"{name} is not on {layers[side]}")
+    counts[side] += 1
+    if side == "west":
+        found = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+        west.append(((b[1] + b[3]) / 2, int(found.group(2)) // widths[found.group(1)], name))
+west.sort()
+for (y_low, track_low, name_low), (y_high, track_high, name_high) in zip(west, west[1:]):
+    if track_high < track_low:
+        wrong.append(f"{name_high} of track {track_high} lies north of {name_low} of track {track_low}")
+        break
+if wrong:
+    for message in wrong[:10]:
+        fail(message)
+    if len(wrong) > 10:
+        fail(f"{len(wrong) - 10} more pin faults")
+else:
+    passed("pins on their edges: " + ", ".join(f"{count} {side}" for side, count in counts.items())
+           + ", west pins in track order")
+
+# ROUTING LAYERS
+# Signals up to the specification's top layer, the supply grid on its own top layer.
+tech = placed_db.getTech()
+routing = limits.get("routing", {})
+
+
+def level(name):
+    layer = tech.findLayer(name)
+    if layer is None:
+        raise SystemExit(f"no layer {name}")
+    return layer.getRoutingLevel()
+
+
+layer_faults = []
+if settings["MAX_ROUTING_LAYER"] != routing.get("top_layer"):
+    layer_faults.append(f"MAX_ROUTING_LAYER {settings['MAX_ROUTING_LAYER']}, limit {routing.get('top_layer')}")
+if settings["SUPPLY_LAYER"] != routing.get("top_supply_layer"):
+    layer_faults.append(f"SUPPLY_LAYER {settings['SUPPLY_LAYER']}, limit {routing.get('top_supply_layer')}")
+if level(settings["MIN_CLOCK_LAYER"]) > level(settings["MAX_ROUTING_LAYER"]):
+    layer_faults.append("the clock layers lie above the top signal layer")
+for name in (settings["PIN_LAYER_SIDES"], settings["PIN_LAYER_ENDS"]):
+    if level(name) > level(settings["MAX_ROUTING_LAYER"]):
+        layer_faults.append(f"pin layer {name} lies above the top signal layer")
+grid_layers = {settings["RAIL_LAYER"], settings["STRAP_LAYER_VERTICAL"], settings["STRAP_LAYER_HORIZONTAL"]}
+if max(level(name) for name in grid_layers) != level(settings["SUPPLY_LAYER"]):
+    layer_faults.append("the grid does not end on the supply layer")
+for net in placed.getNets():
+    top = level(settings["SUPPLY_LAYER"]) if net.isSpecial() else level(settings["MAX_ROUTING_LAYER"])
+    for swire in net.getSWires():
+        for shape in swire.getWires():
+            layer = shape.getTechLayer() if not shape.isVia() else None
+            if layer is not None and layer.getRoutingLevel() > top:
+                layer_faults.append(f"{net.getName()} has a shape on {layer.getName()}")
+                break
+    wire = net.getWire()
+    if wire is not None and not net.isSpecial():
+        layer_faults.append(f"{net.getName()} is routed already")
+if layer_faults:
+    for message in sorted(set(layer_faults))[:10]:
+        fail(message)
+else:
+    passed(f"signals on {settings['MIN_ROUTING_LAYER']} to {settings['MAX_ROUTING_LAYER']}, "
+           f"grid on {', '.join(sorted(grid_layers))}")
+
+
+# SCAN CHAINS
+# Each chain runs from scan_in[i] through the scan inputs of its flops, buffers allowed
+# between them, to an AND with test_mode that drives scan_out[i]. Chain 15 holds the
+# s_axi_aclk flops and the others the clk flops. No chain ends on a synchronizer's first
+# stage.
+def is_scan_flop(inst):
+    names = {mterm.getName() for mterm in inst.getMaster().getMTerms()}
+    return {"SCD", "SCE", "CLK", "Q"} <= names and "GCLK" not in names
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def single_input(inst):
+    inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None]
+    return inputs[0] if len(inputs) == 1 else None
+
+
+def clock_port(net):
+    for _ in range(64):
+        terms = list(net.getBTerms())
+        if terms:
+            return terms[0].getName()
+        source = driver(net)
+        if source is None:
+            return None
+        inputs = [iterm for iterm in source.getInst().getITerms()
+                  if iterm.isInputSignal() and iterm.getNet() is not None
+                  and iterm.getMTerm().getName() in ("CLK", "A")]
+        if len(inputs) != 1:
+            return None
+        net = inputs[0].getNet()
+    return None
+
+
+def is_buffer(inst):
+    return single_input(inst) is not None and re.search(
+        r"__(buf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*)_\d+$", inst.getMaster().getName())
+
+
+def follow(net):
+    # The one scan flop, or the gate that ends the chain, reached from a net through any
+    # tree of buffers.
+    found = []
+    pending = [net]
+    visited = set()
+    while pending:
+        current = pending.pop()
+        if current.getName() in visited:
+            continue
+        visited.add(current.getName())
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            pin = iterm.getMTerm().getName()
+            if pin == "SCD" and is_scan_flop(inst):
+                found.append(("flop", inst))
+            elif pin == "A" and inst.getMaster().getName() == settings["SCAN_GATE_CELL"] \
+                    and inst.getName().startswith("scan_out_gate"):
+                found.append(("gate", inst))
+            elif is_buffer(inst):
+                pending += [out.getNet() for out in inst.getITerms() if out.isOutputSignal() and out.getNet()]
+    return found[0] if len(found) == 1 else ("broken", None)
+
+
+scan_flops = {inst.getName(): inst for inst in placed.getInsts() if is_scan_flop(inst)}
+reset_nets = set()
+for name in ("rst_n", "s_axi_aresetn"):
+    term = placed.findBTerm(name)
+    if term is not None and term.getNet() is not None:
+        reset_nets.add(term.getNet().getName())
+chains = int(number("SCAN_CHAINS"))
+axi_chain = int(number("SCAN_CHAIN_AXI"))
+seen = set()
+chain_faults = []
+lengths = []
+test_mode = placed.findBTerm("test_mode").getNet()
+for chain in range(chains):
+    start = placed.findBTerm(f"scan_in[{chain}]")
+    if start is None or start.getNet() is None:
+        chain_faults.append(f"chain {chain} has no scan_in net")
+        continue
+    domain = "s_axi_aclk" if chain == axi_chain else "clk"
+    kind, inst = follow(start.getNet())
+    last = None
+    length = 0
+    while kind == "flop":
+        if inst.getName() in seen:
+            chain_faults.append(f"chain {chain} reaches {inst.getName()} a second time")
+            break
+        seen.add(inst.getName())
+        length += 1
+        port = clock_port(inst.findITerm("CLK").getNet())
+        if port != domain:
+            chain_faults.append(f"chain {chain} holds {inst.getName()} clocked from {port}")
+        last = inst
+        kind, inst = follow(inst.findITerm("Q").getNet())
+    if kind != "gate":
+        chain_faults.append(f"chain {chain} breaks after {length} flops")
+        continue
+    out_net = inst.findITerm("X").getNet()
+    end = placed.findBTerm(f"scan_out[{chain}]")
+    if inst.findITerm("B").getNet() != test_mode:
+        chain_faults.append(f"chain {chain} ends in a gate that test_mode does not hold")
+    if end is None or out_net is None or end.getNet() != out_net:
+        chain_faults.append(f"chain {chain} does not reach scan_out[{chain}]")
+    data = last.findITerm("D").getNet() if last is not None else None
+    if data is not None and data.getName() in reset_nets:
+        chain_faults.append(f"chain {chain} ends on synchronizer stage {last.getName()}")
+    lengths.append(length)
+missing = sorted(set(scan_flops) - seen)
+if missing:
+    chain_faults.append(f"{len(missing)} scan flops are in no chain, such as {missing[0]}")
+plain = [inst.getName() for inst in placed.getInsts()
+         if inst.getMaster().getName().startswith("sky130_fd_sc_hd__df")]
+if plain:
+    chain_faults.append(f"{len(plain)} flops are not scan flops, such as {plain[0]}")
+if chain_faults:
+    for message in chain_faults[:10]:
+        fail(message)
+else:
+    passed(f"{chains} chains hold all {len(seen)} scan flops, lengths {min(lengths)} to {max(lengths)}")
+
+print(f"{len(failures)} failed" if failures else "floorplan check passed")
+sys.exit(1 if failures else 0)
