@@ -15,7 +15,7 @@ OPENROAD ?= openroad
 
 export TMPDIR = /tmp
 export FLOW_DIR BUILD KIT_DIR PLATFORM_DIR CELL_LIB_DIR SRAM_NAME SLOW_CORNER FAST_CORNER
-export CLOCK_PERIOD_PS ABC_DRIVER ABC_LOAD_FF DONT_USE SYNTH_DONT_USE
+export CLOCK_PERIOD_PS ABC_DRIVER ABC_LOAD_FF DONT_USE SYNTH_DONT_USE SYNTH_DELAY_UNITS FRAG_ENTRIES
 export SCAN_CHAINS SCAN_CHAIN_AXI SCAN_GATE_CELL
 export UTILIZATION DIE_ASPECT CORE_MARGIN WEST_STRIP_MIN CENTRE_GAP EAST_GAP CHANNEL_HEIGHTS
 export MACRO_ROW_OFFSET MACRO_ROW_GRID MACRO_HALO MANUFACTURING_GRID PLACE_SITE
@@ -48,7 +48,7 @@ STAMPS = $(BUILD)/stamps
 kit_key := $(call key,kit,$(FLOW_DIR)/kit_views.py,$(call settings_of,SRAM_DIR SRAM_NAME))
 synth_key := $(call key,$(kit_key),$(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc_delay.script,\
     $(call settings_of,DESIGN_TOP RTL_FILES RTL_INCLUDES RTL_DEFINES SLOW_CORNER CLOCK_PERIOD_PS ABC_DRIVER \
-    ABC_LOAD_FF DONT_USE SYNTH_DONT_USE))
+    ABC_LOAD_FF DONT_USE SYNTH_DONT_USE SYNTH_DELAY_UNITS FRAG_ENTRIES))
 scan_key := $(call key,$(synth_key),$(FLOW_DIR)/scan.tcl $(FLOW_DIR)/libraries.tcl,$(call settings_of,FAST_CORNER DONT_USE))
 floorplan_key := $(call key,$(scan_key),$(FLOW_DIR)/floorplan.py $(FLOW_DIR)/settings.py,\
     $(call settings_of,UTILIZATION DIE_ASPECT CORE_MARGIN WEST_STRIP_MIN CENTRE_GAP EAST_GAP CHANNEL_HEIGHTS \
@@ -81,7 +81,7 @@ openroad_run = $(OPENROAD) -exit -no_init -threads $(THREADS)
 python_run = $(OPENROAD) -python -exit
 
 .PHONY: kit synth scan floorplan pins grid place global stitch repair detail early check-floorplan \
-    check-floorplan-fault ci-flow ci clean-flow
+    check-floorplan-fault ci-function ci-flow ci-checks clean-flow
 
 kit: $(STAMPS)/kit.$(kit_key)
 synth: $(STAMPS)/synth.$(synth_key)
@@ -94,6 +94,8 @@ stitch: $(STAMPS)/stitch.$(stitch_key)
 repair: $(STAMPS)/repair.$(repair_key)
 detail: $(STAMPS)/detail.$(detail_key)
 place: detail
+
+include scripts/checks.mk
 
 # KIT VIEWS
 $(STAMPS)/kit.$(kit_key):
@@ -184,11 +186,18 @@ check-floorplan-fault: place
 	    --placed $(BUILD)/fault/mirrored_macro.odb --limits signoff/koror_tsm.limits.toml > $(BUILD)/fault/check_floorplan.log 2>&1
 	grep "^FAIL macro 2 " $(BUILD)/fault/check_floorplan.log
 
-ci-flow: early check-floorplan
+# CONTINUOUS INTEGRATION
+# Each target is one step of .ci/run, which counts them.
+CI_OUT = build/signoff/ci
 
-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
-	$(MAKE) ci-flow
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j 8
+
+ci-flow: early check-floorplan check-floorplan-fault
+
+ci-checks: place
+	$(MAKE) four-state-rtl four-state-fault
+	$(MAKE) four-state-netlist scan-shift scan-shift-fault CHECK_NETLIST=$(PLACED_ODB)
 
 clean-flow:
 	rm -rf $(BUILD)/stamps

@@ -24,14 +24,17 @@ Scan test
 - ``test_mode`` is static during test. It bypasses both reset synchronizers and lets the chain
   ends through to ``scan_out``. In function mode ``scan_out`` is 0.
 - ``scan_en`` selects shift in every scan flop and opens every clock gate.
+- In function mode the SoC holds ``scan_en``, ``test_mode`` and ``scan_in`` low. The
+  function-mode constraints time no path from ``scan_in``.
 
 Resets
 ------
 
 - ``rst_n`` resets the core and ``s_axi_aresetn`` the AXI4-Lite interface. Both are active low,
-  asynchronous to the clocks at the pins, and synchronized inside by three plain flip-flops.
-- Hold each reset low for at least four cycles of its clock. A reset takes effect three rising
-  edges after it is sampled low and ends three rising edges after it is sampled high.
+  asynchronous to the clocks at the pins, and synchronized inside by two plain flip-flops
+  followed by two delay flops.
+- Hold each reset low for at least five cycles of its clock. A reset takes effect four rising
+  edges after it is sampled low and ends four rising edges after it is sampled high.
 - Either reset may be applied alone. An AXI4-Lite reset keeps the registers. A core reset clears
   them, and the AXI4-Lite port refuses transfers until it ends.
 

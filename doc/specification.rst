@@ -259,10 +259,10 @@ interface description.
 Resets
 ------
 
-Each raw reset goes only into its own synchronizer of three plain flip-flops, with no
-asynchronous clear, so both assertion and release are synchronous to that domain's clock.
-``test_mode`` bypasses the synchronizer. Every other flop takes the synchronizer output as a
-synchronous reset. A clock gate's enable includes the reset, so that gated registers are reset
+Each raw reset goes only into its own synchronizer of two plain flip-flops, with no
+asynchronous clear, so both assertion and release are synchronous to that domain's clock. Two
+more flops delay the synchronized reset before it reaches the domain, and ``test_mode``
+bypasses all four. Every other flop takes the delayed reset as a synchronous reset. A clock gate's enable includes the reset, so that gated registers are reset
 too.
 
 - Core reset (``rst_n``) alone: the front ends, tables, deskew, merge, stream and registers
@@ -273,14 +273,14 @@ too.
 - AXI4-Lite reset (``s_axi_aresetn``) alone: the interface drops the transaction in flight and
   returns to idle. The registers keep their values, and the core is not disturbed.
 
-A reset takes effect on the third rising edge of its clock after the raw reset is sampled
-low. Each domain leaves reset on the third rising edge of its clock after its raw reset is
+A reset takes effect on the fourth rising edge of its clock after the raw reset is sampled
+low. Each domain leaves reset on the fourth rising edge of its clock after its raw reset is
 sampled high, and the first access after that edge is served.
 
 The AXI4-Lite ready outputs are registers. A core reset can begin at the ``clk`` edge in the
-middle of an ``s_axi_aclk`` cycle, so the interface reads the first two stages of the core
-synchronizer and raises a ready only when no core reset can begin in the next ``s_axi_aclk``
-cycle. This is why the synchronizers have three stages.
+middle of an ``s_axi_aclk`` cycle, so the interface reads the core synchronizer's output and
+the first delay flop, and raises a ready only when no core reset can begin in the next
+``s_axi_aclk`` cycle. This is why the synchronized reset is delayed by two flops.
 
 Clocking, scan and clock gating
 -------------------------------
@@ -292,6 +292,90 @@ Clocking, scan and clock gating
   ``sky130_fd_sc_hd__sdlclkp``, whose test enable is ``scan_en``.
 - Every flop is a scan flop, in 16 chains stitched by placement. ``s_axi_aclk`` flops have a
   chain of their own. In function mode ``scan_out`` is held at 0 by ``test_mode``.
+
+Floorplan
+---------
+
+Utilization is the standard-cell area of the netlist entering placement, after scan
+replacement and before taps, the clock tree and repair, over the core area less the macro
+area. The outline is set from that measured area at 44%, as a 3:2 die, taller than wide, with
+a core margin of about 20 um. The eight macros take 8 x 683.1 x 416.54 = 2,276,308 um2.
+
+The macros stand unrotated in two columns of four, rows counted from the south, macro m in row
+m/2 + 1 and in the west column for even m. Rows 1 and 3 are mirrored (MX), so the write
+channels C1 and C3 face the ``din0`` edges and the read channels C0, C2 and C4 face the
+``dout1`` edges. Across the core, from the west: the west strip, the west column, a centre gap
+of 14 um, the east column and an east gap of 20 um. The strip takes the rest of the width and
+must keep at least 40 um. The centre and east gaps are routing channels under placement
+blockage.
+
+The channel heights keep the plan's proportions (C0 35, C1 170, C2 72, C3 170, C4 65 um) and
+grow with the core height. Each macro's top edge lies 0.8 um above a multiple of 6.9 um.
+
+.. list-table:: Outline at ``FRAG_ENTRIES`` = 2 (flow run in runs/)
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - cell area entering placement
+     - 445,803 um2
+   * - free area at 44%
+     - 1,013,188 um2
+   * - core
+     - 1,475.22 x 2,230.40 um
+   * - die
+     - 1,515.46 x 2,273.19 um
+   * - west strip
+     - 75.02 um
+   * - channel heights C0 to C4
+     - 38.6, 190.7, 73.4, 190.7, 71.0 um
+
+The core is wider than the 1,440 um that the two columns need with a 40 um strip, so the east
+gap stays inside the core. The outline is fixed again at RTL freeze from the frozen netlist.
+
+The west strip takes the channel pins and holds each track's ``tsm_state_store`` beside its
+pins, so the restore path never leaves the strip. Track pins run south to north in track
+order. Only the byte lane and the serial frequency link travel from the strip to a front end.
+
+Power: met1 rails, met4 straps in the channels, met5 straps over the whole block, joined to
+the SRAM ``vccd1`` and ``vssd1`` rings on met4. The chip's met5 continues from the ends of the
+met5 straps on the west and east edges, the only feed points of the IR analysis. Each SRAM is
+taken at 6 mW, and the limit is 3% per rail.
+
+Timing budgets
+--------------
+
+Core paths are timed at 12.0 ns with 0.36 ns of setup and 0.05 ns of hold uncertainty and 5%
+on-chip variation, at ss_100C_1v60 for setup and ff_n40C_1v95 for hold. The SRAM has a
+typical view only and carries a 10% derate, so its margins are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - how it is met
+   * - ``ch_`` input to its register
+     - 12 - 5.4 - 0.36 = 6.24 ns
+     - input register in the west strip, no logic before it
+   * - register to ``ch_restore_*``
+     - 12 - 6.0 - 0.36 = 5.64 ns
+     - output register beside the pin
+   * - ``m_ready`` to the output register, register to ``m_``
+     - 12 - 4.2 - 0.36 = 7.44 ns
+     - one mux at the east end of C2
+   * - ``ds_sync`` to its register
+     - 6.24 ns
+     - input register in the deskew unit
+   * - lead register to the write grant (stall)
+     - one cycle, up to about 2.4 mm of wire
+     - registered lead, OR of 16, grant
+   * - SRAM ``dout1`` to the capture register
+     - about half a cycle
+     - capture register beside the macro
+   * - AXI4-Lite to the interface registers
+     - 24 - 9.6 - 0.36 = 14.04 ns
+     - interface registers at the north edge
 
 Units and buses
 ---------------

@@ -10,6 +10,8 @@ FAST_CORNER = ff_n40C_1v95
 CLOCK_PERIOD_PS = 12000
 ABC_DRIVER = sky130_fd_sc_hd__buf_2
 ABC_LOAD_FF = 10
+SYNTH_DELAY_UNITS = tsm_gap_est* tsm_deskew*
+FRAG_ENTRIES =
 DONT_USE = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
 SYNTH_DONT_USE = sky130_fd_sc_hd__dfxbp_* sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__dfrtp_* \
     sky130_fd_sc_hd__dfrbp_* sky130_fd_sc_hd__dfstp_* sky130_fd_sc_hd__dfsbp_* sky130_fd_sc_hd__dfbbp_* \

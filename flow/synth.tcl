@@ -22,6 +22,11 @@ foreach dir $::env(RTL_INCLUDES) {
 foreach define $::env(RTL_DEFINES) {
     lappend slang_args -D$define
 }
+
+# A parameter value for the size sweep; empty keeps the RTL default
+if {[info exists ::env(FRAG_ENTRIES)] && $::env(FRAG_ENTRIES) ne ""} {
+    lappend slang_args -G FRAG_ENTRIES=$::env(FRAG_ENTRIES)
+}
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
@@ -31,8 +36,8 @@ hierarchy -check -top $top
 keep_hierarchy
 
 # COARSE AND FINE
-synth -top $top -flatten -noabc -booth -extra-map +/choices/kogge-stone.v -run :fine
-synth -top $top -flatten -noabc -booth -extra-map +/choices/kogge-stone.v -run fine:check
+synth -top $top -flatten -noabc -booth -extra-map +/choices/sklansky.v -run :fine
+synth -top $top -flatten -noabc -booth -extra-map +/choices/sklansky.v -run fine:check
 chformal -remove
 delete t:\$print
 opt -purge
@@ -46,13 +51,18 @@ dfflibmap -liberty $cell_lib {*}$dont_use
 opt
 setundef -zero
 
-# LOGIC MAPPING FOR DELAY
+# LOGIC MAPPING
+# The gap estimators' products and the deskew's reference arithmetic need the delay script.
+# Every other unit has several nanoseconds to spare before wires, so ABC's own script,
+# which recovers area under the same delay target, maps it.
 set constraints $out/abc.constr
 set handle [open $constraints w]
 puts $handle "set_driving_cell $::env(ABC_DRIVER)"
 puts $handle "set_load $::env(ABC_LOAD_FF)"
 close $handle
-abc -script $::env(FLOW_DIR)/abc_delay.script -liberty $cell_lib {*}$dont_use -constr $constraints -D $::env(CLOCK_PERIOD_PS)
+abc -script $::env(FLOW_DIR)/abc_delay.script -liberty $cell_lib {*}$dont_use -constr $constraints \
+    -D $::env(CLOCK_PERIOD_PS) {*}$::env(SYNTH_DELAY_UNITS)
+abc -liberty $cell_lib {*}$dont_use -constr $constraints -D $::env(CLOCK_PERIOD_PS)
 
 # CLEAN UP
 splitnets

@@ -368,21 +368,24 @@ def core_reset(model):
         stimulus.junk_byte(track, low + 24)
     stimulus.lone_resync(3, low + 15)
     stimulus.dropout(6, low + 10, 24)
-    # a resync driven with rst_n is restored before the reset acts, one a cycle later is not
+    # resyncs driven with rst_n and one cycle later are restored before the reset acts, one two
+    # cycles later is not
     stimulus.lone_resync(10, low)
     stimulus.lone_resync(12, low + 1)
+    stimulus.lone_resync(14, low + 2)
     stimulus.core_reset(low, high)
-    # inputs driven two cycles after the release are still sampled in reset and ignored
-    restart = high + 4
+    # inputs driven three cycles after the release are still sampled in reset and ignored
+    restart = high + tsm.RESET_EDGES
     ignored = [track for track in range(tsm.TRACKS) if track % 4 < 2]
     new_phases = [4 + track % 2 if track in ignored else (track // 4) % 4 for track in range(tsm.TRACKS)]
     for track in ignored:
-        stimulus.junk_byte(track, high + 2)
-    stimulus.lone_resync(2, high + 2)
-    stimulus.lone_resync(7, high + 3)
-    # a second core reset, driven in the middle of an s_axi_aclk cycle during set 1
+        stimulus.junk_byte(track, restart - 2)
+    stimulus.lone_resync(2, restart - 2)
+    stimulus.lone_resync(7, restart - 1)
+    # a second core reset during set 1, driven with a write so that it acts at the clk edge
+    # after the write is accepted
     second = restart + 2 * tsm.NOMINAL_INTERVAL + 1200
-    second += second % 2
+    second |= 1
     # the first cycle after the reset: a byte on tracks of phase 0, and ds_sync
     for track in range(tsm.TRACKS):
         stimulus.stream(track, restart + new_phases[track], 6, second - 3)
@@ -394,13 +397,12 @@ def core_reset(model):
     stimulus.read(restart + 40, tsm.REG_ROTATION, expect=0, label="rotation after core reset")
     stimulus.read(restart + 80, tsm.REG_IRQ_ENABLE, expect=0, label="enable done, then cleared by the reset")
 
-    # A write driven one cycle before this reset is accepted either at the next s_axi_aclk edge,
-    # and done before the reset acts, or at the one after, where the reset acts at the next clk
-    # edge and the write is lost.
-    stimulus.write(second - 1, tsm.REG_ROTATION, 9, flags=tsm.FLAG_CORE_RESET | tsm.FLAG_TIMED, label="write in flight")
+    # The write is accepted at the second s_axi_aclk edge after it is driven, unless the ready
+    # outputs hold it off, and the reset acts at the clk edge after that, so the write is lost.
+    stimulus.write(second, tsm.REG_ROTATION, 9, flags=tsm.FLAG_CORE_RESET | tsm.FLAG_TIMED, label="write in flight")
     stimulus.core_reset(second, second + 40)
     stimulus.read(second + 7, tsm.REG_ROTATION, expect=0, label="read held through the second core reset")
-    restart = second + 44
+    restart = second + 40 + tsm.RESET_EDGES
     for track in range(tsm.TRACKS):
         stimulus.stream(track, restart + (track * 5) % 6, 6, 30000)
     stimulus.syncs(restart, tsm.NOMINAL_INTERVAL, 3)

@@ -8,6 +8,8 @@ ROWS = 128
 SET_WORDS = 2048
 NOMINAL_INTERVAL = 3072
 RESTORE_CYCLES = 4
+RESET_EDGES = 5
+RESET_HOLD = 5
 ESTIMATE_CYCLES = 12
 WINDOW_RESET = 32
 ID_VALUE = 0x4B540001
@@ -231,6 +233,7 @@ class TsmModel:
         self.previous_valid = False
         self.in_reset = False
         self.reset_start = None
+        self.reset_effect = None
         self.release_cycle = None
         self.epoch_word_marks = []
         self.epoch_accept_base = 0
@@ -259,10 +262,12 @@ class TsmModel:
                 self.leave_reset()
             for event in events:
                 if event.kind == CORE_RESET:
-                    self.core_reset_edge(event.data, events)
+                    self.core_reset_edge(event.data)
                 elif event.kind == READY:
                     self.ready_mode = event.data
-            if not self.in_reset:
+            if self.in_reset:
+                self.restore_before_reset(events)
+            else:
                 for op in landings.get(cycle, []):
                     self.land_write(op)
                 self.step_estimates()
@@ -287,18 +292,22 @@ class TsmModel:
 
     # RESETS
     def check_reset_margins(self, events):
-        edges = sorted((event.cycle, event.data) for event in events if event.kind == CORE_RESET)
         windows = []
-        for (cycle, level) in edges:
-            if level == 0:
-                low = cycle
-            else:
-                windows.append((low, cycle))
+        for kind, name, period in ((CORE_RESET, "rst_n", 1), (AXI_RESET, "s_axi_aresetn", 2)):
+            edges = sorted((event.cycle, event.data) for event in events if event.kind == kind)
+            for (cycle, level) in edges:
+                if level == 0:
+                    low = cycle
+                    continue
+                if cycle - low < RESET_HOLD * period:
+                    raise ScenarioError(f"{name} held low from {low} to {cycle} only")
+                if kind == CORE_RESET:
+                    windows.append((low, cycle))
         for event in events:
             if event.kind not in (DROPOUT, BYTE, SYNC):
                 continue
             for low, high in windows:
-                if low > 0 and low - 2 <= event.cycle <= low + 7:
+                if low > 0 and low - 2 <= event.cycle <= low + RESET_EDGES + 3:
                     raise ScenarioError(f"channel event {event} at the start of a core reset")
 
     def check_register_margins(self):
@@ -311,24 +320,30 @@ class TsmModel:
                 if abs(cycle - landing) < 40:
                     raise ScenarioError(f"window write at {landing} near ds_sync at {cycle}")
 
-    # The core reset acts at the fourth edge after rst_n is driven low, so a resync driven with
-    # it still launches its restore at the third. Inputs driven up to two cycles after the
-    # release are sampled while the core is still in reset and are ignored.
-    def core_reset_edge(self, level, events):
+    # The core reset acts on the fourth edge after the one that samples rst_n low, the fifth
+    # after it is driven, so a resync driven with it or one cycle later is still restored.
+    # Inputs driven up to three cycles after the release are sampled while the core is still
+    # in reset and are ignored.
+    def core_reset_edge(self, level):
         if level == 0 and not self.in_reset:
-            for event in events:
-                if event.kind == RESYNC:
-                    state = self.tracks[event.track].saved_state
-                    self.restores.append((self.cycle + RESTORE_CYCLES, event.track, state))
             self.in_reset = True
             self.release_cycle = None
             self.reset_start = self.cycle
+            self.reset_effect = self.cycle + RESET_EDGES
             self.epoch_word_marks.append(len(self.accepted) - self.epoch_accept_base)
             self.stream.clear()
             self.drain = None
             self.drain_queue.clear()
         elif level == 1 and self.in_reset:
-            self.release_cycle = self.cycle + 3
+            self.release_cycle = self.cycle + RESET_EDGES - 1
+
+    def restore_before_reset(self, events):
+        if self.cycle + RESTORE_CYCLES > self.reset_effect:
+            return
+        for event in events:
+            if event.kind == RESYNC:
+                state = self.tracks[event.track].saved_state
+                self.restores.append((self.cycle + RESTORE_CYCLES, event.track, state))
 
     def leave_reset(self):
         self.in_reset = False

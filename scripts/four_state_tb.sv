@@ -3,8 +3,8 @@
 
 module four_state_tb;
 
-  localparam int HOLD_CYCLES = 4;     // shortest reset in the integration notes
-  localparam int LATENCY_EDGES = 3;   // reset release latency in the specification
+  localparam int HOLD_CYCLES = 5;     // shortest reset in the integration notes
+  localparam int LATENCY_EDGES = 4;   // reset release latency in the specification
   localparam int IDLE_CYCLES = 400;
 
   logic [127:0] ch_byte;
@@ -149,7 +149,7 @@ module four_state_tb;
   end
 
   // RESETS
-  // Each raw reset is released between edges, and its domain is checked from the third
+  // Each raw reset is released between edges, and its domain is checked from the fourth
   // rising edge after the edge that samples it high.
   bit core_armed = 1'b0;
   bit axi_armed = 1'b0;

@@ -209,12 +209,12 @@ module koror_tsm_tb;
     return x[7:0];
   endfunction
 
-  // Edge at which a reset driven after edge cycle acts or ends: the third edge of its clock
+  // Edge at which a reset driven after edge cycle acts or ends: the fourth edge of its clock
   // after the one that samples it. s_axi_aclk rises on odd clk edges only.
   function automatic int reset_edge(input int cycle, input bit axi);
     if (!axi)
-      return cycle + 4;
-    return (cycle % 2 == 1 ? cycle + 2 : cycle + 1) + 6;
+      return cycle + 5;
+    return (cycle % 2 == 1 ? cycle + 2 : cycle + 1) + 8;
   endfunction
 
   function automatic logic [31:0] next_noise(input logic [31:0] value);
