@@ -26,7 +26,7 @@ Plan review
      - serious
      - one table bank per half; a fragment open at a set end continues in the other bank; the
        completed bank is frozen until its drain ends
-     - bench run ``r1_bank_split``
+     - bench run ``r1_tail_head``
      - open
    * - R2
      - With ``m_ready`` low for 3,500 cycles, set N+2 overwrites undrained rows of set N.
@@ -38,7 +38,7 @@ Plan review
      - A registered ``m_ready`` alone drops a refused word and repeats the next.
      - serious
      - the live ``m_ready`` enables the output register; reads are issued by credit
-     - bench run ``r3_ready_toggle``; workload figure ``merge_words_per_cycle``
+     - bench run ``r3_ready``; workload figure ``merge_words_per_cycle``
      - open
    * - R4
      - The restore latency was counted two cycles short.
@@ -97,7 +97,7 @@ Plan review
      - A rotation written during a drain reorders the data set.
      - minor
      - working copies of rotation and window taken at each set start
-     - bench run ``r12_config_during_drain``
+     - bench run ``r12_rotation``
      - open
    * - R13
      - A scan chain that mixes the two clocks fails if the divider runs in shift.
@@ -105,3 +105,70 @@ Plan review
      - no chain mixes the clocks; both clock ports at 20 MHz in shift
      - scan shift simulation through every chain
      - open
+
+Second reading
+--------------
+
+A second reading of the plan against the requirements found six more cases. Each held for
+the plan as first written, and the specification carries the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - S1
+     - The decoder waits for ``m_valid`` before it raises ``m_ready``. A registered copy of
+       ``m_ready`` stops the sequencer with the pipeline empty, no read is issued and both
+       sides wait for ever.
+     - serious
+     - reads are issued by credit, whenever reads in flight and held words leave room in the
+       skid buffer, whatever ``m_ready`` is
+     - bench run ``r3_ready`` (set 0 to such a decoder)
+     - open
+   * - S2
+     - One track whose estimate puts it 20 bytes ahead stalls all 16 tracks for 120 cycles.
+       The healthy tracks overflow after about 48 cycles and most of the data set is erased.
+     - serious
+     - a stall ends after 16 cycles with a lead-out of the leading tracks, whose writes are
+       blocked and whose lead no longer counts
+     - bench run ``deskew``
+     - open
+   * - S3
+     - Under long backpressure set N+2 starts in set N's half while set N's bank is still
+       frozen. A dropout in set N+2 then has no bank to record in, or its entry is cleared
+       at the end of set N's drain.
+     - serious
+     - no write into a frozen half; writing resumes with a new fragment once the bank is
+       cleared; the window is limited to 63 bytes so skew alone never makes a track wait
+     - bench run ``r2_backpressure`` (dropouts while set 2 waits)
+     - open
+   * - S4
+     - The reference had no rule for advancing within a data set. Advancing one byte every 6
+       cycles makes all tracks lag out on a tape at one byte every 7 cycles.
+     - serious
+     - the reference advances at the rate measured over the previous ``ds_sync`` interval,
+       nominal before that
+     - bench run ``slow_tape``
+     - open
+   * - S5
+     - An asynchronously asserted reset reaches the D logic of synchronous-reset flops
+       untimed, so an AXI reset can corrupt a register write.
+     - serious
+     - synchronizers of plain flops, so assertion and release are both synchronous; two
+       delay flops give the AXI interface its look-ahead
+     - bench runs ``core_reset`` and ``axi_reset``; sign-off check ``crossings``
+     - open
+   * - S6
+     - Four entries cover only three dropouts, because the fragment after the last dropout
+       also needs an entry, so 102 good bytes are sent as erased.
+     - serious
+     - ``FRAG_ENTRIES`` + 1 entries per bank, so ``FRAG_ENTRIES`` dropouts are recorded
+     - bench run ``overflow``
+     - open
+

@@ -307,12 +307,30 @@ module tsm_track_fe #(
   logic       lead_found;
   logic       holding_checked;
 
-  assign lead_distance = {holding_half, holding_row, holding_first} - bound_upper;
-  assign upper_distance = position - bound_upper;
-  assign {lower_sign, lower_magnitude_unused} = position - bound_lower;
+  // The bounds cross the die from the deskew unit, so each front end takes its own copy and
+  // the compares start at a local register.
+  logic       window_on_copy;
+  logic [9:0] upper_copy;
+  logic [9:0] lower_copy;
 
-  assign lead_found = window_on && !lead_distance[9] && lead_distance != '0;
-  assign lag_now = window_on && lower_sign;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      window_on_copy <= 1'b0;
+      upper_copy <= '0;
+      lower_copy <= '0;
+    end else begin
+      window_on_copy <= window_on;
+      upper_copy <= bound_upper;
+      lower_copy <= bound_lower;
+    end
+  end
+
+  assign lead_distance = {holding_half, holding_row, holding_first} - upper_copy;
+  assign upper_distance = position - upper_copy;
+  assign {lower_sign, lower_magnitude_unused} = position - lower_copy;
+
+  assign lead_found = window_on_copy && !lead_distance[9] && lead_distance != '0;
+  assign lag_now = window_on_copy && lower_sign;
   assign in_window = !lower_sign && (upper_distance[9] || upper_distance == '0);
 
   // A lag seen during a dropout is held until the estimate returns
