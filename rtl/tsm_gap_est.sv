@@ -36,24 +36,30 @@ module tsm_gap_est (
 
   // PARTIAL PRODUCTS
 
-  // The 16 x 16 product is split by the frequency's bytes, so that no stage holds more than a
-  // 16 x 8 multiply or one addition.
+  // The 16 x 16 product is split by the frequency's nibbles, so that no stage holds more
+  // than a 16 x 4 multiply or one sum of four terms.
   logic        product_valid;
   logic [2:0]  product_track;
-  logic [23:0] product_low;
-  logic [23:0] product_high;
+  logic [19:0] product_0;
+  logic [19:0] product_1;
+  logic [19:0] product_2;
+  logic [19:0] product_3;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       product_valid <= 1'b0;
       product_track <= '0;
-      product_low <= '0;
-      product_high <= '0;
+      product_0 <= '0;
+      product_1 <= '0;
+      product_2 <= '0;
+      product_3 <= '0;
     end else begin
       product_valid <= input_valid;
       product_track <= input_track;
-      product_low <= input_elapsed * input_frequency[7:0];
-      product_high <= input_elapsed * input_frequency[15:8];
+      product_0 <= input_elapsed * input_frequency[3:0];
+      product_1 <= input_elapsed * input_frequency[7:4];
+      product_2 <= input_elapsed * input_frequency[11:8];
+      product_3 <= input_elapsed * input_frequency[15:12];
     end
   end
 
@@ -62,7 +68,8 @@ module tsm_gap_est (
   logic [31:0] rounded;
   logic [15:0] fraction_unused;
 
-  assign rounded = {8'h00, product_low} + {product_high, 8'h00} + 32'h0000_8000;
+  assign rounded = {12'h000, product_0} + {8'h00, product_1, 4'h0} + {4'h0, product_2, 8'h00}
+                   + {product_3, 12'h000} + 32'h0000_8000;
   assign fraction_unused = rounded[15:0];
 
   always_ff @(posedge clk) begin

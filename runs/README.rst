@@ -1,0 +1,42 @@
+Koror-TSM runs
+==============
+
+Each row is one flow run. Setup is at ss_100C_1v60 and hold at ff_n40C_1v95, in func mode,
+with 0.36 and 0.05 ns of uncertainty and 5% on-chip variation. Until the clock tree exists the
+clocks are ideal and the parasitics are estimated from placement. Cell area is the standard-cell
+area after scan replacement, the basis of utilization. Records of the runs that decided
+something are in records/, and ``signoff.csv`` holds the figures of sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - 1
+     - 28e1e97
+     - detailed placement
+     - +0.932
+     - 0
+     - +0.108
+     - not routed
+     - not routed
+     - 494,654
+     - 02
+   * - 2
+     - 247a84a
+     - detailed placement
+     - +0.049
+     - 0
+     - +0.125
+     - not routed
+     - not routed
+     - 445,803
+     - 02
