@@ -81,7 +81,7 @@ openroad_run = $(OPENROAD) -exit -no_init -threads $(THREADS)
 python_run = $(OPENROAD) -python -exit
 
 .PHONY: kit synth scan floorplan pins grid place global stitch repair detail early check-floorplan \
-    check-floorplan-fault ci-function ci-flow ci-checks clean-flow
+    check-floorplan-fault ci-function ci-flow ci-checks clean-flow picture
 
 kit: $(STAMPS)/kit.$(kit_key)
 synth: $(STAMPS)/synth.$(synth_key)
@@ -185,6 +185,13 @@ check-floorplan-fault: place
 	! $(python_run) scripts/check_floorplan.py --settings $(FLOW_DIR)/settings.mk --netlist $(SCAN_ODB) \
 	    --placed $(BUILD)/fault/mirrored_macro.odb --limits signoff/koror_tsm.limits.toml > $(BUILD)/fault/check_floorplan.log 2>&1
 	grep "^FAIL macro 2 " $(BUILD)/fault/check_floorplan.log
+
+# PICTURE
+# The placement picture of the README, a generated file that is committed.
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+picture: place
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/layout_picture.py --odb $(PLACED_ODB) --output runs/pictures/placed.png
 
 # CONTINUOUS INTEGRATION
 # Each target is one step of .ci/run, which counts them.
