@@ -27,84 +27,84 @@ Plan review
      - one table bank per half; a fragment open at a set end continues in the other bank; the
        completed bank is frozen until its drain ends
      - bench run ``r1_tail_head``
-     - open
+     - covered
    * - R2
      - With ``m_ready`` low for 3,500 cycles, set N+2 overwrites undrained rows of set N.
      - serious
      - no write into a frozen half; bytes that cannot be held are dropped and sent as erased
      - bench run ``r2_backpressure``
-     - open
+     - covered
    * - R3
      - A registered ``m_ready`` alone drops a refused word and repeats the next.
      - serious
      - the live ``m_ready`` enables the output register; reads are issued by credit
      - bench run ``r3_ready``; workload figure ``merge_words_per_cycle``
-     - open
+     - covered
    * - R4
      - The restore latency was counted two cycles short.
      - serious
      - capture is the input register, no logic in the path, the figure counts from the edge
        that drives ``ch_resync`` to the edge that samples ``ch_restore_valid``, limit 4
      - assertion on every reacquisition in every run; figure ``restore_latency_cycles``
-     - open
+     - covered
    * - R5
      - A reset of one domain disturbs the other, and AXI accepts a write during a core reset.
      - serious
      - raw resets reach only their synchronizers; readies low while either reset is active
      - bench runs ``core_reset`` and ``axi_reset``; sign-off check ``crossings``
-     - open
+     - open: bench runs pass, ``crossings`` not run yet
    * - R6
      - Channel C2 was filled to 71% before taps, tree and repair.
      - serious
      - estimators in the write channels, window compares in the front ends, channel heights
        from their contents
      - placed density per channel, run record of the first placement
-     - open
+     - covered: C2 at 53.6% in run 4
    * - R7
      - About 306 wires had to pass macro row 3 over about 258 tracks.
      - serious
      - broadcast bounds with local compares, one read-position bus, estimators in each write
        channel, serial frequency link, the bus list in the specification
      - congestion map and overflow at global route
-     - open
+     - open: not routed yet
    * - R8
      - A clock trunk up the west strip spread port-register arrivals by about 1.5 ns.
      - serious
      - root buffered to the die centre and the whole tree balanced from there
      - skew script after the tree; sign-off check ``clocks``
-     - open
+     - open: no clock tree yet
    * - R9
      - The two-column arrangement had no width slack against the measured outline.
      - serious
      - a floor of 1,440 um of core width; below it the east gap moves into the die margin and
        the strip keeps 40 um
      - first synthesis area and outline in runs/; the floorplan check holds the strip width
-     - open
+     - covered: strip 93.88 um in run 4
    * - R10
      - The window-check wire lengths were misstated.
      - minor
      - the budget allows 2.4 mm for the compare, the two-level OR and the stall
      - placed timing report of the stall path
-     - open
+     - covered: +2.063 ns in run 4
    * - R11
      - SRAM pin sides and clock partners were misstated.
      - minor
      - pin sides from the LEF; ``clk0`` balanced with the write registers, ``clk1`` with the
        read-address and capture registers
      - skew script report of the SRAM clock pins
-     - open
+     - open: no clock tree yet
    * - R12
      - A rotation written during a drain reorders the data set.
      - minor
      - working copies of rotation and window taken at each set start
      - bench run ``r12_rotation``
-     - open
+     - covered
    * - R13
      - A scan chain that mixes the two clocks fails if the divider runs in shift.
      - minor
      - no chain mixes the clocks; both clock ports at 20 MHz in shift
      - scan shift simulation through every chain
-     - open
+     - covered: 16 chains shift, chain 15 alone on ``s_axi_aclk``
 
 Second reading
 --------------
@@ -115,7 +115,6 @@ the plan as first written, and the specification carries the fix.
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 27 20 10
-
    * - #
      - failing case
      - severity
@@ -130,7 +129,7 @@ the plan as first written, and the specification carries the fix.
      - reads are issued by credit, whenever reads in flight and held words leave room in the
        skid buffer, whatever ``m_ready`` is
      - bench run ``r3_ready`` (set 0 to such a decoder)
-     - open
+     - covered
    * - S2
      - One track whose estimate puts it 20 bytes ahead stalls all 16 tracks for 120 cycles.
        The healthy tracks overflow after about 48 cycles and most of the data set is erased.
@@ -138,7 +137,7 @@ the plan as first written, and the specification carries the fix.
      - a stall ends after 16 cycles with a lead-out of the leading tracks, whose writes are
        blocked and whose lead no longer counts
      - bench run ``deskew``
-     - open
+     - covered
    * - S3
      - Under long backpressure set N+2 starts in set N's half while set N's bank is still
        frozen. A dropout in set N+2 then has no bank to record in, or its entry is cleared
@@ -147,7 +146,7 @@ the plan as first written, and the specification carries the fix.
      - no write into a frozen half; writing resumes with a new fragment once the bank is
        cleared; the window is limited to 63 bytes so skew alone never makes a track wait
      - bench run ``r2_backpressure`` (dropouts while set 2 waits)
-     - open
+     - covered
    * - S4
      - The reference had no rule for advancing within a data set. Advancing one byte every 6
        cycles makes all tracks lag out on a tape at one byte every 7 cycles.
@@ -155,7 +154,7 @@ the plan as first written, and the specification carries the fix.
      - the reference advances at the rate measured over the previous ``ds_sync`` interval,
        nominal before that
      - bench run ``slow_tape``
-     - open
+     - covered
    * - S5
      - An asynchronously asserted reset reaches the D logic of synchronous-reset flops
        untimed, so an AXI reset can corrupt a register write.
@@ -163,12 +162,11 @@ the plan as first written, and the specification carries the fix.
      - synchronizers of plain flops, so assertion and release are both synchronous; two
        delay flops give the AXI interface its look-ahead
      - bench runs ``core_reset`` and ``axi_reset``; sign-off check ``crossings``
-     - open
+     - open: bench runs pass, ``crossings`` not run yet
    * - S6
      - Four entries cover only three dropouts, because the fragment after the last dropout
        also needs an entry, so 102 good bytes are sent as erased.
      - serious
      - ``FRAG_ENTRIES`` + 1 entries per bank, so ``FRAG_ENTRIES`` dropouts are recorded
      - bench run ``overflow``
-     - open
-
+     - covered

@@ -312,23 +312,23 @@ blockage.
 The channel heights keep the plan's proportions (C0 35, C1 170, C2 72, C3 170, C4 65 um) and
 grow with the core height. Each macro's top edge lies 0.8 um above a multiple of 6.9 um.
 
-.. list-table:: Outline at ``FRAG_ENTRIES`` = 2 (flow run in runs/)
+.. list-table:: Outline at ``FRAG_ENTRIES`` = 2 (run 4 of runs/, commit e8d1e84)
    :header-rows: 1
 
    * - quantity
      - value
    * - cell area entering placement
-     - 445,803 um2
+     - 482,344 um2
    * - free area at 44%
-     - 1,013,188 um2
+     - 1,096,236 um2
    * - core
-     - 1,475.22 x 2,230.40 um
+     - 1,494.08 x 2,257.60 um
    * - die
-     - 1,515.46 x 2,273.19 um
+     - 1,534.32 x 2,301.48 um
    * - west strip
-     - 75.02 um
+     - 93.88 um
    * - channel heights C0 to C4
-     - 38.6, 190.7, 73.4, 190.7, 71.0 um
+     - 38.6, 197.6, 87.2, 190.7, 77.5 um
 
 The core is wider than the 1,440 um that the two columns need with a 40 um strip, so the east
 gap stays inside the core. The outline is fixed again at RTL freeze from the frozen netlist.

@@ -40,3 +40,23 @@ something are in records/, and ``signoff.csv`` holds the figures of sign-off run
      - not routed
      - 445,803
      - 02
+   * - 3
+     - f23440a
+     - detailed placement
+     - -0.425
+     - -1.955
+     - +0.125
+     - not routed
+     - not routed
+     - 457,473
+     - 03
+   * - 4
+     - e8d1e84
+     - detailed placement
+     - +0.551
+     - 0
+     - +0.125
+     - not routed
+     - not routed
+     - 482,344
+     - 03

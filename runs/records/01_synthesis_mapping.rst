@@ -105,6 +105,33 @@ keeps the three-stage pipeline, and map the estimators and the deskew with the d
 the whole design with the delay script gave 63,228 cells and 438,991 um2 at
 ``FRAG_ENTRIES`` = 2, 19% more area for no path that needs it.
 
+The flow's synthesis
+--------------------
+
+The flow maps as decided above (``flow/synth.tcl``), with the enable flops of the kit left
+out so that scan replacement needs no new cell; the enables become muxes, which adds cells.
+Its counts on the RTL of commit 247a84a, from ``make synth`` with ``FRAG_ENTRIES`` given on
+the command line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FRAG_ENTRIES``
+     - cells
+     - cell area (um2)
+   * - 2
+     - 46,403
+     - 390,127
+   * - 3
+     - 48,933
+     - 414,016
+   * - 4
+     - 51,090
+     - 436,698
+
+Scan replacement then brings the area at ``FRAG_ENTRIES`` = 2 to 445,803 um2, which sets the
+outline (record 02). The west strip is 75.02 um wide, above its 40 um floor (R9).
+
 ``FRAG_ENTRIES``
 ----------------
 
