@@ -15,7 +15,7 @@ args = parser.parse_args()
 
 # BOXES FROM THE DATABASE
 # OpenROAD writes each instance's box and kind; KLayout only draws them.
-folder = tempfile.mkdtemp(prefix="picture_", dir=os.path.dirname(os.path.abspath(args.output)))
+folder = tempfile.mkdtemp(prefix="picture_")
 boxes_file = os.path.join(folder, "boxes.txt")
 dump = os.path.join(folder, "dump.py")
 with open(dump, "w") as handle:
