@@ -208,3 +208,6 @@ ci-checks: place
 
 clean-flow:
 	rm -rf $(BUILD)/stamps
+
+# BACK END
+include flow/backend.mk

@@ -9,14 +9,15 @@ set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set trunk_cell $::env(CLOCK_TRUNK_CELL)
-set leaf_cell $::env(CLOCK_LEAF_CELL)
+set pad_cell $::env(CLOCK_PAD_CELL)
 
 # HELPERS
-# A stage is a new driver that takes over every load of a net, so the net keeps only the
-# stage's input.
-proc add_stage {net cell name x y} {
+# A stage is a new buffer that takes over the given loads of a net, or all of them.
+proc add_stage {net cell name x y {loads ""}} {
     set block [ord::get_db_block]
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {$loads eq ""} {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    }
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
     set output [odb::dbNet_create $block $name]
     $output setSigType CLOCK
@@ -29,156 +30,160 @@ proc add_stage {net cell name x y} {
     set core [$block getCoreArea]
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
-    set x [expr {max([$core xMin], min($x - $width / 2, [$core xMax] - $width))}]
-    set y [expr {max([$core yMin], min($y - $height / 2, [$core yMax] - $height))}]
-    $inst setLocation $x $y
+    $inst setLocation [expr {max([$core xMin], min($x - $width / 2, [$core xMax] - $width))}] \
+        [expr {max([$core yMin], min($y - $height / 2, [$core yMax] - $height))}]
     $inst setPlacementStatus PLACED
-    return $output
+    return $inst
 }
 
-proc driver_inst {net} {
-    set iterm [$net getFirstOutput]
-    return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getInst]}]
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc is_buffer {inst} {
-    return [expr {$inst ne "NULL" && [string match *__clkbuf_* [[$inst getMaster] getName]]}]
+    return [string match *__clk*buf* [[$inst getMaster] getName]]
 }
 
 proc is_gate {inst} {
     return [string match *__sdlclkp_* [[$inst getMaster] getName]]
 }
 
-proc bterm_centre {bterm} {
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+proc is_register_clock {iterm} {
+    set inst [$iterm getInst]
+    return [expr {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" && ![is_gate $inst]}]
 }
 
-proc inst_centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Loads below a gate, with the number of buffer levels between the gate and its registers.
-proc gate_depth {gate} {
-    set depth 0
-    set nets [list [[$gate findITerm GCLK] getNet]]
-    while {1} {
+# Nets of one clock that clock registers or macros, found from its port through buffers and
+# gates, each with a flag for a net behind a gate.
+proc leaf_nets {clock} {
+    set nets [list [list [[[ord::get_db_block] findBTerm [get_full_name [get_property $clock sources]]] getNet] 0]]
+    set leaves {}
+    while {[llength $nets]} {
         set next {}
-        foreach net $nets {
+        foreach item $nets {
+            lassign $item net gated
             foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
-                    lappend next [[[$iterm getInst] findITerm X] getNet]
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                if {[is_buffer $inst]} {
+                    lappend next [list [[$inst findITerm X] getNet] $gated]
+                } elseif {[is_gate $inst]} {
+                    lappend next [list [[$inst findITerm GCLK] getNet] 1]
+                } elseif {[is_register_clock $iterm]} {
+                    dict set leaves $net $gated
                 }
             }
         }
-        if {![llength $next]} {
-            return $depth
-        }
-        incr depth
         set nets $next
     }
+    return $leaves
+}
+
+proc leaf_registers {net} {
+    return [lmap iterm [$net getITerms] {expr {[is_register_clock $iterm] ? $iterm : [continue]}}]
+}
+
+proc sta_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc late_arrival {iterm} {
+    return [get_property [sta_pin $iterm] arrival_max_rise]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc registers_mean {iterms} {
+    return [mean [lmap iterm $iterms {late_arrival $iterm}]]
+}
+
+proc clock_mean {clock} {
+    set times {}
+    foreach net [dict keys [leaf_nets $clock]] {
+        foreach iterm [leaf_registers $net] {
+            if {![[$iterm getInst] isBlock]} {
+                lappend times [late_arrival $iterm]
+            }
+        }
+    }
+    return [mean $times]
 }
 
 # SRAM CLOCK PINS
 # The tree builder puts macros on a tree of their own with no regard for the registers that
-# talk to them. Their clock pins are taken off here and joined to a leaf of the register
-# tree once it is built.
+# talk to them. Their clock pins are taken off here and joined to a leaf of the register tree
+# once it is built.
 set macro_clock_pins {}
-proc is_macro {cell} {
-    return [[sta::sta_to_db_inst $cell] isBlock]
-}
-
-foreach macro [get_cells -hierarchical *] {
-    if {![is_macro $macro]} {
+foreach inst [$block getInsts] {
+    if {![$inst isBlock]} {
         continue
     }
-    foreach pin [get_pins -of_objects $macro -filter "direction==input"] {
-        set net [get_nets -quiet -of_objects $pin]
-        set clocks [get_property $pin clocks]
-        if {$net ne "" && [llength $clocks]} {
-            lappend macro_clock_pins [list $pin [get_name [lindex $clocks 0]]]
-            [sta::sta_to_db_pin $pin] disconnect
+    foreach iterm [$inst getITerms] {
+        if {[is_register_clock $iterm] && [$iterm getNet] ne "NULL"} {
+            set pin [sta_pin $iterm]
+            lappend macro_clock_pins [list $iterm $pin [get_name [lindex [get_property $pin clocks] 0]]]
+            $iterm disconnect
         }
     }
 }
 puts "SRAM clock pins taken off the tree: [llength $macro_clock_pins]"
 
+# TREE
+# The tree builder puts the clock gates on a tree of their own, with the insertion delay of
+# each gate's subtree, and balances it against the register tree at the root.
+set_cts_config -root_buf $trunk_cell -buf_list $::env(CLOCK_BUFFERS)
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+    -macro_clustering_size $::env(CLOCK_GATE_CLUSTER_SIZE) \
+    -macro_clustering_max_diameter $::env(CLOCK_GATE_CLUSTER_DIAMETER)
+
 # TRUNKS
-# Each clock runs from its south pin through a buffer beside the pin and a repeater to a
-# root buffer at the die centre, so that the tree is balanced from the middle of the die
-# and not from its edge.
-set root_nets {}
+# The tree builder leaves the port driving its roots over a bare wire. Each clock gets a
+# buffer beside its south pin and a trunk of repeaters at most CLOCK_TRUNK_SPACING apart up
+# to a buffer at the die centre, which takes every root beyond the pin's reach. A root that
+# lies far from the centre gets repeaters of its own on the way.
+set spacing [expr {$::env(CLOCK_TRUNK_SPACING) * $dbu}]
+
+proc add_repeaters {net from_x from_y load name} {
+    lassign [centre [[$load getInst] getBBox]] x y
+    set stages [expr {int(ceil((abs($x - $from_x) + abs($y - $from_y)) / double($::spacing))) - 1}]
+    for {set index $stages} {$index > 0} {incr index -1} {
+        set share [expr {double($index) / ($stages + 1)}]
+        set repeater [add_stage $net $::trunk_cell ${name}_$index [expr {round($from_x + $share * ($x - $from_x))}] \
+            [expr {round($from_y + $share * ($y - $from_y))}] [list $load]]
+        set load [$repeater findITerm A]
+    }
+}
+
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set bterm [$block findBTerm [get_full_name [get_property $clock sources]]]
-    set port_net [$bterm getNet]
-    $port_net setSigType CLOCK
-    lassign [bterm_centre $bterm] pin_x pin_y
-    set repeater_y [expr {($pin_y + $centre_y) / 2}]
-    set net [add_stage $port_net $trunk_cell clock_pin_$name $pin_x $pin_y]
-    set net [add_stage $net $trunk_cell clock_repeater_$name $pin_x $repeater_y]
-    set net [add_stage $net $trunk_cell clock_root_$name $centre_x $centre_y]
-    dict set root_nets $name $net
-}
-
-# CLOCK GATES
-# A gate drives its registers directly when they lie close together, and through a tree of
-# its own otherwise. Gates are sized by their load.
-set gated_tree_nets {}
-foreach inst [$block getInsts] {
-    if {![is_gate $inst]} {
-        continue
-    }
-    set net [[$inst findITerm GCLK] getNet]
-    set sinks [expr {[$net getITermCount] - 1}]
-    set box [$net getTermBBox]
-    set span [expr {([$box dx] + [$box dy]) / $dbu}]
-    if {$sinks > $::env(CLOCK_GATE_SINKS) || $span > $::env(CLOCK_GATE_SPAN)} {
-        lappend gated_tree_nets [$net getName]
-    }
-    set size [expr {$sinks > 8 ? 4 : 2}]
-    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_$size]
-}
-puts "clock gates with a tree of their own: [llength $gated_tree_nets]"
-
-# TREE
-set_cts_config -root_buf $trunk_cell -buf_list $::env(CLOCK_BUFFERS)
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_buffer $leaf_cell -repair_clock_nets -dont_use_dummy_load \
-    -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
-    -clk_nets [join [concat [lmap net [dict values $root_nets] {$net getName}] $gated_tree_nets]]
-
-# GATE LEVELS
-# A gate and the buffers below it would add their delay to every register behind it. Each
-# gate is moved up the tree by one level for itself and one for each buffer level below it,
-# so that its registers see the same number of stages as those on plain leaves.
-set emptied {}
-foreach inst [$block getInsts] {
-    if {![is_gate $inst]} {
-        continue
-    }
-    set clock_pin [$inst findITerm CLK]
-    for {set level [expr {[gate_depth $inst] + 1}]} {$level > 0} {incr level -1} {
-        set driver [driver_inst [$clock_pin getNet]]
-        if {![is_buffer $driver] || [string match clock_root_* [$driver getName]]} {
-            break
+    lassign [centre [[lindex [$bterm getBPins] 0] getBBox]] pin_x pin_y
+    set pin_buffer [add_stage [$bterm getNet] $trunk_cell clock_pin_$name $pin_x $pin_y]
+    set net [[$pin_buffer findITerm X] getNet]
+    set far {}
+    foreach iterm [$net getITerms] {
+        lassign [centre [[$iterm getInst] getBBox]] x y
+        if {[$iterm isInputSignal] && abs($x - $pin_x) + abs($y - $pin_y) > $spacing} {
+            lappend far $iterm
         }
-        set parent [[$driver findITerm A] getNet]
-        $clock_pin disconnect
-        $clock_pin connect $parent
-        dict set emptied $driver 1
+    }
+    if {![llength $far]} {
+        continue
+    }
+    set centre_buffer [add_stage $net $trunk_cell clock_centre_$name $centre_x $centre_y $far]
+    add_repeaters $net $pin_x $pin_y [$centre_buffer findITerm A] clock_trunk_$name
+    set centre_net [[$centre_buffer findITerm X] getNet]
+    set branch 0
+    foreach iterm [$centre_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            add_repeaters $centre_net $centre_x $centre_y $iterm clock_branch_${name}_[incr branch]
+        }
     }
 }
-set removed 0
-foreach driver [dict keys $emptied] {
-    set net [[$driver findITerm X] getNet]
-    if {[$net getITermCount] == 1} {
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-        incr removed
-    }
-}
-puts "leaf buffers left without a load after the gates moved up: $removed"
 
 # SRAM LEAVES
 # Each SRAM clock pin joins the nearby leaf whose registers arrive closest to the mean of its
@@ -186,127 +191,242 @@ puts "leaf buffers left without a load after the gates moved up: $removed"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc register_clock_pins {pins} {
+proc partner_registers {pin} {
+    set macro [get_full_name [get_cells -of_objects $pin]]
+    if {[get_property $pin lib_pin_name] eq "clk0"} {
+        set ends [get_fanin -to [get_pins [lmap name {addr0* din0* wmask0* csb0 web0} {string cat $macro/$name}]] \
+            -startpoints_only -flat]
+    } else {
+        set ends [concat [get_fanin -to [get_pins [lmap name {addr1* csb1} {string cat $macro/$name}]] -startpoints_only -flat] \
+            [get_fanout -from [get_pins $macro/dout1*] -endpoints_only -flat]]
+    }
     set found {}
-    foreach pin $pins {
-        if {[get_property $pin is_port]} {
+    foreach end $ends {
+        if {[get_property $end is_port]} {
             continue
         }
-        foreach other [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock"] {
-            if {![is_macro [get_cells -of_objects $other]]} {
-                lappend found $other
+        foreach clock_pin [get_pins -of_objects [get_cells -of_objects $end] -filter "is_register_clock"] {
+            if {![[sta::sta_to_db_inst [get_cells -of_objects $clock_pin]] isBlock]} {
+                dict set found $clock_pin 1
             }
         }
     }
-    return [lsort -unique $found]
-}
-
-proc macro_pins {pin names} {
-    set macro [get_full_name [get_cells -of_objects $pin]]
-    return [get_pins [lmap name $names {string cat $macro/$name}]]
-}
-
-proc partners {pin} {
-    if {[get_property $pin lib_pin_name] eq "clk0"} {
-        return [register_clock_pins [get_fanin -to [macro_pins $pin {addr0* din0* wmask0* csb0 web0}] -startpoints_only -flat]]
-    }
-    return [register_clock_pins [concat [get_fanin -to [macro_pins $pin {addr1* csb1}] -startpoints_only -flat] \
-        [get_fanout -from [macro_pins $pin dout1*] -endpoints_only -flat]]]
-}
-
-proc mean_arrival {pins} {
-    set times [lmap pin $pins {get_property $pin arrival_max_rise}]
-    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-proc behind_gate {cell} {
-    while {1} {
-        set input [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
-        set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction==output"]
-        if {$driver eq ""} {
-            return 0
-        }
-        set cell [get_cells -of_objects $driver]
-        if {[is_gate [sta::sta_to_db_inst $cell]]} {
-            return 1
-        }
-    }
-}
-
-# leaves: tree buffers that clock registers and have no gate above them
-set leaves {}
-foreach cell [get_cells -hierarchical -filter "ref_name=~*__clkbuf_*"] {
-    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
-    set sinks [get_pins -quiet -of_objects $net -filter "is_register_clock"]
-    if {[llength $sinks] && ![behind_gate $cell]} {
-        set clock [get_name [lindex [get_property [lindex $sinks 0] clocks] 0]]
-        lappend leaves [list $cell $net [mean_arrival $sinks] $clock]
-    }
+    return [dict keys $found]
 }
 
 set radius [expr {$::env(CLOCK_MACRO_RADIUS) * $dbu}]
 foreach macro_pin $macro_clock_pins {
-    lassign $macro_pin pin pin_clock
-    set target [mean_arrival [partners $pin]]
-    set iterm [sta::sta_to_db_pin $pin]
-    lassign [$iterm getAvgXY] placed pin_x pin_y
+    lassign $macro_pin iterm pin clock
+    set partners [partner_registers $pin]
+    if {![llength $partners]} {
+        error "[get_full_name $pin] has no partner register"
+    }
+    set target [mean [lmap partner $partners {get_property $partner arrival_max_rise}]]
+    lassign [$iterm getAvgXY] found pin_x pin_y
     set best ""
-    set best_cost ""
-    foreach leaf $leaves {
-        lassign $leaf cell net time clock
-        if {$clock ne $pin_clock} {
+    dict for {net gated} [leaf_nets [get_clocks $clock]] {
+        set driver [[$net getFirstOutput] getInst]
+        if {$gated || ![is_buffer $driver]} {
             continue
         }
-        lassign [inst_centre [sta::sta_to_db_inst $cell]] x y
+        lassign [centre [$driver getBBox]] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set time [registers_mean [leaf_registers $net]]
         set cost [expr {$distance <= $radius ? abs($time - $target) : 1e3 + $distance / double($radius)}]
-        if {$best_cost eq "" || $cost < $best_cost} {
-            set best $leaf
+        if {$best eq "" || $cost < $best_cost} {
+            set best $net
             set best_cost $cost
+            set best_time $time
         }
     }
-    lassign $best cell net time
-    $iterm connect [sta::sta_to_db_net $net]
-    puts [format "%s joins %s, leaf %.3f ns against partners %.3f ns" [get_full_name $pin] [get_full_name $cell] $time $target]
+    $iterm connect $best
+    puts [format "%s joins %s, %.3f ns against partners %.3f ns" [get_full_name $pin] [$best getName] $best_time $target]
 }
 
-# AXI CLOCK INSERTION
-# Paths between clk and s_axi_aclk are timed as synchronous, so the smaller tree gets delay
-# stages behind its root until the mean insertion delays of both agree.
-proc clock_mean {clock} {
+# BRANCH PADDING
+# The tree builder balances the gate tree against the register tree only roughly, and small
+# gated branches come out early. Each branch whose latest register arrives well before most
+# of the clock's registers gets buffer stages at its top, as many whole steps as its latest
+# register allows, so that one early branch costs a few stages and no register is pushed
+# past the target.
+proc children {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && ([is_buffer $inst] || [is_gate $inst])} {
+            lappend found [list $iterm [[$inst findITerm [expr {[is_gate $inst] ? "GCLK" : "X"}]] getNet]]
+        }
+    }
+    return $found
+}
+
+proc latest {net} {
+    global latest_time
+    if {[dict exists $latest_time $net]} {
+        return [dict get $latest_time $net]
+    }
+    set times [lmap iterm [leaf_registers $net] {late_arrival $iterm}]
+    foreach child [children $net] {
+        lappend times [latest [lindex $child 1]]
+    }
+    set time [expr {[llength $times] ? [tcl::mathfunc::max {*}$times] : "-Inf"}]
+    dict set latest_time $net $time
+    return $time
+}
+
+proc pad_branches {net added target step} {
+    global pad_index padded
+    foreach child [children $net] {
+        lassign $child input output
+        set stages [expr {int(floor(($target - [latest $output] - $added) / $step))}]
+        if {$stages > 0} {
+            lassign [centre [[$input getInst] getBBox]] x y
+            set loads [list $input]
+            for {set stage 0} {$stage < $stages} {incr stage} {
+                set inst [add_stage $net $::pad_cell clock_pad_[incr pad_index] $x $y $loads]
+                set loads [list [$inst findITerm A]]
+            }
+            incr padded $stages
+        }
+        pad_branches $output [expr {$added + max($stages, 0) * $step}] $target $step
+    }
+}
+
+set pad_index 0
+foreach clock [all_clocks] {
+    estimate_parasitics -placement
+    set times {}
+    foreach net [dict keys [leaf_nets $clock]] {
+        lappend times {*}[lmap iterm [leaf_registers $net] {late_arrival $iterm}]
+    }
+    set times [lsort -real $times]
+    set target [lindex $times [expr {int($::env(CLOCK_PAD_QUANTILE) * ([llength $times] - 1))}]]
+    set latest_time {}
+    set padded 0
+    set pin_buffer [$block findInst clock_pin_[get_name $clock]]
+    pad_branches [[$pin_buffer findITerm X] getNet] 0.0 $target $::env(CLOCK_PAD_STEP)
+    puts [format "%s: branches padded towards %.3f ns with %d stages" [get_name $clock] $target $padded]
+}
+
+# PORT REGISTERS
+# Port budgets count from the mean arrival of a clock's registers, so the registers on port
+# paths are trimmed towards that mean. A leaf that comes early gets buffer stages in front
+# of its registers, and a late one behind a gate has its gate moved up one level of the tree.
+proc port_leaves {patterns} {
     set pins {}
-    foreach pin [all_registers -clock_pins -clock $clock] {
-        if {![is_macro [get_cells -of_objects $pin]]} {
+    set inputs [get_ports -quiet $patterns -filter "direction==input"]
+    set outputs [get_ports -quiet $patterns -filter "direction==output"]
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        if {![get_property $pin is_port]} {
+            lappend pins {*}[get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock"]
+        }
+    }
+    foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+        if {![get_property $pin is_port]} {
             lappend pins $pin
         }
     }
-    return [mean_arrival $pins]
+    set nets {}
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {![[$iterm getInst] isBlock]} {
+            dict set nets [$iterm getNet] 1
+        }
+    }
+    return [dict keys $nets]
 }
 
+proc gate_above {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return "NULL"
+        }
+        set inst [$driver getInst]
+        if {[is_gate $inst]} {
+            return $inst
+        }
+        if {![is_buffer $inst] || [string match clock_* [$inst getName]]} {
+            return "NULL"
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+proc trim_port_leaves {nets step} {
+    global pad_index
+    estimate_parasitics -placement
+    set means {}
+    foreach clock [all_clocks] {
+        dict set means [get_name $clock] [clock_mean $clock]
+    }
+    set padded 0
+    set lifted {}
+    foreach net $nets {
+        set registers [leaf_registers $net]
+        set clock [get_name [lindex [get_property [sta_pin [lindex $registers 0]] clocks] 0]]
+        set offset [expr {[registers_mean $registers] - [dict get $means $clock]}]
+        if {$offset <= -$step} {
+            set driver [[$net getFirstOutput] getInst]
+            set cell [expr {[is_buffer $driver] ? [[$driver getMaster] getName] : $::env(CLOCK_LEAF_CELL)}]
+            lassign [centre [$driver getBBox]] x y
+            set loads $registers
+            for {set stage 0} {$stage < int(-$offset / $step)} {incr stage} {
+                set inst [add_stage $net $cell clock_pad_[incr pad_index] $x $y $loads]
+                set loads [list [$inst findITerm A]]
+                set cell $::pad_cell
+                incr padded
+            }
+        } elseif {$offset >= $step} {
+            set gate [gate_above $net]
+            if {$gate eq "NULL" || [dict exists $lifted $gate]} {
+                continue
+            }
+            set clock_pin [$gate findITerm CLK]
+            set driver [[[$clock_pin getNet] getFirstOutput] getInst]
+            if {[is_buffer $driver] && ![string match clock_* [$driver getName]]} {
+                $clock_pin disconnect
+                $clock_pin connect [[$driver findITerm A] getNet]
+                dict set lifted $gate 1
+            }
+        }
+    }
+    puts [format "port register leaves: %d, %d stages added, %d gates moved up" [llength $nets] $padded [dict size $lifted]]
+}
+
+set port_nets [port_leaves $::env(CLOCK_PORT_PATTERNS)]
+trim_port_leaves $port_nets $::env(CLOCK_PAD_STEP)
+set port_nets [port_leaves $::env(CLOCK_PORT_PATTERNS)]
+trim_port_leaves $port_nets $::env(CLOCK_PAD_STEP)
+
+# INSERTION DELAY OF BOTH CLOCKS
+# Paths between clk and s_axi_aclk are timed as synchronous, so the clock that arrives
+# earlier gets delay stages between its port and its pin buffer, where both nets are short.
+# Coarse stages go in while a whole one fits, then fine ones until the two agree within half
+# a fine stage.
 proc insertion_difference {} {
     estimate_parasitics -placement
-    set difference [expr {[clock_mean clk] - [clock_mean s_axi_aclk]}]
+    set difference [expr {[clock_mean [get_clocks clk]] - [clock_mean [get_clocks s_axi_aclk]]}]
     puts [format "mean insertion delay of clk less that of s_axi_aclk: %.3f ns" $difference]
     return $difference
 }
 
-proc add_balance_stage {index} {
-    set root [[[ord::get_db_block] findInst clock_root_s_axi_aclk] findITerm X]
-    add_stage [$root getNet] $::trunk_cell clock_balance_s_axi_aclk_$index $::centre_x $::centre_y
-}
-
 set difference [insertion_difference]
-if {$difference > $::env(CLOCK_BALANCE_TOLERANCE)} {
-    add_balance_stage 0
-    set step [expr {$difference - [insertion_difference]}]
-    set more [expr {int(round(($difference - $step) / $step))}]
-    for {set index 1} {$index <= $more} {incr index} {
-        add_balance_stage $index
+set stages 0
+foreach {cell step share} [list $::env(CLOCK_DELAY_CELL) $::env(CLOCK_DELAY_STEP) 0.75 $pad_cell $::env(CLOCK_PAD_STEP) 0.5] {
+    while {abs($difference) > $share * $step && $stages < $::env(CLOCK_BALANCE_STAGES)} {
+        set early [expr {$difference > 0 ? "s_axi_aclk" : "clk"}]
+        set input [[$block findInst clock_pin_$early] findITerm A]
+        lassign [centre [[$input getInst] getBBox]] x y
+        add_stage [$input getNet] $cell clock_delay_${early}_$stages $x $y [list $input]
+        incr stages
+        set difference [insertion_difference]
     }
-    insertion_difference
 }
 
 # LEGALIZE
+# A tie cell beside some cells breaks the kit's npc.2 rule, so it keeps a site free on
+# each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose

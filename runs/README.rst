@@ -60,3 +60,13 @@ something are in records/, and ``signoff.csv`` holds the figures of sign-off run
      - not routed
      - 482,344
      - 03
+   * - 5
+     - e8d1e84
+     - clock tree and repair
+     - +0.127
+     - 0
+     - +0.129
+     - not routed
+     - not routed
+     - 482,344
+     - 04

@@ -1,0 +1,141 @@
+# CLOCK TREE
+CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkbuf_16
+CLOCK_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+CLOCK_GATE_CLUSTER_SIZE = 16
+CLOCK_GATE_CLUSTER_DIAMETER = 150
+CLOCK_TRUNK_SPACING = 500
+CLOCK_MACRO_RADIUS = 150
+CLOCK_PORT_PATTERNS = ch_* m_* ds_* s_axi_* irq
+CLOCK_LEAF_CELL = sky130_fd_sc_hd__clkbuf_8
+CLOCK_PAD_CELL = sky130_fd_sc_hd__clkbuf_2
+CLOCK_PAD_STEP = 0.25
+CLOCK_PAD_QUANTILE = 0.9
+CLOCK_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s50_1
+CLOCK_DELAY_STEP = 0.8
+CLOCK_BALANCE_STAGES = 16
+
+# REPAIR AFTER THE TREE
+# Hold is repaired with margin at the fast corner, since routing and extraction move it.
+HOLD_SLACK_MARGIN = 0.15
+
+# GLOBAL ROUTE AND ANTENNAS
+# met1 and met2 lose much of their capacity to pin access and the rails, so the global
+# router plans on less of them than on met3 and met4.
+ROUTE_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.15 met4 0.15
+ROUTE_CONGESTION_ITERATIONS = 50
+ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
+ANTENNA_ITERATIONS = 5
+ANTENNA_MARGIN = 30
+
+# DETAILED ROUTE
+DETAIL_ROUTE_ITERATIONS = 64
+ANTENNA_ROUTE_ROUNDS = 3
+
+# FINISH
+FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+CELL_GDS = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+
+export CLOCK_TRUNK_CELL CLOCK_BUFFERS CLOCK_GATE_CLUSTER_SIZE CLOCK_GATE_CLUSTER_DIAMETER CLOCK_TRUNK_SPACING
+export CLOCK_MACRO_RADIUS CLOCK_PORT_PATTERNS CLOCK_LEAF_CELL CLOCK_PAD_CELL CLOCK_PAD_STEP CLOCK_PAD_QUANTILE CLOCK_DELAY_CELL
+export CLOCK_DELAY_STEP CLOCK_BALANCE_STAGES HOLD_SLACK_MARGIN ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS
+export ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN DETAIL_ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS FILL_CELLS
+
+# STAGE KEYS
+clock_key := $(call key,$(detail_key),$(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl \
+    $(FUNC_SDC) scripts/clock_report.tcl,$(call settings_of,THREADS CLOCK_TRUNK_CELL CLOCK_BUFFERS \
+    CLOCK_GATE_CLUSTER_SIZE CLOCK_GATE_CLUSTER_DIAMETER CLOCK_TRUNK_SPACING CLOCK_MACRO_RADIUS CLOCK_PORT_PATTERNS \
+    CLOCK_LEAF_CELL CLOCK_PAD_CELL CLOCK_PAD_STEP CLOCK_PAD_QUANTILE CLOCK_DELAY_CELL CLOCK_DELAY_STEP CLOCK_BALANCE_STAGES DONT_USE))
+clock_repair_key := $(call key,$(clock_key),$(FLOW_DIR)/clock_repair.tcl scripts/clock_report.tcl,\
+    $(call settings_of,THREADS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DONT_USE))
+global_route_key := $(call key,$(clock_repair_key),$(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/picture.py,\
+    $(call settings_of,THREADS ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS ANTENNA_DIODE ANTENNA_ITERATIONS \
+    ANTENNA_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER))
+detail_route_key := $(call key,$(global_route_key),$(FLOW_DIR)/detail_route.tcl,\
+    $(call settings_of,THREADS DETAIL_ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN))
+finish_key := $(call key,$(detail_route_key),$(FLOW_DIR)/finish.tcl,$(call settings_of,THREADS FILL_CELLS))
+gds_key := $(call key,$(finish_key),$(FLOW_DIR)/stream_gds.py $(FLOW_DIR)/picture.py,\
+    $(call settings_of,PLATFORM_DIR CELL_GDS SRAM_GDS))
+
+ROUTE = $(BUILD)/route
+FINAL = $(BUILD)/final
+REPORTS = $(BUILD)/reports
+PICTURES = $(BUILD)/pictures
+CLOCK_ODB = $(ROUTE)/1_clock_tree.odb
+CLOCK_REPAIR_ODB = $(ROUTE)/2_clock_repaired.odb
+GLOBAL_ROUTE_ODB = $(ROUTE)/3_global_route.odb
+DETAIL_ROUTE_ODB = $(ROUTE)/4_detail_route.odb
+FINAL_ODB = $(FINAL)/$(DESIGN_TOP).odb
+FINAL_GDS = $(FINAL)/$(DESIGN_TOP).gds
+TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+
+.PHONY: clock clock-repair global-route detail-route route finish gds final clock-report check-clock-fault
+
+clock: $(STAMPS)/clock.$(clock_key)
+clock-repair: $(STAMPS)/clock_repair.$(clock_repair_key)
+global-route: $(STAMPS)/global_route.$(global_route_key)
+detail-route: $(STAMPS)/detail_route.$(detail_route_key)
+route: detail-route
+finish: $(STAMPS)/finish.$(finish_key)
+gds: $(STAMPS)/gds.$(gds_key)
+final: gds
+
+# The skew report runs in a session for each corner and fails on a miss.
+clock_report = for corner in slow fast; do INPUT=$(1) CORNER=$$corner $(openroad_run) scripts/clock_report.tcl \
+    | tee $(REPORTS)/$(2)_$$corner.txt || exit 1; done
+
+# CLOCK TREE
+$(STAMPS)/clock.$(clock_key): $(STAMPS)/detail.$(detail_key)
+	@mkdir -p $(ROUTE) $(REPORTS) $(LOGS)
+	rm -f $(STAMPS)/clock.*
+	INPUT=$(PLACED_ODB) OUTPUT=$(CLOCK_ODB) $(openroad_run) $(FLOW_DIR)/clock_tree.tcl | tee $(LOGS)/clock_tree.log
+	$(call clock_report,$(CLOCK_ODB),clock_tree)
+	touch $@
+
+$(STAMPS)/clock_repair.$(clock_repair_key): $(STAMPS)/clock.$(clock_key)
+	rm -f $(STAMPS)/clock_repair.*
+	INPUT=$(CLOCK_ODB) OUTPUT=$(CLOCK_REPAIR_ODB) $(openroad_run) $(FLOW_DIR)/clock_repair.tcl | tee $(LOGS)/clock_repair.log
+	$(call clock_report,$(CLOCK_REPAIR_ODB),clock_repaired)
+	touch $@
+
+clock-report: clock-repair
+	$(call clock_report,$(CLOCK_REPAIR_ODB),clock_repaired)
+
+# The skew report must reject the placed database, whose registers hang on the clock ports.
+check-clock-fault: place
+	@mkdir -p $(BUILD)/fault
+	! INPUT=$(PLACED_ODB) CORNER=slow $(openroad_run) scripts/clock_report.tcl > $(BUILD)/fault/clock_report.log 2>&1
+	grep "^FAIL clk: .* no tree is built" $(BUILD)/fault/clock_report.log
+
+# ROUTING
+$(STAMPS)/global_route.$(global_route_key): $(STAMPS)/clock_repair.$(clock_repair_key)
+	@mkdir -p $(PICTURES)
+	rm -f $(STAMPS)/global_route.*
+	INPUT=$(CLOCK_REPAIR_ODB) OUTPUT=$(GLOBAL_ROUTE_ODB) REPORTS=$(REPORTS) \
+	    $(openroad_run) $(FLOW_DIR)/global_route.tcl | tee $(LOGS)/global_route.log
+	$(PYTHON) $(FLOW_DIR)/picture.py congestion --map $(REPORTS)/congestion_map.tsv --out $(PICTURES)/congestion.png
+	touch $@
+
+$(STAMPS)/detail_route.$(detail_route_key): $(STAMPS)/global_route.$(global_route_key)
+	rm -f $(STAMPS)/detail_route.*
+	INPUT=$(GLOBAL_ROUTE_ODB) OUTPUT=$(DETAIL_ROUTE_ODB) REPORTS=$(REPORTS) \
+	    $(openroad_run) $(FLOW_DIR)/detail_route.tcl | tee $(LOGS)/detail_route.log
+	touch $@
+
+# FINAL VIEWS
+$(STAMPS)/finish.$(finish_key): $(STAMPS)/detail_route.$(detail_route_key)
+	@mkdir -p $(FINAL)
+	rm -f $(STAMPS)/finish.*
+	INPUT=$(DETAIL_ROUTE_ODB) OUTPUT_DIR=$(FINAL) $(openroad_run) $(FLOW_DIR)/finish.tcl | tee $(LOGS)/finish.log
+	touch $@
+
+$(STAMPS)/gds.$(gds_key): $(STAMPS)/finish.$(finish_key)
+	rm -f $(STAMPS)/gds.*
+	$(PYTHON) $(FLOW_DIR)/stream_gds.py --def $(FINAL)/$(DESIGN_TOP).def --top $(DESIGN_TOP) \
+	    --lyt $(PLATFORM_DIR)/sky130hd.lyt --lyt-copy $(FINAL)/klayout.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(KIT_DIR)/$(SRAM_NAME).lef --gds $(CELL_GDS) $(SRAM_GDS) \
+	    --out $(FINAL_GDS) | tee $(LOGS)/stream_gds.log
+	$(PYTHON) $(FLOW_DIR)/picture.py layout --gds $(FINAL_GDS) --lyp $(PLATFORM_DIR)/sky130hd.lyp \
+	    --out $(PICTURES)/layout.png
+	touch $@

@@ -1,0 +1,40 @@
+read_db $::env(INPUT)
+set_thread_count $::env(THREADS)
+
+# DETAILED ROUTE
+# Signals stay on met1 to met4. The route stops after a fixed number of passes, and any
+# marker left then fails the stage with the router's report in place.
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+    -output_drc $::env(REPORTS)/route_drc.rpt -drc_report_iter_step 8 -verbose 1
+
+# ANTENNAS
+# Wires longer than their guides can break a ratio that global route passed. Each round
+# adds diodes and routes again.
+for {set round 1} {$round <= $::env(ANTENNA_ROUTE_ROUNDS) && [check_antennas]} {incr round} {
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+        -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS)/detail_route_antennas.txt
+
+# RESULT
+report_wire_length -detailed_route -summary
+set markers 0
+if {[file exists $::env(REPORTS)/route_drc.rpt]} {
+    set report [open $::env(REPORTS)/route_drc.rpt]
+    foreach line [split [read $report] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $report
+}
+puts "router markers left: $markers"
+global_connect
+write_db $::env(OUTPUT)
+if {$markers > 0} {
+    error "detailed route did not converge: $markers markers in $::env(REPORTS)/route_drc.rpt"
+}
