@@ -9,9 +9,10 @@ macros as the fragment buffer.
 
 ![Placement of commit e8d1e84: standard cells grey, SRAM macros blue](runs/pictures/placed.png)
 
-This is revision A. It is **not signed off**. The flow reaches detailed placement; the clock
-tree, routing, GDS and a whole sign-off run are still to come, so only the function checks
-and the early sign-off run have been judged by `signoff`.
+This is revision A. It is **not signed off**. The flow reaches detailed placement under CI,
+and the clock tree with its repair has run once on the placed database; routing, the GDS and
+a whole sign-off run are still to come, so only the function checks and the early sign-off run
+have been judged by `signoff`.
 
 ## Targets and results
 
@@ -29,7 +30,9 @@ and the early sign-off run have been judged by `signoff`.
 | setup at ss, func, placed | WNS no worse than -0.60 ns | +0.551 ns, TNS 0 | run 4, e8d1e84 |
 | hold at ff, placed | WNS 0 or better | +0.125 ns | run 4, e8d1e84 |
 | `ch_` input and output budgets, placed | 5.4 and 6.0 ns outside | +4.999 and +3.731 ns slack | run 4, e8d1e84 |
-| static IR drop, skew, DRC, LVS, antennas | limits of the specification | not run yet | |
+| port registers against their mean, after the tree | 3% of the period or 500 ps | `ch_` 0.175 ns, `s_axi_` 0.621 ns of 0.72 at ss | run 5, e8d1e84 |
+| setup and hold after the tree and repair | 0 or better | +0.127 ns at ss, +0.129 ns at ff | run 5, e8d1e84 |
+| static IR drop, DRC, LVS, antennas, extracted timing | limits of the specification | not run yet | |
 
 Placed timing uses ideal clocks and parasitics estimated from placement. Run numbers refer to
 the table in [runs/](runs/README.rst), which also has a record of each run that decided
@@ -44,8 +47,11 @@ scan replacement needs no other cell.
   runs; constraints for the `func` and `shift` modes; the flow through detailed placement with
   scan stitching into 16 chains; the early sign-off run, the floorplan check, the four-state
   reset check and the scan shift check, all in CI.
-- Open: clock tree, routing, GDS and a whole sign-off run; the RTL freeze and the final
-  outline; the estimators' size.
+- In progress: the back-end stages after placement (`flow/backend.mk`: clock tree, repair,
+  global and detailed route, fill, GDS). The clock tree and its repair ran on run 4's
+  database (run 5); the later stages have not yet run to the end on this design.
+- Open: routing, GDS and a whole sign-off run; the RTL freeze and the final outline; the
+  estimators' size.
 
 ## Repository
 
@@ -77,5 +83,6 @@ module (`$PYTHON_EXE`) and the sky130A kit in `$PDK_ROOT`.
 | `make check-floorplan` | outline, macros, pins, channels, layers and chains against the plan |
 | `make four-state-rtl`, `make scan-shift CHECK_NETLIST=...` | the own checks of `scripts/` |
 | `make picture` | the placement picture above |
+| `make clock`, `make route`, `make gds` | the back-end stages, in development |
 
 A stage of the flow is redone when the content of its inputs changes.
