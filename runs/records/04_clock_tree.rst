@@ -55,4 +55,10 @@ registers, which pass (R8), and the SRAM clock pins follow their partners (R11).
 The ``s_axi_`` registers are the closest to their limit, at 0.621 of 0.72 ns, and the two
 clocks differ by 0.255 ns in mean insertion, which the paths between them see as skew.
 
-Not run here: routing, extraction, and the sign-off timing on extracted parasitics.
+Global route (``flow/global_route.tcl``, layer adjustments 0.45, 0.35, 0.15 and 0.15 on met1
+to met4, 50 congestion iterations) then started on the repaired database. Pin access took 13
+minutes; the router then spent the 50 congestion iterations and went on removing overflow,
+dropping the clock nets' non-default rules one by one (GRT-0273), and had not finished after
+about 40 minutes, when it was stopped with the session. So neither the overflow per layer nor
+the congestion map against the cross-row bus list (R7) exists yet, and detailed routing, the
+GDS and extraction were not run.
