@@ -21,7 +21,7 @@ HOLD_SLACK_MARGIN = 0.15
 # GLOBAL ROUTE AND ANTENNAS
 # met1 and met2 lose much of their capacity to pin access and the rails, so the global
 # router plans on less of them than on met3 and met4.
-ROUTE_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.15 met4 0.15
+ROUTE_LAYER_ADJUSTMENTS = met1 0.3 met2 0.2 met3 0.1 met4 0.1
 ROUTE_CONGESTION_ITERATIONS = 50
 ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
 ANTENNA_ITERATIONS = 5
@@ -139,3 +139,31 @@ $(STAMPS)/gds.$(gds_key): $(STAMPS)/finish.$(finish_key)
 	$(PYTHON) $(FLOW_DIR)/picture.py layout --gds $(FINAL_GDS) --lyp $(PLATFORM_DIR)/sky130hd.lyp \
 	    --out $(PICTURES)/layout.png
 	touch $@
+
+# SIGN-OFF
+# The whole sign-off run and the project's own checks on the final database. With -k every
+# check runs, and the target fails if any of them fails.
+SIGNOFF_JOBS = 8
+SIGNOFF_OUT = build/signoff/koror_tsm
+
+.PHONY: signoff signoff-command own-checks power-sources floorplan-final
+
+signoff: final
+	$(MAKE) -k power-sources signoff-command own-checks
+
+# The committed feed points must be those of the grid just built.
+power-sources: grid
+	INPUT=$(GRID_ODB) OUTPUT=$(REPORTS)/power_sources.toml $(python_run) $(FLOW_DIR)/power_sources.py
+	diff signoff/koror_tsm.power.toml $(REPORTS)/power_sources.toml
+
+signoff-command: final
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) | tee $(REPORTS)/signoff.txt
+
+floorplan-final: final
+	$(python_run) scripts/check_floorplan.py --settings $(FLOW_DIR)/settings.mk --netlist $(SCAN_ODB) \
+	    --placed $(FINAL_ODB) --limits signoff/koror_tsm.limits.toml | tee $(REPORTS)/floorplan_final.txt
+
+own-checks: final
+	$(MAKE) -k four-state-rtl four-state-fault floorplan-final check-floorplan-fault check-clock-fault
+	$(MAKE) -k four-state-netlist scan-shift scan-shift-fault CHECK_NETLIST=$(FINAL_ODB)
+	$(call clock_report,$(FINAL_ODB),clock_final)

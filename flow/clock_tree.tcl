@@ -134,9 +134,11 @@ puts "SRAM clock pins taken off the tree: [llength $macro_clock_pins]"
 
 # TREE
 # The tree builder puts the clock gates on a tree of their own, with the insertion delay of
-# each gate's subtree, and balances it against the register tree at the root.
+# each gate's subtree, and balances it against the register tree at the root. Clock nets get
+# no non-default rule: the passages past the macro rows have no room for double spacing,
+# and the global router spends round after round taking such rules off again.
 set_cts_config -root_buf $trunk_cell -buf_list $::env(CLOCK_BUFFERS)
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none \
     -macro_clustering_size $::env(CLOCK_GATE_CLUSTER_SIZE) \
     -macro_clustering_max_diameter $::env(CLOCK_GATE_CLUSTER_DIAMETER)
 

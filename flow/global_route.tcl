@@ -14,20 +14,11 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 }
 
 # GLOBAL ROUTE
-# A route that keeps overflow still writes its database, map and tables below, and the
-# stage fails at the end.
+# A route that keeps overflow writes its database, map and tables below and fails the
+# stage there, before antenna repair.
 pin_access
 global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
     -congestion_report_file $::env(REPORTS)/congestion.rpt -allow_congestion -verbose
-
-# ANTENNAS
-# The SRAM view carries a gate area on each input, so nets into the macros are judged too.
-# Diodes are inserted with a margin on the ratio, since the detailed route runs longer than
-# the guides.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
-check_placement -verbose
-check_antennas -report_file $::env(REPORTS)/global_route_antennas.txt
 
 # TIMING
 estimate_parasitics -global_routing
@@ -105,10 +96,11 @@ for {set i 0} {$i < [llength $grid_x]} {incr i} {
         foreach layer $layers {
             set capacity [$grid getCapacity $layer $i $j]
             set usage [$grid getUsage $layer $i $j]
-            puts $map [format "%.2f\t%.2f\t%.2f\t%.2f\t%s\t%d\t%d" [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+            puts $map [format "%.2f\t%.2f\t%.2f\t%.2f\t%s\t%g\t%g" [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
                 [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [$layer getName] $capacity $usage]
             if {$usage > $capacity} {
-                dict incr overflow [$layer getName] [expr {$usage - $capacity}]
+                dict set overflow [$layer getName] [expr {$usage - $capacity + \
+                    ([dict exists $overflow [$layer getName]] ? [dict get $overflow [$layer getName]] : 0)}]
                 dict lappend overflow_cells [$layer getName] [list $x0 $y0]
             }
         }
@@ -121,7 +113,7 @@ puts "OVERFLOW BY LAYER AND PLACE"
 foreach layer $layers {
     set name [$layer getName]
     if {![dict exists $overflow $name]} {
-        puts [format "%-5s %6d" $name 0]
+        puts [format "%-5s %8g" $name 0]
         continue
     }
     set places {}
@@ -129,7 +121,7 @@ foreach layer $layers {
         dict incr places [region {*}$cell]
     }
     set summary [lmap {place count} [lsort -stride 2 -index 1 -integer -decreasing $places] {string cat "$place: $count"}]
-    puts [format "%-5s %6d  gcells by place: %s" $name [dict get $overflow $name] [join $summary ", "]]
+    puts [format "%-5s %8g  gcells by place: %s" $name [dict get $overflow $name] [join $summary ", "]]
 }
 
 # WIRES PAST THE MACRO ROWS
@@ -174,12 +166,12 @@ foreach {span columns} $rows {
             }
             foreach layer $layers {
                 if {[$layer getDirection] eq "VERTICAL"} {
-                    incr capacity [$grid getCapacity $layer $i $row_j]
-                    incr usage [$grid getUsage $layer $i $row_j]
+                    set capacity [expr {$capacity + [$grid getCapacity $layer $i $row_j]}]
+                    set usage [expr {$usage + [$grid getUsage $layer $i $row_j]}]
                 }
             }
         }
-        puts [format "%-4d %-12s %10.1f %6d %8d / %-5d" $index $name [expr {($right - $left) / double($dbu)}] \
+        puts [format "%-4d %-12s %10.1f %6d %8g / %-8g" $index $name [expr {($right - $left) / double($dbu)}] \
             [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}] $usage $capacity]
     }
 }
@@ -187,3 +179,18 @@ foreach {span columns} $rows {
 if {[dict size $overflow]} {
     error "global route left overflow on [join [dict keys $overflow] {, }]"
 }
+
+# ANTENNAS
+# The SRAM view carries a gate area on each input, so nets into the macros are judged too.
+# Diodes are inserted with a margin on the ratio, since the detailed route runs longer than
+# the guides.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS)/global_route_antennas.txt
+
+# TIMING AFTER ANTENNA REPAIR
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+write_db $::env(OUTPUT)

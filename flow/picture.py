@@ -61,7 +61,7 @@ with open(arguments.map) as table:
     for line in table:
         x0, y0, x1, y1, layer, capacity, usage = line.split()
         key = (float(x0), float(y0))
-        capacity, usage = int(capacity), int(usage)
+        capacity, usage = float(capacity), float(usage)
         ratio = usage / capacity if capacity else (np.inf if usage else np.nan)
         cells[key] = np.nanmax([cells.get(key, np.nan), ratio])
 if not cells:

@@ -23,7 +23,7 @@ arguments = parser.parse_args()
 FILL_LAYERS = {"met1": "36/28", "met2": "41/28", "met3": "34/28", "met4": "51/28", "met5": "59/28"}
 
 text = Path(arguments.lyt).read_text()
-lef_files = "".join(f"<lef-files>{Path(lef).resolve()}</lef-files>" for lef in arguments.lef)
+lef_files = "".join(f"<lef-files>{Path(lef).absolute()}</lef-files>" for lef in arguments.lef)
 text, count = re.subn(r"<lef-files>[^<]*</lef-files>", lef_files, text)
 if count != 1:
     sys.exit(f"{arguments.lyt}: expected one lef-files entry, found {count}")

@@ -1,10 +1,15 @@
-include = "signoff/koror_tsm.limits.toml"
+# The power feed points, at both ends of every met5 strap, come from flow/power_sources.py.
+include = ["signoff/koror_tsm.limits.toml", "signoff/koror_tsm.power.toml"]
 design = "designs/koror_tsm.json"
 related_clocks = [["clk", "s_axi_aclk"]]
 
+# A partial run on an earlier database sets -D database=PATH; sign-off takes the final one.
+[vars]
+database = "build/flow/final/koror_tsm.odb"
+
 [files]
 synth = "build/flow/synth/koror_tsm.v"
-odb = "build/flow/final/koror_tsm.odb"
+odb = "$database"
 gds = "build/flow/final/koror_tsm.gds"
 
 # MODES
