@@ -50,3 +50,18 @@ scheme = "other"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["shift"]
 reason = "test_mode bypasses both synchronizers in scan test, and the tester holds each reset still while the chains shift"
+
+# CONSTANT AND UNREAD PORTS
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp", "s_axi_rdata[16]", "s_axi_rdata[17]", "s_axi_rdata[19]", "s_axi_rdata[21]",
+    "s_axi_rdata[23]", "s_axi_rdata[26]", "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[31]"]
+reason = "responses are OKAY (0) or SLVERR (2) and a read never fails; bits 31:16 of every register but ID read 0, so the bits where ID holds 0 are constant"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]",
+    "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]",
+    "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+    "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "registers are word aligned, and no writable register has a bit above 15"
