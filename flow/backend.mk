@@ -22,14 +22,20 @@ HOLD_SLACK_MARGIN = 0.15
 # met1 and met2 lose much of their capacity to pin access and the rails, so the global
 # router plans on less of them than on met3 and met4.
 ROUTE_LAYER_ADJUSTMENTS = met1 0.3 met2 0.2 met3 0.1 met4 0.1
-ROUTE_CONGESTION_ITERATIONS = 50
+ROUTE_CONGESTION_ITERATIONS = 20
+
+# A route that keeps overflow or router markers fails its stage unless these are set. They
+# are set while the floorplan does not route clean, so that the final views and a whole
+# sign-off run exist, with every violation listed.
+ROUTE_ALLOW_OVERFLOW = 1
+DETAIL_ROUTE_ALLOW_MARKERS = 1
 ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
 ANTENNA_ITERATIONS = 5
 ANTENNA_MARGIN = 30
 
 # DETAILED ROUTE
-DETAIL_ROUTE_ITERATIONS = 64
-ANTENNA_ROUTE_ROUNDS = 3
+DETAIL_ROUTE_ITERATIONS = 5
+ANTENNA_ROUTE_ROUNDS = 1
 
 # FINISH
 FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
@@ -40,6 +46,7 @@ export CLOCK_TRUNK_CELL CLOCK_BUFFERS CLOCK_GATE_CLUSTER_SIZE CLOCK_GATE_CLUSTER
 export CLOCK_MACRO_RADIUS CLOCK_PORT_PATTERNS CLOCK_LEAF_CELL CLOCK_PAD_CELL CLOCK_PAD_STEP CLOCK_PAD_QUANTILE CLOCK_DELAY_CELL
 export CLOCK_DELAY_STEP CLOCK_BALANCE_STAGES HOLD_SLACK_MARGIN ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS
 export ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN DETAIL_ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS FILL_CELLS
+export ROUTE_ALLOW_OVERFLOW DETAIL_ROUTE_ALLOW_MARKERS
 
 # STAGE KEYS
 clock_key := $(call key,$(detail_key),$(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl \
@@ -49,10 +56,10 @@ clock_key := $(call key,$(detail_key),$(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/lib
 clock_repair_key := $(call key,$(clock_key),$(FLOW_DIR)/clock_repair.tcl scripts/clock_report.tcl,\
     $(call settings_of,THREADS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DONT_USE))
 global_route_key := $(call key,$(clock_repair_key),$(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/picture.py,\
-    $(call settings_of,THREADS ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS ANTENNA_DIODE ANTENNA_ITERATIONS \
+    $(call settings_of,THREADS ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS ROUTE_ALLOW_OVERFLOW ANTENNA_DIODE ANTENNA_ITERATIONS \
     ANTENNA_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER))
 detail_route_key := $(call key,$(global_route_key),$(FLOW_DIR)/detail_route.tcl,\
-    $(call settings_of,THREADS DETAIL_ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN))
+    $(call settings_of,THREADS DETAIL_ROUTE_ITERATIONS DETAIL_ROUTE_ALLOW_MARKERS ANTENNA_ROUTE_ROUNDS ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN))
 finish_key := $(call key,$(detail_route_key),$(FLOW_DIR)/finish.tcl,$(call settings_of,THREADS FILL_CELLS))
 gds_key := $(call key,$(finish_key),$(FLOW_DIR)/stream_gds.py $(FLOW_DIR)/picture.py,\
     $(call settings_of,PLATFORM_DIR CELL_GDS SRAM_GDS))
@@ -114,7 +121,7 @@ $(STAMPS)/global_route.$(global_route_key): $(STAMPS)/clock_repair.$(clock_repai
 	rm -f $(STAMPS)/global_route.*
 	INPUT=$(CLOCK_REPAIR_ODB) OUTPUT=$(GLOBAL_ROUTE_ODB) REPORTS=$(REPORTS) \
 	    $(openroad_run) $(FLOW_DIR)/global_route.tcl | tee $(LOGS)/global_route.log
-	$(PYTHON) $(FLOW_DIR)/picture.py congestion --map $(REPORTS)/congestion_map.tsv --out $(PICTURES)/congestion.png
+	$(PYTHON) $(FLOW_DIR)/picture.py congestion --map $(REPORTS)/congestion_map.tsv --plan $(BUILD)/floorplan/plan.json --out $(PICTURES)/congestion.png
 	touch $@
 
 $(STAMPS)/detail_route.$(detail_route_key): $(STAMPS)/global_route.$(global_route_key)

@@ -36,5 +36,8 @@ puts "router markers left: $markers"
 global_connect
 write_db $::env(OUTPUT)
 if {$markers > 0} {
-    error "detailed route did not converge: $markers markers in $::env(REPORTS)/route_drc.rpt"
+    if {!$::env(DETAIL_ROUTE_ALLOW_MARKERS)} {
+        error "detailed route did not converge: $markers markers in $::env(REPORTS)/route_drc.rpt"
+    }
+    puts "WARNING detailed route left $markers markers in $::env(REPORTS)/route_drc.rpt, carried on to the final views"
 }

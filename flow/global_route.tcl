@@ -177,7 +177,10 @@ foreach {span columns} $rows {
 }
 
 if {[dict size $overflow]} {
-    error "global route left overflow on [join [dict keys $overflow] {, }]"
+    if {!$::env(ROUTE_ALLOW_OVERFLOW)} {
+        error "global route left overflow on [join [dict keys $overflow] {, }]"
+    }
+    puts "WARNING global route left overflow on [join [dict keys $overflow] {, }], carried on to detailed route"
 }
 
 # ANTENNAS

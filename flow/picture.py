@@ -15,6 +15,7 @@ layout_command.add_argument("--width", type=int, default=600)
 layout_command.add_argument("--out", required=True)
 congestion_command = commands.add_parser("congestion", help="the global route's use of each gcell")
 congestion_command.add_argument("--map", required=True, help="congestion_map.tsv from the global route")
+congestion_command.add_argument("--plan", required=True, help="plan.json of the floorplan, for the macro outlines")
 congestion_command.add_argument("--scale", type=int, default=2, help="pixels per gcell")
 congestion_command.add_argument("--out", required=True)
 arguments = parser.parse_args()
@@ -50,10 +51,17 @@ if arguments.command == "layout":
     sys.exit(0)
 
 # CONGESTION
-# Each gcell shows the use of its busiest layer against that layer's capacity: green when
-# free, yellow at half, red when full and dark red beyond. Gcells with no capacity on any
-# layer, such as the macros, are grey.
-cells = {}
+# Each gcell shows its use over its capacity, summed over the routing layers: green when
+# free, yellow at half, red when full and dark red beyond. The router counts a macro's
+# obstruction as use, so gcells over a macro are grey unless the route overfills them.
+import json
+
+plan = json.loads(Path(arguments.plan).read_text())
+macro_boxes = [(macro["x"], macro["y"], macro["x"] + plan["macro_width"], macro["y"] + plan["macro_height"])
+               for macro in plan["macros"].values()]
+capacities = {}
+usages = {}
+centres = {}
 with open(arguments.map) as table:
     header = table.readline().split()
     if header != ["x0", "y0", "x1", "y1", "layer", "capacity", "usage"]:
@@ -61,11 +69,19 @@ with open(arguments.map) as table:
     for line in table:
         x0, y0, x1, y1, layer, capacity, usage = line.split()
         key = (float(x0), float(y0))
-        capacity, usage = float(capacity), float(usage)
-        ratio = usage / capacity if capacity else (np.inf if usage else np.nan)
-        cells[key] = np.nanmax([cells.get(key, np.nan), ratio])
-if not cells:
+        centres[key] = ((float(x0) + float(x1)) / 2, (float(y0) + float(y1)) / 2)
+        capacities[key] = capacities.get(key, 0.0) + float(capacity)
+        usages[key] = usages.get(key, 0.0) + float(usage)
+if not capacities:
     sys.exit(f"{arguments.map}: no gcells")
+cells = {}
+for key, capacity in capacities.items():
+    usage = usages[key]
+    x, y = centres[key]
+    if any(box[0] <= x < box[2] and box[1] <= y < box[3] for box in macro_boxes):
+        cells[key] = np.inf if usage > capacity else np.nan
+    else:
+        cells[key] = usage / capacity if capacity else (np.inf if usage else np.nan)
 
 xs = sorted({key[0] for key in cells})
 ys = sorted({key[1] for key in cells})
