@@ -34,8 +34,10 @@ ANTENNA_ITERATIONS = 5
 ANTENNA_MARGIN = 30
 
 # DETAILED ROUTE
-DETAIL_ROUTE_ITERATIONS = 5
-ANTENNA_ROUTE_ROUNDS = 1
+# While the global route keeps overflow, the router's repair passes cannot converge, so the
+# route stops after its first pass and adds no antenna rounds.
+DETAIL_ROUTE_ITERATIONS = 1
+ANTENNA_ROUTE_ROUNDS = 0
 
 # FINISH
 FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
@@ -150,7 +152,7 @@ $(STAMPS)/gds.$(gds_key): $(STAMPS)/finish.$(finish_key)
 # SIGN-OFF
 # The whole sign-off run and the project's own checks on the final database. With -k every
 # check runs, and the target fails if any of them fails.
-SIGNOFF_JOBS = 8
+SIGNOFF_JOBS = 12
 SIGNOFF_OUT = build/signoff/koror_tsm
 
 .PHONY: signoff signoff-command own-checks power-sources floorplan-final

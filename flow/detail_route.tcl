@@ -4,8 +4,8 @@ set_thread_count $::env(THREADS)
 # DETAILED ROUTE
 # Signals stay on met1 to met4. The route stops after a fixed number of passes, and any
 # marker left then fails the stage with the router's report in place.
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
     -output_drc $::env(REPORTS)/route_drc.rpt -drc_report_iter_step 8 -verbose 1
 
 # ANTENNAS
@@ -14,8 +14,7 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
 for {set round 1} {$round <= $::env(ANTENNA_ROUTE_ROUNDS) && [check_antennas]} {incr round} {
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
-    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-        -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+    detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
         -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1
 }
 check_antennas -report_file $::env(REPORTS)/detail_route_antennas.txt

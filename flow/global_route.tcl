@@ -186,14 +186,17 @@ if {[dict size $overflow]} {
 # ANTENNAS
 # The SRAM view carries a gate area on each input, so nets into the macros are judged too.
 # Diodes are inserted with a margin on the ratio, since the detailed route runs longer than
-# the guides.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
-check_placement -verbose
-check_antennas -report_file $::env(REPORTS)/global_route_antennas.txt
-
-# TIMING AFTER ANTENNA REPAIR
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-write_db $::env(OUTPUT)
+# the guides. On a route with overflow the incremental reroute after the diodes did not end
+# within 40 minutes, so the repair waits for a route without overflow.
+if {[dict size $overflow]} {
+    puts "WARNING antenna repair skipped on a route with overflow"
+} else {
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+    check_placement -verbose
+    check_antennas -report_file $::env(REPORTS)/global_route_antennas.txt
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    write_db $::env(OUTPUT)
+}

@@ -66,7 +66,17 @@ something are in records/, and ``signoff.csv`` holds the figures of sign-off run
      - +0.127
      - 0
      - +0.129
-     - not routed
+     - 20,219 on run 4's placed database, without the tree
      - not routed
      - 482,344
-     - 04
+     - 04, 05
+   * - 6
+     - 54ca133 with units held in their channels (not kept)
+     - clock tree and repair
+     - -2.245
+     - -112.908
+     - +0.086
+     - 99,573 on its placed database, without the tree
+     - not routed
+     - 482,344
+     - 05

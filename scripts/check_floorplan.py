@@ -97,6 +97,17 @@ if target - 0.002 <= utilization <= target + 0.0001:
 else:
     fail(f"utilization {utilization:.4f} of the free area, target {target}")
 
+# PLACED DENSITY
+# Everything placed in the database but fill cells, over the same free area. This one has
+# no bar: taps, the tree, repair and diodes come on top of the planned utilization.
+placed_area = 0.0
+for inst in placed.getInsts():
+    master = inst.getMaster()
+    if master.isBlock() or master.isFiller() or master.getName().startswith("sky130_fd_sc_hd__fill"):
+        continue
+    placed_area += area(master)
+print(f"INFO placed density {placed_area / free:.4f} of the free area ({placed_area:.0f} um2 of cells)")
+
 # OUTLINE
 die_width = die[2] - die[0]
 die_height = die[3] - die[1]
