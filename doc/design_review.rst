@@ -66,13 +66,15 @@ Plan review
      - broadcast bounds with local compares, one read-position bus, estimators in each write
        channel, serial frequency link, the bus list in the specification
      - congestion map and overflow at global route
-     - open: not routed yet
+     - open: the global route of run 7 keeps 66,736 gcells of overflow, beside and across
+       macro rows 2 and 3 (run record 05)
    * - R8
      - A clock trunk up the west strip spread port-register arrivals by about 1.5 ns.
      - serious
      - root buffered to the die centre and the whole tree balanced from there
      - skew script after the tree; sign-off check ``clocks``
-     - open: no clock tree yet
+     - covered by the skew script: port registers within 0.175 ns (``ch_``) and 0.621 of
+       0.72 ns (``s_axi_``) of their mean at ss in run 7; ``clocks`` in the whole run
    * - R9
      - The two-column arrangement had no width slack against the measured outline.
      - serious
@@ -92,7 +94,8 @@ Plan review
      - pin sides from the LEF; ``clk0`` balanced with the write registers, ``clk1`` with the
        read-address and capture registers
      - skew script report of the SRAM clock pins
-     - open: no clock tree yet
+     - covered: every ``clk0`` and ``clk1`` within 0.079 ns of its partners' mean at ss in
+       run 7
    * - R12
      - A rotation written during a drain reorders the data set.
      - minor

@@ -331,7 +331,8 @@ grow with the core height. Each macro's top edge lies 0.8 um above a multiple of
      - 38.6, 197.6, 87.2, 190.7, 77.5 um
 
 The core is wider than the 1,440 um that the two columns need with a 40 um strip, so the east
-gap stays inside the core. The outline is fixed again at RTL freeze from the frozen netlist.
+gap stays inside the core. The RTL is frozen at commit e8d1e84, so this is the final outline
+of revision A, a die of 3,531,207 um2.
 
 The west strip takes the channel pins and holds each track's ``tsm_state_store`` beside its
 pins, so the restore path never leaves the strip. Track pins run south to north in track

@@ -1,0 +1,53 @@
+First route to the final views
+==============================
+
+Run 7 takes run 4's placement, rebuilt unchanged, through the clock tree and its repair
+(the databases of run 5) and on through the route stages of commits dd26e8b and 5e5fe60, 8
+threads. Since the floorplan does not route clean (record 05), the route stages carry
+overflow and router markers forward instead of failing, so that the final views and a whole
+sign-off run can exist with every violation listed.
+
+Global route
+------------
+
+With the tree and the 1,805 hold buffers of the repair, the overflow is three times that of
+the placed database without them (20,219 gcells), and it lies in the same places, across
+macro rows 2 and 3 (``pictures/congestion_run7.png``):
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            245258        185318           75.56%            12 /  2 / 26358
+   met2            251075        211840           84.37%             2 / 13 / 29748
+   met3            215641        137632           63.82%            11 /  1 / 6849
+   met4            135382         52835           39.03%             1 /  8 / 3781
+   Total           847356        587625           69.35%            26 / 24 / 66736
+
+   row  passage            x_um   nets   vertical use
+   2    west strip         93.9    242      305 / 315
+   2    east gap           20.0     34       66 / 68
+   3    west strip         93.9    194      266 / 315
+
+Antenna repair then found 1,901 violations and inserted 5,119 diodes, but the incremental
+reroute that follows had not ended after 40 minutes on this congestion, so the stage now
+leaves antenna repair to a route without overflow, and run 7 went on from the global route
+database written before it. Timing read on the guides is meaningless here (setup -11.8 ns),
+since the overflowing nets take long detours.
+
+Detailed route
+--------------
+
+The first pass of the router took 40 minutes on 8 threads and left 421,420 violations:
+
+::
+
+   Viol/Layer         li1   mcon   met1    via   met2   via2   met3   via3   met4
+   Cut Spacing          0    107      0     72      0    389      0    267      0
+   Metal Spacing        0      0  10995      0   7744      0  13400      0   6295
+   Short                0      8 130378   5999  99380   7393  84622   4000  29475
+   Total wire length = 4094456 um.
+
+A second pass with that many markers takes at least as long, so the stage is set to one
+pass (``DETAIL_ROUTE_ITERATIONS``); the router still began its repair pass after the first,
+and that pass was running when this record was written. Fill, the final views, the GDS and the
+whole sign-off run had not been run.

@@ -9,49 +9,70 @@ macros as the fragment buffer.
 
 ![Placement of commit e8d1e84: standard cells grey, SRAM macros blue](runs/pictures/placed.png)
 
-This is revision A. It is **not signed off**. The flow reaches detailed placement under CI,
-and the clock tree with its repair has run once on the placed database; routing, the GDS and
-a whole sign-off run are still to come, so only the function checks and the early sign-off run
-have been judged by `signoff`.
+This is revision A. It is **not signed off**. The RTL is frozen at commit e8d1e84. The flow
+runs from RTL to GDS, but the floorplan does not route clean: the global route keeps overflow
+beside and across the middle macro rows (run record 05), and the first pass of the detailed
+route of run 7 left 421,420 router violations, most of them shorts on met1 to met3. No whole
+sign-off run exists yet, so only the function checks, the early run and a partial run of the
+logic checks have been judged by `signoff`.
 
 ## Targets and results
 
 | target | limit | result | run, commit |
 |---|---|---|---|
-| merge throughput, `merge_words_per_cycle` | at least 1.0 | 1.0 | bench workload run, c4ce9c0 |
-| restore latency, `restore_latency_cycles` | at most 4 | 4 in every run | bench, c4ce9c0 |
-| bench runs | all pass | 12 of 12, 10.2 s of simulation | `signoff --only bench`, c4ce9c0 |
-| coverage, lines and branches | 90% and 90% | 100% and 99.7% | `signoff --only coverage`, c4ce9c0 |
-| mutants, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants`, c4ce9c0 |
-| cells at synthesis | about 36,000, ceiling 72,000 | 51,234 at `FRAG_ENTRIES` = 2 | run 4, e8d1e84 |
-| utilization, plan's definition | 44% | 43.98% | run 4, e8d1e84 |
-| outline | 3:2, taller than wide | 1,534.32 x 2,301.48 um die | run 4, e8d1e84 |
-| west strip | at least 40 um | 93.88 um | run 4, e8d1e84 |
+| merge throughput, `merge_words_per_cycle` | at least 1.0 | 1.0 | bench workload run, dd26e8b |
+| restore latency, `restore_latency_cycles` | at most 4 | 4 in every run | bench, dd26e8b |
+| bench runs | all pass | 12 of 12 | `signoff --only bench`, dd26e8b (CI) |
+| coverage, lines and branches | 90% and 90% | 100% and 99.7% | `signoff --only coverage`, dd26e8b (CI) |
+| mutants, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants`, dd26e8b (CI) |
+| cells at synthesis | about 36,000, ceiling 72,000 | 51,226 at `FRAG_ENTRIES` = 2 | run 7, RTL of e8d1e84 |
+| utilization, plan's definition | 44% | 43.98% | run 7 |
+| outline | 3:2, taller than wide | 1,534.32 x 2,301.48 um die, 3,531,207 um2 | run 7, RTL freeze |
+| west strip | at least 40 um | 93.88 um | run 7 |
 | setup at ss, func, placed | WNS no worse than -0.60 ns | +0.551 ns, TNS 0 | run 4, e8d1e84 |
-| hold at ff, placed | WNS 0 or better | +0.125 ns | run 4, e8d1e84 |
-| `ch_` input and output budgets, placed | 5.4 and 6.0 ns outside | +4.999 and +3.731 ns slack | run 4, e8d1e84 |
-| port registers against their mean, after the tree | 3% of the period or 500 ps | `ch_` 0.175 ns, `s_axi_` 0.621 ns of 0.72 at ss | run 5, e8d1e84 |
-| setup and hold after the tree and repair | 0 or better | +0.127 ns at ss, +0.129 ns at ff | run 5, e8d1e84 |
-| static IR drop, DRC, LVS, antennas, extracted timing | limits of the specification | not run yet | |
+| port registers against their mean, after the tree | 3% of the period or 500 ps | `ch_` 0.175 ns, `s_axi_` 0.621 ns of 0.72 at ss | run 7 |
+| SRAM clock pins against their partners | | at most 0.079 ns at ss | run 7 |
+| setup and hold after the tree and repair | 0 or better | +0.127 ns at ss, +0.129 ns at ff | run 7 |
+| global route overflow | none | 66,736 gcells | run 7 |
+| detailed route | no violation | 421,420 after the first pass | run 7 |
+| logic checks on the placed netlist (size, structure, crossings, equiv, rtl, gatesim) | pass | all pass | partial sign-off run, 54ca133 |
+| whole sign-off run | SIGNOFF PASS | not run yet | |
 
-Placed timing uses ideal clocks and parasitics estimated from placement. Run numbers refer to
-the table in [runs/](runs/README.rst), which also has a record of each run that decided
+Placed timing uses ideal clocks and parasitics estimated from placement; timing after the
+tree uses the propagated clocks with parasitics from placement. Run numbers refer to the
+table in [runs/](runs/README.rst), which also has a record of each run that decided
 something. The cell count is above the 36,000 estimate: the four gap estimators alone are
 about a quarter of the cells (run record 03), and the enables of the flops are muxes so that
 scan replacement needs no other cell.
 
+## RTL freeze and outline
+
+The RTL of revision A is frozen at commit e8d1e84, the last commit that changed `rtl/`. Runs
+5 to 7 found no fault in it; the routing miss lies with the floorplan and the estimators'
+size, and any later RTL change must cite its report. The outline is computed by
+`flow/floorplan.py` from the frozen netlist's cell area after scan replacement (482,344 um2)
+at 44% of the core less the macros, as a 3:2 die, taller than wide:
+
+| quantity | value |
+|---|---|
+| die | 1,534.32 x 2,301.48 um, 3,531,207 um2 |
+| core | 1,494.08 x 2,257.60 um, 3,373,035 um2 |
+| macros | 8 x 683.1 x 416.54 um, 2,276,308 um2 |
+| west strip | 93.88 um |
+
+This die area is the value for a `die_area_um2` goal in the limits.
+
 ## Status
 
 - Closed: specification, interface description, integration notes and the review table;
-  the reference model and generated cases; the full RTL; the self-checking bench with 12
-  runs; constraints for the `func` and `shift` modes; the flow through detailed placement with
-  scan stitching into 16 chains; the early sign-off run, the floorplan check, the four-state
-  reset check and the scan shift check, all in CI.
-- In progress: the back-end stages after placement (`flow/backend.mk`: clock tree, repair,
-  global and detailed route, fill, GDS). The clock tree and its repair ran on run 4's
-  database (run 5); the later stages have not yet run to the end on this design.
-- Open: routing, GDS and a whole sign-off run; the RTL freeze and the final outline; the
-  estimators' size.
+  the reference model and generated cases; the full RTL, frozen; the self-checking bench with
+  12 runs; constraints for the `func` and `shift` modes; the flow from RTL to GDS with scan
+  stitching into 16 chains, the clock tree built from the die centre and the power grid;
+  the early sign-off run, the floorplan check, the four-state reset check and the scan shift
+  check in CI, with coverage and mutants; `make signoff`.
+- Open: routing (R7 of the review table): the global route keeps overflow and the detailed
+  route of run 7 leaves violations; the GDS and the whole sign-off run; the estimators'
+  size, which is the main lever on the write channels' density.
 
 ## Repository
 
@@ -62,7 +83,7 @@ scan replacement needs no other cell.
 | `model/` | Python reference model and the case generator |
 | `tests/cases/` | cases written by the generator |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | synthesis, scan, floorplan, grid, placement and picture stages |
+| `flow/` | the flow stages from synthesis to GDS, and the pictures |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the locked limits |
 | `designs/` | the design description read by `signoff` |
@@ -83,6 +104,8 @@ module (`$PYTHON_EXE`) and the sky130A kit in `$PDK_ROOT`.
 | `make check-floorplan` | outline, macros, pins, channels, layers and chains against the plan |
 | `make four-state-rtl`, `make scan-shift CHECK_NETLIST=...` | the own checks of `scripts/` |
 | `make picture` | the placement picture above |
-| `make clock`, `make route`, `make gds` | the back-end stages, in development |
+| `make clock`, `make global-route`, `make route`, `make gds` | the back-end stages to the GDS |
+| `make signoff` | the GDS, then the whole sign-off run and the project's own checks on the final database |
+| `make clock-report` | skew and insertion delay after the tree |
 
 A stage of the flow is redone when the content of its inputs changes.
