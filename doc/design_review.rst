@@ -73,8 +73,8 @@ Plan review
      - serious
      - root buffered to the die centre and the whole tree balanced from there
      - skew script after the tree; sign-off check ``clocks``
-     - covered by the skew script: port registers within 0.175 ns (``ch_``) and 0.621 of
-       0.72 ns (``s_axi_``) of their mean at ss in run 7; ``clocks`` in the whole run
+     - open: the skew script passes in run 7, with port registers within 0.175 ns (``ch_``)
+       and 0.621 of 0.72 ns (``s_axi_``) of their mean at ss; ``clocks`` not run yet
    * - R9
      - The two-column arrangement had no width slack against the measured outline.
      - serious
