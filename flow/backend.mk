@@ -151,9 +151,11 @@ $(STAMPS)/gds.$(gds_key): $(STAMPS)/finish.$(finish_key)
 
 # SIGN-OFF
 # The whole sign-off run and the project's own checks on the final database. With -k every
-# check runs, and the target fails if any of them fails.
+# check runs, and the target fails if any of them fails. SIGNOFF_RECORD=--record writes the
+# run's figures to runs/signoff.csv.
 SIGNOFF_JOBS = 12
 SIGNOFF_OUT = build/signoff/koror_tsm
+SIGNOFF_RECORD =
 
 .PHONY: signoff signoff-command own-checks power-sources floorplan-final
 
@@ -166,7 +168,7 @@ power-sources: grid
 	diff signoff/koror_tsm.power.toml $(REPORTS)/power_sources.toml
 
 signoff-command: final
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) | tee $(REPORTS)/signoff.txt
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) | tee $(REPORTS)/signoff.txt
 
 floorplan-final: final
 	$(python_run) scripts/check_floorplan.py --settings $(FLOW_DIR)/settings.mk --netlist $(SCAN_ODB) \

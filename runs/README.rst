@@ -82,11 +82,11 @@ something are in records/, and ``signoff.csv`` holds the figures of sign-off run
      - 05
    * - 7
      - 5e5fe60 (RTL of e8d1e84)
-     - detailed route, first pass
+     - GDS
      - +0.127 after the tree
      - 0 after the tree
      - +0.129 after the tree
      - 66,736
-     - 421,420 router markers after the first pass
+     - 306,654 router violations
      - 482,344
      - 05, 06

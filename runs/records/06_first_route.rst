@@ -3,7 +3,7 @@ First route to the final views
 
 Run 7 takes run 4's placement, rebuilt unchanged, through the clock tree and its repair
 (the databases of run 5) and on through the route stages of commits dd26e8b and 5e5fe60, 8
-threads. Since the floorplan does not route clean (record 05), the route stages carry
+threads, to the GDS. Since the floorplan does not route clean (record 05), the route stages carry
 overflow and router markers forward instead of failing, so that the final views and a whole
 sign-off run can exist with every violation listed.
 
@@ -47,7 +47,28 @@ The first pass of the router took 40 minutes on 8 threads and left 421,420 viola
    Short                0      8 130378   5999  99380   7393  84622   4000  29475
    Total wire length = 4094456 um.
 
-A second pass with that many markers takes at least as long, so the stage is set to one
-pass (``DETAIL_ROUTE_ITERATIONS``); the router still began its repair pass after the first,
-and that pass was running when this record was written. Fill, the final views, the GDS and the
-whole sign-off run had not been run.
+The stage is set to one pass (``DETAIL_ROUTE_ITERATIONS`` = 1), but the router ran its first
+repair pass as well, which took another 44 minutes and left 306,654 violations:
+
+::
+
+   Viol/Layer        mcon   met1    via   met2   via2   met3   via3   met4
+   Cut Spacing        123      0    332      0    106      0     88      0
+   Metal Spacing        0  16862      0   6258      0  10651      0   5228
+   Short                0 133860   1236  83412    491  33339   1099  13553
+   Total wire length = 4046937 um.
+   [INFO ANT-0002] Found 1002 net violations.
+   [INFO ANT-0001] Found 1369 pin violations.
+
+The stage's own count of markers in ``route_drc.rpt`` (23,491) counts the report's entries,
+which group violations, and is not the router's figure.
+
+Final views and GDS
+-------------------
+
+Fill, the final database, DEF, netlist and abstract, and the GDS then ran without error
+(``pictures/layout.png``). The GDS holds 339 cells and 140,917 fill shapes. The flow's own
+timing lines after ``extract_parasitics`` (setup +0.726 ns, hold -1.286 ns) equal those of a
+test run of the same script on a database without wires, so the extracted parasitics did not
+reach the flow's two timing corners, and those lines are not a result. Sign-off extracts the
+parasitics on its own.

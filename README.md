@@ -7,14 +7,13 @@ decoder in codeword order with byte-erasure flags. It is one flat block, `koror_
 sky130hd at 12.0 ns (83.33 MHz) at ss_100C_1v60, with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 macros as the fragment buffer.
 
-![Placement of commit e8d1e84: standard cells grey, SRAM macros blue](runs/pictures/placed.png)
+![Layout of run 7 (commit 5e5fe60, RTL of e8d1e84), with fill: macros, routing and power grid](runs/pictures/layout.png)
 
 This is revision A. It is **not signed off**. The RTL is frozen at commit e8d1e84. The flow
 runs from RTL to GDS, but the floorplan does not route clean: the global route keeps overflow
-beside and across the middle macro rows (run record 05), and the first pass of the detailed
-route of run 7 left 421,420 router violations, most of them shorts on met1 to met3. No whole
-sign-off run exists yet, so only the function checks, the early run and a partial run of the
-logic checks have been judged by `signoff`.
+beside and across the middle macro rows (run record 05), and the detailed route of run 7,
+from which the GDS was streamed, left 306,654 router violations, most of them shorts on met1
+to met3 (run record 06).
 
 ## Targets and results
 
@@ -34,7 +33,7 @@ logic checks have been judged by `signoff`.
 | SRAM clock pins against their partners | | at most 0.079 ns at ss | run 7 |
 | setup and hold after the tree and repair | 0 or better | +0.127 ns at ss, +0.129 ns at ff | run 7 |
 | global route overflow | none | 66,736 gcells | run 7 |
-| detailed route | no violation | 421,420 after the first pass | run 7 |
+| detailed route | no violation | 306,654 violations after two passes | run 7 |
 | logic checks on the placed netlist (size, structure, crossings, equiv, rtl, gatesim) | pass | all pass | partial sign-off run, 54ca133 |
 | whole sign-off run | SIGNOFF PASS | not run yet | |
 
