@@ -12,14 +12,15 @@ set trunk_cell $::env(CLOCK_TRUNK_CELL)
 set pad_cell $::env(CLOCK_PAD_CELL)
 
 # HELPERS
-# A stage is a new buffer that takes over the given loads of a net, or all of them.
+# A stage is a new buffer that takes over the given loads of a net, or all of them. Its
+# output net gets a name of its own, since Verilog gives a cell and a wire no common name.
 proc add_stage {net cell name x y {loads ""}} {
     set block [ord::get_db_block]
     if {$loads eq ""} {
         set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     }
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     foreach iterm $loads {
         $iterm disconnect
