@@ -52,7 +52,8 @@ Plan review
      - serious
      - raw resets reach only their synchronizers; readies low while either reset is active
      - bench runs ``core_reset`` and ``axi_reset``; sign-off check ``crossings``
-     - open: bench runs pass, ``crossings`` not run yet
+     - open: bench runs pass and ``crossings`` passes on the placed netlist; run 7's final
+       netlist could not be read
    * - R6
      - Channel C2 was filled to 71% before taps, tree and repair.
      - serious
@@ -73,8 +74,9 @@ Plan review
      - serious
      - root buffered to the die centre and the whole tree balanced from there
      - skew script after the tree; sign-off check ``clocks``
-     - open: the skew script passes in run 7, with port registers within 0.175 ns (``ch_``)
-       and 0.621 of 0.72 ns (``s_axi_``) of their mean at ss; ``clocks`` not run yet
+     - open: the skew script passes in run 7 on placement parasitics, with port registers
+       within 0.175 ns (``ch_``) and 0.621 of 0.72 ns (``s_axi_``) of their mean at ss;
+       ``clocks`` fails on run 7's unfinished route (0.676 and 1.507 ns)
    * - R9
      - The two-column arrangement had no width slack against the measured outline.
      - serious
@@ -165,7 +167,8 @@ the plan as first written, and the specification carries the fix.
      - synchronizers of plain flops, so assertion and release are both synchronous; two
        delay flops give the AXI interface its look-ahead
      - bench runs ``core_reset`` and ``axi_reset``; sign-off check ``crossings``
-     - open: bench runs pass, ``crossings`` not run yet
+     - open: bench runs pass and ``crossings`` passes on the placed netlist; run 7's final
+       netlist could not be read
    * - S6
      - Four entries cover only three dropouts, because the fragment after the last dropout
        also needs an entry, so 102 good bytes are sent as erased.

@@ -72,3 +72,33 @@ timing lines after ``extract_parasitics`` (setup +0.726 ns, hold -1.286 ns) equa
 test run of the same script on a database without wires, so the extracted parasitics did not
 reach the flow's two timing corners, and those lines are not a result. Sign-off extracts the
 parasitics on its own.
+
+Whole sign-off run
+------------------
+
+``make signoff SIGNOFF_RECORD=--record`` then ran ``signoff run signoff/koror_tsm.toml``
+whole on run 7's final database and GDS, 12 cores. Every miss is a row of
+``signoff/pending``. The checks as they ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - checks
+   * - pass
+     - lock, design, bench, coverage, mutants, size, grid, macros, placement, corners, sdc,
+       constrained, exceptions
+   * - fail, from the unfinished route
+     - routing (shorts and spacing on every layer), antenna (1,002 nets), lvs (1,730 shorts,
+       229,567 wires into the SRAM obstructions), slack (setup -14.729 ns at ss, hold
+       -1.291 ns), electrical (2,989 slew and 668 capacitance misses at ss), clocks (port
+       skew 0.676 ns on ``clk`` and 1.507 ns on ``s_axi_aclk``)
+   * - error, final netlist unreadable
+     - rtl, structure, crossings, equiv, gatesim (final netlist only), power, ir; parasitics
+       fails for the same nets
+
+The final netlist gives the trunk buffer ``clock_branch_clk_1_1`` and its output net one
+name, which Yosys refuses (``Cannot add cell `\clock_branch_clk_1_1' because a signal with
+the same name was already created``). The clock tree stage now names the nets apart (commit
+dbd71c9); the databases have not been rebuilt with it. The same logic checks passed on the
+placed netlist in a partial run at 54ca133, before the tree existed.
