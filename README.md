@@ -13,7 +13,9 @@ This is revision A. It is **not signed off**. The RTL is frozen at commit e8d1e8
 runs from RTL to GDS, but the floorplan does not route clean: the global route keeps overflow
 beside and across the middle macro rows (run record 05), and the detailed route of run 7,
 from which the GDS was streamed, left 306,654 router violations, most of them shorts on met1
-to met3 (run record 06).
+to met3 (run record 06). The whole sign-off run on it fails on the route, and its checks of
+the final netlist stop on a naming fault of the clock tree stage that is fixed in the flow
+but not yet rebuilt.
 
 ## Targets and results
 
@@ -35,7 +37,7 @@ to met3 (run record 06).
 | global route overflow | none | 66,736 gcells | run 7 |
 | detailed route | no violation | 306,654 violations after two passes | run 7 |
 | logic checks on the placed netlist (size, structure, crossings, equiv, rtl, gatesim) | pass | all pass | partial sign-off run, 54ca133 |
-| whole sign-off run | SIGNOFF PASS | not run yet | |
+| whole sign-off run | SIGNOFF PASS | fails: routing, antenna, lvs, slack, electrical, clocks, parasitics; netlist checks stop with an error (run record 06, `signoff/pending`) | run 7 |
 
 Placed timing uses ideal clocks and parasitics estimated from placement; timing after the
 tree uses the propagated clocks with parasitics from placement. Run numbers refer to the
@@ -70,8 +72,9 @@ This die area is the value for a `die_area_um2` goal in the limits.
   the early sign-off run, the floorplan check, the four-state reset check and the scan shift
   check in CI, with coverage and mutants; `make signoff`.
 - Open: routing (R7 of the review table): the global route keeps overflow and the detailed
-  route of run 7 leaves violations; the GDS and the whole sign-off run; the estimators'
-  size, which is the main lever on the write channels' density.
+  route of run 7 leaves violations; the misses of the whole sign-off run in
+  `signoff/pending`; the estimators' size, which is the main lever on the write channels'
+  density.
 
 ## Repository
 
