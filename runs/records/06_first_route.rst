@@ -77,8 +77,10 @@ Whole sign-off run
 ------------------
 
 ``make signoff SIGNOFF_RECORD=--record`` then ran ``signoff run signoff/koror_tsm.toml``
-whole on run 7's final database and GDS, 12 cores. Every miss is a row of
-``signoff/pending``. The checks as they ended:
+whole on run 7's final database and GDS, 12 cores, in 47 minutes. The verdict was
+``SIGNOFF FAIL``: 14 checks passed, 15 failed or stopped, and five had nothing to judge.
+Every miss is now a row of ``signoff/pending``, and the figures are in ``signoff.csv``. The
+checks as they ended:
 
 .. list-table::
    :header-rows: 1
@@ -87,9 +89,10 @@ whole on run 7's final database and GDS, 12 cores. Every miss is a row of
      - checks
    * - pass
      - lock, design, bench, coverage, mutants, size, grid, macros, placement, corners, sdc,
-       constrained, exceptions
+       constrained, exceptions, goals (merge throughput 1.0, restore latency 4)
    * - fail, from the unfinished route
-     - routing (shorts and spacing on every layer), antenna (1,002 nets), lvs (1,730 shorts,
+     - routing (38,216 violations by the check's own count), drc (116,124 violations of the
+       kit's deck), antenna (1,002 nets), lvs (1,730 shorts,
        229,567 wires into the SRAM obstructions), slack (setup -14.729 ns at ss, hold
        -1.291 ns), electrical (2,989 slew and 668 capacitance misses at ss), clocks (port
        skew 0.676 ns on ``clk`` and 1.507 ns on ``s_axi_aclk``)

@@ -37,7 +37,7 @@ but not yet rebuilt.
 | global route overflow | none | 66,736 gcells | run 7 |
 | detailed route | no violation | 306,654 violations after two passes | run 7 |
 | logic checks on the placed netlist (size, structure, crossings, equiv, rtl, gatesim) | pass | all pass | partial sign-off run, 54ca133 |
-| whole sign-off run | SIGNOFF PASS | fails: routing, antenna, lvs, slack, electrical, clocks, parasitics; netlist checks stop with an error (run record 06, `signoff/pending`) | run 7 |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 14 checks pass; routing, drc, lvs, antenna, slack, electrical, clocks and parasitics fail, and the netlist checks stop with an error (run record 06, `signoff/pending`, `runs/signoff.csv`) | run 7 |
 
 Placed timing uses ideal clocks and parasitics estimated from placement; timing after the
 tree uses the propagated clocks with parasitics from placement. Run numbers refer to the
