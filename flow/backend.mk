@@ -172,7 +172,7 @@ signoff-command: final
 
 floorplan-final: final
 	$(python_run) scripts/check_floorplan.py --settings $(FLOW_DIR)/settings.mk --netlist $(SCAN_ODB) \
-	    --placed $(FINAL_ODB) --limits signoff/koror_tsm.limits.toml | tee $(REPORTS)/floorplan_final.txt
+	    --placed $(FINAL_ODB) --limits signoff/koror_tsm.limits.toml --routed | tee $(REPORTS)/floorplan_final.txt
 
 own-checks: final
 	$(MAKE) -k four-state-rtl four-state-fault floorplan-final check-floorplan-fault check-clock-fault

@@ -12,6 +12,7 @@ parser.add_argument("--settings", required=True)
 parser.add_argument("--netlist", required=True, help="database entering placement, after scan replacement")
 parser.add_argument("--placed", required=True)
 parser.add_argument("--limits", required=True)
+parser.add_argument("--routed", action="store_true", help="the placed database is routed, and its wires are checked")
 arguments = parser.parse_args()
 
 failures = []
@@ -318,7 +319,16 @@ for net in placed.getNets():
                 break
     wire = net.getWire()
     if wire is not None and not net.isSpecial():
-        layer_faults.append(f"{net.getName()} is routed already")
+        if not arguments.routed:
+            layer_faults.append(f"{net.getName()} is routed already")
+            continue
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        while (step := decoder.next()) != odb.dbWireDecoder.END_DECODE:
+            layer = decoder.getLayer()
+            if layer is not None and layer.getType() == "ROUTING" and layer.getRoutingLevel() > top:
+                layer_faults.append(f"{net.getName()} has a wire on {layer.getName()}")
+                break
 if layer_faults:
     for message in sorted(set(layer_faults))[:10]:
         fail(message)

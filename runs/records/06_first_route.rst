@@ -105,3 +105,27 @@ name, which Yosys refuses (``Cannot add cell `\clock_branch_clk_1_1' because a s
 the same name was already created``). The clock tree stage now names the nets apart (commit
 dbd71c9); the databases have not been rebuilt with it. The same logic checks passed on the
 placed netlist in a partial run at 54ca133, before the tree existed.
+
+Own checks on the final database
+--------------------------------
+
+The project's own checks of ``make signoff`` were then run on run 7's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state reset on the RTL, and its failure demonstration
+     - pass; the demonstration fails as it must
+   * - floorplan check of the routed database (``--routed``)
+     - pass: utilization 0.4398, macros, gaps, pins, 16 chains, signals on met1 to met4;
+       placed density 54.4% of the free area (596,302 um2 of cells without fill)
+   * - four-state reset and scan shift on the final netlist
+     - fail: Icarus refuses the netlist for the same reason as Yosys
+       (``'clock_trunk_clk_1' has already been declared in this scope``)
+
+The floorplan check first failed on every routed net, since it was written for the placed
+database; it now takes ``--routed`` and then checks each signal wire's layers instead. The
+skew script ran on the rebuilt clock tree of commit dbd71c9 at both corners and passed, but
+that tree has not been routed, so it is not a figure of run 7.
