@@ -31,7 +31,7 @@ but not yet rebuilt.
 | outline | 3:2, taller than wide | 1,534.32 x 2,301.48 um die, 3,531,207 um2 | run 7, RTL freeze |
 | west strip | at least 40 um | 93.88 um | run 7 |
 | setup at ss, func, placed | WNS no worse than -0.60 ns | +0.551 ns, TNS 0 | run 4, e8d1e84 |
-| port registers against their mean, after the tree | 3% of the period or 500 ps | `ch_` 0.175 ns, `s_axi_` 0.621 ns of 0.72 at ss | run 7 |
+| port registers against their mean, after the tree | 3% of the period or 500 ps | `ch_` 0.175 ns, `s_axi_` 0.621 ns of 0.72 at ss on placement parasitics (skew script); 0.676 and 1.507 ns on the unfinished route (`clocks`) | run 7 |
 | SRAM clock pins against their partners | | at most 0.079 ns at ss | run 7 |
 | setup and hold after the tree and repair | 0 or better | +0.127 ns at ss, +0.129 ns at ff | run 7 |
 | global route overflow | none | 66,736 gcells | run 7 |
