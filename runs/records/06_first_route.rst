@@ -77,7 +77,7 @@ Whole sign-off run
 ------------------
 
 ``make signoff SIGNOFF_RECORD=--record`` then ran ``signoff run signoff/koror_tsm.toml``
-whole on run 7's final database and GDS, 12 cores, in 47 minutes. The verdict was
+whole on run 7's final database and GDS, 12 cores, in about 46 minutes. The verdict was
 ``SIGNOFF FAIL``: 14 checks passed, 15 failed or stopped, and five had nothing to judge.
 Every miss is now a row of ``signoff/pending``, and the figures are in ``signoff.csv``. The
 checks as they ended:
