@@ -84,3 +84,7 @@ min = 1.0
 [[goal]]
 figure = "bench_max_restore_latency_cycles"   # FIGURE restore_latency_cycles, every run that prints it
 max = 4
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: 1,534.32 x 2,301.48 um at 44%
+max = 3531207
