@@ -21,8 +21,11 @@ write_verilog $::env(OUTPUT_DIR)/$::env(DESIGN_TOP).v
 write_abstract_lef -bloat_occupied_layers $::env(OUTPUT_DIR)/$::env(DESIGN_TOP).lef
 
 # TIMING ON THE ROUTED WIRES
+# Extraction alone leaves the timer on the placement estimate, so the SPEF is read back.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(OUTPUT_DIR)/$::env(DESIGN_TOP).spef
+read_spef $::env(OUTPUT_DIR)/$::env(DESIGN_TOP).spef
 puts "TIMING ON EXTRACTED WIRES"
 report_worst_slack -max -digits 3
 report_tns -digits 3
