@@ -16,7 +16,7 @@ OPENROAD ?= openroad
 export TMPDIR = /tmp
 export FLOW_DIR BUILD KIT_DIR PLATFORM_DIR CELL_LIB_DIR SRAM_NAME SLOW_CORNER FAST_CORNER
 export CLOCK_PERIOD_PS ABC_DRIVER ABC_LOAD_FF DONT_USE SYNTH_DONT_USE SYNTH_DELAY_UNITS FRAG_ENTRIES
-export SCAN_CHAINS SCAN_CHAIN_AXI SCAN_GATE_CELL
+export SCAN_CHAINS SCAN_CHAIN_AXI SCAN_GATE_CELL SCAN_TILE
 export UTILIZATION DIE_ASPECT CORE_MARGIN WEST_STRIP_MIN CENTRE_GAP EAST_GAP CHANNEL_HEIGHTS
 export MACRO_ROW_OFFSET MACRO_ROW_GRID MACRO_HALO MANUFACTURING_GRID PLACE_SITE
 export PIN_LAYER_SIDES PIN_LAYER_ENDS PIN_DEPTH PIN_TRACK_STEP
@@ -61,7 +61,7 @@ grid_key := $(call key,$(pins_key),$(FLOW_DIR)/grid.tcl,\
 global_key := $(call key,$(grid_key),$(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl $(FUNC_SDC),\
     $(call settings_of,THREADS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER))
 stitch_key := $(call key,$(global_key),$(FLOW_DIR)/scan_stitch.py $(FLOW_DIR)/settings.py,\
-    $(call settings_of,SCAN_CHAINS SCAN_CHAIN_AXI SCAN_GATE_CELL))
+    $(call settings_of,SCAN_CHAINS SCAN_CHAIN_AXI SCAN_GATE_CELL SCAN_TILE))
 repair_key := $(call key,$(stitch_key),$(FLOW_DIR)/repair.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl $(FUNC_SDC),\
     $(call settings_of,THREADS SETUP_SLACK_MARGIN DONT_USE))
 detail_key := $(call key,$(repair_key),$(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/report_place.tcl $(FLOW_DIR)/report_channels.py,\

@@ -99,41 +99,71 @@ if len(stages) != 2:
     raise SystemExit(f"expected two reset synchronizers, found {len(stages)}")
 
 
-# ORDER BY PLACEMENT
-# Flops are taken in horizontal bands from south to north, west to east and back again,
-# and the path is cut into chains of equal length.
+# ORDER BY CLOCK BRANCH AND PLACEMENT
+# A shift path between two branches of the tree sees their skew, and at the fast corner
+# most such paths needed a hold buffer. So the flops of each gated clock net are kept
+# together, and the ungated flops are grouped in square tiles that the tree's sink clusters
+# roughly follow. Groups are taken in horizontal bands from south to north, west to east
+# and back again, each group in the same sweep, and the path is cut into chains of equal
+# length.
 def centre(inst):
     box = inst.getBBox()
     return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
 
 
-def snake(insts, bands):
-    die = block.getDieArea()
-    height = (die.yMax() - die.yMin()) / bands
-    units = []
+def sweep(items, bands, position):
+    ys = [position(item)[1] for item in items]
+    low, high = min(ys), max(ys) + 1
+    height = (high - low) / bands
+    def rank(item):
+        x, y = position(item)
+        band = min(int((y - low) / height), bands - 1)
+        return band, x if band % 2 == 0 else -x
+    return sorted(items, key=rank)
+
+
+def branches(insts, port):
+    tile = int(settings.number("SCAN_TILE") * block.getDbUnitsPerMicron())
+    groups = {}
     for inst in insts:
         if inst.getName() in later_stages:
             continue
-        units.append(stages.get(inst.getName(), [inst]))
-    def rank(group):
-        x, y = centre(group[0])
-        band = min(int((y - die.yMin()) / height), bands - 1)
-        return band, x if band % 2 == 0 else -x
-    return sorted(units, key=rank)
+        net = inst.findITerm("CLK").getNet()
+        if net.getName() == port:
+            x, y = centre(inst)
+            key = ("tile", x // tile, y // tile)
+        else:
+            key = ("net", net.getName())
+        groups.setdefault(key, []).append(inst)
+    units = []
+    for members in groups.values():
+        height = max(centre(inst)[1] for inst in members) - min(centre(inst)[1] for inst in members)
+        bands = max(1, round(height / tile * 4))
+        ordered = sweep(members, bands, centre)
+        units.append([stages.get(inst.getName(), [inst]) for inst in ordered])
+    return units
+
+
+def order(insts, port, bands):
+    def position(unit):
+        xs, ys = zip(*(centre(atom[0]) for atom in unit))
+        return sum(xs) // len(xs), sum(ys) // len(ys)
+    return sweep(branches(insts, port), bands, position)
 
 
 def cut(units, count):
-    total = sum(len(group) for group in units)
+    atoms = [atom for unit in units for atom in unit]
+    total = sum(len(atom) for atom in atoms)
     result = [[] for _ in range(count)]
     done = 0
-    for group in units:
-        result[min(done * count // total, count - 1)].extend(group)
-        done += len(group)
+    for atom in atoms:
+        result[min(done * count // total, count - 1)].extend(atom)
+        done += len(atom)
     return result
 
 
-core_chains = cut(snake(domains["clk"], 2 * (chains - 1)), chains - 1)
-axi_chains = [[inst for group in snake(domains["s_axi_aclk"], 4) for inst in group]]
+core_chains = cut(order(domains["clk"], "clk", 2 * (chains - 1)), chains - 1)
+axi_chains = cut(order(domains["s_axi_aclk"], "s_axi_aclk", 4), 1)
 ordered = core_chains[:axi_chain] + axi_chains + core_chains[axi_chain:]
 
 # STITCH

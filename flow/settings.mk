@@ -23,6 +23,7 @@ SYNTH_DONT_USE = sky130_fd_sc_hd__dfxbp_* sky130_fd_sc_hd__edfxtp_* sky130_fd_sc
 SCAN_CHAINS = 16
 SCAN_CHAIN_AXI = 15
 SCAN_GATE_CELL = sky130_fd_sc_hd__and2_2
+SCAN_TILE = 60
 
 # FLOORPLAN
 UTILIZATION = 0.44
