@@ -87,16 +87,10 @@ module koror_tsm #(
   logic [15:0]  frequency_serial;
 
   logic [15:0]  gap_request;
-  logic [255:0] gap_elapsed;
-  logic [255:0] gap_frequency;
   logic [15:0]  gap_grant;
-  logic [15:0]  gap_valid;
-  logic [255:0] gap_bytes;
 
-  logic [15:0]  lead;
   logic [15:0]  lagged;
   logic [15:0]  led_out;
-  logic [31:0]  past;
 
   logic [15:0]  write_request;
   logic [15:0]  write_half;
@@ -105,7 +99,6 @@ module koror_tsm #(
   logic [63:0]  write_mask;
   logic [15:0]  write_grant;
 
-  logic [63:0]  erasure;
   logic [15:0]  event_table_full;
   logic [15:0]  event_dropped;
   logic [15:0]  event_lag_out;
@@ -119,6 +112,7 @@ module koror_tsm #(
   logic       stall;
   logic       lead_out_pulse;
   logic [1:0] frozen;
+  logic       oldest_half;
   logic       complete_valid;
   logic       complete_half;
   logic       drain_done;
@@ -135,7 +129,47 @@ module koror_tsm #(
 
   // TRACKS
 
+  // Region r holds macros 4r to 4r+3 and their tracks 4r to 4r+3 and 4r+8 to 4r+11. Its
+  // chains pass the front ends in the order of their place p = {t[3], t[1:0]} in the region.
+  // The request bus has one half for the even tracks and one for the odd tracks, each chained
+  // through the front ends of its parity, and estimator 2r + t[0] serves track t.
+  function automatic int region_track(int region, int place);
+    return 8 * (place / 4) + 4 * region + place % 4;
+  endfunction
+
+  logic       est_done       [4];
+  logic [1:0] est_done_track [4];
+  logic [9:0] est_bytes      [4];
+
   for (genvar t = 0; t < 16; t++) begin : g_track
+    localparam int REGION = (t / 4) % 2;
+    localparam int PLACE = 4 * (t / 8) + t % 4;
+
+    logic [31:0] operand_in;
+    logic [31:0] operand_out;
+    logic        lead_any_in;
+    logic        lead_any_out;
+    logic        passed_all_in;
+    logic        passed_all_out;
+    logic [3:0]  erasure_in;
+    logic [3:0]  erasure_out;
+
+    if (PLACE < 2) begin : g_first_operand
+      assign operand_in = 32'h0000_0000;
+    end else begin : g_next_operand
+      assign operand_in = g_track[region_track(REGION, PLACE - 2)].operand_out;
+    end
+
+    if (PLACE == 0) begin : g_first
+      assign lead_any_in = 1'b0;
+      assign passed_all_in = 1'b1;
+      assign erasure_in = 4'b0000;
+    end else begin : g_next
+      assign lead_any_in = g_track[region_track(REGION, PLACE - 1)].lead_any_out;
+      assign passed_all_in = g_track[region_track(REGION, PLACE - 1)].passed_all_out;
+      assign erasure_in = g_track[region_track(REGION, PLACE - 1)].erasure_out;
+    end
+
     tsm_state_store u_state_store (
       .clk              (clk),
       .reset_n          (core_reset_n),
@@ -167,21 +201,24 @@ module koror_tsm #(
       .lane_dropout     (lane_dropout[t]),
       .frequency_serial (frequency_serial[t]),
       .gap_request      (gap_request[t]),
-      .gap_elapsed      (gap_elapsed[16*t +: 16]),
-      .gap_frequency    (gap_frequency[16*t +: 16]),
       .gap_grant        (gap_grant[t]),
-      .gap_valid        (gap_valid[t]),
-      .gap_bytes        (gap_bytes[16*t +: 16]),
+      .operand_in       (operand_in),
+      .operand_out      (operand_out),
+      .result_valid     (est_done[2*REGION + t % 2]),
+      .result_track     (est_done_track[2*REGION + t % 2]),
+      .result_bytes     (est_bytes[2*REGION + t % 2]),
       .window_on        (window_on),
       .bound_upper      (bound_upper),
       .bound_lower      (bound_lower),
-      .stall            (stall),
       .lead_out_pulse   (lead_out_pulse),
       .frozen           (frozen),
-      .lead             (lead[t]),
+      .oldest_half      (oldest_half),
+      .lead_any_in      (lead_any_in),
+      .lead_any_out     (lead_any_out),
+      .passed_all_in    (passed_all_in),
+      .passed_all_out   (passed_all_out),
       .lagged           (lagged[t]),
       .led_out          (led_out[t]),
-      .past             (past[2*t +: 2]),
       .write_request    (write_request[t]),
       .write_half       (write_half[t]),
       .write_row        (write_row[7*t +: 7]),
@@ -192,7 +229,8 @@ module koror_tsm #(
       .read_track       (read_track),
       .read_half        (read_half),
       .read_row         (read_row),
-      .erasure          (erasure[4*t +: 4]),
+      .erasure_in       (erasure_in),
+      .erasure_out      (erasure_out),
       .event_table_full (event_table_full[t]),
       .event_dropped    (event_dropped[t]),
       .event_lag_out    (event_lag_out[t]),
@@ -200,48 +238,42 @@ module koror_tsm #(
     );
   end
 
-  // GAP ESTIMATORS
+  // REGIONS
 
-  logic [3:0]  est_start;
-  logic [11:0] est_track;
-  logic [63:0] est_elapsed;
-  logic [63:0] est_frequency;
-  logic [3:0]  est_done;
-  logic [11:0] est_done_track;
-  logic [63:0] est_bytes;
+  logic [1:0] lead_any;
+  logic [1:0] passed_all;
+  logic [3:0] erasure_region [2];
 
-  for (genvar c = 0; c < 2; c++) begin : g_channel
+  for (genvar r = 0; r < 2; r++) begin : g_region
+    logic [1:0] est_start;
+    logic [3:0] est_track;
+
+    assign lead_any[r] = g_track[region_track(r, 7)].lead_any_out;
+    assign passed_all[r] = g_track[region_track(r, 7)].passed_all_out;
+    assign erasure_region[r] = g_track[region_track(r, 7)].erasure_out;
+
     tsm_gap_arb u_gap_arb (
-      .clk            (clk),
-      .reset_n        (core_reset_n),
-      .request        (gap_request[8*c +: 8]),
-      .elapsed        (gap_elapsed[128*c +: 128]),
-      .frequency      (gap_frequency[128*c +: 128]),
-      .grant          (gap_grant[8*c +: 8]),
-      .est_start      (est_start[2*c +: 2]),
-      .est_track      (est_track[6*c +: 6]),
-      .est_elapsed    (est_elapsed[32*c +: 32]),
-      .est_frequency  (est_frequency[32*c +: 32]),
-      .est_done       (est_done[2*c +: 2]),
-      .est_done_track (est_done_track[6*c +: 6]),
-      .est_bytes      (est_bytes[32*c +: 32]),
-      .gap_valid      (gap_valid[8*c +: 8]),
-      .gap_bytes      (gap_bytes[128*c +: 128])
+      .clk       (clk),
+      .reset_n   (core_reset_n),
+      .request   ({gap_request[4*r + 11 -: 4], gap_request[4*r + 3 -: 4]}),
+      .grant     ({gap_grant[4*r + 11 -: 4], gap_grant[4*r + 3 -: 4]}),
+      .est_start (est_start),
+      .est_track (est_track)
     );
-  end
 
-  for (genvar e = 0; e < 4; e++) begin : g_estimator
-    tsm_gap_est u_gap_est (
-      .clk         (clk),
-      .reset_n     (core_reset_n),
-      .start       (est_start[e]),
-      .start_track (est_track[3*e +: 3]),
-      .elapsed     (est_elapsed[16*e +: 16]),
-      .frequency   (est_frequency[16*e +: 16]),
-      .done        (est_done[e]),
-      .done_track  (est_done_track[3*e +: 3]),
-      .bytes       (est_bytes[16*e +: 16])
-    );
+    for (genvar e = 0; e < 2; e++) begin : g_estimator
+      tsm_gap_est u_gap_est (
+        .clk         (clk),
+        .reset_n     (core_reset_n),
+        .start       (est_start[e]),
+        .start_track (est_track[2*e +: 2]),
+        .elapsed     (g_track[region_track(r, 6 + e)].operand_out[31:16]),
+        .frequency   (g_track[region_track(r, 6 + e)].operand_out[15:0]),
+        .done        (est_done[2*r + e]),
+        .done_track  (est_done_track[2*r + e]),
+        .bytes       (est_bytes[2*r + e])
+      );
+    end
   end
 
   // DESKEW
@@ -251,9 +283,8 @@ module koror_tsm #(
     .reset_n        (core_reset_n),
     .ds_sync        (ds_sync),
     .window         (window),
-    .lead           (lead),
-    .lagged         (lagged),
-    .past           (past),
+    .lead_any       (lead_any),
+    .passed_all     (passed_all),
     .drain_done     (drain_done),
     .drain_half     (drain_half),
     .window_on      (window_on),
@@ -262,48 +293,56 @@ module koror_tsm #(
     .stall          (stall),
     .lead_out_pulse (lead_out_pulse),
     .frozen         (frozen),
+    .oldest_half    (oldest_half),
     .complete_valid (complete_valid),
     .complete_half  (complete_half)
   );
 
   // FRAGMENT BUFFER
 
-  logic [255:0] capture_data;
-
+  // Slice m holds tracks m and m + 8. The south read chain runs from slice 0 to slice 3 and
+  // the north one from slice 7 to slice 4, each ending at the merge.
   for (genvar m = 0; m < 8; m++) begin : g_slice
+    logic [31:0] read_word_in;
+    logic        read_valid_in;
+    logic [31:0] read_word_out;
+    logic        read_valid_out;
+
+    if (m == 0 || m == 7) begin : g_first
+      assign read_word_in = 32'h0000_0000;
+      assign read_valid_in = 1'b0;
+    end else if (m < 4) begin : g_south
+      assign read_word_in = g_slice[m - 1].read_word_out;
+      assign read_valid_in = g_slice[m - 1].read_valid_out;
+    end else begin : g_north
+      assign read_word_in = g_slice[m + 1].read_word_out;
+      assign read_valid_in = g_slice[m + 1].read_valid_out;
+    end
+
     tsm_buf_slice #(
       .MACRO (m)
     ) u_slice (
-      .clk           (clk),
-      .reset_n       (core_reset_n),
-      .stall         (stall),
-      .write_request (write_request[2*m +: 2]),
-      .write_half    (write_half[2*m +: 2]),
-      .write_row     (write_row[14*m +: 14]),
-      .write_data    (write_data[64*m +: 64]),
-      .write_mask    (write_mask[8*m +: 8]),
-      .write_grant   (write_grant[2*m +: 2]),
-      .read_valid    (read_valid),
-      .read_track    (read_track),
-      .read_half     (read_half),
-      .read_row      (read_row),
-      .read_data     (capture_data[32*m +: 32])
+      .clk            (clk),
+      .reset_n        (core_reset_n),
+      .stall          (stall),
+      .write_request  ({write_request[m + 8], write_request[m]}),
+      .write_half     ({write_half[m + 8], write_half[m]}),
+      .write_row      ({write_row[7*(m + 8) +: 7], write_row[7*m +: 7]}),
+      .write_data     ({write_data[32*(m + 8) +: 32], write_data[32*m +: 32]}),
+      .write_mask     ({write_mask[4*(m + 8) +: 4], write_mask[4*m +: 4]}),
+      .write_grant    ({write_grant[m + 8], write_grant[m]}),
+      .read_valid     (read_valid),
+      .read_track     (read_track),
+      .read_half      (read_half),
+      .read_row       (read_row),
+      .read_word_in   (read_word_in),
+      .read_valid_in  (read_valid_in),
+      .read_word_out  (read_word_out),
+      .read_valid_out (read_valid_out)
     );
   end
 
   // MERGE
-
-  logic [3:0] erasure_channel0;
-  logic [3:0] erasure_channel1;
-
-  always_comb begin
-    erasure_channel0 = 4'b0000;
-    erasure_channel1 = 4'b0000;
-    for (int t = 0; t < 8; t++) begin
-      erasure_channel0 = erasure_channel0 | erasure[4*t +: 4];
-      erasure_channel1 = erasure_channel1 | erasure[4*(t + 8) +: 4];
-    end
-  end
 
   tsm_merge u_merge (
     .clk              (clk),
@@ -317,9 +356,12 @@ module koror_tsm #(
     .read_track       (read_track),
     .read_half        (read_half),
     .read_row         (read_row),
-    .read_data        (capture_data),
-    .erasure_channel0 (erasure_channel0),
-    .erasure_channel1 (erasure_channel1),
+    .read_word_south  (g_slice[3].read_word_out),
+    .read_valid_south (g_slice[3].read_valid_out),
+    .read_word_north  (g_slice[4].read_word_out),
+    .read_valid_north (g_slice[4].read_valid_out),
+    .erasure_region0  (erasure_region[0]),
+    .erasure_region1  (erasure_region[1]),
     .m_data           (m_data),
     .m_erasure        (m_erasure),
     .m_valid          (m_valid),

@@ -1,4 +1,4 @@
-// Buffer slice of two tracks: write arbiter, SRAM macro and read capture.
+// Buffer slice of tracks m and m + 8: write arbiter, SRAM macro, read capture and read chain.
 `default_nettype none
 
 module tsm_buf_slice #(
@@ -17,12 +17,16 @@ module tsm_buf_slice #(
   input  wire [3:0]  read_track,
   input  wire        read_half,
   input  wire [6:0]  read_row,
-  output wire [31:0] read_data
+  input  wire [31:0] read_word_in,
+  input  wire        read_valid_in,
+  output wire [31:0] read_word_out,
+  output wire        read_valid_out
 );
 
   // WRITE ARBITER
 
-  logic second_first;   // track 1 wins when both request
+  // Index 0 is track m and index 1 is track m + 8
+  logic second_first;   // track m + 8 wins when both request
   logic second_chosen;
 
   assign second_chosen = write_request[1] && (!write_request[0] || second_first);
@@ -79,7 +83,7 @@ module tsm_buf_slice #(
   logic [8:0] read_address;
   logic       capture_enable;
 
-  assign read_hit = read_valid && (read_track[3:1] == 3'(MACRO));
+  assign read_hit = read_valid && (read_track[2:0] == 3'(MACRO));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -95,7 +99,7 @@ module tsm_buf_slice #(
     if (!reset_n) begin
       read_address <= '0;
     end else if (read_hit) begin
-      read_address <= {read_track[0], read_half, read_row};
+      read_address <= {read_track[3], read_half, read_row};
     end
   end
 
@@ -118,6 +122,7 @@ module tsm_buf_slice #(
 
   // dout1 settles after the falling edge, so this register sits beside the macro pins.
   logic [31:0] capture;
+  logic        capture_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -127,7 +132,19 @@ module tsm_buf_slice #(
     end
   end
 
-  assign read_data = capture;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= capture_enable;
+    end
+  end
+
+  // READ CHAIN
+
+  // One slice captures in a cycle, so the chain ORs the word in without a mux
+  assign read_word_out = read_word_in | (capture_valid ? capture : 32'h0000_0000);
+  assign read_valid_out = read_valid_in || capture_valid;
 
 endmodule
 

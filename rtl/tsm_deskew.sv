@@ -6,9 +6,8 @@ module tsm_deskew (
   input  wire        reset_n,
   input  wire        ds_sync,
   input  wire [5:0]  window,
-  input  wire [15:0] lead,
-  input  wire [15:0] lagged,
-  input  wire [31:0] past,
+  input  wire [1:0]  lead_any,       // lead chain of each region
+  input  wire [1:0]  passed_all,     // completion chain of each region
   input  wire        drain_done,
   input  wire        drain_half,
   output logic       window_on,
@@ -17,6 +16,7 @@ module tsm_deskew (
   output logic       stall,
   output logic       lead_out_pulse,
   output logic [1:0] frozen,
+  output logic       oldest_half,    // oldest half that is not complete
   output logic       complete_valid,
   output logic       complete_half
 );
@@ -127,10 +127,10 @@ module tsm_deskew (
 
   // STALL AND LEAD-OUT
 
-  // The stall is the plain OR of the leads, so the next SRAM write is blocked in this cycle
+  // The stall is the plain OR of the lead chains, so the next SRAM write is blocked in this cycle
   logic [3:0] stall_count;   // earlier consecutive stall cycles
 
-  assign stall = lead != '0;
+  assign stall = lead_any != 2'b00;
   assign lead_out_pulse = stall && stall_count == 4'd15;
 
   always_ff @(posedge clk) begin
@@ -145,17 +145,11 @@ module tsm_deskew (
 
   // COMPLETION
 
-  logic        oldest_half;   // oldest half that is not complete
-  logic [15:0] passed;
-  logic        complete_now;
-
-  for (genvar t = 0; t < 16; t++) begin : g_passed
-    assign passed[t] = lagged[t] || (oldest_half ? past[2*t + 1] : past[2*t]);
-  end
+  logic complete_now;
 
   // The reference must have left the half too, so that lagged tracks alone never complete
   // one half after another while the tape stands.
-  assign complete_now = passed == 16'hFFFF && reference[9] != oldest_half && !frozen[oldest_half];
+  assign complete_now = passed_all == 2'b11 && reference[9] != oldest_half && !frozen[oldest_half];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -1,28 +1,17 @@
-// Gap request arbiter of one write channel: eight tracks share two estimators.
+// Gap request arbiter of one region: eight tracks share two estimators.
 `default_nettype none
 
 module tsm_gap_arb (
-  input  wire         clk,
-  input  wire         reset_n,
+  input  wire        clk,
+  input  wire        reset_n,
 
-  // Tracks
-  input  wire [7:0]   request,
-  input  wire [127:0] elapsed,
-  input  wire [127:0] frequency,
-  output logic [7:0]  grant,
+  // Tracks, by place in the region: tracks 4r to 4r+3, then 4r+8 to 4r+11
+  input  wire [7:0]  request,
+  output logic [7:0] grant,
 
   // Estimators
-  output logic [1:0]  est_start,
-  output logic [5:0]  est_track,
-  output logic [31:0] est_elapsed,
-  output logic [31:0] est_frequency,
-  input  wire  [1:0]  est_done,
-  input  wire  [5:0]  est_done_track,
-  input  wire  [31:0] est_bytes,
-
-  // Results
-  output logic [7:0]   gap_valid,
-  output logic [127:0] gap_bytes
+  output logic [1:0] est_start,
+  output logic [3:0] est_track
 );
 
   // The arbiter holds no state; the estimators register their inputs
@@ -51,36 +40,19 @@ module tsm_gap_arb (
   assign est_start[0] = even_request != '0;
   assign est_start[1] = odd_request != '0;
 
-  // OPERAND MUX
+  // GRANTED TRACK
 
+  // The granted track drives its operands onto the region's request bus itself
   always_comb begin
     est_track = '0;
-    est_elapsed = '0;
-    est_frequency = '0;
     for (int i = 0; i < 4; i++) begin
       if (even_grant[i]) begin
-        est_track[2:0] = est_track[2:0] | 3'(2*i);
-        est_elapsed[15:0] = est_elapsed[15:0] | elapsed[32*i +: 16];
-        est_frequency[15:0] = est_frequency[15:0] | frequency[32*i +: 16];
+        est_track[1:0] = est_track[1:0] | 2'(i);
       end
       if (odd_grant[i]) begin
-        est_track[5:3] = est_track[5:3] | 3'(2*i + 1);
-        est_elapsed[31:16] = est_elapsed[31:16] | elapsed[32*i + 16 +: 16];
-        est_frequency[31:16] = est_frequency[31:16] | frequency[32*i + 16 +: 16];
+        est_track[3:2] = est_track[3:2] | 2'(i);
       end
     end
-  end
-
-  // RESULT ROUTING
-
-  for (genvar t = 0; t < 8; t++) begin : g_result
-    logic from_first;
-    logic from_second;
-
-    assign from_first = est_done[0] && est_done_track[2:0] == 3'(t);
-    assign from_second = est_done[1] && est_done_track[5:3] == 3'(t);
-    assign gap_valid[t] = from_first || from_second;
-    assign gap_bytes[16*t +: 16] = from_first ? est_bytes[15:0] : est_bytes[31:16];
   end
 
 endmodule

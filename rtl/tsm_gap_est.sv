@@ -5,18 +5,18 @@ module tsm_gap_est (
   input  wire        clk,
   input  wire        reset_n,
   input  wire        start,
-  input  wire [2:0]  start_track,
+  input  wire [1:0]  start_track,
   input  wire [15:0] elapsed,
   input  wire [15:0] frequency,
   output logic        done,
-  output logic [2:0]  done_track,
-  output logic [15:0] bytes
+  output logic [1:0]  done_track,
+  output logic [9:0]  bytes         // lost bytes modulo 1,024, as the positions are kept
 );
 
   // INPUT STAGE
 
   logic        input_valid;
-  logic [2:0]  input_track;
+  logic [1:0]  input_track;
   logic [15:0] input_elapsed;
   logic [15:0] input_frequency;
 
@@ -39,7 +39,7 @@ module tsm_gap_est (
   // The 16 x 16 product is split by the frequency's nibbles, so that no stage holds more
   // than a 16 x 4 multiply or one sum of four terms.
   logic        product_valid;
-  logic [2:0]  product_track;
+  logic [1:0]  product_track;
   logic [19:0] product_0;
   logic [19:0] product_1;
   logic [19:0] product_2;
@@ -67,10 +67,12 @@ module tsm_gap_est (
 
   logic [31:0] rounded;
   logic [15:0] fraction_unused;
+  logic [5:0]  high_unused;
 
   assign rounded = {12'h000, product_0} + {8'h00, product_1, 4'h0} + {4'h0, product_2, 8'h00}
                    + {product_3, 12'h000} + 32'h0000_8000;
   assign fraction_unused = rounded[15:0];
+  assign high_unused = rounded[31:26];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -80,7 +82,7 @@ module tsm_gap_est (
     end else begin
       done <= product_valid;
       done_track <= product_track;
-      bytes <= rounded[31:16];
+      bytes <= rounded[25:16];
     end
   end
 

@@ -13,9 +13,12 @@ module tsm_merge (
   output wire [3:0]   read_track,
   output wire         read_half,
   output wire [6:0]   read_row,
-  input  wire [255:0] read_data,
-  input  wire [3:0]   erasure_channel0,
-  input  wire [3:0]   erasure_channel1,
+  input  wire [31:0]  read_word_south,    // read chain of slices 0 to 3
+  input  wire         read_valid_south,
+  input  wire [31:0]  read_word_north,    // read chain of slices 7 to 4
+  input  wire         read_valid_north,
+  input  wire [3:0]   erasure_region0,
+  input  wire [3:0]   erasure_region1,
   output wire [31:0]  m_data,
   output wire [3:0]   m_erasure,
   output wire         m_valid,
@@ -134,42 +137,24 @@ module tsm_merge (
 
   // READ ALIGNMENT
 
-  logic       stage_1_valid;
-  logic [2:0] stage_1_macro;
-  logic       stage_1_last;
-  logic       stage_2_valid;
-  logic [2:0] stage_2_macro;
-  logic       stage_2_last;
-  logic       stage_3_valid;
-  logic [2:0] stage_3_macro;
-  logic       stage_3_last;
+  logic stage_1_last;
+  logic stage_2_last;
+  logic stage_3_last;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      stage_1_valid <= 1'b0;
-      stage_1_macro <= '0;
       stage_1_last <= 1'b0;
-      stage_2_valid <= 1'b0;
-      stage_2_macro <= '0;
       stage_2_last <= 1'b0;
-      stage_3_valid <= 1'b0;
-      stage_3_macro <= '0;
       stage_3_last <= 1'b0;
     end else begin
-      stage_1_valid <= bus_valid;
-      stage_1_macro <= bus_track[3:1];
       stage_1_last <= bus_valid && bus_last;
-      stage_2_valid <= stage_1_valid;
-      stage_2_macro <= stage_1_macro;
       stage_2_last <= stage_1_last;
-      stage_3_valid <= stage_2_valid;
-      stage_3_macro <= stage_2_macro;
       stage_3_last <= stage_2_last;
     end
   end
 
   // The last erasure lookup of the set is registered at this edge.
-  assign last_done = stage_3_valid && stage_3_last;
+  assign last_done = stage_3_last;
 
   // DRAIN END
 
@@ -196,85 +181,33 @@ module tsm_merge (
   assign drain_half = active_half;
   assign sets_drained = drained_count;
 
-  // READ-MUX REGISTERS
+  // READ WORD
 
-  logic        load_channel0;
-  logic        load_channel2;
-  logic        load_channel4;
-  logic [31:0] word_channel0;
-  logic [31:0] word_channel2;
-  logic [31:0] word_channel4;
-  logic [31:0] select_channel2;
-  logic [1:0]  word_select;   // 0: C0, 1: C2, 2: C4
+  // Only one slice captures in a cycle, so the two chains are ORed.
+  logic [31:0] final_word;
   logic        word_valid;
   logic [3:0]  word_erasure;
 
-  assign load_channel0 = stage_3_valid && (stage_3_macro <= 3'd1);
-  assign load_channel4 = stage_3_valid && (stage_3_macro >= 3'd6);
-  assign load_channel2 = stage_3_valid && !load_channel0 && !load_channel4;
-
-  always_comb begin
-    case (stage_3_macro)
-      3'd2: select_channel2 = read_data[95:64];
-      3'd3: select_channel2 = read_data[127:96];
-      3'd4: select_channel2 = read_data[159:128];
-      default: select_channel2 = read_data[191:160];
-    endcase
-  end
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      word_channel0 <= '0;
-    end else if (load_channel0) begin
-      word_channel0 <= stage_3_macro[0] ? read_data[63:32] : read_data[31:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      word_channel2 <= '0;
-    end else if (load_channel2) begin
-      word_channel2 <= select_channel2;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      word_channel4 <= '0;
-    end else if (load_channel4) begin
-      word_channel4 <= stage_3_macro[0] ? read_data[255:224] : read_data[223:192];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      word_select <= '0;
+      final_word <= '0;
       word_valid <= 1'b0;
       word_erasure <= '0;
     end else begin
-      word_select <= {load_channel4, load_channel2};
-      word_valid <= stage_3_valid;
-      word_erasure <= erasure_channel0 | erasure_channel1;
+      final_word <= read_word_south | read_word_north;
+      word_valid <= read_valid_south || read_valid_north;
+      word_erasure <= erasure_region0 | erasure_region1;
     end
   end
 
   // SKID BUFFER
 
-  logic [31:0] final_word;
   logic [36*BUFFER_DEPTH-1:0] buffer_words;
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
   logic [3:0]  fill;
   logic        output_load;
   logic        pop;
-
-  always_comb begin
-    case (word_select)
-      2'd1: final_word = word_channel2;
-      2'd2: final_word = word_channel4;
-      default: final_word = word_channel0;
-    endcase
-  end
 
   for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : g_entry
     logic [35:0] entry;

@@ -18,23 +18,26 @@ module tsm_track_fe #(
 
   // Gap estimate
   output logic        gap_request,
-  output logic [15:0] gap_elapsed,
-  output logic [15:0] gap_frequency,
   input  wire         gap_grant,
-  input  wire         gap_valid,
-  input  wire  [15:0] gap_bytes,
+  input  wire  [31:0] operand_in,       // request bus of the region, elapsed over frequency
+  output logic [31:0] operand_out,
+  input  wire         result_valid,     // result broadcast of this track's estimator
+  input  wire  [1:0]  result_track,
+  input  wire  [9:0]  result_bytes,
 
   // Deskew
   input  wire        window_on,
   input  wire [9:0]  bound_upper,
   input  wire [9:0]  bound_lower,
-  input  wire        stall,
   input  wire        lead_out_pulse,
   input  wire [1:0]  frozen,
-  output logic       lead,
+  input  wire        oldest_half,
+  input  wire        lead_any_in,
+  output logic       lead_any_out,
+  input  wire        passed_all_in,
+  output logic       passed_all_out,
   output logic       lagged,
   output logic       led_out,
-  output logic [1:0] past,
 
   // Write port
   output logic        write_request,
@@ -49,7 +52,8 @@ module tsm_track_fe #(
   input  wire [3:0]  read_track,
   input  wire        read_half,
   input  wire [6:0]  read_row,
-  output logic [3:0] erasure,
+  input  wire [3:0]  erasure_in,
+  output logic [3:0] erasure_out,
 
   // Events
   output logic event_table_full,
@@ -61,9 +65,20 @@ module tsm_track_fe #(
   localparam int ENTRIES = FRAG_ENTRIES + 1;   // one spare entry per bank
   localparam int COUNT_WIDTH = 3;
 
-  // The stall reaches this unit only through the slice's grant
-  logic stall_unused;
-  assign stall_unused = stall;
+  // Estimator results carry the track's place among the region's tracks of its parity
+  localparam logic [3:0] TRACK_BITS = 4'(TRACK);
+  localparam logic [1:0] GROUP_INDEX = {TRACK_BITS[3], TRACK_BITS[1]};
+
+  // GAP REQUEST BUS
+
+  logic [15:0] gap_elapsed;
+  logic [15:0] gap_frequency;
+  logic        gap_valid;
+  logic [9:0]  gap_bytes;
+
+  assign operand_out = operand_in | (gap_grant ? {gap_elapsed, gap_frequency} : 32'h0000_0000);
+  assign gap_valid = result_valid && result_track == GROUP_INDEX;
+  assign gap_bytes = result_bytes;
 
   // DROPOUT TIMER
 
@@ -270,15 +285,11 @@ module tsm_track_fe #(
     if (!reset_n) begin
       position <= '0;
     end else if (estimate_arrived) begin
-      position <= position + gap_bytes[9:0];
+      position <= position + gap_bytes;
     end else if (byte_taken) begin
       position <= position + 10'(advance);
     end
   end
-
-  // Only the position modulo 1,024 is kept
-  logic [5:0] gap_bytes_unused;
-  assign gap_bytes_unused = gap_bytes[15:10];
 
   // WINDOW CHECK
 
@@ -305,6 +316,7 @@ module tsm_track_fe #(
   logic       led_out_next;
   logic       out_next;
   logic       lead_found;
+  logic       lead;
   logic       holding_checked;
 
   // The bounds cross the die from the deskew unit, so each front end takes its own copy and
@@ -716,7 +728,11 @@ module tsm_track_fe #(
     end
   end
 
-  // COMPLETION STATE
+  // LEAD AND COMPLETION CHAINS
+
+  // Both chains stay combinational, because the stall must block the very next write.
+  logic [1:0] past;
+  logic       passed;
 
   for (genvar h = 0; h < 2; h++) begin : g_past
     assign past[h] = position[9] != 1'(h)
@@ -724,6 +740,10 @@ module tsm_track_fe #(
                      && !(holding_valid && holding_half == 1'(h))
                      && !(record_valid && record_bank == 1'(h));
   end
+
+  assign passed = lagged || past[oldest_half];
+  assign passed_all_out = passed_all_in && passed;
+  assign lead_any_out = lead_any_in || lead;
 
   // EVENTS
 
@@ -751,6 +771,7 @@ module tsm_track_fe #(
   logic [3:0]             covered [ENTRIES];
   logic [3:0]             good;
   logic [3:0]             erasure_stage;
+  logic [3:0]             erasure;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -817,6 +838,9 @@ module tsm_track_fe #(
       erasure <= erasure_stage;
     end
   end
+
+  // Flags of every track meet the chain at the same cycle, so the chain has no register
+  assign erasure_out = erasure_in | erasure;
 
 endmodule
 
