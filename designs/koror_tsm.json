@@ -34,12 +34,12 @@
       "+test=r1_tail_head",
       "+test=r2_backpressure",
       "+test=r3_ready",
-      "+test=core_reset",
-      "+test=axi_reset",
+      "+test=resets",
       "+test=r12_rotation",
       "+test=overflow",
       "+test=deskew",
       "+test=resync_all",
+      "+test=erasure_neighbours",
       "+test=slow_tape",
       "+test=registers"
     ]

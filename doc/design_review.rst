@@ -51,7 +51,7 @@ Plan review
      - A reset of one domain disturbs the other, and AXI accepts a write during a core reset.
      - serious
      - raw resets reach only their synchronizers; readies low while either reset is active
-     - bench runs ``core_reset`` and ``axi_reset``; sign-off check ``crossings``
+     - bench run ``resets``; sign-off check ``crossings``
      - open: bench runs pass and ``crossings`` passes on the placed netlist; run 7's final
        netlist could not be read
    * - R6
@@ -166,7 +166,7 @@ the plan as first written, and the specification carries the fix.
      - serious
      - synchronizers of plain flops, so assertion and release are both synchronous; two
        delay flops give the AXI interface its look-ahead
-     - bench runs ``core_reset`` and ``axi_reset``; sign-off check ``crossings``
+     - bench run ``resets``; sign-off check ``crossings``
      - open: bench runs pass and ``crossings`` passes on the placed netlist; run 7's final
        netlist could not be read
    * - S6

@@ -347,8 +347,8 @@ def ready_drops(model):
     return finish(stimulus, model, 2, 12000)
 
 
-def core_reset(model):
-    stimulus = Stimulus("core_reset", 5)
+def resets(model):
+    stimulus = Stimulus("resets", 5)
     rng = stimulus.rng
     first_sync = 200
     skews = [rng.randint(-6, 6) for _ in range(tsm.TRACKS)]
@@ -408,30 +408,18 @@ def core_reset(model):
     stimulus.syncs(restart, tsm.NOMINAL_INTERVAL, 3)
     for track in range(0, tsm.TRACKS, 3):
         random_dropouts(stimulus, track, restart, restart + 2600, 2, [30, 60], rng)
-    return finish(stimulus, model, 1, 20000)
 
-
-def axi_reset(model):
-    stimulus = Stimulus("axi_reset", 6)
-    rng = stimulus.rng
-    first_sync = 300
-    skews = [rng.randint(-6, 6) for _ in range(tsm.TRACKS)]
-    skews[6] = 37
-    phases = [rng.randint(0, 5) for _ in range(tsm.TRACKS)]
-    nominal_streams(stimulus, first_sync, 20000, skews, phases)
-    stimulus.syncs(first_sync, tsm.NOMINAL_INTERVAL, 4)
-    for track in range(1, tsm.TRACKS, 2):
-        random_dropouts(stimulus, track, first_sync, first_sync + 2 * tsm.NOMINAL_INTERVAL - 300, 3, [30, 60, 90], rng)
-    stimulus.write(41, tsm.REG_WINDOW, 40, label="window")
-    stimulus.write(61, tsm.REG_ROTATION, 3, label="rotation")
-    low = first_sync + 2001
+    # an AXI reset alone in mid-traffic, with a write in flight, keeps the registers and stream
+    stimulus.write(restart + 41, tsm.REG_WINDOW, 40, label="window before the AXI reset")
+    stimulus.write(restart + 61, tsm.REG_ROTATION, 3, label="rotation before the AXI reset")
+    low = (restart + 2001) | 1
     high = low + 40
     stimulus.write(low - 4, tsm.REG_IRQ_ENABLE, 0x3, flags=tsm.FLAG_AXI_RESET | tsm.FLAG_TIMED, label="write in flight")
     stimulus.axi_reset(low, high)
     stimulus.read(low + 11, tsm.REG_WINDOW, expect=40, flags=tsm.FLAG_AXI_RESET, label="read held through the AXI reset")
     stimulus.read(high + 40, tsm.REG_ROTATION, expect=3, label="rotation kept")
     stimulus.read(high + 80, tsm.REG_IRQ_ENABLE, expect=0, alternative=0x3, label="write in flight dropped or done")
-    return finish(stimulus, model, 2, 12000)
+    return finish(stimulus, model, 1, 20000)
 
 
 def rotation_window(model):
@@ -526,9 +514,9 @@ def deskew(model):
     stimulus.write(first_sync + 3181, tsm.REG_IRQ_STATUS, tsm.IRQ_LEAD_OUT, label="clear lead")
     stimulus.read(first_sync + 3401, tsm.REG_IRQ_STATUS, mask=0xF, label="lag event of track 12")
     stimulus.read(first_sync + 3441, tsm.REG_LAGGED, label="track 12 lagged")
-    # track 14, the other track of the last slice, jumps ahead too
-    stimulus.dropout(14, first_sync + 3221, 60, frequency=0xFFFF)
-    stimulus.read(first_sync + 3481, tsm.REG_LED_OUT, label="tracks 14 and 15 led out")
+    # track 7, the other track of the last slice, jumps ahead too
+    stimulus.dropout(7, first_sync + 3221, 60, frequency=0xFFFF)
+    stimulus.read(first_sync + 3481, tsm.REG_LED_OUT, label="tracks 7 and 15 led out")
     return finish(stimulus, model, 1, 8000)
 
 
@@ -555,6 +543,29 @@ def resync_all(model):
         stimulus.dropout(track, back - 4000, 4000, inside=track % 3 == 0)
         stimulus.burst(track, back, 4)
     return finish(stimulus, model, 3, 14000)
+
+
+def erasure_neighbours(model):
+    stimulus = Stimulus("erasure_neighbours", 13)
+    rng = stimulus.rng
+    first_sync = 200
+    nominal_streams(stimulus, first_sync, 20000, [0] * tsm.TRACKS, [0] * tsm.TRACKS)
+    stimulus.syncs(first_sync, tsm.NOMINAL_INTERVAL, 4)
+    # With rotation 0 tracks 0 and 1 are read in consecutive cycles in every row, and only
+    # track 1 has erased bytes: whole words and every lane at fragment edges.
+    set_cycles = tsm.NOMINAL_INTERVAL
+    for set_index, lengths in enumerate([(7, 30), (5, 13)]):
+        start = first_sync + set_index * set_cycles
+        for index, slots in enumerate(lengths):
+            stimulus.dropout(1, start + 400 + 1200 * index + rng.randint(0, 5), 6 * slots + 3)
+    scenario, result = finish(stimulus, model, 2, 12000)
+    erased_tracks = set()
+    for index, (_, erase, _) in enumerate(result.words[:2 * tsm.SET_WORDS]):
+        if erase:
+            erased_tracks.add(index % tsm.TRACKS)
+    if erased_tracks != {1}:
+        raise tsm.ScenarioError(f"erasure_neighbours: erased bytes on tracks {sorted(erased_tracks)}, not on track 1 alone")
+    return scenario, result
 
 
 def slow_tape(model):
@@ -686,8 +697,8 @@ def registers(model):
     return finish(stimulus, model, 1, 8000)
 
 
-RUNS = [workload, tail_head, backpressure, ready_drops, core_reset, axi_reset, rotation_window,
-        table_overflow, deskew, resync_all, slow_tape, registers]
+RUNS = [workload, tail_head, backpressure, ready_drops, resets, rotation_window, table_overflow, deskew,
+        resync_all, erasure_neighbours, slow_tape, registers]
 
 
 # FILES
