@@ -24,9 +24,14 @@ data set. Byte ``b`` of a data set lies in word row ``b[8:2]`` at byte lane ``b[
 lane 0 is bits 7:0 of the word. Consecutive data sets use alternate halves. Positions and the
 reference are compared modulo 1,024, as signed distances from -512 to 511.
 
-SRAM macro m (``sky130_sram_2kbyte_1rw1r_32x512_8``) holds tracks 2m and 2m+1. Port 0
-writes, port 1 reads, and ``dout0`` is unused. The word address is {t[0], half, row[6:0]},
+SRAM macro m (``sky130_sram_2kbyte_1rw1r_32x512_8``) holds tracks m and m + 8. Port 0
+writes, port 1 reads, and ``dout0`` is unused. The word address is {t[3], half, row[6:0]},
 so a track's 1 KB is two halves of 128 words.
+
+The block is split into two regions of four macros. Region 0 holds macros 0 to 3 and tracks 0
+to 3 and 8 to 11, region 1 macros 4 to 7 and tracks 4 to 7 and 12 to 15. A track's front end,
+its estimators and its macro lie in its region. Within a region a track's place is
+p = {t[3], t[1:0]}, and the chains of the region pass its front ends in the order of p.
 
 After a core reset every track is at position 0 of half 0, and the first byte that a channel
 delivers after the reset is byte 0 of data set 0.
@@ -74,7 +79,7 @@ A track in normal operation places each byte at its position and advances the po
 one. On a dropout the position stops, the open fragment is closed and a timer counts cycles.
 The timer saturates at 65,535.
 
-At the following ``ch_resync`` the front end asks one of its channel's gap estimators for the
+At the following ``ch_resync`` the front end asks one of its region's gap estimators for the
 number of bytes lost:
 
 - elapsed = the number of cycles between the edges at which ``ch_dropout`` and ``ch_resync``
@@ -89,6 +94,23 @@ the bytes after it keep their offsets.
 
 A ``ch_resync`` with no dropout before it changes no position. A ``ch_dropout`` during a
 dropout restarts the timer.
+
+Gap estimators
+~~~~~~~~~~~~~~
+
+Each region has one arbiter and two estimators. Estimator 2r serves the even tracks of region
+r and estimator 2r + 1 its odd tracks. A front end raises its request in the cycle after it
+captures the resync. In every cycle the arbiter grants the lowest requesting track of each
+parity, and the granted front end drives its 16-bit elapsed count and its 16-bit frequency
+onto the region's request bus. The bus has one 32-bit half for each parity, chained through
+the four front ends of that parity, and each of them ORs in its operands only while it is
+granted. The estimator registers the operands at the end of the grant cycle, so request,
+grant and operand transfer take one cycle. Requests come at most once per resync, so a track
+waits at most 3 cycles for its grant.
+
+The estimator computes in three register stages and broadcasts the lost bytes modulo 1,024,
+with the track's index {t[3], t[1]} among the four tracks of its parity, to those four front
+ends. The front end whose index matches applies the estimate in the next cycle.
 
 Packing and writing
 ~~~~~~~~~~~~~~~~~~~
@@ -106,9 +128,10 @@ A track writes only while it is inside the window and while the half it writes i
 dropped and the packer and holding register are emptied. Bytes that are never written are not
 covered by a fragment and are sent as erased.
 
-The two tracks of one macro share port 0. When both request in one cycle the slice grants
-them in turn (round robin). A track writes at most once every 4 bytes, so one grant every
-24 cycles, and the arbiter never holds a track back by more than one cycle.
+The two tracks of one macro (tracks m and m + 8) share port 0. When both request in one
+cycle the slice grants them in turn (round robin). A track writes at most once every 4
+bytes, so one grant every 24 cycles, and the arbiter never holds a track back by more than
+one cycle.
 
 Fragment tables
 ---------------
@@ -165,9 +188,12 @@ broadcasts both bounds from registers, and each front end compares with them:
 - lead: the holding register is occupied and its first byte lies beyond ref + w;
 - lag: the track's next position lies below ref - w.
 
-The lead results are ORed over each write channel and then over both, and the stall returns to
-every front end and arbiter in the same cycle, so the very next SRAM write is blocked. The
-check and stall take one cycle.
+Each front end ORs its registered lead into a lead chain that passes the eight front ends of
+its region. The deskew unit ORs the two chains into the stall, which goes to every slice's
+arbiter in the same cycle, so the very next SRAM write is blocked. The check and stall take
+one cycle. The lead and completion chains have no register, because a register at a hop would
+let the writes of the following cycles pass. Synthesis keeps every module boundary, so each
+chain stays one gate per front end.
 
 A stall that lasts 16 cycles ends with a lead-out. Every track that leads in that cycle is led
 out: its open fragment is marked erased, its writes are blocked, and its lead no longer counts
@@ -187,10 +213,12 @@ write takes effect from the next data set.
 Completion
 ~~~~~~~~~~
 
-The deskew unit keeps the oldest half that is not complete. Its data set is complete when the
-reference has left the half and every track is lagged out or has passed it: its position lies
-in the other half and it holds no unwritten word of this half in its packer or holding
-register. At completion the half is frozen and handed to the merge. The condition on the
+The deskew unit keeps the oldest half that is not complete and broadcasts it to the front
+ends. Its data set is complete when the reference has left the half and every track is lagged
+out or has passed it: its position lies in the other half and it holds no unwritten word of
+this half in its packer or holding register. Each front end ANDs its own result into a
+combinational chain through the front ends of its region, and the deskew unit takes the two
+chain ends. At completion the half is frozen and handed to the merge. The condition on the
 reference keeps a stopped tape, on which every track lags out, from completing one half after
 another.
 
@@ -222,16 +250,23 @@ Read pipeline
 ~~~~~~~~~~~~~
 
 The sequencer drives one read-position bus {valid, track, half, row} to every slice and front
-end from registers, launched at edge c. The slice of macro track[3:1] registers it at c+1 into
-the flops that drive ``csb1`` and ``addr1``. The SRAM samples them at c+2 and gives ``dout1``
-after the falling edge, and the capture register beside the macro takes it at c+3. The merge
-registers a read-mux word for each read channel at c+4 (C0: M0 and M1, C2: M2 to M5, C4: M6 and
-M7) and the final word at c+5.
+end from registers, launched at edge c. The slice of macro track[2:0] registers it at c+1 into
+the flops that drive ``csb1`` and ``addr1``, with the address {track[3], half, row}. The SRAM
+samples them at c+2 and gives ``dout1`` after the falling edge, and the capture register
+beside the macro takes it at c+3, with a valid flag.
+
+The read word is selected within the read channels by two OR chains through the slices. The
+south chain runs from slice 0 to slice 3 and the north chain from slice 7 to slice 4, and
+both end at the merge. In the cycle after edge c+3 the capturing slice ORs its word and valid
+flag into the chain, and every other slice passes the chain on unchanged, so only one word and
+its valid pass between read channels. Only one slice captures in a cycle, so the merge ORs the two chain ends
+and registers the word at c+4. It enters the skid buffer at c+5.
 
 The front end of the addressed track registers the bus at c+1, looks up the four bytes of the
 row in its frozen bank and launches the four erasure bits from a register at c+3. Every other
-front end returns zeros. The merge ORs the returns and registers them at c+4, beside the
-read-mux words.
+front end returns zeros. The bits pass an OR chain through the front ends of each region
+without a register, so every track's flags reach the merge in the same cycle. The merge ORs
+the two chain ends and registers them at c+4, beside the word.
 
 Stream handshake
 ~~~~~~~~~~~~~~~~
@@ -369,8 +404,9 @@ typical view only and carries a 10% derate, so its margins are estimates.
      - 6.24 ns
      - input register in the deskew unit
    * - lead register to the write grant (stall)
-     - one cycle, up to about 2.4 mm of wire
-     - registered lead, OR of 16, grant
+     - one cycle, up to about 3.2 mm of wire
+     - registered lead, OR chain through the region's eight front ends, OR of the two chains,
+       grant
    * - SRAM ``dout1`` to the capture register
      - about half a cycle
      - capture register beside the macro
@@ -391,57 +427,135 @@ Units and buses
        restore output register
    * - ``tsm_track_fe`` (16)
      - dropout timer, early queue, position, packer, holding register, window compare, fragment
-       table, erasure lookup
+       table, erasure lookup, and its links of the region's request bus and lead, completion
+       and erasure chains
    * - ``tsm_gap_arb`` (2), ``tsm_gap_est`` (4)
-     - each arbiter serves the eight tracks of one write channel with two estimators;
-       three-stage multiply pipeline
+     - one arbiter and two estimators for the eight tracks of each region; three-stage
+       multiply pipeline
    * - ``tsm_deskew`` (1)
      - reference, bounds, stall and lead-out, completion, frozen halves
    * - ``tsm_buf_slice`` (8)
-     - write arbitration of two tracks, read-address register, ``tsm_sram``, capture register
+     - write arbitration of tracks m and m + 8, read-address register, ``tsm_sram``, capture
+       register and its link of a read chain
    * - ``tsm_merge`` (1)
-     - sequencer with rotation, read-position bus, read-mux registers, erasure alignment, skid
-       buffer and output register
+     - sequencer with rotation, read-position bus, word and erasure registers at the chain
+       ends, skid buffer and output register
    * - ``tsm_axil_regs`` (1)
      - AXI4-Lite interface, registers, dropout counters, interrupt
    * - ``tsm_clock_gate``, ``tsm_reset_sync``
      - clock-gate and reset-synchronizer wrappers
 
-Buses that pass a macro row run only in the west strip and the two gaps. Their widths are:
+Every bus between units is listed below. A chain link goes from one unit to the next unit of
+the same kind, and the last link of a chain goes to the destination given. Per track, per
+estimator and per hop widths are given with the count of such buses.
 
 .. list-table::
    :header-rows: 1
 
    * - bus
      - bits
-     - from, to
+     - from
+     - to
+   * - byte lane (byte, valid, resync, dropout) and serial frequency link
+     - 16 x 12
+     - state store t
+     - front end t
+   * - dropout events
+     - 16 x 1
+     - state store t
+     - registers
+   * - write port (request, half, row, data, mask)
+     - 16 x 45
+     - front end t
+     - slice t mod 8
+   * - write grant
+     - 16 x 1
+     - slice t mod 8
+     - front end t
+   * - gap request and grant
+     - 16 x 2
+     - front end t
+     - arbiter of its region, and back
+   * - request bus (elapsed, frequency), one chain per region and parity
+     - 4 x 32 per hop, 3 hops and the end
+     - front ends of one parity, by place
+     - estimator 2r + t[0]
+   * - estimator start and track index
+     - 4 x 3
+     - arbiter
+     - estimators of its region
+   * - estimate broadcast (valid, track index, bytes modulo 1,024)
+     - 4 x 13
+     - estimator
+     - the four front ends of its region and parity
    * - window bounds and check enable
      - 21
-     - deskew (C2) to front ends (C1, C3)
-   * - lead (per channel OR), stall, lead-out pulse
-     - 2 + 1 + 1
-     - front ends to deskew and back
-   * - completion state (past bits, per channel AND) and lag bits
-     - 4 + 16
-     - front ends to deskew
-   * - frozen halves
+     - deskew
+     - every front end
+   * - lead-out pulse, frozen halves, oldest half
+     - 1 + 2 + 1
+     - deskew
+     - every front end
+   * - lead chain, one per region
+     - 2 x 1 per hop
+     - front ends, by place
+     - deskew
+   * - completion chain, one per region
+     - 2 x 1 per hop
+     - front ends, by place
+     - deskew
+   * - stall
+     - 1
+     - deskew
+     - every slice
+   * - completion (valid, half)
      - 2
-     - deskew to front ends
-   * - read-position bus
+     - deskew
+     - merge
+   * - drain end (done, half)
+     - 2
+     - merge
+     - deskew
+   * - read-position bus (valid, track, half, row)
      - 13
-     - merge (C2) to slices and front ends
-   * - erasure bits (per channel OR)
-     - 8
-     - front ends to merge
+     - merge
+     - every slice and front end
+   * - read chain (word, valid), south and north
+     - 2 x 33 per hop
+     - slices 0 to 3 and 7 to 4
+     - merge
+   * - erasure chain, one per region
+     - 2 x 4 per hop
+     - front ends, by place
+     - merge
+   * - lagged and led-out flags
+     - 16 x 2
+     - front end t
+     - registers
+   * - events (table full, bytes dropped, lag-out, lead-out)
+     - 16 x 4, ORed to 4
+     - front end t
+     - registers
+   * - deskew status (frozen halves, check enable)
+     - 3
+     - deskew
+     - registers
+   * - drain status (drain done, sets drained)
+     - 1 + 8
+     - merge
+     - registers
    * - register fields (window, rotation)
-     - 10
-     - registers (C4) to deskew and merge
-   * - events (dropout per track, interrupt sources)
-     - 16 + 4
-     - front ends to registers
-   * - partial read words
-     - 2 x 32
-     - read channels C0 and C4 to the output stage (east gap)
-   * - byte lanes and serial frequency links
-     - 16 x 12
-     - west strip to front ends (C1, C3)
+     - 6 + 4
+     - registers
+     - deskew and merge
+   * - core reset, and its early copy
+     - 1 + 1
+     - core reset synchronizer
+     - every core unit, and the registers
+   * - AXI4-Lite reset
+     - 1
+     - AXI4-Lite reset synchronizer
+     - registers
+
+The lagged and led-out flags stay one per track because the ``LAGGED`` and ``LED_OUT``
+registers show every track.

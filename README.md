@@ -9,7 +9,8 @@ macros as the fragment buffer.
 
 ![Layout of run 7 (commit 5e5fe60, RTL of e8d1e84), with fill: macros, routing and power grid](runs/pictures/layout.png)
 
-This is revision A. It is **not signed off**. The RTL is frozen at commit e8d1e84. The flow
+This is revision A. It is **not signed off**. The RTL was frozen at commit e8d1e84 and changed
+once after the first route, at 8a72924, for the track map and the chained interfaces. The flow
 runs from RTL to GDS, but the floorplan does not route clean: the global route keeps overflow
 beside and across the middle macro rows (run record 05), and the detailed route of run 7,
 from which the GDS was streamed, left 306,654 router violations, most of them shorts on met1
@@ -48,9 +49,14 @@ scan replacement needs no other cell.
 
 ## RTL freeze and outline
 
-The RTL of revision A is frozen at commit e8d1e84, the last commit that changed `rtl/`. Runs
-5 to 7 found no fault in it; the routing miss lies with the floorplan and the estimators'
-size, and any later RTL change must cite its report. The outline is computed by
+The RTL of revision A was frozen at commit e8d1e84. Runs 5 to 7 found no fault in it; the
+routing miss lies with the floorplan and the estimators' size, and any later RTL change must
+cite its report. The first route's overflow (run records "Congestion past the macro rows" and
+"First route to the final views") led to one such change at 8a72924: macro m holds tracks m
+and m + 8, and the estimator requests and results, the read words and the lead, completion
+and erasure bits are chained through their units (the specification's "Units and buses").
+Its netlist has 463,139 um2 of cells after scan replacement (`make synth scan floorplan` at
+8a72924), and the outline below stays as frozen. The outline is computed by
 `flow/floorplan.py` from the frozen netlist's cell area after scan replacement (482,344 um2)
 at 44% of the core less the macros, as a 3:2 die, taller than wide:
 
@@ -66,7 +72,7 @@ This die area is the value for a `die_area_um2` goal in the limits.
 ## Status
 
 - Closed: specification, interface description, integration notes and the review table;
-  the reference model and generated cases; the full RTL, frozen; the self-checking bench with
+  the reference model and generated cases; the full RTL; the self-checking bench with
   12 runs; constraints for the `func` and `shift` modes; the flow from RTL to GDS with scan
   stitching into 16 chains, the clock tree built from the die centre and the power grid;
   the early sign-off run, the floorplan check, the four-state reset check and the scan shift
