@@ -535,6 +535,12 @@ def resync_all(model):
                    for track in range(tsm.TRACKS)]
     for track in range(tsm.TRACKS):
         stimulus.dropout(track, first_sync + 2403, 150, frequency=frequencies[track])
+    # once more with an elapsed count below 128, rounding down on half the tracks of each
+    # estimator and up on the other half
+    frequencies = [borderline_frequency(102, NOMINAL_FREQUENCY + 400 * (track % 4) - 600, (track // 2) % 2 == 0)
+                   for track in range(tsm.TRACKS)]
+    for track in range(tsm.TRACKS):
+        stimulus.dropout(track, first_sync + 3300, 102, frequency=frequencies[track])
     # a stopped tape: every track lags out in the middle of set 1 and comes back in set 2, so
     # sets 1 and 2 complete only as the reference leaves them
     # and they come back with four bytes in four cycles, so the last two are dropped but counted
