@@ -176,3 +176,90 @@ the plan as first written, and the specification carries the fix.
      - ``FRAG_ENTRIES`` + 1 entries per bank, so ``FRAG_ENTRIES`` dropouts are recorded
      - bench run ``overflow``
      - covered
+
+Floorplan revision after the first route
+----------------------------------------
+
+The first route of the two-column arrangement left 66,736 gcells of global-route overflow
+beside macro rows 2 and 3 (run records 05 and 06). The revised floorplan and interfaces were
+reviewed by working cases through them against the requirements and the measured figures of
+that route. The specification's sections "Units and buses" and "Floorplan" carry the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - F1
+     - Revision B's cells (about 553,000 um2 with buffers) do not fit a two-column floorplan
+       whose 94 um west strip is held low beside the macro rows: the channels then average
+       60%, near the 64% at which the write channels ran out of tracks.
+     - serious
+     - channel heights and strip blockage derived from revision B's contents; both candidates
+       judged at global route also at revision B's area
+     - global route of each candidate with placement padding for revision B, run record 07
+     - open
+   * - F2
+     - Legacy track k steered into front end 2k puts lanes 4 to 7 into the upper write
+       channel while their pins sit beside the lower one: up to 48 more wires past rows 2
+       and 3 in a strip that used 305 of its 315 tracks.
+     - serious
+     - macro m holds tracks m and m + 8, each track's pins face its region, and legacy track k
+       uses both track spaces of macro k through front end k
+     - revision A's bench runs on the new map; floorplan check of pin groups; revision B's
+       nets past every row at global route
+     - open
+   * - F3
+     - A register at each of 8 hops lets writes pass for 8 cycles after a lead is found, and
+       on the erasure chain track 0 read at cycle c and track 1 at c + 1 get their flags on
+       the same cycle, so an erased track 1 is sent as good.
+     - serious
+     - lead and completion chains combinational and kept by hierarchy; the erasure chain has
+       no register
+     - bench run ``erasure_neighbours``; placed and routed timing of the stall path
+     - open: the bench run passes and fails with one registered hop; the stall path's
+       timing is not yet measured
+   * - F4
+     - A registered request chain (576 flops, about 15,100 um2) takes revision B to 49.0% of
+       the frozen outline's free area.
+     - serious
+     - outline frozen; revision A's changes held to +4,000 um2 of cell area; revision B's
+       area measured at its first synthesis
+     - cell area after scan replacement of each revised netlist
+     - open
+   * - F5
+     - With three rows of three turned macros the die centre, where the clock root sits,
+       lies on a macro. In the two-column arrangement it stays in C2 only while C0 plus C1
+       are at most 295.7 um tall.
+     - serious
+     - the turned candidate holds 3, 2 and 3 macros with the free slot at the die centre;
+       the two-column candidate's heights are checked against 295.7 um
+     - floorplan check of the root position; skew script after the tree
+     - open
+   * - F6
+     - Beside rows 1 and 2 a 20 um east gap carries 38 of its 64 raw tracks with the read
+       word of C0 and the east macros' ``addr1[6:2]``.
+     - minor
+     - an east gap of about 30 um in the two-column candidate
+     - track use per passage at global route, run record 07
+     - open
+   * - F7
+     - Turned, the SRAM rings' met4 segments run parallel to the met5 straps and the met3
+       segments lie under met4 obstruction, so straps at the usual pitch may miss them.
+     - minor
+     - a met5 pair on the ring's met4 bands at every macro row edge
+     - scratch route of one turned macro (run record 07); ``grid`` check and static IR drop
+       if the turned candidate is kept
+     - open
+   * - F8
+     - Raw track counts ignore that the passages are also placement area: in the turned
+       candidate the passages hold half the free area and most front ends.
+     - minor
+     - candidates compared on track use per passage and channel after placement
+     - global-route comparison, run record 07
+     - open
