@@ -8,15 +8,6 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
 set_thread_count $::env(THREADS)
 check_constraints 0
-
-# The scan enable's delay counts from the registers' mean arrival once the tree is built, as
-# the port budgets do. Against an ideal edge its hold would look short by the whole
-# insertion delay.
-set_input_delay {*}[at_mean_arrival clk] 2.0 [get_ports scan_en]
-
-# Scan enable and scan inputs change only at the 20 MHz shift rate, so at the core clock
-# only their hold is repaired here.
-set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
 estimate_parasitics -placement
 
 puts "BEFORE REPAIR"

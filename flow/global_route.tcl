@@ -183,6 +183,29 @@ if {[dict size $overflow]} {
     puts "WARNING global route left overflow on [join [dict keys $overflow] {, }], carried on to detailed route"
 }
 
+# REPAIR ON THE GLOBAL ROUTE
+# The placement estimate misses the route's detours, so setup and hold are repaired again on
+# the global route's wires, and the nets that the repair touched are routed again.
+if {$::env(ROUTE_REPAIR_TIMING) && ![dict size $overflow]} {
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+    repair_design
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair.rpt
+    estimate_parasitics -global_routing
+    puts "TIMING AFTER REPAIR ON THE GLOBAL ROUTE"
+    report_worst_slack -max -digits 3
+    report_tns -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -min -digits 3
+    report_design_area
+    write_db $::env(OUTPUT)
+}
+
 # ANTENNAS
 # The SRAM view carries a gate area on each input, so nets into the macros are judged too.
 # Diodes are inserted with a margin on the ratio, since the detailed route runs longer than

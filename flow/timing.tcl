@@ -19,6 +19,15 @@ if {[regexp {WARNING|ERROR} $sdc_messages]} {
 unset_case_analysis [get_ports scan_en]
 set_input_delay -clock clk 2.0 [get_ports scan_en]
 
+# Once the tree is built the scan enable's delay counts from the registers' mean arrival, as
+# the port budgets do. Against an ideal edge its hold would look short by the whole
+# insertion delay. Scan enable and scan inputs change only at the 20 MHz shift rate, so at
+# the core clock only their hold is repaired.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_input_delay {*}[at_mean_arrival clk] 2.0 [get_ports scan_en]
+    set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
+}
+
 # Stops the run on an endpoint without a constraint, an unclocked register or a loop.
 # Before stitching, scan pins that have no net yet are passed over. OpenSTA lists the
 # first stage of a reset synchronizer although its set_max_delay path is timed, so an
