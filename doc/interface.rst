@@ -284,3 +284,43 @@ Requests that meet
      - the transaction is dropped; a write already passed to the core completes there
    * - an access in the first cycle after a reset ends
      - served
+
+Revision B registers
+--------------------
+
+Revision B adds one register to the map above. In revision A its address has no register, so
+it reads 0 and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - bits
+     - reset
+     - use
+   * - 0x20
+     - ``FORMAT``
+     - RW
+     - 0
+     - 0
+     - 0 current format, 1 legacy format; a write that changes the value restarts the data path
+
+In revision B these requests can also meet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a ``FORMAT`` write that changes the value, with words in the stream
+     - the register changes at edge W, the first ``clk`` edge after acceptance; a word can be
+       transferred up to edge W + 1, and the rest of the stream is lost
+   * - a ``FORMAT`` write and channel inputs or ``ds_sync`` in one cycle
+     - inputs driven after edge W + 1 are handled in the new format; inputs driven in the two
+       cycles before it may be handled in either format or lost
+   * - a ``FORMAT`` write of the value it holds
+     - no effect
+   * - a ``ch_resync`` on channels 0 to 7 in the legacy format
+     - ignored; the legacy resync pattern in the byte stream takes its place

@@ -445,3 +445,285 @@ Buses that pass a macro row run only in the west strip and the two gaps. Their w
    * - byte lanes and serial frequency links
      - 16 x 12
      - west strip to front ends (C1, C3)
+
+Revision B
+----------
+
+Revision B reads tapes of the previous format generation as well as current ones. It is built
+from the same top module with the additions below, on the same pins, and keeps revision A's
+outline, pin places and macro places. The legacy format has 8 tracks, read on channels 0 to 7.
+A legacy track carries twice the bytes of a current track per data set and fills both track
+spaces of one macro. It marks reacquisition with a resync pattern of its own in the byte
+stream, and its codewords rotate over 8 tracks. The ``FORMAT`` register selects the format.
+In the current format revision B works exactly as revision A.
+
+The licensors' tables of the legacy format are not available to us. The resync pattern and
+the rotation are therefore parameters of ``koror_tsm``, and the values below are the ones the
+project uses. They stand in for the licensors' tables and will be replaced by them.
+
+.. list-table:: Legacy format parameters
+   :header-rows: 1
+
+   * - parameter
+     - range
+     - value used
+     - meaning
+   * - ``LEGACY_PATTERN_BYTES``
+     - 4 to 8
+     - 4
+     - length of the resync pattern in bytes
+   * - ``LEGACY_PATTERN``
+     - 64 bits
+     - 64'h1DB84747
+     - pattern byte i in bits 8i+7:8i, byte 0 first on tape, so 0x47, 0x47, 0xB8, 0x1D
+   * - ``LEGACY_ROTATION_STEP``
+     - 0 to 7
+     - 1
+     - tracks by which the rotation advances from one legacy row to the next
+
+Legacy data sets and positions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A legacy data set is 1,024 bytes from each of the 8 legacy tracks, 8 KB or 2,048 words as in
+the current format. It takes at least 6,144 cycles to arrive at one byte every 6 cycles and
+2,048 cycles to drain.
+
+A legacy track's position has 11 bits. Bit 10 is the half, bit 9 the track space and bits
+8:0 the byte within the space. Byte ``b`` of a legacy data set lies in track space ``b[9]``,
+word row ``b[8:2]``, lane ``b[1:0]``. Positions and the reference are compared modulo 2,048,
+as signed distances from -1,024 to 1,023. A fragment that runs from byte 511 to byte 512 stays
+one fragment.
+
+Buffer use
+~~~~~~~~~~
+
+Legacy track k (k = 0 to 7) arrives on channel k and is handled by front end k, which writes
+macro k through slice k. Track space 0 of legacy track k (bytes 0 to 511) is the space of
+current track k, and track space 1 (bytes 512 to 1,023) is the space of current track k + 8:
+
+- the SRAM word address is {``b[9]``, half, ``b[8:2]``};
+- front end k sends the space bit with every write, and the slice takes it as address bit 8
+  where revision A takes the granted track's bit 3;
+- on the read-position bus, byte row r of space s of legacy track k is track k + 8s, row r,
+  so the slices read both spaces without change.
+
+A legacy track thus holds 1,024 bytes per data set in each half, in the macro and through the
+write port of its region, and no byte lane leaves its region.
+
+Front end k records the legacy track's fragments in its own two banks, with start and end as
+byte offsets 0 to 1,023. A bank keeps ``FRAG_ENTRIES`` + 1 entries as before, so a legacy
+track records ``FRAG_ENTRIES`` dropouts per data set, half as many per byte as a current track.
+In the erasure lookup front end k answers for track numbers k and k + 8.
+
+Channels 8 to 15
+~~~~~~~~~~~~~~~~
+
+In the legacy format, front ends 8 to 15 stay in their reset state. They take no byte, hold
+no position, ask for no estimate, make no write and no table entry, never lag or lead, count
+as passed at every completion and answer no erasure lookup. The state stores of channels 8 to
+15 work as in the current format: ``ch_dropout`` saves ``ch_state``, every ``ch_resync``
+restores it within 4 cycles, and ``DROPOUTS`` 8 to 15 count the dropouts.
+
+Legacy resync pattern
+~~~~~~~~~~~~~~~~~~~~~
+
+A legacy channel does not know the legacy resync field, so it reports no resync. It reports
+``ch_dropout`` with ``ch_state`` as before and delivers the detected bytes once it is locked
+again. The state store of each channel 0 to 7 finds the pattern in those bytes. The channel
+rules of the current format apply, with these changes for channels 0 to 7:
+
+- ``ch_resync`` is ignored;
+- the pattern's bytes keep to the byte rate, so with 4 bytes or more the pattern's last byte
+  comes at least 19 cycles after ``ch_dropout``, after the 16-bit frequency has reached the
+  front end;
+- the next ``ch_dropout`` comes at least 24 cycles after the pattern's last byte.
+
+The detector keeps ``LEGACY_PATTERN_BYTES`` - 1 prefix bits. Prefix bit i is set when the last
+i bytes match pattern bytes 0 to i - 1. Each valid byte ``x`` updates them at once:
+prefix bit 1 takes (``x`` = byte 0), and prefix bit i, for i of 2 or more, takes prefix bit
+i - 1 and (``x`` = byte i - 1). The pattern ends at a byte that equals the last pattern byte
+while the highest prefix bit is set. Keeping every prefix finds a pattern that starts inside a partial
+one, such as 0x47, 0x47, 0x47, 0xB8, 0x1D.
+
+A ``ch_dropout`` clears the prefix bits and arms the detector, and a byte in the cycle of the
+dropout is ignored. A pattern that ends while the detector is armed is a resync, and the
+detector is disarmed. A pattern can therefore never span a dropout, and one found outside a
+dropout is data. The bytes from ``ch_dropout`` up to and including the pattern's last byte are
+ignored, and the next valid byte is the first byte after the dropout.
+
+Restore and gap estimate
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The restore counts from the edge at which the channel drives the pattern's last byte. The
+channel launches it at E0 and the input register captures it at E1. The byte is compared with
+the last pattern byte and the highest prefix bit in that cycle, and the read stage takes the
+result at E2. The output register launches ``ch_restore_valid`` and ``ch_restore_state`` at E3
+and the channel samples them at E4, so the restore takes exactly 4 cycles, the limit. The
+compare and a 2:1 select between it and the captured ``ch_resync`` are the only logic added
+between the input register and the read stage. The same match is the front end's resync.
+
+The gap estimate is that of the current format. Elapsed is the number of cycles between the
+edges at which ``ch_dropout`` and the pattern's last byte were driven, and the next fragment
+starts at the position of the dropout plus the lost bytes, modulo 2,048.
+
+Deskew in the legacy format
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference advances 1,024 bytes in L cycles, where L is the number of cycles between the
+last two ``ds_sync`` pulses, limited to 6,144 to 65,535, and is 6,144 for the first interval.
+The reference byte saturates at 2,047. The window keeps its range of 0 to 63 bytes, and the
+bounds broadcast to the front ends grow to 11 bits each. A half is complete when the reference
+has left it and every front end 0 to 7 is lagged out or has passed it. With ``m_ready`` high
+the drain of set N ends about 2,060 cycles after its completion, and the first byte of set
+N + 2 reaches that half no sooner than (1,024 - 2w) x 6 cycles after it, 5,388 cycles at
+w = 63.
+
+Merge order in the legacy format
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The merge reads a legacy data set in 256 legacy rows of 8 words. Legacy row R holds bytes 4R to
+4R + 3 of every legacy track. Word p (p = 0 to 7) of row R comes from legacy track
+(p + rotation + ``LEGACY_ROTATION_STEP`` x R) mod 8, where rotation is ``ROTATION[2:0]``, and
+``ROTATION[3]`` is not used. The read-position bus carries track k + 8 x ``R[7]`` and row
+``R[6:0]``. The working copy of the rotation is taken at the start of each drain as before, and
+the read pipeline, erasure return, skid buffer and handshake are those of the current format,
+so the merge sends one word per cycle while ``m_ready`` stays high.
+
+Format change
+~~~~~~~~~~~~~
+
+``FORMAT`` is 0 (current format) after a core reset. A write reaches it at the first ``clk``
+edge after its acceptance, edge W, like every register. A write that changes the value
+restarts the data path. A write of the value it already holds does nothing. At edge W + 1 the
+following return to their reset state:
+
+- the front ends, the estimators and their arbiters, the deskew unit, the slices' registers
+  and the merge, with its skid buffer and output register;
+- the legacy detectors, which start disarmed.
+
+The registers keep their values, and so do the state stores' input registers, saved states
+and restore stages, so a restore in progress completes. ``m_valid`` is low from edge W + 1, so
+the last transfer can happen at that edge, and the rest of the data set in progress and of
+every set not yet sent is lost. No ``drain done`` event is raised for it. Channel inputs and
+``ds_sync`` driven after edge W + 1 are handled in the new format. Those driven in the two
+cycles before it may be handled in either format or lost. After the change every track is at
+position 0 of half 0, as after a core reset, and the first ``ds_sync`` starts the reference.
+
+A change of format is meant for a stopped tape. In mid-traffic it cuts the stream as a core
+reset does, but it keeps the registers.
+
+Resets
+~~~~~~
+
+- Core reset alone: the block returns to the current format with every other register. A
+  ``FORMAT`` write in flight follows the rule for every register, so it is lost and answered
+  SLVERR if the reset has taken effect when the write would land, and otherwise done and then
+  cleared. Software writes ``FORMAT`` again, before the first ``ds_sync`` if no data set is to
+  be lost.
+- AXI4-Lite reset alone: ``FORMAT`` keeps its value and the data path is not disturbed. A
+  ``FORMAT`` write in flight is dropped, or done with its restart if it had reached the core.
+
+Registers in the legacy format
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``FORMAT`` register is listed in the interface description (section Revision B
+registers). ``ID`` keeps its value, so one driver reads both revisions and revision B is told
+by ``FORMAT``, which revision A does not decode. In the legacy format:
+
+- ``LAGGED`` and ``LED_OUT`` bits 0 to 7 show legacy tracks 0 to 7, and bits 8 to 15 read 0;
+- ``DROPOUTS`` t counts the dropouts of channel t, for all 16 channels;
+- ``ROTATION`` keeps its 4 bits, of which the merge uses bits 2:0;
+- ``STATUS`` shows the frozen halves, the window check and the drained data sets of the data
+  path, which start again from 0 at a change of format.
+
+Buses and timing
+~~~~~~~~~~~~~~~~
+
+Revision B adds these wires between units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - bits
+     - from, to
+   * - format
+     - 1
+     - registers (C4) to the state stores 0 to 7, every front end, the deskew and the merge
+   * - data-path restart
+     - 1
+     - registers to the reset of the data-path units, beside the core reset
+   * - window bounds, bit 10
+     - 2
+     - deskew (C2) to the front ends
+   * - write space
+     - 1 per front end 0 to 7
+     - front end k to slice k, inside its region
+
+That is 4 more wires past a macro row. The pattern match adds an 8-bit compare and two gates
+after the input register, within the one cycle to the read stage of the state store and to
+the front end's resync logic.
+
+Area of revision B
+~~~~~~~~~~~~~~~~~~
+
+The estimate starts from revision A's units as ``make synth`` maps the frozen RTL, each
+increased by 6.26 um2 per flop for scan replacement, which gives 482,291 um2 against 482,344
+um2 measured at run 4. Each addition below is counted from its flops at 26.3 um2 after scan
+replacement and its gates at about 7 um2 each. It is an estimate until revision B's first
+synthesis.
+
+.. list-table:: Revision B area estimate, cell area after scan replacement
+   :header-rows: 1
+
+   * - unit
+     - revision A (um2)
+     - added by revision B (um2)
+     - added logic
+   * - state stores 0 to 7
+     - 8 x 2,944
+     - 1,800
+     - 4 flops, 4 byte compares, prefix logic and selects per channel
+   * - state stores 8 to 15
+     - 8 x 2,944
+     - 0
+     -
+   * - front ends 0 to 7
+     - 8 x 15,599
+     - 6,400
+     - 11-bit position and compares, space bits, 10-bit table offsets, lookup of two tracks
+   * - front ends 8 to 15
+     - 8 x 15,599
+     - 250
+     - hold in reset, pass at completion
+   * - slices 0 to 7
+     - 8 x 4,225
+     - 100
+     - write address bit from the space bit
+   * - merge
+     - 23,063
+     - 250
+     - legacy row order and rotation
+   * - deskew
+     - 6,186
+     - 250
+     - 11-bit reference and bounds, rate per format
+   * - registers and top
+     - 23,970
+     - 150
+     - ``FORMAT``, restart, read mux
+   * - estimators and arbiters
+     - 98,577
+     - 0
+     -
+   * - total
+     - 482,291
+     - 9,200
+     -
+
+Revision A's revised netlist may use up to 486,344 um2, so revision B comes to about 495,500
+um2, 45.2% of the frozen outline's free area of 1,096,727 um2. The limit of 48% allows
+526,429 um2, which leaves about 31,000 um2, enough for the additions to come out three times
+as large as estimated. Most of the added area sits in the write channels of the two regions,
+about 3,400 um2 each, and 1,800 um2 in the west strip beside the state stores of channels 0
+to 7. The merge, deskew and registers take about 650 um2 in the read channels.
