@@ -211,3 +211,37 @@ clean-flow:
 
 # BACK END
 include flow/backend.mk
+
+# REVISION B
+# Revision B is revision A's tracked sources with eco/revb.patch applied, in a copy under
+# build/revb/src. The copy is made again when the patch or a source changes, and a patch that
+# does not apply exactly stops the build.
+REVB_SOURCE = build/revb/src
+REVB_DESIGN = designs/koror_tsm_revb.json
+REVB_PARTS = rtl model tb tests
+REVB_INPUTS := $(shell git ls-files $(REVB_PARTS))
+
+.PHONY: revb-source revb-synth revb-function revb-patch
+
+revb-source: $(REVB_SOURCE)/.patched
+
+$(REVB_SOURCE)/.patched: eco/revb.patch $(REVB_INPUTS)
+	rm -rf $(REVB_SOURCE)
+	mkdir -p $(REVB_SOURCE)
+	git ls-files -z $(REVB_PARTS) | xargs -0 cp --parents -t $(REVB_SOURCE)
+	patch -d $(REVB_SOURCE) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch --quiet < eco/revb.patch
+	touch $@
+
+revb-synth: revb-source
+	$(MAKE) synth scan DESIGN=$(REVB_DESIGN) BUILD=build/revb/flow
+	grep "^scan netlist" build/revb/flow/logs/scan.log
+
+revb-function: revb-source
+	signoff run signoff/koror_tsm_revb.toml --only design,bench,coverage,mutants --out build/signoff/revb -j 4
+
+# After an edit of the copy, the patch is written again from it against revision A's files.
+revb-patch:
+	rm -f build/revb/index
+	GIT_INDEX_FILE=build/revb/index git read-tree HEAD
+	GIT_INDEX_FILE=build/revb/index git --work-tree=$(REVB_SOURCE) add -A $(REVB_PARTS)
+	GIT_INDEX_FILE=build/revb/index git --work-tree=$(REVB_SOURCE) diff --cached HEAD -- $(REVB_PARTS) > eco/revb.patch
