@@ -184,8 +184,10 @@ The revision B plan (legacy format on channels 0 to 7, its resync pattern, its 8
 and two track spaces per legacy track, on the revised track map) was reviewed before its RTL
 by working cases through it cycle by cycle. The pattern value used in the cases is the
 project's stand-in, 0x47, 0x47, 0xB8, 0x1D. Twelve findings held, and the specification's
-section Revision B carries each fix. The legacy runs named below are runs of the revision B
-testbench.
+section Revision B carries each fix. The legacy runs named below are cases of the revision B
+testbench, which runs them with revision A's cases (``signoff run signoff/koror_tsm_revb.toml
+--only design,bench``, all 12 runs pass). A fault named in the status was put into a scratch
+copy of revision B's RTL, and the run then failed.
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +209,7 @@ testbench.
        drives the pattern's last byte
      - restore assertion on every legacy restore; figure ``restore_latency_cycles`` of run
        ``legacy_workload``
-     - open
+     - covered: ``legacy_restore_latency_cycles`` 4; fails with the match registered
    * - V2
      - Bytes 0x47, 0x47, a second ``ch_dropout``, then 0xB8, 0x1D: a detector that keeps its
        count across the dropout finds a resync that is not on tape. The stream 0x47, 0x47,
@@ -217,14 +219,14 @@ testbench.
      - one prefix bit per prefix length, cleared by every ``ch_dropout``; a pattern counts
        only while the detector is armed
      - run ``legacy_resync``
-     - open
+     - covered: fails with the prefix kept across ``ch_dropout``
    * - V3
      - A 2-byte pattern can end 7 cycles after ``ch_dropout``, while the 16-bit frequency
        takes 16 cycles to reach the front end, so the estimate uses part of the frequency.
      - minor
      - patterns of 4 to 8 bytes, whose last byte comes at least 19 cycles after the dropout
      - run ``legacy_resync``, a pattern starting in the first cycle after ``ch_dropout``
-     - open
+     - covered
    * - V4
      - A pattern ends at byte 1,000 of set N after 40 lost bytes, so the next fragment starts
        at 1,040. A 10-bit position wraps it to byte 16 of the same half, over set N's bytes,
@@ -233,7 +235,7 @@ testbench.
      - 11-bit positions {half, space, byte}, reference, bounds and distances modulo 2,048,
        table offsets of 10 bits
      - run ``legacy_resync``, patterns at a data-set boundary and a fragment across byte 512
-     - open
+     - covered: fails with 10-bit positions
    * - V5
      - With 512 bytes per interval the reference reaches byte 512 of a legacy set after about
        3,072 cycles. Completion reads that as the reference leaving the half, and tracks in
@@ -242,7 +244,7 @@ testbench.
      - in the legacy format 1,024 bytes per interval, a nominal interval of 6,144 cycles and
        the half in position bit 10
      - run ``legacy_workload``, every word against the model
-     - open
+     - covered: fails with 512 bytes per interval
    * - V6
      - Legacy track 3 writes byte 600. Slice 3 takes address bit 8 from its requester, front
        end 3, so the word lands over bytes 88 to 91. The lookup of track 11 goes to front end
@@ -251,7 +253,8 @@ testbench.
      - the front end sends the space bit as address bit 8; front end k answers lookups of
        tracks k and k + 8
      - run ``legacy_workload``, good bytes in both spaces
-     - open
+     - covered: fails with address bit 8 from the requester, and without the lookup of
+       track k + 8
    * - V7
      - In the legacy format channel 12 still delivers bytes. Front end 12 writes them into
        track 12's space of macro 4, which is legacy track 4's space 1, lags out and raises
@@ -260,7 +263,7 @@ testbench.
      - front ends 8 to 15 stay in reset and count as passed; state stores 8 to 15 keep their
        restores
      - run ``legacy_workload``, with bytes, dropouts and resyncs on channels 8 to 15
-     - open
+     - covered: fails with front ends 8 to 15 running
    * - V8
      - ``ROTATION`` at 11 and rows of 16 words as in the current format: each row mixes words
        of space 0 and space 1, so bytes leave in the wrong order.
@@ -268,7 +271,7 @@ testbench.
      - legacy rows of 8 words from track (p + ``ROTATION[2:0]`` + step x R) mod 8, space from
        the row
      - run ``legacy_workload``, ``ROTATION`` written to 11 during a drain
-     - open
+     - covered: fails without the step and with ``ROTATION[3]`` used
    * - V9
      - ``FORMAT`` goes from legacy to current while set N drains at word 900. The sequencer
        goes on in rows of 16 words, words 900 to 2,047 repeat or skip tracks, and the tables'
@@ -278,7 +281,7 @@ testbench.
        and keeping the registers; a write of the same value does nothing
      - run ``legacy_format``, changes both ways in mid-traffic and an access in the first
        cycle after
-     - open
+     - covered: fails without the restart
    * - V10
      - A core reset in legacy traffic returns ``FORMAT`` to 0. Channels 0 to 7 are then read as
        current tracks and tracks 8 to 15 lag out.
@@ -287,7 +290,7 @@ testbench.
        before the first ``ds_sync``, as the specification states
      - runs ``legacy_core_reset`` and ``legacy_axi_reset``, ``FORMAT`` read in the first cycle
        after each reset
-     - open
+     - covered
    * - V11
      - A legacy track with 3 dropouts in one data set at ``FRAG_ENTRIES`` = 2, one per 341
        bytes, has its last fragment sent erased. A current track at that rate never runs out.
@@ -296,7 +299,7 @@ testbench.
        banks needs a record bus between the two front ends of a pair; the specification
        states the capacity
      - run ``legacy_resync``, ``FRAG_ENTRIES`` + 1 dropouts in one legacy set
-     - open
+     - covered
    * - V12
      - Channel 5's own detector reports ``ch_resync`` inside a legacy dropout. Taken as a
        resync it ends the dropout early, restores the state and places the next bytes at a
@@ -304,4 +307,4 @@ testbench.
      - minor
      - ``ch_resync`` of channels 0 to 7 is ignored in the legacy format
      - run ``legacy_resync``
-     - open
+     - covered: fails with ``ch_resync`` taken
