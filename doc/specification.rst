@@ -659,6 +659,9 @@ Revision B adds these wires between units:
    * - write space
      - 1 per front end 0 to 7
      - front end k to slice k, inside its region
+   * - estimate broadcast, bit 10
+     - 1 per estimator
+     - each estimator to the front ends of its region, since lost bytes are taken modulo 2,048
 
 That is 4 more wires past a macro row. The pattern match adds an 8-bit compare and two gates
 after the input register, within the one cycle to the read stage of the state store and to
@@ -673,57 +676,74 @@ um2 measured at run 4. Each addition below is counted from its flops at 26.3 um2
 replacement and its gates at about 7 um2 each. It is an estimate until revision B's first
 synthesis.
 
-.. list-table:: Revision B area estimate, cell area after scan replacement
+.. list-table:: Revision B area, cell area after scan replacement
    :header-rows: 1
 
    * - unit
      - revision A (um2)
-     - added by revision B (um2)
+     - added by revision B, estimate (um2)
+     - added, measured in run B1 (um2)
      - added logic
    * - state stores 0 to 7
      - 8 x 2,944
      - 1,800
+     - 2,182
      - 4 flops, 4 byte compares, prefix logic and selects per channel
    * - state stores 8 to 15
      - 8 x 2,944
      - 0
+     - -120
      -
    * - front ends 0 to 7
      - 8 x 15,599
      - 6,400
+     - 8,321
      - 11-bit position and compares, space bits, 10-bit table offsets, lookup of two tracks
    * - front ends 8 to 15
      - 8 x 15,599
      - 250
+     - 716
      - hold in reset, pass at completion
    * - slices 0 to 7
      - 8 x 4,225
      - 100
+     - 30
      - write address bit from the space bit
    * - merge
      - 23,063
      - 250
+     - 181
      - legacy row order and rotation
    * - deskew
      - 6,186
      - 250
+     - 289
      - 11-bit reference and bounds, rate per format
    * - registers and top
      - 23,970
      - 150
+     - 186
      - ``FORMAT``, restart, read mux
    * - estimators and arbiters
      - 98,577
-     - 0
-     -
+     - 150
+     - 1,838
+     - result bit 10 of each estimator
    * - total
      - 482,291
-     - 9,200
+     - 9,350
+     - 13,624
      -
 
-Revision A's revised netlist may use up to 486,344 um2, so revision B comes to about 495,500
+Revision A's revised netlist may use up to 486,344 um2, so revision B comes to about 495,700
 um2, 45.2% of the frozen outline's free area of 1,096,727 um2. The limit of 48% allows
 526,429 um2, which leaves about 31,000 um2, enough for the additions to come out three times
 as large as estimated. Most of the added area sits in the write channels of the two regions,
 about 3,400 um2 each, and 1,800 um2 in the west strip beside the state stores of channels 0
 to 7. The merge, deskew and registers take about 650 um2 in the read channels.
+
+Run B1 synthesized revision B and revision A's revised RTL with the same flow and measured
+the additions above against revision A's revised netlist of 463,139 um2. Revision B comes to
+476,762 um2 and 50,134 cells, 43.5% of the free area, 49,667 um2 below the limit of 526,429
+um2. The additions are 46% above the estimate, most of it in the front ends 0 to 7 and in the
+estimators, which keep one more bit of their product and sum.

@@ -90,3 +90,13 @@ something are in records/, and ``signoff.csv`` holds the figures of sign-off run
      - 306,654 router violations
      - 482,344
      - 05, 06
+   * - B1
+     - 481e90e (revision B, ``eco/revb.patch`` on 7639d02)
+     - scan replacement
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not placed
+     - 476,762
+     - B1

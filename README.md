@@ -76,6 +76,31 @@ This die area is the value for a `die_area_um2` goal in the limits.
   `signoff/pending`; the estimators' size, which is the main lever on the write channels'
   density.
 
+## Revision B
+
+Revision B adds reading of the previous format generation: 8 legacy tracks on channels 0 to 7,
+their resync pattern found in the byte stream, their rotation over 8 tracks, and both track
+spaces of one macro for each legacy track. The specification's section Revision B describes it
+and the design review's table Revision B plan review holds its findings. Revision A's sources
+stay as they are, and revision B's changes to them are `eco/revb.patch`, which make applies to
+a copy under `build/revb/src`.
+
+| target | limit | revision B | run, commit |
+|---|---|---|---|
+| bench runs, revision A's 12 cases and 5 legacy cases | all pass | 12 of 12 runs | `make revb-function`, 481e90e |
+| `merge_words_per_cycle`, current and legacy format | at least 1.0 | 1.0 and 1.0 | `make revb-function`, 481e90e |
+| `restore_latency_cycles`, current and legacy format | at most 4 | 4 and 4 | `make revb-function`, 481e90e |
+| coverage, lines and branches | 90% and 90% | 100% and 99.7% | `make revb-function`, 481e90e |
+| mutants, all and control | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `make revb-function`, 481e90e |
+| cell area after scan replacement | 526,429 um2 (48%) | 476,762 um2 (43.5%), 50,134 cells | run B1, 481e90e |
+
+| command | does |
+|---|---|
+| `make revb-source` | copies `rtl/`, `model/`, `tb/` and `tests/` to `build/revb/src` and applies the patch, stopping if a hunk fails |
+| `make revb-function` | design, bench, coverage and mutants of revision B |
+| `make revb-synth` | synthesis and scan replacement of revision B under `build/revb/flow` |
+| `make revb-patch` | writes the patch again from an edited copy |
+
 ## Repository
 
 | folder | contents |
@@ -91,6 +116,7 @@ This die area is the value for a `die_area_um2` goal in the limits.
 | `designs/` | the design description read by `signoff` |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records and pictures |
+| `eco/` | revision B's changes to `rtl/`, `model/`, `tb/` and `tests/` as a patch |
 
 ## Tools and commands
 
