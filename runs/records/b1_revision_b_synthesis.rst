@@ -56,4 +56,17 @@ of 48% (526,429 um2) leaves 49,667 um2. No change was needed before layout. The 
 7 came out 30% above their estimate, in the wider compares and the lookup of the second track
 space, and the estimators, estimated at 150 um2, keep one more bit of their product and sum.
 
-Not run: floorplan, placement and timing of revision B.
+Both scan netlists were also timed once at ss_100C_1v60 in func mode with ideal clocks and no
+wires (OpenSTA on the scan databases, the flow's libraries and SDC), which only ranks paths.
+Revision B's worst path runs from front end 4's lead register through the lead chain of its
+region, the stall and slice 6's grant into front end 6's entry count, 10.30 ns with 0.85 ns of
+slack, where revision A's revised netlist has 1.05 ns on the same kind of path. The legacy
+pattern's compare reaches channel 3's read stage at 4.08 ns and front end 3's packer at 5.61
+ns, so the restore path keeps more than 7 ns before wires. The lead chain, not revision B's
+logic, is the path to watch at placement.
+
+``signoff run signoff/koror_tsm_revb.toml --only gatesim`` on the synthesized netlist passes
+all 12 runs from 3 random starts and from all ones; its part on the final netlist cannot run,
+since there is no layout.
+
+Not run: floorplan, placement and placed timing of revision B.
