@@ -69,4 +69,28 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
       dout1 <= #(DELAY_NS) memory[addr1_reg];
   end
 
+  // COLLISION
+  // A port 1 read of the word that port 0 writes in the same cycle has no defined result on
+  // the macro, so the model fails the run where the kit's model only warns. The pins carry no
+  // defined values before a reset, so the check starts after 16 idle cycles of port 1, which
+  // follow every reset.
+  integer read_idle;
+  reg     checking;
+
+  initial begin
+    read_idle = 0;
+    checking = 1'b0;
+  end
+
+  always @(posedge clk1) begin
+    read_idle <= csb1 ? read_idle + 1 : 0;
+    if (read_idle >= 16)
+      checking <= 1'b1;
+  end
+
+  always @(negedge clk1) begin
+    if (checking && !csb0_reg && !web0_reg && !csb1_reg && addr0_reg == addr1_reg)
+      $error("%m: port 0 writes and port 1 reads address %0d in one cycle", addr0_reg);
+  end
+
 endmodule
