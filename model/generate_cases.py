@@ -483,8 +483,13 @@ def deskew(model):
     first_sync = 200
     skews = [rng.randint(-6, 6) for _ in range(tsm.TRACKS)]
     phases = [rng.randint(0, 5) for _ in range(tsm.TRACKS)]
-    nominal_streams(stimulus, first_sync, 20000, skews, phases)
-    stimulus.syncs(first_sync, tsm.NOMINAL_INTERVAL, 3)
+    # ds_sync comes only once, so the reference saturates at the end of half 1 and stands
+    stop = first_sync + 6 * 960
+    nominal_streams(stimulus, first_sync, stop, skews, phases)
+    stimulus.syncs(first_sync, tsm.NOMINAL_INTERVAL, 1)
+    # window 33 puts the standing upper bound at byte 32 of half 0
+    window = 33
+    stimulus.write(41, tsm.REG_WINDOW, window, label="window before the first set")
     for track in (0, 7, 14):
         random_dropouts(stimulus, track, first_sync, first_sync + 2800, 2, [30, 60], rng)
     # track 3 jumps 50 bytes ahead, stalls every track and is led out; later it falls back
@@ -517,7 +522,30 @@ def deskew(model):
     # track 7, the other track of the last slice, jumps ahead too
     stimulus.dropout(7, first_sync + 3221, 60, frequency=0xFFFF)
     stimulus.read(first_sync + 3481, tsm.REG_LED_OUT, label="tracks 7 and 15 led out")
-    return finish(stimulus, model, 1, 8000)
+
+    # The other tracks stop and lag out. Track 9 comes back from a dropout with one word whose
+    # first byte lies 2 bytes beyond the standing upper bound, so it is led out.
+    upper = 1023 + window
+    first = upper + 2
+    dropout = first_sync + 6 * 950
+    resync = first_sync + 6 * 1023 + 80
+    stimulus.tracks[9].streams = []
+    stimulus.stream(9, first_sync + phases[9] - 6 * skews[9], 6, dropout - 1)
+    model.run(stimulus.build(dropout - 1))
+    lost = first - model.tracks[9].position
+    elapsed = resync - dropout
+    frequency = (lost * 65536 - 32768 + elapsed - 1) // elapsed
+    if (elapsed * frequency + 32768) >> 16 != lost:
+        raise tsm.ScenarioError(f"deskew: no frequency gives {lost} bytes in {elapsed} cycles")
+    stimulus.dropout(9, dropout, elapsed, frequency=frequency)
+    stimulus.stream(9, resync + 30, 6, resync + 36)
+    stimulus.read(resync + 160, tsm.REG_LED_OUT, label="track 9 led out at the standing bound")
+    scenario, result = finish(stimulus, model, 1, 8000)
+    resolve_reads(scenario, result)
+    led_out = [op for op in scenario.axi_ops if op.label == "track 9 led out at the standing bound"][0]
+    if not led_out.expect >> 9 & 1:
+        raise tsm.ScenarioError("deskew: track 9 is not led out at the standing bound")
+    return scenario, result
 
 
 def resync_all(model):

@@ -63,6 +63,8 @@ WRITE_LANDING = 10
 READ_LATENCY = 6
 READS_IN_FLIGHT = 8
 CLEAR_DELAY = 4
+# Cycles from the reference's saturation after which the model takes the bounds as exact.
+STANDING_MARGIN = 12
 
 MASK32 = 0xFFFFFFFF
 
@@ -197,6 +199,7 @@ class TsmModel:
         self.interval = NOMINAL_INTERVAL
         self.reference_base = 0
         self.reference_byte = 0
+        self.standing_since = None
         self.accumulator = 0
         self.window = WINDOW_RESET
         self.window_register = WINDOW_RESET
@@ -214,6 +217,11 @@ class TsmModel:
 
     def reference(self):
         return self.reference_base + self.reference_byte
+
+    # A reference saturated by a late ds_sync stands still, so the block's bounds are exact
+    # however its pipeline lags the model.
+    def reference_standing(self):
+        return self.standing_since is not None and self.cycle - self.standing_since >= STANDING_MARGIN
 
     # ENTRY POINT
     def run(self, scenario):
@@ -404,6 +412,7 @@ class TsmModel:
             self.reference_base = SET_BYTES * self.sync_count
             self.interval = min(max(self.cycle - self.last_sync, NOMINAL_INTERVAL), 65535)
         self.reference_byte = 0
+        self.standing_since = None
         self.accumulator = 0
         self.sync_cycles.append(self.cycle)
         self.last_sync = self.cycle
@@ -418,6 +427,8 @@ class TsmModel:
         if self.accumulator >= self.interval:
             self.accumulator -= self.interval
             self.reference_byte = min(self.reference_byte + 1, 1023)
+            if self.reference_byte == 1023 and self.standing_since is None:
+                self.standing_since = self.cycle
 
     # CHANNELS
     def channel_event(self, event):
@@ -531,12 +542,13 @@ class TsmModel:
         keys = [key for _, key in word]
         if self.check_on:
             distance = first - self.reference()
+            exact = self.reference_standing()
             if distance > self.window:
-                if distance - self.window < 3:
+                if distance - self.window < 3 and not exact:
                     raise ScenarioError(f"track {index} leads by {distance} at cycle {self.cycle}, at the bound")
                 self.lead_out(index, track)
                 return
-            if distance > self.window - 3:
+            if distance > self.window - 3 and not exact:
                 raise ScenarioError(f"track {index} leads by {distance} at cycle {self.cycle}, near the bound")
         bank = first // SET_BYTES
         half = bank % 2
