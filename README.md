@@ -24,9 +24,9 @@ but not yet rebuilt.
 |---|---|---|---|
 | merge throughput, `merge_words_per_cycle` | at least 1.0 | 1.0 | bench workload run, dd26e8b |
 | restore latency, `restore_latency_cycles` | at most 4 | 4 in every run | bench, dd26e8b |
-| bench runs | all pass | 12 of 12 | `signoff --only bench`, dd26e8b (CI) |
-| coverage, lines and branches | 90% and 90% | 100% and 99.7% | `signoff --only coverage`, dd26e8b (CI) |
-| mutants, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants`, dd26e8b (CI) |
+| bench runs | all pass | 12 of 12 | `signoff --only bench`, 0296804 |
+| coverage, lines and branches | 90% and 90% | 100% and 99.7% | `signoff --only coverage`, 0296804 |
+| mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the two survivors are listed in the testbench note | `signoff --only mutants`, 0296804 |
 | cells at synthesis | about 36,000, ceiling 72,000 | 51,226 at `FRAG_ENTRIES` = 2 | run 7, RTL of e8d1e84 |
 | utilization, plan's definition | 44% | 43.98% | run 7 |
 | outline | 3:2, taller than wide | 1,534.32 x 2,301.48 um die, 3,531,207 um2 | run 7, RTL freeze |
