@@ -221,7 +221,7 @@ REVB_DESIGN = designs/koror_tsm_revb.json
 REVB_PARTS = rtl model tb tests
 REVB_INPUTS := $(shell git ls-files $(REVB_PARTS))
 
-.PHONY: revb-source revb-synth revb-function revb-patch
+.PHONY: revb-source revb-synth revb-function revb-patch check-revb check-revb-fault
 
 revb-source: $(REVB_SOURCE)/.patched
 
@@ -245,3 +245,34 @@ revb-patch:
 	GIT_INDEX_FILE=build/revb/index git read-tree HEAD
 	GIT_INDEX_FILE=build/revb/index git --work-tree=$(REVB_SOURCE) add -A $(REVB_PARTS)
 	GIT_INDEX_FILE=build/revb/index git --work-tree=$(REVB_SOURCE) diff --cached HEAD -- $(REVB_PARTS) > eco/revb.patch
+
+# FROZEN OUTLINE
+# Revision B's layout must keep revision A's outline, macro places and pins, and its cells
+# must fit in 48% of revision A's free area. Both databases may be set, and the check also
+# runs on placed or floorplan databases.
+REVA_ODB ?= build/flow/final/koror_tsm.odb
+REVB_ODB ?= build/revb/flow/final/koror_tsm.odb
+REVB_NETLIST ?= build/revb/flow/scan/koror_tsm.odb
+REVB_UTILIZATION = 0.48
+check_revb_run = $(python_run) scripts/check_revb_frozen.py --netlist $(REVB_NETLIST) --utilization $(REVB_UTILIZATION)
+
+check-revb:
+	$(check_revb_run) --frozen $(REVA_ODB) --revision $(REVB_ODB)
+
+# The check must pass on revision A against a copy of itself, and reject the copy once macro 2
+# is moved one site to the east.
+check-revb-fault:
+	@mkdir -p build/revb/fault
+	printf '%s\n' 'read_db $(REVA_ODB)' \
+	    'foreach inst [[ord::get_db_block] getInsts] {' \
+	    '    if {[string match {g_slice?\[2?\]*} [$$inst getName]] && [[$$inst getMaster] isBlock]} {' \
+	    '        set origin [$$inst getLocation]' \
+	    '        $$inst setPlacementStatus PLACED' \
+	    '        $$inst setLocation [expr {[lindex $$origin 0] + 460}] [lindex $$origin 1]' \
+	    '        $$inst setPlacementStatus FIRM' \
+	    '    }' \
+	    '}' 'write_db build/revb/fault/moved_macro.odb' > build/revb/fault/move_macro.tcl
+	$(OPENROAD) -exit -no_init build/revb/fault/move_macro.tcl > build/revb/fault/move_macro.log
+	$(check_revb_run) --frozen $(REVA_ODB) --revision $(REVA_ODB) > build/revb/fault/unchanged.log 2>&1
+	! $(check_revb_run) --frozen $(REVA_ODB) --revision build/revb/fault/moved_macro.odb > build/revb/fault/check.log 2>&1
+	grep -F 'FAIL macro g_slice\[2\]' build/revb/fault/check.log

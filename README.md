@@ -106,6 +106,7 @@ a copy under `build/revb/src`.
 | `make revb-function` | design, bench, coverage and mutants of revision B |
 | `make revb-synth` | synthesis and scan replacement of revision B under `build/revb/flow` |
 | `make revb-patch` | writes the patch again from an edited copy |
+| `make check-revb` | outline, macro places and pins against revision A's final database, and the 48% area limit |
 
 ## Repository
 
