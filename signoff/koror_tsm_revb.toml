@@ -3,14 +3,23 @@ include = ["signoff/koror_tsm.limits.toml", "signoff/koror_tsm.power.toml"]
 design = "designs/koror_tsm_revb.json"
 related_clocks = [["clk", "s_axi_aclk"]]
 
-# A partial run on an earlier database sets -D database=PATH; sign-off takes the final one.
+# A partial run on earlier databases sets -D database=PATH and -D frozen_start=PATH; sign-off
+# takes the final ones.
 [vars]
 database = "build/revb/flow/final/koror_tsm.odb"
+frozen_start = "build/flow/final/koror_tsm.odb"
 
 [files]
 synth = "build/revb/flow/synth/koror_tsm.v"
 odb = "$database"
 gds = "build/revb/flow/final/koror_tsm.gds"
+
+# FROZEN OUTLINE
+# Macro places and utilization are held by make check-revb, since revision B's netlist differs.
+[frozen]
+start = "$frozen_start"
+keep = ["pins", "pin_order", "outline"]
+reason = "revision B is built in revision A's frozen outline with its pin places"
 
 # MODES
 [[mode]]
