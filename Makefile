@@ -17,8 +17,9 @@ export TMPDIR = /tmp
 export FLOW_DIR BUILD KIT_DIR PLATFORM_DIR CELL_LIB_DIR SRAM_NAME SLOW_CORNER FAST_CORNER
 export CLOCK_PERIOD_PS ABC_DRIVER ABC_LOAD_FF DONT_USE SYNTH_DONT_USE SYNTH_DELAY_UNITS FRAG_ENTRIES
 export SCAN_CHAINS SCAN_CHAIN_AXI SCAN_GATE_CELL
-export UTILIZATION DIE_ASPECT CORE_MARGIN WEST_STRIP_MIN CENTRE_GAP EAST_GAP CHANNEL_HEIGHTS
-export MACRO_ROW_OFFSET MACRO_ROW_GRID MACRO_HALO MANUFACTURING_GRID PLACE_SITE
+export FLOORPLAN DIE_SIZE DIE_ASPECT CORE_SIZE CORE_MARGIN UTILIZATION MACRO_HALO MANUFACTURING_GRID PLACE_SITE
+export A_WEST_STRIP_MIN A_CENTRE_GAP A_EAST_GAP A_CHANNEL_HEIGHTS A_STRIP_DENSITY MACRO_ROW_OFFSET MACRO_ROW_GRID
+export B_ORIENT B_PASSAGES B_CHANNEL_HEIGHTS B_MACRO_SLOTS STUDY_AREA PLACE_PADDING_REVB
 export PIN_LAYER_SIDES PIN_LAYER_ENDS PIN_DEPTH PIN_TRACK_STEP
 export TAP_CELL TAP_DISTANCE RAIL_LAYER STRAP_LAYER_VERTICAL STRAP_LAYER_HORIZONTAL
 export STRAP_WIDTH STRAP_PITCH_VERTICAL STRAP_PITCH_HORIZONTAL
@@ -51,20 +52,22 @@ synth_key := $(call key,$(kit_key),$(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR
     ABC_LOAD_FF DONT_USE SYNTH_DONT_USE SYNTH_DELAY_UNITS FRAG_ENTRIES))
 scan_key := $(call key,$(synth_key),$(FLOW_DIR)/scan.tcl $(FLOW_DIR)/libraries.tcl,$(call settings_of,FAST_CORNER DONT_USE))
 floorplan_key := $(call key,$(scan_key),$(FLOW_DIR)/floorplan.py $(FLOW_DIR)/settings.py,\
-    $(call settings_of,UTILIZATION DIE_ASPECT CORE_MARGIN WEST_STRIP_MIN CENTRE_GAP EAST_GAP CHANNEL_HEIGHTS \
-    MACRO_ROW_OFFSET MACRO_ROW_GRID MACRO_HALO MANUFACTURING_GRID PLACE_SITE))
+    $(call settings_of,FLOORPLAN DIE_SIZE CORE_SIZE CORE_MARGIN MACRO_HALO MANUFACTURING_GRID PLACE_SITE \
+    $(if $(filter A,$(FLOORPLAN)),A_WEST_STRIP_MIN A_CENTRE_GAP A_EAST_GAP A_CHANNEL_HEIGHTS A_STRIP_DENSITY \
+    MACRO_ROW_OFFSET MACRO_ROW_GRID,B_ORIENT B_PASSAGES B_CHANNEL_HEIGHTS B_MACRO_SLOTS)))
 pins_key := $(call key,$(floorplan_key),$(FLOW_DIR)/pins.py $(FLOW_DIR)/settings.py,\
-    $(call settings_of,PIN_LAYER_SIDES PIN_LAYER_ENDS PIN_DEPTH PIN_TRACK_STEP))
+    $(call settings_of,FLOORPLAN PIN_LAYER_SIDES PIN_LAYER_ENDS PIN_DEPTH PIN_TRACK_STEP))
 grid_key := $(call key,$(pins_key),$(FLOW_DIR)/grid.tcl,\
-    $(call settings_of,TAP_CELL TAP_DISTANCE RAIL_LAYER STRAP_LAYER_VERTICAL STRAP_LAYER_HORIZONTAL STRAP_WIDTH \
+    $(call settings_of,FLOORPLAN TAP_CELL TAP_DISTANCE RAIL_LAYER STRAP_LAYER_VERTICAL STRAP_LAYER_HORIZONTAL STRAP_WIDTH \
     STRAP_PITCH_VERTICAL STRAP_PITCH_HORIZONTAL SUPPLY_LAYER))
-global_key := $(call key,$(grid_key),$(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl $(FUNC_SDC),\
-    $(call settings_of,THREADS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER))
+global_key := $(call key,$(grid_key),$(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/padding.tcl $(FLOW_DIR)/libraries.tcl \
+    $(FLOW_DIR)/timing.tcl $(FUNC_SDC),$(call settings_of,THREADS STUDY_AREA PLACE_PADDING_REVB PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER))
 stitch_key := $(call key,$(global_key),$(FLOW_DIR)/scan_stitch.py $(FLOW_DIR)/settings.py,\
     $(call settings_of,SCAN_CHAINS SCAN_CHAIN_AXI SCAN_GATE_CELL))
 repair_key := $(call key,$(stitch_key),$(FLOW_DIR)/repair.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl $(FUNC_SDC),\
     $(call settings_of,THREADS SETUP_SLACK_MARGIN DONT_USE))
-detail_key := $(call key,$(repair_key),$(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/report_place.tcl $(FLOW_DIR)/report_channels.py,\
+detail_key := $(call key,$(repair_key),$(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/padding.tcl $(FLOW_DIR)/report_place.tcl \
+    $(FLOW_DIR)/report_channels.py,\
     $(call settings_of,THREADS))
 
 SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN_TOP).v
@@ -211,3 +214,29 @@ clean-flow:
 
 # BACK END
 include flow/backend.mk
+
+# FLOORPLAN STUDY
+# The placed database, without a clock tree, through a global route with the route
+# stage's layer adjustments and fewer congestion iterations, and the figures that judge a
+# floorplan: overflow, nets and tracks past every macro row and column, track use and
+# density by region, placed timing and the congestion picture.
+STUDY_CONGESTION_ITERATIONS = 10
+study_key := $(call key,$(detail_key),$(FLOW_DIR)/study_route.tcl $(FLOW_DIR)/report_study.py $(FLOW_DIR)/picture.py,\
+    $(call settings_of,THREADS ROUTE_LAYER_ADJUSTMENTS STUDY_CONGESTION_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+
+.PHONY: study
+study: $(STAMPS)/study.$(study_key)
+
+$(STAMPS)/study.$(study_key): $(STAMPS)/detail.$(detail_key)
+	@mkdir -p $(BUILD)/reports $(BUILD)/pictures
+	rm -f $(STAMPS)/study.*
+	INPUT=$(PLACED_ODB) REPORTS=$(BUILD)/reports ROUTE_CONGESTION_ITERATIONS=$(STUDY_CONGESTION_ITERATIONS) \
+	    $(openroad_run) $(FLOW_DIR)/study_route.tcl | tee $(LOGS)/study_route.log
+	$(PYTHON) $(FLOW_DIR)/report_study.py --plan $(BUILD)/floorplan/plan.json --route-log $(LOGS)/study_route.log \
+	    --map $(BUILD)/reports/study_map.tsv --layers $(BUILD)/reports/study_layers.tsv \
+	    --guides $(BUILD)/reports/study.guide --timing $(BUILD)/reports/place_timing.txt \
+	    --channels $(BUILD)/reports/channels.txt > $(BUILD)/reports/study.txt
+	$(PYTHON) $(FLOW_DIR)/picture.py congestion --map $(BUILD)/reports/study_map.tsv --plan $(BUILD)/floorplan/plan.json \
+	    --out $(BUILD)/pictures/congestion_study.png
+	cat $(BUILD)/reports/study.txt
+	touch $@

@@ -6,6 +6,7 @@ set_thread_count $::env(THREADS)
 # A tie cell beside some cells breaks the kit's npc.2 rule, so it keeps a site free on
 # each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source $::env(FLOW_DIR)/padding.tcl
 
 detailed_placement
 

@@ -6,7 +6,12 @@ set_thread_count $::env(THREADS)
 # CONSTRAINT CHECK
 check_constraints 1
 
+set assign_padding 1
+source $::env(FLOW_DIR)/padding.tcl
+
 # GLOBAL PLACEMENT
+# The global placer takes only its own uniform padding, so the padding of revision B's
+# units acts from the detailed placement on.
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 estimate_parasitics -placement

@@ -33,17 +33,23 @@ def take(names):
 
 
 # EDGES
-# West: each track's channel pins together, state and restore bits side by side, tracks
-# in order from south to north. East: the merged stream. North: AXI4-Lite, sync, interrupt.
-# South: clocks, resets, test controls and scan.
+# West: each track's channel pins together, state and restore bits side by side. Macro m
+# holds tracks m and m + 8, macros 0 to 3 form region 0 and macros 4 to 7 region 1, and
+# the pins of a region's tracks face its macros, in track order from south to north.
+# East: the merged stream. North: AXI4-Lite, sync, interrupt. South: clocks, resets, test
+# controls and scan.
+regions = [[track for track in range(16) if track % 8 // 4 == region] for region in (0, 1)]
 west = []
-for track in range(16):
-    names = [bit("ch_byte", 8 * track + index) for index in range(8)]
-    names += [bit("ch_byte_valid", track), bit("ch_resync", track), bit("ch_dropout", track)]
-    for index in range(32):
-        names += [bit("ch_state", 32 * track + index), bit("ch_restore_state", 32 * track + index)]
-    names.append(bit("ch_restore_valid", track))
-    west.append(take(names))
+for region in regions:
+    group = []
+    for track in region:
+        names = [bit("ch_byte", 8 * track + index) for index in range(8)]
+        names += [bit("ch_byte_valid", track), bit("ch_resync", track), bit("ch_dropout", track)]
+        for index in range(32):
+            names += [bit("ch_state", 32 * track + index), bit("ch_restore_state", 32 * track + index)]
+        names.append(bit("ch_restore_valid", track))
+        group += take(names)
+    west.append(group)
 
 east = take([bit("m_data", index) for index in range(32)] + [bit("m_erasure", index) for index in range(4)]
             + ["m_valid", "m_ready"])
@@ -106,36 +112,30 @@ def make_pin(term, layer, vertical, position, edge):
 
 side_layer = tech.findLayer(settings.text("PIN_LAYER_SIDES"))
 end_layer = tech.findLayer(settings.text("PIN_LAYER_ENDS"))
-channel = {entry["name"]: entry for entry in plan["channels"]}
+pin_plan = plan["pins"]
 
 
-def middle(name):
-    return int((channel[name]["y0"] + channel[name]["y1"]) / 2 * units)
+def at(value):
+    return int(round(value * units))
 
 
 # WEST
-# Tracks 0 to 7 write through channel C1 and tracks 8 to 15 through C3, so each half of
-# the west pins is centred on its write channel. The halves may not overlap.
-lower = [term for group in west[:8] for term in group]
-upper = [term for group in west[8:] for term in group]
-split = (middle("C1") + middle("C3")) // 2
-lower_positions = place_group(lower, side_layer, False, middle("C1"), die.yMin(), split)
-upper_positions = place_group(upper, side_layer, False, middle("C3"), split, die.yMax())
-for term, position in zip(lower + upper, lower_positions + upper_positions):
-    make_pin(term, side_layer, False, position, "west")
+# Each region's pins are centred as near its macros as the other region leaves room for.
+split = at(pin_plan["west_split"])
+windows = ((die.yMin(), split), (split, die.yMax()))
+for group, centre, (low, high) in zip(west, pin_plan["west"], windows):
+    for term, position in zip(group, place_group(group, side_layer, False, at(centre), low, high)):
+        make_pin(term, side_layer, False, position, "west")
 
 # EAST
-# The output stage sits at the east end of C2.
-for term, position in zip(east, place_group(east, side_layer, False, middle("C2"), die.yMin(), die.yMax())):
+for term, position in zip(east, place_group(east, side_layer, False, at(pin_plan["east"]), die.yMin(), die.yMax())):
     make_pin(term, side_layer, False, position, "east")
 
 # NORTH AND SOUTH
-# Both groups are centred on the gap between the macro columns.
-centre_x = int((plan["columns"][0] + plan["macro_width"] + plan["columns"][1]) / 2 * units)
 for terms_in_order, edge in ((north, "north"), (south, "south")):
-    positions = place_group(terms_in_order, end_layer, True, centre_x, die.xMin(), die.xMax())
+    positions = place_group(terms_in_order, end_layer, True, at(pin_plan["ends_x"]), die.xMin(), die.xMax())
     for term, position in zip(terms_in_order, positions):
         make_pin(term, end_layer, True, position, edge)
 
 design.writeDb(settings.text("OUTPUT"))
-print(f"pins: {sum(len(group) for group in west)} west, {len(east)} east, {len(north)} north, {len(south)} south")
+print(f"pins: {len(west[0])} + {len(west[1])} west, {len(east)} east, {len(north)} north, {len(south)} south")

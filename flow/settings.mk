@@ -25,18 +25,46 @@ SCAN_CHAIN_AXI = 15
 SCAN_GATE_CELL = sky130_fd_sc_hd__and2_2
 
 # FLOORPLAN
-UTILIZATION = 0.44
+# The outline is frozen at revision A's RTL freeze. CORE_SIZE is the check value of the
+# snapped core, and UTILIZATION is held by the floorplan check.
+FLOORPLAN = A
+DIE_SIZE = 1534.32 2301.48
 DIE_ASPECT = 1.5
+CORE_SIZE = 1494.08 2257.60
 CORE_MARGIN = 20.0
-WEST_STRIP_MIN = 40.0
-CENTRE_GAP = 14.0
-EAST_GAP = 20.0
-CHANNEL_HEIGHTS = 35 170 72 170 65
-MACRO_ROW_OFFSET = 0.8
-MACRO_ROW_GRID = 6.9
+UTILIZATION = 0.44
 MACRO_HALO = 2.0
 MANUFACTURING_GRID = 0.005
 PLACE_SITE = unithd
+
+# Candidate A: two columns of four. The heights hold revision B's contents (each unit's
+# area plus its growth) at 54% in C1 to C4: C1 and C3 each 193,960 um2 (four front end pairs
+# with the steering of four legacy lanes, an arbiter, two estimators, four write halves of
+# slices), C2 40,719 (merge with the rotation, deskew, four capture halves), C4 27,578
+# (registers, two capture halves). C0 holds only two capture halves and is kept at 30 um
+# for the macro pins. C0 plus C1 must stay under 295.7 um, so that the die centre lies in
+# C2. The strip beside the rows holds the state stores with the legacy detectors, 59,905
+# um2 in all, and is held to 45% so that front ends stay in their channels.
+A_WEST_STRIP_MIN = 40.0
+A_CENTRE_GAP = 14.0
+A_EAST_GAP = 30.0
+A_CHANNEL_HEIGHTS = 30 238.7 50.1 238.7 33.9
+A_STRIP_DENSITY = 0.45
+MACRO_ROW_OFFSET = 0.8
+MACRO_ROW_GRID = 6.9
+
+# Candidate B: three columns of turned macros, 3, 2 and 3, with the middle slot free.
+# Each passage holds the front ends of the column east of it and the capture halves of the
+# column west of it: the west strip 168,400 um2 with the state stores, passage 1 78,700,
+# passage 2 112,700, the east strip 9,400. The passages share 244.46 um in about that
+# proportion, with 30 um for the east strip, and the channels take what spills over.
+# Macro m at column,row: region 0 (macros 0 to 3) in row 1 and the west of row 2, region 1
+# in row 3 and the east of row 2, with macros 3 and 4 beside the slot, where both read
+# chains end.
+B_ORIENT = R270
+B_PASSAGES = 100 47 67.46 30
+B_CHANNEL_HEIGHTS = 40 64 64 40.3
+B_MACRO_SLOTS = 0:3,1 1:2,1 2:1,1 3:1,2 4:1,3 5:2,3 6:3,3 7:3,2
 
 # PINS
 PIN_LAYER_SIDES = met3
@@ -62,3 +90,11 @@ MAX_ROUTING_LAYER = met4
 MIN_CLOCK_LAYER = met3
 SUPPLY_LAYER = met5
 SETUP_SLACK_MARGIN = 0.0
+
+# REVISION B'S AREA
+# With STUDY_AREA = revb the units that revision B grows are padded in placement by their
+# growth, 38,600 um2 in all over revision A's 482,344 um2: the legacy resync detectors in
+# the state stores of channels 0 to 7, the steering of the legacy lanes in front ends and
+# slices 0 to 7, and the 8-track rotation in the merge's sequencer.
+STUDY_AREA = reva
+PLACE_PADDING_REVB = g_track[0-7].u_state_store:1600 g_track[0-7].u_fe:2300 g_slice[0-7].u_slice:550 u_merge:3000
