@@ -175,7 +175,7 @@ early: place
 
 check-floorplan: place
 	$(python_run) scripts/check_floorplan.py --settings $(FLOW_DIR)/settings.mk --netlist $(SCAN_ODB) \
-	    --placed $(PLACED_ODB) --limits signoff/koror_tsm.limits.toml
+	    --placed $(PLACED_ODB) --limits signoff/koror_tsm.limits.toml --floorplan $(FLOORPLAN)
 
 # The floorplan check must reject a placed design whose macro 2 is mirrored like row 1.
 check-floorplan-fault: place
@@ -186,7 +186,8 @@ check-floorplan-fault: place
 	    '}' 'write_db $(BUILD)/fault/mirrored_macro.odb' > $(BUILD)/fault/mirror_macro.tcl
 	$(OPENROAD) -exit -no_init $(BUILD)/fault/mirror_macro.tcl > $(BUILD)/fault/mirror_macro.log
 	! $(python_run) scripts/check_floorplan.py --settings $(FLOW_DIR)/settings.mk --netlist $(SCAN_ODB) \
-	    --placed $(BUILD)/fault/mirrored_macro.odb --limits signoff/koror_tsm.limits.toml > $(BUILD)/fault/check_floorplan.log 2>&1
+	    --placed $(BUILD)/fault/mirrored_macro.odb --limits signoff/koror_tsm.limits.toml --floorplan $(FLOORPLAN) \
+	    > $(BUILD)/fault/check_floorplan.log 2>&1
 	grep "^FAIL macro 2 " $(BUILD)/fault/check_floorplan.log
 
 # PICTURE

@@ -168,8 +168,9 @@ if arrangement == "A":
         regions.append({"name": f"row {row + 1} east gap", "kind": "passage",
                         "box": [east_x + macro_width, row_bottoms[row], core[2], row_bottoms[row] + macro_height]})
     middle = [(edges[2 * index] + edges[2 * index + 1]) / 2 for index in range(5)]
-    pin_plan = {"west": [middle[1], middle[3]], "west_split": (middle[1] + middle[3]) / 2, "east": middle[2],
-                "ends_x": west_x + macro_width + centre_gap / 2}
+    split = (middle[1] + middle[3]) / 2
+    pin_plan = {"west": [middle[1], middle[3]], "west_windows": [[0.0, split], [split, die_height]],
+                "east": middle[2], "ends_x": west_x + macro_width + centre_gap / 2}
     geometry = {"west_strip_um": round(strip, 3), "centre_gap_um": round(east_x - west_x - macro_width, 3),
                 "east_gap_um": round(core[2] - east_x - macro_width, 3),
                 "channel_heights_um": [round(edges[2 * index + 1] - edges[2 * index], 2) for index in range(5)]}
@@ -233,7 +234,9 @@ else:
             span[1] = max(span[1], row_y[row] + footprint[1])
     if sorted(west_spans) != [0, 1]:
         raise SystemExit("each region needs a macro in the west column to face its pins")
-    pin_plan = {"west": [sum(west_spans[region]) / 2 for region in (0, 1)], "west_split": centre[1],
+    # Each region's pins stay off the west-column macros of the other region.
+    windows = [[0.0, min(centre[1], west_spans[1][0])], [max(centre[1], west_spans[0][1]), die_height]]
+    pin_plan = {"west": [sum(west_spans[region]) / 2 for region in (0, 1)], "west_windows": windows,
                 "east": centre[1], "ends_x": (edges_x[2] + edges_x[3]) / 2}
     geometry = {"passages_um": [round(edges_x[2 * index + 1] - edges_x[2 * index], 3) for index in range(4)],
                 "channel_heights_um": [round(edges_y[2 * index + 1] - edges_y[2 * index], 2) for index in range(4)],

@@ -120,11 +120,9 @@ def at(value):
 
 
 # WEST
-# Each region's pins are centred as near its macros as the other region leaves room for.
-split = at(pin_plan["west_split"])
-windows = ((die.yMin(), split), (split, die.yMax()))
-for group, centre, (low, high) in zip(west, pin_plan["west"], windows):
-    for term, position in zip(group, place_group(group, side_layer, False, at(centre), low, high)):
+# Each region's pins are centred as near its macros as its window allows.
+for group, centre, (low, high) in zip(west, pin_plan["west"], pin_plan["west_windows"]):
+    for term, position in zip(group, place_group(group, side_layer, False, at(centre), at(low), at(high))):
         make_pin(term, side_layer, False, position, "west")
 
 # EAST

@@ -58,12 +58,14 @@ MACRO_ROW_GRID = 6.9
 # column west of it: the west strip 168,400 um2 with the state stores, passage 1 78,700,
 # passage 2 112,700, the east strip 9,400. The passages share 244.46 um in about that
 # proportion, with 30 um for the east strip, and the channels take what spills over.
-# Macro m at column,row: region 0 (macros 0 to 3) in row 1 and the west of row 2, region 1
-# in row 3 and the east of row 2, with macros 3 and 4 beside the slot, where both read
-# chains end.
+# Region 1 has one macro in the west column, so the two channels below the middle row stay
+# under 85.5 um together to leave its 608 pins 827 um of the west edge beside it. Macro m
+# at column,row: region 0 (macros 0 to 3) in row 1 and the west of row 2, region 1 in row 3
+# and the east of row 2. The read chains end at macro 3, beside the slot, and macro 4, at
+# its north-west corner.
 B_ORIENT = R270
 B_PASSAGES = 100 47 67.46 30
-B_CHANNEL_HEIGHTS = 40 64 64 40.3
+B_CHANNEL_HEIGHTS = 32 52 66 58.3
 B_MACRO_SLOTS = 0:3,1 1:2,1 2:1,1 3:1,2 4:1,3 5:2,3 6:3,3 7:3,2
 
 # PINS

@@ -13,6 +13,7 @@ parser.add_argument("--netlist", required=True, help="database entering placemen
 parser.add_argument("--placed", required=True)
 parser.add_argument("--limits", required=True)
 parser.add_argument("--routed", action="store_true", help="the placed database is routed, and its wires are checked")
+parser.add_argument("--floorplan", help="the arrangement built, if not the one that the settings give")
 arguments = parser.parse_args()
 
 failures = []
@@ -47,6 +48,8 @@ def read_settings(path):
 
 
 settings = read_settings(arguments.settings)
+if arguments.floorplan:
+    settings["FLOORPLAN"] = arguments.floorplan
 with open(arguments.limits, "rb") as handle:
     limits = tomllib.load(handle)
 
@@ -110,106 +113,152 @@ for inst in placed.getInsts():
 print(f"INFO placed density {placed_area / free:.4f} of the free area ({placed_area:.0f} um2 of cells)")
 
 # OUTLINE
+# The die is frozen, 3:2 and taller than wide, and the core is the frozen core.
 die_width = die[2] - die[0]
 die_height = die[3] - die[1]
 aspect = number("DIE_ASPECT")
-if near(die_height / die_width, aspect, 0.0005) and die_height > die_width:
+frozen_die = [float(value) for value in settings["DIE_SIZE"].split()]
+if near(die_width, frozen_die[0]) and near(die_height, frozen_die[1]) and near(die_height / die_width, aspect, 0.0005):
     passed(f"die {die_width:.2f} x {die_height:.2f} um, {die_height / die_width:.4f}")
 else:
-    fail(f"die {die_width:.2f} x {die_height:.2f} um is not {aspect} taller than wide")
+    fail(f"die {die_width:.2f} x {die_height:.2f} um, frozen {settings['DIE_SIZE']} um and {aspect} taller than wide")
+frozen_core = [float(value) for value in settings["CORE_SIZE"].split()]
 margins = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
 margin = number("CORE_MARGIN")
-if all(margin - 0.001 <= value <= margin + 2.72 for value in margins):
-    passed("core margins " + ", ".join(f"{value:.2f}" for value in margins) + " um")
-else:
+if not all(margin - 0.001 <= value <= margin + 2.72 for value in margins):
     fail("core margins " + ", ".join(f"{value:.2f}" for value in margins) + f" um, planned {margin}")
+elif not (near(core[2] - core[0], frozen_core[0]) and near(core[3] - core[1], frozen_core[1])):
+    fail(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, frozen {settings['CORE_SIZE']} um")
+else:
+    passed("core margins " + ", ".join(f"{value:.2f}" for value in margins) + " um")
 
 # MACROS
-# Macro m sits in row m / 2 + 1, west column for even m. Rows 1 and 3 are mirrored.
+# Candidate A: macro m in row m / 2 + 1, west column for even m, rows 1 and 3 mirrored.
+# Candidate B: macro m in the slot that B_MACRO_SLOTS gives it, every macro turned alike,
+# and the middle slot free.
+arrangement = settings["FLOORPLAN"]
+if arrangement not in ("A", "B"):
+    raise SystemExit(f"FLOORPLAN {arrangement} is neither A nor B")
 numbered = {}
 for inst in macros:
     found = re.search(r"g_slice\\?\[(\d+)\\?\]", inst.getName())
     if found:
         numbered[int(found.group(1))] = inst
+halo = number("MACRO_HALO")
 if sorted(numbered) != list(range(8)) or len(macros) != 8:
     fail(f"expected macros 0 to 7 of {sram}, found {sorted(numbered)}")
+    boxes = {}
 else:
-    macro_width = macros[0].getMaster().getWidth() / units
-    macro_height = macros[0].getMaster().getHeight() / units
     boxes = {number_: box_um(inst.getBBox()) for number_, inst in numbered.items()}
+    if arrangement == "A":
+        slots = {number_: (number_ % 2, number_ // 2) for number_ in range(8)}
+        orients = {number_: "MX" if number_ // 2 in (0, 2) else "R0" for number_ in range(8)}
+    else:
+        slots = {}
+        for entry in settings["B_MACRO_SLOTS"].split():
+            number_, column, row = (int(value) for value in re.fullmatch(r"(\d):(\d),(\d)", entry).groups())
+            slots[number_] = (column - 1, row - 1)
+        orients = {number_: settings["B_ORIENT"] for number_ in range(8)}
     for number_, inst in sorted(numbered.items()):
-        orient = "MX" if number_ // 2 in (0, 2) else "R0"
         box = boxes[number_]
         problems = []
-        if inst.getOrient() != orient:
-            problems.append(f"orientation {inst.getOrient()}, planned {orient}")
+        if inst.getOrient() != orients[number_]:
+            problems.append(f"orientation {inst.getOrient()}, planned {orients[number_]}")
         if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
             problems.append(f"status {inst.getPlacementStatus()}")
         if any(abs(value / grid - round(value / grid)) > 1e-6 for value in box):
             problems.append("off the manufacturing grid")
         if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
             problems.append("outside the core")
-        row_mate = boxes[number_ ^ 1]
-        if not near(box[1], row_mate[1]):
-            problems.append(f"row bottom {box[1]} differs from macro {number_ ^ 1}")
-        if number_ >= 2 and box[1] <= boxes[number_ - 2][3]:
-            problems.append("not above the row below")
-        column = boxes[number_ % 2]
-        if not near(box[0], column[0]):
-            problems.append("out of its column")
+        for other, other_box in boxes.items():
+            if other == number_:
+                continue
+            if slots[other][1] == slots[number_][1] and not near(box[1], other_box[1]):
+                problems.append(f"row bottom {box[1]} differs from macro {other}")
+            if slots[other][0] == slots[number_][0] and not near(box[0], other_box[0]):
+                problems.append(f"column edge {box[0]} differs from macro {other}")
+            if slots[other][1] < slots[number_][1] and box[1] < other_box[3] + 2 * halo:
+                problems.append(f"not above macro {other}")
+            if slots[other][0] < slots[number_][0] and box[0] < other_box[2] + 2 * halo:
+                problems.append(f"not east of macro {other}")
         if problems:
-            fail(f"macro {number_} ({inst.getName()}): " + ", ".join(problems))
+            fail(f"macro {number_} ({inst.getName()}): " + ", ".join(sorted(set(problems))))
         else:
             passed(f"macro {number_} at ({box[0]:.3f}, {box[1]:.3f}) {inst.getOrient()}")
 
-    # COLUMNS AND WEST STRIP
-    west_x = boxes[0][0]
-    east_x = boxes[1][0]
-    strip = west_x - core[0]
-    centre_gap = east_x - west_x - macro_width
-    east_gap = core[2] - east_x - macro_width
-    strip_min = number("WEST_STRIP_MIN")
-    inside = core[2] - core[0] - 2 * macro_width - number("CENTRE_GAP") - number("EAST_GAP") >= strip_min
-    planned_east_gap = number("EAST_GAP") if inside else 0.0
-    if not near(centre_gap, number("CENTRE_GAP"), grid):
-        fail(f"centre gap {centre_gap:.3f} um, planned {settings['CENTRE_GAP']}")
-    elif not near(east_gap, planned_east_gap, grid):
-        fail(f"east gap {east_gap:.3f} um inside the core, planned {planned_east_gap}")
-    elif strip < strip_min:
-        fail(f"west strip {strip:.3f} um, at least {strip_min} planned")
-    else:
-        passed(f"west strip {strip:.3f} um, centre gap {centre_gap:.3f} um, east gap {east_gap:.3f} um in the core")
-
-    # CHANNELS
-    # Channel heights follow the planned proportions, each within one step of the row grid.
-    nominal = [float(value) for value in settings["CHANNEL_HEIGHTS"].split()]
-    scale = (core[3] - core[1] - 4 * macro_height) / sum(nominal)
-    edges = [core[1]] + [value for row in range(4) for value in (boxes[2 * row][1], boxes[2 * row][3])] + [core[3]]
-    for index in range(5):
-        height = edges[2 * index + 1] - edges[2 * index]
-        planned = nominal[index] * scale
-        if abs(height - planned) <= number("MACRO_ROW_GRID"):
-            passed(f"channel C{index} {height:.2f} um, planned {planned:.2f}")
+# COLUMNS, PASSAGES AND CHANNELS
+# Gaps between the macro columns across the core, from the west, and channels between the
+# macro rows, from the south, each within one site or row of its setting.
+if boxes:
+    column_edges = sorted({(box[0], box[2]) for box in boxes.values()})
+    row_edges = sorted({(box[1], box[3]) for box in boxes.values()})
+    passages = [column_edges[0][0] - core[0]]
+    passages += [column_edges[k][0] - column_edges[k - 1][1] for k in range(1, len(column_edges))]
+    passages.append(core[2] - column_edges[-1][1])
+    channels = [row_edges[0][0] - core[1]]
+    channels += [row_edges[k][0] - row_edges[k - 1][1] for k in range(1, len(row_edges))]
+    channels.append(core[3] - row_edges[-1][1])
+    if arrangement == "A":
+        planned_passages = None
+        planned_channels = [float(value) for value in settings["A_CHANNEL_HEIGHTS"].split()]
+        step = number("MACRO_ROW_GRID")
+        if passages[0] < number("A_WEST_STRIP_MIN"):
+            fail(f"west strip {passages[0]:.3f} um, at least {settings['A_WEST_STRIP_MIN']} planned")
+        elif not (near(passages[1], number("A_CENTRE_GAP"), grid) and near(passages[2], number("A_EAST_GAP"), grid)):
+            fail(f"gaps {passages[1]:.3f} and {passages[2]:.3f} um, planned {settings['A_CENTRE_GAP']} "
+                 f"and {settings['A_EAST_GAP']}")
         else:
-            fail(f"channel C{index} {height:.2f} um, planned {planned:.2f}")
+            passed(f"west strip {passages[0]:.3f} um, centre gap {passages[1]:.3f} um, east gap {passages[2]:.3f} um")
+    else:
+        planned_passages = [float(value) for value in settings["B_PASSAGES"].split()]
+        planned_channels = [float(value) for value in settings["B_CHANNEL_HEIGHTS"].split()]
+        step = 2.72
+        if len(passages) == len(planned_passages) and all(abs(a - b) <= 0.46 for a, b in zip(passages, planned_passages)):
+            passed("passages " + ", ".join(f"{value:.2f}" for value in passages) + " um")
+        else:
+            fail("passages " + ", ".join(f"{value:.2f}" for value in passages) + f" um, planned {settings['B_PASSAGES']}")
+    if len(channels) == len(planned_channels) and all(abs(a - b) <= step for a, b in zip(channels, planned_channels)):
+        passed("channels " + ", ".join(f"{value:.2f}" for value in channels) + " um")
+    else:
+        fail("channels " + ", ".join(f"{value:.2f}" for value in channels) + " um, planned "
+             + (settings["A_CHANNEL_HEIGHTS"] if arrangement == "A" else settings["B_CHANNEL_HEIGHTS"]))
+
+    # CLOCK ROOT
+    # The root is buffered to the die centre, which must lie in free space: on no macro or
+    # its halo and under no hard blockage.
+    centre = ((die[0] + die[2]) / 2, (die[1] + die[3]) / 2)
+    hard = [box_um(blockage.getBBox()) for blockage in placed.getBlockages() if blockage.getMaxDensity() >= 100]
+    covering = [f"macro {number_}" for number_, box in boxes.items()
+                if box[0] - halo <= centre[0] <= box[2] + halo and box[1] - halo <= centre[1] <= box[3] + halo]
+    covering += ["a hard blockage" for box in hard if box[0] <= centre[0] <= box[2] and box[1] <= centre[1] <= box[3]]
+    if covering:
+        fail(f"die centre ({centre[0]:.2f}, {centre[1]:.2f}) lies on " + ", ".join(covering))
+    else:
+        passed(f"die centre ({centre[0]:.2f}, {centre[1]:.2f}) lies in free space for the clock root")
 
     # KEEP-OUTS
-    # Placement blockages cover the centre gap, and the east gap where it lies in the core,
-    # beside every macro row. No cell lies in a gap or in a macro halo.
-    blockages = [box_um(blockage.getBBox()) for blockage in placed.getBlockages() if not blockage.isSoft()]
-    halo = number("MACRO_HALO")
-    for row in range(4):
-        wanted = [("centre", west_x + macro_width, east_x)]
-        if inside:
-            wanted.append(("east", east_x + macro_width, core[2]))
-        for side, x0, x1 in wanted:
-            y0 = boxes[2 * row][1]
-            y1 = boxes[2 * row][3]
-            covered = any(b[0] <= x0 + grid and b[2] >= x1 - grid and b[1] <= y0 + grid and b[3] >= y1 - grid
-                          for b in blockages)
-            if not covered:
-                fail(f"{side} gap of macro row {row + 1} has no placement blockage")
-    keep_outs = blockages + [[b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo] for b in boxes.values()]
+    # A: hard blockages over the centre and east gaps beside every macro row, and a partial
+    # blockage at A_STRIP_DENSITY in the west strip beside it. B: the passages are placement
+    # area. No cell lies in a hard keep-out or a macro halo.
+    partial = [(box_um(blockage.getBBox()), blockage.getMaxDensity()) for blockage in placed.getBlockages()
+               if blockage.getMaxDensity() < 100]
+    if arrangement == "A":
+        west_x = column_edges[0][0]
+        east_x = column_edges[1][0]
+        macro_width = column_edges[0][1] - column_edges[0][0]
+        for row, (y0, y1) in enumerate(row_edges):
+            wanted = [("centre gap", west_x + macro_width, east_x), ("east gap", east_x + macro_width, core[2])]
+            for side, x0, x1 in wanted:
+                if not any(b[0] <= x0 + grid and b[2] >= x1 - grid and b[1] <= y0 + grid and b[3] >= y1 - grid
+                           for b in hard):
+                    fail(f"{side} of macro row {row + 1} has no placement blockage")
+            strip = [density for b, density in partial
+                     if b[0] <= core[0] + grid and b[2] >= west_x - halo - grid and b[1] <= y0 + grid and b[3] >= y1 - grid]
+            if not strip or abs(strip[0] - 100 * number("A_STRIP_DENSITY")) > 0.01:
+                fail(f"west strip of macro row {row + 1} has no partial blockage at {settings['A_STRIP_DENSITY']}")
+    elif hard:
+        fail(f"{len(hard)} hard placement blockages in candidate B")
+    keep_outs = hard + [[b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo] for b in boxes.values()]
     intruders = []
     for inst in placed.getInsts():
         if inst.getMaster().isBlock() or not inst.isPlaced():
@@ -222,11 +271,14 @@ else:
     if intruders:
         fail(f"{len(intruders)} cells in a keep-out, such as {intruders[0]}")
     else:
-        passed(f"{len(blockages)} placement blockages, no cell in a gap or a macro halo")
+        passed(f"{len(hard)} hard and {len(partial)} partial placement blockages, no cell in a gap or a macro halo")
 
 # PIN SIDES
-# West: read channels and state return, in track order from south to north. East: the
-# merged stream. North: AXI4-Lite, sync and interrupt. South: clocks, resets, scan.
+# West: read channels and state return. Macro m holds tracks m and m + 8, and macros 0 to
+# 3 form region 0, 4 to 7 region 1. Each region's pins lie together, in track order from
+# south to north, beside its own macros in the west column: above the west-column macro of
+# the other region below them and below the one above. East: the merged stream. North:
+# AXI4-Lite, sync and interrupt. South: clocks, resets, scan.
 widths = {"ch_byte": 8, "ch_byte_valid": 1, "ch_resync": 1, "ch_dropout": 1, "ch_state": 32,
           "ch_restore_state": 32, "ch_restore_valid": 1}
 
@@ -268,12 +320,27 @@ for term in placed.getBTerms():
     counts[side] += 1
     if side == "west":
         found = re.fullmatch(r"(\w+)\[(\d+)\]", name)
-        west.append(((b[1] + b[3]) / 2, int(found.group(2)) // widths[found.group(1)], name))
+        track = int(found.group(2)) // widths[found.group(1)]
+        west.append(((b[1] + b[3]) / 2, track % 8 // 4, track, name))
 west.sort()
-for (y_low, track_low, name_low), (y_high, track_high, name_high) in zip(west, west[1:]):
-    if track_high < track_low:
-        wrong.append(f"{name_high} of track {track_high} lies north of {name_low} of track {track_low}")
+for low, high in zip(west, west[1:]):
+    if (high[1], high[2]) < (low[1], low[2]):
+        wrong.append(f"{high[3]} of track {high[2]} lies north of {low[3]} of track {low[2]}")
         break
+if boxes:
+    west_column = min(box[0] for box in boxes.values())
+    for region in (0, 1):
+        own = [box for number_, box in boxes.items() if number_ // 4 == region and near(box[0], west_column)]
+        others = [box for number_, box in boxes.items() if number_ // 4 != region and near(box[0], west_column)]
+        if not own:
+            wrong.append(f"region {region} has no macro in the west column")
+            continue
+        low = max([box[3] for box in others if box[3] <= min(b[1] for b in own)], default=die[1])
+        high = min([box[1] for box in others if box[1] >= max(b[3] for b in own)], default=die[3])
+        outside = [pin for pin in west if pin[1] == region and not low <= pin[0] <= high]
+        if outside:
+            wrong.append(f"{len(outside)} pins of region {region} lie outside {low:.2f} to {high:.2f} um, "
+                         f"such as {outside[0][3]}")
 if wrong:
     for message in wrong[:10]:
         fail(message)
@@ -281,7 +348,7 @@ if wrong:
         fail(f"{len(wrong) - 10} more pin faults")
 else:
     passed("pins on their edges: " + ", ".join(f"{count} {side}" for side, count in counts.items())
-           + ", west pins in track order")
+           + ", west pins by region and in track order, facing their regions")
 
 # ROUTING LAYERS
 # Signals up to the specification's top layer, the supply grid on its own top layer.
