@@ -8,6 +8,14 @@ set_thread_count $::env(THREADS)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 source $::env(FLOW_DIR)/padding.tcl
 
+# The legalizer takes a partial blockage for a hard one, so the partial blockages that
+# held the global placer's density are made soft here.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+        $blockage setSoft
+    }
+}
+
 detailed_placement
 
 # Legalization moves some drivers far from their loads. Slew and load faults that this

@@ -8,7 +8,7 @@ cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width [expr {$::env(TA
 foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
     foreach blockage [[ord::get_db_block] getBlockages] {
-        if {[$blockage getMaxDensity] < 100} {
+        if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
             continue
         }
         set keep_out [$blockage getBBox]
@@ -32,50 +32,64 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
-# The met5 straps run to the west and east die edges, where the chip grid continues them.
 define_pdn_grid -name core -pins $::env(STRAP_LAYER_HORIZONTAL)
 add_pdn_stripe -grid core -layer $::env(RAIL_LAYER) -width 0.48 -followpins
 add_pdn_stripe -grid core -layer $::env(STRAP_LAYER_VERTICAL) -width $::env(STRAP_WIDTH) \
     -pitch $::env(STRAP_PITCH_VERTICAL) -offset [expr {$::env(STRAP_PITCH_VERTICAL) / 2}]
 
-# RING BANDS OF TURNED MACROS
-# A macro turned a quarter turn has its ring's met4 segments along its top and bottom
-# edges, parallel to the met5 straps, so no strap of the regular pitch need cross them. A
-# met5 strap of each net lies on each of those bands, across the whole core, and takes
-# the ring and the met4 straps that it crosses.
+# TURNED SRAM RING PAIRS
+# A turned macro has the met4 sides of its rings along its top and bottom edges, parallel to
+# the met5 straps, so every such edge gets a met5 pair laid on its vssd1 and vccd1 bands, read
+# from the placed pin shapes. Each pair is one stripe with its own spacing, and the pairs go
+# in ahead of the regular met5 straps, because pdngen drops a strap that comes within two
+# spacings of a strap of the other net that is already in place.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core_y [[$block getCoreArea] yMin]
+set core_bottom [[$block getCoreArea] yMin]
+set strap_width [expr {round($::env(STRAP_WIDTH) * $dbu)}]
 set bands {}
 foreach inst [$block getInsts] {
-    if {![$inst isBlock]} {
+    if {[[$inst getMaster] getName] ne $::env(SRAM_NAME) || [$inst getOrient] ni {R90 R270 MXR90 MYR90}} {
         continue
     }
     foreach iterm [$inst getITerms] {
-        set net [expr {[[$iterm getMTerm] getSigType] eq "POWER" ? "VDD" : "VSS"}]
         if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
             continue
         }
-        foreach shape [$iterm getGeometries] {
-            lassign $shape layer box
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer box
             if {[$layer getName] eq $::env(STRAP_LAYER_VERTICAL) && [$box dx] > [$box dy]} {
-                dict set bands [list $net [$box yMin] [$box yMax]] 1
+                dict set bands [list [$box yMin] [$box yMax]] [[$iterm getNet] getName]
             }
         }
     }
 }
-# The bands come in pairs along each edge, one of each net, and each pair takes one
-# stripe command: two separate straps so close together are dropped by pdngen.
-foreach {low high} [lsort -integer -index 1 [dict keys $bands]] {
-    lassign $low low_net low_y0 low_y1
-    lassign $high high_net high_y0 high_y1
-    add_pdn_stripe -grid core -layer $::env(STRAP_LAYER_HORIZONTAL) -nets [list $low_net $high_net] \
-        -width [expr {($low_y1 - $low_y0) / double($dbu)}] -spacing [expr {($high_y0 - $low_y1) / double($dbu)}] \
-        -offset [expr {(($low_y0 + $low_y1) / 2 - $core_y) / double($dbu)}] \
-        -pitch [expr {[[$block getCoreArea] dy] / double($dbu)}] -number_of_straps 1 -extend_to_boundary
+set previous_top {}
+foreach {lower upper} [lsort -integer -index 0 [dict keys $bands]] {
+    lassign $lower lower_bottom lower_top
+    lassign $upper upper_bottom upper_top
+    if {$upper eq "" || [dict get $bands $lower] eq [dict get $bands $upper]
+            || $upper_bottom - $lower_top > 2 * $strap_width} {
+        error "turned SRAM ring bands at [expr {$lower_bottom / double($dbu)}] um do not form a vssd1 and vccd1 pair"
+    }
+    set lower_net [dict get $bands $lower]
+    set upper_net [dict get $bands $upper]
+    set lower_centre [expr {($lower_bottom + $lower_top) / 2}]
+    set upper_centre [expr {($upper_bottom + $upper_top) / 2}]
+    if {$previous_top ne "" && $lower_centre - $strap_width / 2 - $previous_top <= 2 * $strap_width} {
+        error "turned SRAM ring pairs at [expr {$lower_bottom / double($dbu)}] um are too close to the pair below"
+    }
+    set previous_top [expr {$upper_centre + $strap_width / 2}]
+    puts [format "ring pair %s %.3f um, %s %.3f um" $lower_net [expr {$lower_centre / double($dbu)}] \
+        $upper_net [expr {$upper_centre / double($dbu)}]]
+    add_pdn_stripe -grid core -layer $::env(STRAP_LAYER_HORIZONTAL) -width $::env(STRAP_WIDTH) \
+        -spacing [expr {($upper_centre - $lower_centre - $strap_width) / double($dbu)}] \
+        -offset [expr {($lower_centre - $core_bottom) / double($dbu)}] -pitch $::env(STRAP_PITCH_HORIZONTAL) \
+        -number_of_straps 1 -starts_with [expr {$lower_net eq "VDD" ? "POWER" : "GROUND"}] -extend_to_boundary
 }
-puts "met5 straps on turned ring bands: [dict size $bands]"
 
+# CORE MET5 STRAPS
+# The met5 straps run to the west and east die edges, where the chip grid continues them.
 add_pdn_stripe -grid core -layer $::env(STRAP_LAYER_HORIZONTAL) -width $::env(STRAP_WIDTH) \
     -pitch $::env(STRAP_PITCH_HORIZONTAL) -offset [expr {$::env(STRAP_PITCH_HORIZONTAL) / 2}] -extend_to_boundary
 

@@ -42,7 +42,7 @@ for inst in block.getInsts():
 
 keep_outs = [[value / units for value in (blockage.getBBox().xMin(), blockage.getBBox().yMin(),
                                           blockage.getBBox().xMax(), blockage.getBBox().yMax())]
-             for blockage in block.getBlockages() if blockage.getMaxDensity() >= 100]
+             for blockage in block.getBlockages() if not 0 < blockage.getMaxDensity() < 100]
 halo = settings.number("MACRO_HALO")
 for inst in block.getInsts():
     if inst.getMaster().isBlock():
