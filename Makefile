@@ -222,7 +222,8 @@ include flow/backend.mk
 # floorplan: overflow, nets and tracks past every macro row and column, track use and
 # density by region, placed timing and the congestion picture.
 STUDY_CONGESTION_ITERATIONS = 10
-study_key := $(call key,$(detail_key),$(FLOW_DIR)/study_route.tcl $(FLOW_DIR)/report_study.py $(FLOW_DIR)/picture.py,\
+study_key := $(call key,$(detail_key),$(FLOW_DIR)/study_route.tcl $(FLOW_DIR)/report_study.py $(FLOW_DIR)/report_units.py \
+    $(FLOW_DIR)/picture.py,\
     $(call settings_of,THREADS ROUTE_LAYER_ADJUSTMENTS STUDY_CONGESTION_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
 
 .PHONY: study
@@ -237,6 +238,8 @@ $(STAMPS)/study.$(study_key): $(STAMPS)/detail.$(detail_key)
 	    --map $(BUILD)/reports/study_map.tsv --layers $(BUILD)/reports/study_layers.tsv \
 	    --guides $(BUILD)/reports/study.guide --timing $(BUILD)/reports/place_timing.txt \
 	    --channels $(BUILD)/reports/channels.txt > $(BUILD)/reports/study.txt
+	INPUT=$(PLACED_ODB) PLAN=$(BUILD)/floorplan/plan.json $(python_run) $(FLOW_DIR)/report_units.py \
+	    > $(BUILD)/reports/units.txt
 	$(PYTHON) $(FLOW_DIR)/picture.py congestion --map $(BUILD)/reports/study_map.tsv --plan $(BUILD)/floorplan/plan.json \
 	    --out $(BUILD)/pictures/congestion_study.png
 	cat $(BUILD)/reports/study.txt

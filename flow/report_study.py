@@ -31,7 +31,7 @@ if len(tables) < 2:
     sys.exit(f"{arguments.route_log}: no final congestion report")
 overflow = {}
 for line in tables[-1].splitlines()[1:]:
-    if line.startswith("---") or not line.strip():
+    if line.startswith(("---", "Layer")) or not line.strip():
         continue
     found = re.fullmatch(r"(\w+)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)", line.strip())
     if not found:

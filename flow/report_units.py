@@ -23,7 +23,7 @@ if not regions:
 # Each unit's cell area by the region that holds the cell's centre, for the units whose
 # place the floorplan plans. Repair buffers and taps belong to no unit.
 pattern = re.compile(r"^(g_track\[\d+\]\.u_fe|g_track\[\d+\]\.u_state_store|g_slice\[\d+\]\.u_slice|"
-                     r"g_estimator\[\d+\]\.u_gap_est|g_channel\[\d+\]\.u_gap_arb|g_region\[\d+\]\.u_gap_arb|"
+                     r"g_region\[\d+\]\.g_estimator\[\d+\]\.u_gap_est|g_region\[\d+\]\.u_gap_arb|"
                      r"u_\w+)/")
 spread = {}
 for inst in block.getInsts():

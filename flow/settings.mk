@@ -38,26 +38,30 @@ MANUFACTURING_GRID = 0.005
 PLACE_SITE = unithd
 
 # Candidate A: two columns of four. The heights hold revision B's contents (each unit's
-# area plus its growth) at 54% in C1 to C4: C1 and C3 each 193,960 um2 (four front end pairs
-# with the steering of four legacy lanes, an arbiter, two estimators, four write halves of
-# slices), C2 40,719 (merge with the rotation, deskew, four capture halves), C4 27,578
-# (registers, two capture halves). C0 holds only two capture halves and is kept at 30 um
-# for the macro pins. C0 plus C1 must stay under 295.7 um, so that the die centre lies in
-# C2. The strip beside the rows holds the state stores with the legacy detectors, 59,905
-# um2 in all, and is held to 45% so that front ends stay in their channels.
+# area in the netlist of 7639d02 plus its growth) at 52% in C1 to C4. C1 and C3 each take
+# 185,987 um2: four front end pairs (126,552) with the steering of four legacy lanes
+# (9,200), an arbiter and two estimators (38,975), and four write halves of slices with
+# their steering (11,260). C2 takes 36,929 (merge with the rotation, deskew, four capture
+# halves) and C4 27,890 (registers, two capture halves). C0 holds only two capture halves
+# and is kept at 30 um for the macro pins. C0 plus C1 must stay under 295.7 um, so that the
+# die centre lies in C2. The strip beside the rows holds the state stores with the legacy
+# detectors (59,906 um2 in all, 32% of the strip) and is held to 45%, so that front ends
+# stay in their channels.
 A_WEST_STRIP_MIN = 40.0
 A_CENTRE_GAP = 14.0
 A_EAST_GAP = 30.0
-A_CHANNEL_HEIGHTS = 30 238.7 50.1 238.7 33.9
+A_CHANNEL_HEIGHTS = 30 239.0 47.6 239.0 35.84
 A_STRIP_DENSITY = 0.45
 MACRO_ROW_OFFSET = 0.8
 MACRO_ROW_GRID = 6.9
 
 # Candidate B: three columns of turned macros, 3, 2 and 3, with the middle slot free.
 # Each passage holds the front ends of the column east of it and the capture halves of the
-# column west of it: the west strip 168,400 um2 with the state stores, passage 1 78,700,
-# passage 2 112,700, the east strip 9,400. The passages share 244.46 um in about that
-# proportion, with 30 um for the east strip, and the channels take what spills over.
+# column west of it, at revision B's area: the west strip 170,165 um2 with the state
+# stores, passage 1 80,301, passage 2 114,789, the east strip 9,795 with the output stage.
+# The passages share 244.46 um in that proportion, with 30 um for the east strip. The slot
+# takes the merge, the deskew and the estimators (105,819), and the channels what spills
+# over.
 # Region 1 has one macro in the west column, so the two channels below the middle row stay
 # under 85.5 um together to leave its 608 pins 827 um of the west edge beside it. Macro m
 # at column,row: region 0 (macros 0 to 3) in row 1 and the west of row 2, region 1 in row 3
@@ -95,8 +99,9 @@ SETUP_SLACK_MARGIN = 0.0
 
 # REVISION B'S AREA
 # With STUDY_AREA = revb the units that revision B grows are padded in placement by their
-# growth, 38,600 um2 in all over revision A's 482,344 um2: the legacy resync detectors in
-# the state stores of channels 0 to 7, the steering of the legacy lanes in front ends and
-# slices 0 to 7, and the 8-track rotation in the merge's sequencer.
+# growth, 38,600 um2 in all on top of revision A's netlist: the legacy resync detectors in
+# the state stores of channels 0 to 7 (8 x 1,600), the steering of the legacy lanes in front
+# ends 0 to 7 (8 x 2,300) and slices 0 to 7 (8 x 550), and the 8-track rotation in the
+# merge's sequencer (3,000).
 STUDY_AREA = reva
 PLACE_PADDING_REVB = g_track[0-7].u_state_store:1600 g_track[0-7].u_fe:2300 g_slice[0-7].u_slice:550 u_merge:3000
