@@ -87,7 +87,8 @@ def area(master):
 
 # UTILIZATION
 # The plan's definition: cell area of the netlist entering placement over the core area
-# less the macros.
+# less the macros. The outline is frozen, so a netlist may come in under the figure that
+# set it, never over.
 cell_area = sum(area(inst.getMaster()) for inst in netlist.getInsts() if not inst.getMaster().isBlock())
 macros = [inst for inst in placed.getInsts() if inst.getMaster().getName() == sram]
 die = box_um(placed.getDieArea())
@@ -96,10 +97,10 @@ macro_area = sum(area(inst.getMaster()) for inst in macros)
 free = (core[2] - core[0]) * (core[3] - core[1]) - macro_area
 utilization = cell_area / free
 target = number("UTILIZATION")
-if target - 0.002 <= utilization <= target + 0.0001:
-    passed(f"utilization {utilization:.4f} of the free area, target {target}")
+if utilization <= target + 0.0001:
+    passed(f"utilization {utilization:.4f} of the free area, at most {target}")
 else:
-    fail(f"utilization {utilization:.4f} of the free area, target {target}")
+    fail(f"utilization {utilization:.4f} of the free area, more than {target}")
 
 # PLACED DENSITY
 # Everything placed in the database but fill cells, over the same free area. This one has
@@ -227,7 +228,7 @@ if boxes:
     # The root is buffered to the die centre, which must lie in free space: on no macro or
     # its halo and under no hard blockage.
     centre = ((die[0] + die[2]) / 2, (die[1] + die[3]) / 2)
-    hard = [box_um(blockage.getBBox()) for blockage in placed.getBlockages() if blockage.getMaxDensity() >= 100]
+    hard = [box_um(blockage.getBBox()) for blockage in placed.getBlockages() if not 0 < blockage.getMaxDensity() < 100]
     covering = [f"macro {number_}" for number_, box in boxes.items()
                 if box[0] - halo <= centre[0] <= box[2] + halo and box[1] - halo <= centre[1] <= box[3] + halo]
     covering += ["a hard blockage" for box in hard if box[0] <= centre[0] <= box[2] and box[1] <= centre[1] <= box[3]]
@@ -241,7 +242,7 @@ if boxes:
     # blockage at A_STRIP_DENSITY in the west strip beside it. B: the passages are placement
     # area. No cell lies in a hard keep-out or a macro halo.
     partial = [(box_um(blockage.getBBox()), blockage.getMaxDensity()) for blockage in placed.getBlockages()
-               if blockage.getMaxDensity() < 100]
+               if 0 < blockage.getMaxDensity() < 100]
     if arrangement == "A":
         west_x = column_edges[0][0]
         east_x = column_edges[1][0]
