@@ -81,8 +81,8 @@ def tracks(layer, vertical):
     return sorted(track_grid.getGridX() if vertical else track_grid.getGridY())
 
 
-def place_group(terms_in_order, layer, vertical, centre, low, high, step=None):
-    step = int(step or settings.number("PIN_TRACK_STEP")) * (2 if vertical else 1)
+def place_group(terms_in_order, layer, vertical, centre, low, high):
+    step = int(settings.number("PIN_TRACK_STEP")) * (2 if vertical else 1)
     candidates = [value for value in tracks(layer, vertical) if low <= value <= high]
     span = (len(terms_in_order) - 1) * step
     if span >= len(candidates):
@@ -121,10 +121,8 @@ def at(value):
 
 # WEST
 # Each region's pins are centred as near its macros as its window allows.
-west_step = settings.number("PIN_TRACK_STEP_WEST")
 for group, centre, (low, high) in zip(west, pin_plan["west"], pin_plan["west_windows"]):
-    positions = place_group(group, side_layer, False, at(centre), at(low), at(high), west_step)
-    for term, position in zip(group, positions):
+    for term, position in zip(group, place_group(group, side_layer, False, at(centre), at(low), at(high))):
         make_pin(term, side_layer, False, position, "west")
 
 # EAST

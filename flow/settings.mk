@@ -38,22 +38,20 @@ MANUFACTURING_GRID = 0.005
 PLACE_SITE = unithd
 
 # Candidate A: two columns of four. The heights hold revision B's contents (each unit's
-# area in the netlist of 7639d02 plus its growth). C1 and C3 each take 185,987 um2 (55%):
-# four front end pairs (126,552) with the steering of four legacy lanes (9,200), an arbiter
-# and two estimators (38,975), and four write halves of slices with their steering
-# (11,260). C2 takes 36,929 (merge with the rotation, deskew, four capture halves) and C4
-# 27,890 (registers, two capture halves), at 41% and 37% with 60 and 50 um, because
-# their horizontal tracks carry the read chains and the register fields across the whole
-# width, and with C4 at 36 um the registers were placed in C3. C0 holds only two capture
-# halves and is kept at 30 um for the macro pins. C0 plus C1 must stay under 295.7 um, so
-# that the die centre lies in C2. The strip beside the rows is held to 25%: the state
-# stores with the legacy detectors (59,906 um2) lie mostly beside the write channels, where
-# their pins are, and front ends and estimators must not spread into it.
+# area in the netlist of 7639d02 plus its growth) at 52% in C1 to C4. C1 and C3 each take
+# 185,987 um2: four front end pairs (126,552) with the steering of four legacy lanes
+# (9,200), an arbiter and two estimators (38,975), and four write halves of slices with
+# their steering (11,260). C2 takes 36,929 (merge with the rotation, deskew, four capture
+# halves) and C4 27,890 (registers, two capture halves). C0 holds only two capture halves
+# and is kept at 30 um for the macro pins. C0 plus C1 must stay under 295.7 um, so that the
+# die centre lies in C2. The strip beside the rows holds the state stores with the legacy
+# detectors (59,906 um2 in all, 32% of the strip) and is held to 45%, so that front ends
+# stay in their channels.
 A_WEST_STRIP_MIN = 40.0
-A_CENTRE_GAP = 20.0
+A_CENTRE_GAP = 14.0
 A_EAST_GAP = 30.0
-A_CHANNEL_HEIGHTS = 30 226.6 59 225.5 50.34
-A_STRIP_DENSITY = 0.25
+A_CHANNEL_HEIGHTS = 30 239.0 47.6 239.0 35.84
+A_STRIP_DENSITY = 0.45
 MACRO_ROW_OFFSET = 0.8
 MACRO_ROW_GRID = 6.9
 
@@ -79,11 +77,6 @@ PIN_LAYER_SIDES = met3
 PIN_LAYER_ENDS = met2
 PIN_DEPTH = 1.6
 PIN_TRACK_STEP = 2
-
-# Each region's 608 channel pins take every met3 track, 413 um of the west edge, so that
-# they lie beside their write channel and the rows' ends next to it, never across the
-# middle of a macro row.
-PIN_TRACK_STEP_WEST = 1
 
 # GRID
 TAP_CELL = sky130_fd_sc_hd__tapvpwrvgnd_1

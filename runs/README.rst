@@ -90,3 +90,63 @@ something are in records/, and ``signoff.csv`` holds the figures of sign-off run
      - 306,654 router violations
      - 482,344
      - 05, 06
+   * - 8
+     - 43cd3d8, candidate A
+     - global route without the tree
+     - -0.094
+     - -0.182
+     - +0.123
+     - 22,918
+     - not routed
+     - 463,139
+     - 07
+   * - 9
+     - 43cd3d8, A at revision B's area
+     - global route without the tree
+     - -0.094
+     - -0.182
+     - +0.123
+     - 22,950
+     - not routed
+     - 463,139 and 35,926 of padding
+     - 07
+   * - 10
+     - 43cd3d8, candidate B
+     - global route without the tree
+     - +0.129
+     - 0
+     - +0.125
+     - 36,166
+     - not routed
+     - 463,139
+     - 07
+   * - 11
+     - 43cd3d8, B at revision B's area
+     - global route without the tree
+     - +0.126
+     - 0
+     - +0.126
+     - 36,310
+     - not routed
+     - 463,139 and 35,926 of padding
+     - 07
+   * - 12
+     - bfd8e85, A's second design (not kept)
+     - global route without the tree
+     - -0.167
+     - -0.167
+     - +0.124
+     - 26,947
+     - not routed
+     - 463,139
+     - 07
+   * - 13
+     - bfd8e85, A's second design at revision B's area (not kept)
+     - global route without the tree
+     - -0.197
+     - -0.197
+     - +0.124
+     - 27,333
+     - not routed
+     - 463,139 and 35,926 of padding
+     - 07

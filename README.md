@@ -50,9 +50,10 @@ scan replacement needs no other cell.
 
 The RTL of revision A is frozen at commit e8d1e84, the last commit that changed `rtl/`. Runs
 5 to 7 found no fault in it; the routing miss lies with the floorplan and the estimators'
-size, and any later RTL change must cite its report. The outline is computed by
-`flow/floorplan.py` from the frozen netlist's cell area after scan replacement (482,344 um2)
-at 44% of the core less the macros, as a 3:2 die, taller than wide:
+size, and any later RTL change must cite its report. The outline was computed from the
+frozen netlist's cell area after scan replacement (482,344 um2) at 44% of the core less the
+macros, as a 3:2 die, taller than wide. `flow/floorplan.py` now takes this die as
+`DIE_SIZE` and stops if the core comes out different:
 
 | quantity | value |
 |---|---|
