@@ -5,7 +5,8 @@ Each row is one flow run. Setup is at ss_100C_1v60 and hold at ff_n40C_1v95, in 
 with 0.36 and 0.05 ns of uncertainty and 5% on-chip variation. Until the clock tree exists the
 clocks are ideal and the parasitics are estimated from placement. Cell area is the standard-cell
 area after scan replacement, the basis of utilization. Records of the runs that decided
-something are in records/, and ``signoff.csv`` holds the figures of sign-off runs.
+something are in records/, the floorplan study reports of runs 8 to 13 in studies/, and
+``signoff.csv`` holds the figures of sign-off runs.
 
 .. list-table::
    :header-rows: 1

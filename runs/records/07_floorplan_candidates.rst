@@ -82,7 +82,9 @@ Figures
      - 49.4% with padding; C3 61.0%
      - -0.197 / -0.197
 
-Hold at ff was +0.123 to +0.126 ns in all six. Timing read on the guides (setup -5.9 ns in
+The whole report of each run, with the overflow by layer and place, the nets and tracks past
+every macro row and column, and the track use and placed density of every region, is in
+``runs/studies``. Hold at ff was +0.123 to +0.126 ns in all six. Timing read on the guides (setup -5.9 ns in
 A, -10.1 ns in B, ideal clocks) follows the detours around full gcells and is not a result.
 
 The router's reports of runs 8 and 10:
