@@ -133,9 +133,9 @@ Most are nets within one unit that the placer laid across a macro row:
 - Each region's 608 channel pins took 827 um of the west edge, two met3 tracks apiece, more
   than a write channel and half of each row beside it. The ends of both spans lay across the
   middles of rows 1 to 4, and the state store of the track there straddled the row.
-- Region 1's first estimator lay only 26% in C3, 45% in the west strip beside rows 2 to 4,
-  which the partial blockage held only to 45%, and the rest in C2 and C4. Its multiplier was also the worst placed
-  path (-0.094 ns, ``input_frequency[0]`` to ``product_0[14]``).
+- Region 1's first estimator lay only 26% in C3 and 45% in the west strip beside rows 2 to 4
+  (the partial blockage there allows 45%), the rest in C2 and C4. Its multiplier was also
+  the worst placed path (-0.094 ns, ``input_frequency[0]`` to ``product_0[14]``).
 - The registers sat 88% in C3, so the AXI4-Lite wires from the north pins crossed row 4.
 - C2, 45.8 um tall, used 99% of its horizontal tracks, and the 14 um centre gap up to 111%
   of its vertical ones.
@@ -147,8 +147,9 @@ B's overflow is half as large again as A's, and 13,477 of its 14,059 met1 gcells
 capacity lie over the macros (``pictures/congestion_B.png``): wires cross the macros of the
 west column and of row 3 sideways. 1,184 nets passed the middle of row 2 and 1,241 that of
 column 2, where A had 297 past its row 2. Beside rows 1 and 3, passages 1 and 2 used 97 to
-120% of their vertical tracks, and channels H1 and H2 88 and 93% of their horizontal ones. The turned
-rows are 683 um tall, so the front ends, whose place the passages should hold, were spread
+120% of their vertical tracks, and channels H1 and H2 88 and 93% of their horizontal ones.
+The turned rows are 683 um tall, so the front ends, whose place the passages should hold,
+were spread
 over passages, channels and the slot: front end 1 lay 44% in the slot, front end 8 over H1,
 the slot and passage 2, and the estimators' nets alone made 401 of the nets past row 2. A
 passage wide enough for its front ends would take the width of a macro column. A short route
@@ -173,12 +174,11 @@ but C2 still used 98% of its horizontal tracks, and the state stores did not fol
 pins. With the strip beside the rows held to 25%, the placer had no room for them there and
 put them in the nearest free area: state store 0 lay 85% in C0, spread from y = 23 to 480 um
 while its pins lie at 376 to 428 um, and state stores 4 and 5 lay three quarters in C2, below
-row 3, with their pins beside row 3. The nets of state
-stores past rows 1 and 3 rose from 117 and 72 to 164 and 169, and the strip, 6 um narrower,
-had 248 vertical tracks where it had 270. The registers stayed 85% in C3 although C4 was
+row 3, with their pins beside row 3. The nets of state stores past rows 1 and 3 rose from
+117 and 72 to 164 and 169, and the strip, 6 um narrower, had 248 vertical tracks where it
+had 270. The registers stayed 85% in C3 although C4 was
 49.9 um tall. The placed setup miss also grew to -0.167 ns, on the same estimator, which now
 lay 42% in C3 and 41% in C4.
-
 
 Choice
 ------
@@ -187,7 +187,7 @@ None of the arrangements routes, so the choice is between their overflows. Candi
 first designed (runs 8 and 9) has the least at both areas, 22,918 and 22,950 gcells against
 36,166 and 36,310 for B and 26,947 and 27,333 for A's second design. B has the better placed
 timing (+0.129 ns against -0.094 ns), but A's miss is one estimator's multiplier, spread by
-the placer over four regions, while B's overflow comes from its shape and its turned pins are
+the placer over C2 to C4 and the strip, while B's overflow comes from its shape and its turned pins are
 not yet shown to route. We keep A with the settings of runs 8 and 9 (commit 43cd3d8):
 ``FLOORPLAN`` = A, west strip 83.88 um with a 45% partial blockage beside each macro row,
 centre gap 14 um, east gap 30 um, channels 31.70, 238.96, 45.76, 238.96 and 36.06 um,
@@ -195,9 +195,9 @@ channel pins two met3 tracks apart, region 0's centred on C1 and region 1's on C
 floorplan check holds these, and it passes on run 8's database.
 
 A does not route either. Its own measurements point at the next work: the units that the
-placer lays across a macro row (each estimator, the state stores at the ends of a pin span,
-the registers), about 200 to 300 nets past rows 1, 3 and 4 that are internal to one unit, and
-C2's horizontal tracks. A channel height or a density cap alone moved the units somewhere
+placer lays across a macro row (an estimator, the state stores at the ends of a pin span,
+the registers), whose own nets make 179 to 309 of the nets past rows 1, 3 and 4, and C2's
+horizontal tracks. A channel height or a density cap alone moved the units somewhere
 else (run 12, and run 6 of record 05 with the units forced), so the next step is to hold the
 estimators and the registers in their channels as whole units, and the state stores beside
 their pins, by placement regions that the global placer accepts, or else in the RTL by fewer
