@@ -192,7 +192,7 @@ not yet shown to route. We keep A with the settings of runs 8 and 9 (commit 43cd
 ``FLOORPLAN`` = A, west strip 83.88 um with a 45% partial blockage beside each macro row,
 centre gap 14 um, east gap 30 um, channels 31.70, 238.96, 45.76, 238.96 and 36.06 um,
 channel pins two met3 tracks apart, region 0's centred on C1 and region 1's on C3. The
-floorplan check holds these. Rebuilt at commit 37f96d2 in the default build folder at 8
+floorplan check holds these. Rebuilt at commit 1d414cf in the default build folder at 8
 threads, the placement came out as run 8's (setup -0.094 ns, TNS -0.182 ns), and
 ``make check-floorplan``, ``make check-floorplan-fault``, ``make power-sources`` (feed points
 unchanged) and ``make early`` (``SIGNOFF PARTIAL``, placement, constrained, exceptions and
