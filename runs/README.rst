@@ -5,7 +5,8 @@ Each row is one flow run. Setup is at ss_100C_1v60 and hold at ff_n40C_1v95, in 
 with 0.36 and 0.05 ns of uncertainty and 5% on-chip variation. Until the clock tree exists the
 clocks are ideal and the parasitics are estimated from placement. Cell area is the standard-cell
 area after scan replacement, the basis of utilization. Records of the runs that decided
-something are in records/, and ``signoff.csv`` holds the figures of sign-off runs.
+something are in records/, the floorplan study reports of runs 8 to 13 in studies/, and
+``signoff.csv`` holds the figures of sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +91,66 @@ something are in records/, and ``signoff.csv`` holds the figures of sign-off run
      - 306,654 router violations
      - 482,344
      - 05, 06
+   * - 8
+     - 43cd3d8, candidate A
+     - global route without the tree
+     - -0.094
+     - -0.182
+     - +0.123
+     - 22,918
+     - not routed
+     - 463,139
+     - 07
+   * - 9
+     - 43cd3d8, A at revision B's area
+     - global route without the tree
+     - -0.094
+     - -0.182
+     - +0.123
+     - 22,950
+     - not routed
+     - 463,139 and 35,926 of padding
+     - 07
+   * - 10
+     - 43cd3d8, candidate B
+     - global route without the tree
+     - +0.129
+     - 0
+     - +0.125
+     - 36,166
+     - not routed
+     - 463,139
+     - 07
+   * - 11
+     - 43cd3d8, B at revision B's area
+     - global route without the tree
+     - +0.126
+     - 0
+     - +0.126
+     - 36,310
+     - not routed
+     - 463,139 and 35,926 of padding
+     - 07
+   * - 12
+     - bfd8e85, A's second design (not kept)
+     - global route without the tree
+     - -0.167
+     - -0.167
+     - +0.124
+     - 26,947
+     - not routed
+     - 463,139
+     - 07
+   * - 13
+     - bfd8e85, A's second design at revision B's area (not kept)
+     - global route without the tree
+     - -0.197
+     - -0.197
+     - +0.124
+     - 27,333
+     - not routed
+     - 463,139 and 35,926 of padding
+     - 07
    * - B1
      - 481e90e (revision B, ``eco/revb.patch`` on 7639d02)
      - scan replacement

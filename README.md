@@ -56,9 +56,10 @@ cite its report. The first route's overflow (run records "Congestion past the ma
 and m + 8, and the estimator requests and results, the read words and the lead, completion
 and erasure bits are chained through their units (the specification's "Units and buses").
 Its netlist has 463,139 um2 of cells after scan replacement (`make synth scan floorplan` at
-8a72924), and the outline below stays as frozen. The outline is computed by
-`flow/floorplan.py` from the frozen netlist's cell area after scan replacement (482,344 um2)
-at 44% of the core less the macros, as a 3:2 die, taller than wide:
+8a72924), and the outline below stays as frozen. The outline was computed from the frozen
+netlist's cell area after scan replacement (482,344 um2) at 44% of the core less the macros,
+as a 3:2 die, taller than wide. `flow/floorplan.py` now takes this die as `DIE_SIZE` and stops
+if the core comes out different:
 
 | quantity | value |
 |---|---|
