@@ -12,7 +12,13 @@ source $::env(FLOW_DIR)/padding.tcl
 # GLOBAL PLACEMENT
 # The global placer takes only its own uniform padding, so the padding of revision B's
 # units acts from the detailed placement on.
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# In routability mode the placer spreads cells out of the places that its own route
+# estimate finds full, such as the west strip beside the macro rows.
+set modes {-timing_driven}
+if {$::env(PLACE_ROUTABILITY)} {
+    lappend modes -routability_driven
+}
+global_placement {*}$modes -density $::env(PLACE_DENSITY)
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
