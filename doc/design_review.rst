@@ -67,8 +67,9 @@ Plan review
      - broadcast bounds with local compares, one read-position bus, estimators in each write
        channel, serial frequency link, the bus list in the specification
      - congestion map and overflow at global route
-     - open: the global route of run 7 keeps 66,736 gcells of overflow, beside and across
-       macro rows 2 and 3 (run record 05)
+     - open: the global route of run 7 kept 66,736 gcells of overflow beside and across
+       macro rows 2 and 3 (run record 05); on the revised interfaces and floorplan the best
+       study still leaves 5,790 (run 15, record 08)
    * - R8
      - A clock trunk up the west strip spread port-register arrivals by about 1.5 ns.
      - serious
@@ -203,7 +204,8 @@ that route. The specification's sections "Units and buses" and "Floorplan" carry
      - channel heights and strip blockage derived from revision B's contents; both candidates
        judged at global route also at revision B's area
      - global route of each candidate with placement padding for revision B, run record 07
-     - open
+     - open: both candidates were built at both areas (runs 8 to 13); neither routes, and the
+       padding acts only from the detailed placement on
    * - F2
      - Legacy track k steered into front end 2k puts lanes 4 to 7 into the upper write
        channel while their pins sit beside the lower one: up to 48 more wires past rows 2
@@ -213,7 +215,8 @@ that route. The specification's sections "Units and buses" and "Floorplan" carry
        uses both track spaces of macro k through front end k
      - revision A's bench runs on the new map; floorplan check of pin groups; revision B's
        nets past every row at global route
-     - open
+     - open: the bench runs pass on the new map and the floorplan check holds each region's
+       pins; revision B has no layout yet
    * - F3
      - A register at each of 8 hops lets writes pass for 8 cycles after a lead is found, and
        on the erasure chain track 0 read at cycle c and track 1 at c + 1 get their flags on
@@ -222,8 +225,8 @@ that route. The specification's sections "Units and buses" and "Floorplan" carry
      - lead and completion chains combinational and kept by hierarchy; the erasure chain has
        no register
      - bench run ``erasure_neighbours``; placed and routed timing of the stall path
-     - open: the bench run passes and fails with one registered hop; the stall path's
-       timing is not yet measured
+     - open: the bench run passes and fails with one registered hop; the stall path has
+       +0.059 ns at ss on run 14's placement (record 08), and no routed timing yet
    * - F4
      - A registered request chain (576 flops, about 15,100 um2) takes revision B to 49.0% of
        the frozen outline's free area.
@@ -231,7 +234,7 @@ that route. The specification's sections "Units and buses" and "Floorplan" carry
      - outline frozen; revision A's changes held to +4,000 um2 of cell area; revision B's
        area measured at its first synthesis
      - cell area after scan replacement of each revised netlist
-     - open
+     - covered: revision A 463,139 um2 (record 08), revision B 476,762 um2, 43.5% (run B1)
    * - F5
      - With three rows of three turned macros the die centre, where the clock root sits,
        lies on a macro. In the two-column arrangement it stays in C2 only while C0 plus C1
@@ -240,29 +243,33 @@ that route. The specification's sections "Units and buses" and "Floorplan" carry
      - the turned candidate holds 3, 2 and 3 macros with the free slot at the die centre;
        the two-column candidate's heights are checked against 295.7 um
      - floorplan check of the root position; skew script after the tree
-     - open
+     - covered: the floorplan check holds the die centre in free space (C2), and run 14's
+       tree passed the skew script at both corners (record 08)
    * - F6
      - Beside rows 1 and 2 a 20 um east gap carries 38 of its 64 raw tracks with the read
        word of C0 and the east macros' ``addr1[6:2]``.
      - minor
      - an east gap of about 30 um in the two-column candidate
      - track use per passage at global route, run record 07
-     - open
+     - covered: at 30 um the east gap used at most 100% of its tracks at the middle of row 4
+       in run 8 and 88% in run 15
    * - F7
      - Turned, the SRAM rings' met4 segments run parallel to the met5 straps and the met3
        segments lie under met4 obstruction, so straps at the usual pitch may miss them.
      - minor
      - a met5 pair on the ring's met4 bands at every macro row edge
-     - scratch route of one turned macro (run record 07); ``grid`` check and static IR drop
+     - scratch route of one turned macro (run record 09); ``grid`` check and static IR drop
        if the turned candidate is kept
-     - open
+     - covered: the pairs connect both rings (``check_power_grid`` passes) and the turned
+       pins route clean once the macro is snapped and the met4 edge strip blocked (record
+       09); the turned candidate was not kept
    * - F8
      - Raw track counts ignore that the passages are also placement area: in the turned
        candidate the passages hold half the free area and most front ends.
      - minor
      - candidates compared on track use per passage and channel after placement
      - global-route comparison, run record 07
-     - open
+     - covered: record 07 compares track use per passage and channel after placement
 
 Revision B plan review
 ----------------------

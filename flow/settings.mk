@@ -10,7 +10,9 @@ FAST_CORNER = ff_n40C_1v95
 CLOCK_PERIOD_PS = 12000
 ABC_DRIVER = sky130_fd_sc_hd__buf_2
 ABC_LOAD_FF = 10
-SYNTH_DELAY_UNITS = tsm_gap_est* tsm_deskew*
+# The estimators are mapped by ABC's own script: their products keep over 1 ns at ss before
+# wires, and each is 5,600 um2 smaller than with the delay script (run record 08).
+SYNTH_DELAY_UNITS = tsm_deskew*
 FRAG_ENTRIES =
 DONT_USE = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
 SYNTH_DONT_USE = sky130_fd_sc_hd__dfxbp_* sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__dfrtp_* \
@@ -38,20 +40,21 @@ MACRO_HALO = 2.0
 MANUFACTURING_GRID = 0.005
 PLACE_SITE = unithd
 
-# Candidate A: two columns of four. The heights hold revision B's contents (each unit's
-# area in the netlist of 7639d02 plus its growth) at 52% in C1 to C4. C1 and C3 each take
-# 185,987 um2: four front end pairs (126,552) with the steering of four legacy lanes
-# (9,200), an arbiter and two estimators (38,975), and four write halves of slices with
-# their steering (11,260). C2 takes 36,929 (merge with the rotation, deskew, four capture
-# halves) and C4 27,890 (registers, two capture halves). C0 holds only two capture halves
-# and is kept at 30 um for the macro pins. C0 plus C1 must stay under 295.7 um, so that the
-# die centre lies in C2. The strip beside the rows holds the state stores with the legacy
-# detectors (59,906 um2 in all, 32% of the strip) and is held to 45%, so that front ends
-# stay in their channels.
+# Candidate A: two columns of four. The heights were first set to hold revision B's contents
+# (each unit's area in the netlist of 7639d02 plus its growth) at 52% in C1 to C4: C1 and C3
+# each 185,987 um2 (four front end pairs with the steering of four legacy lanes, an arbiter
+# and two estimators, four write halves of slices), C2 36,929 (merge with the rotation,
+# deskew, four capture halves), C4 27,890 (registers, two capture halves); C0 holds two
+# capture halves and is kept at 30 um for the macro pins (run record 07). At global route C2
+# then used 99% of its horizontal tracks and the 14 um centre gap up to 111% of its vertical
+# ones, so C2 takes 22 um from the write channels and the centre gap 8 um from the strip (run
+# record 08). C0 plus C1 must stay under 295.7 um, so that the die centre lies in C2. The strip
+# beside the rows holds the state stores with the legacy detectors (59,906 um2 in all) and
+# is held to 45%.
 A_WEST_STRIP_MIN = 40.0
-A_CENTRE_GAP = 14.0
+A_CENTRE_GAP = 22.0
 A_EAST_GAP = 30.0
-A_CHANNEL_HEIGHTS = 30 239.0 47.6 239.0 35.84
+A_CHANNEL_HEIGHTS = 30 228 70.44 228 35
 A_STRIP_DENSITY = 0.45
 MACRO_ROW_OFFSET = 0.8
 MACRO_ROW_GRID = 6.9
@@ -91,7 +94,9 @@ STRAP_PITCH_HORIZONTAL = 27.2
 
 # PLACEMENT
 THREADS = 8
-PLACE_DENSITY = 0.60
+# The write channels sit near any lower target, and the placer then spreads their units,
+# estimators first, into the strip beside the macro rows (run record 08).
+PLACE_DENSITY = 0.76
 PLACE_ROUTABILITY = 0
 MIN_ROUTING_LAYER = met1
 MAX_ROUTING_LAYER = met4

@@ -151,6 +151,36 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - not routed
      - 463,139 and 35,926 of padding
      - 07
+   * - 14
+     - ef5774f, candidate A of runs 8 and 9
+     - global route with the tree
+     - -0.045 after the tree
+     - -0.052 after the tree
+     - +0.148 after the tree
+     - 24,392 gcells over capacity
+     - not routed
+     - 463,139
+     - 08
+   * - 15
+     - ef5774f with record 08's settings
+     - global route without the tree
+     - -0.094
+     - -0.237
+     - +0.126
+     - 5,790
+     - not routed
+     - 440,898
+     - 08
+   * - 16
+     - ef5774f with record 08's settings
+     - global route without the tree
+     - -0.007
+     - -0.007
+     - +0.123
+     - 10,422
+     - not routed
+     - 440,898
+     - 08
    * - B1
      - 481e90e (revision B, ``eco/revb.patch`` on 7639d02)
      - scan replacement

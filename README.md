@@ -11,12 +11,14 @@ macros as the fragment buffer.
 
 This is revision A. It is **not signed off**. The RTL was frozen at commit e8d1e84 and changed
 once after the first route, at 8a72924, for the track map and the chained interfaces. The flow
-runs from RTL to GDS, but the floorplan does not route clean: the global route keeps overflow
-beside and across the middle macro rows (run record 05), and the detailed route of run 7,
-from which the GDS was streamed, left 306,654 router violations, most of them shorts on met1
-to met3 (run record 06). The whole sign-off run on it fails on the route, and its checks of
-the final netlist stop on a naming fault of the clock tree stage that is fixed in the flow
-but not yet rebuilt.
+runs from RTL to GDS, but no floorplan routes clean yet. Run 7, from which the GDS below was
+streamed, kept 66,736 gcells of global-route overflow and 306,654 router violations (run
+records 05 and 06), and its whole sign-off run fails on the route. On the revised netlist two
+designed arrangements were compared at global route (record 07): two columns of four
+(candidate A, kept) and three columns of turned macros (candidate B). Further designs of A
+(record 08) brought the overflow from 22,918 to 5,790 gcells (run 15), still over the middle
+macro rows beside the centre gap, so the detailed route and the sign-off run were not
+repeated on it.
 
 ## Targets and results
 
