@@ -181,6 +181,26 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - not routed
      - 440,898
      - 08
+   * - 17
+     - 50f3391 with record 08's settings
+     - global route without the tree
+     - -0.056
+     - -0.116
+     - +0.122
+     - 9,159
+     - not routed
+     - 440,898
+     - 08
+   * - 18
+     - 50f3391 with record 08's settings (kept at 07fe94f)
+     - global route without the tree
+     - -0.061
+     - -0.094
+     - +0.124
+     - 5,059
+     - not routed
+     - 440,898
+     - 08
    * - B1
      - 481e90e (revision B, ``eco/revb.patch`` on 7639d02)
      - scan replacement
