@@ -29,15 +29,16 @@ repeated on it.
 | bench runs | all pass | 12 of 12 | `signoff --only bench`, 0296804 |
 | coverage, lines and branches | 90% and 90% | 100% and 99.7% | `signoff --only coverage`, 0296804 |
 | mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the two survivors are listed in the testbench note | `signoff --only mutants`, 0296804 |
-| cells at synthesis | about 36,000, ceiling 72,000 | 51,226 at `FRAG_ENTRIES` = 2 | run 7, RTL of e8d1e84 |
-| utilization, plan's definition | 44% | 43.98% | run 7 |
+| cells at synthesis | about 36,000, ceiling 72,000 | 41,794 at `FRAG_ENTRIES` = 2, estimators mapped for area (48,286 with the delay script; 51,226 before the track map) | run 18, RTL of 7639d02, 07fe94f |
+| utilization, plan's definition | 44% at the outline's freeze | 40.20% in the frozen outline (440,898 um2 of 1,096,727 um2) | run 18 |
 | outline | 3:2, taller than wide | 1,534.32 x 2,301.48 um die, 3,531,207 um2 | run 7, RTL freeze |
-| west strip | at least 40 um | 93.88 um | run 7 |
-| setup at ss, func, placed | WNS no worse than -0.60 ns | +0.551 ns, TNS 0 | run 4, e8d1e84 |
-| port registers against their mean, after the tree | 3% of the period or 500 ps | `ch_` 0.175 ns, `s_axi_` 0.621 ns of 0.72 at ss on placement parasitics (skew script); 0.676 and 1.507 ns on the unfinished route (`clocks`) | run 7 |
-| SRAM clock pins against their partners | | at most 0.079 ns at ss | run 7 |
-| setup and hold after the tree and repair | 0 or better | +0.127 ns at ss, +0.129 ns at ff | run 7 |
-| global route overflow | none | 66,736 gcells | run 7 |
+| west strip | at least 40 um | 75.88 um | run 18 |
+| setup at ss, func, placed | WNS no worse than -0.60 ns | -0.061 ns, TNS -0.094 ns | run 18 |
+| stall path (lead chain of a region, deskew, write grant), placed at ss | one cycle | +0.059 ns of 12.0 ns, 5.7 ns in the chain's eight hops | run 14, record 08 |
+| port registers against their mean, after the tree | 3% of the period or 500 ps | `ch_` 0.340 ns, `s_axi_` 0.482 ns of 0.72 at ss on placement parasitics (skew script, run 14); 0.676 and 1.507 ns on run 7's unfinished route (`clocks`) | runs 14 and 7 |
+| SRAM clock pins against their partners | | at most 0.126 ns at ss | run 14 |
+| setup and hold after the tree and repair | 0 or better | -0.045 ns at ss, +0.148 ns at ff, 1,416 hold buffers (1,805 in run 5) | run 14 |
+| global route overflow | none | 5,059 gcells on the placed database without the tree (run 18); 24,392 with the tree on candidate A as first designed (run 14); 66,736 in run 7 | runs 18, 14, 7 |
 | detailed route | no violation | 306,654 violations after two passes | run 7 |
 | logic checks on the placed netlist (size, structure, crossings, equiv, rtl, gatesim) | pass | all pass | partial sign-off run, 54ca133 |
 | whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 14 checks pass; routing, drc, lvs, antenna, slack, electrical, clocks and parasitics fail, and the netlist checks stop with an error (run record 06, `signoff/pending`, `runs/signoff.csv`) | run 7 |
@@ -68,7 +69,7 @@ if the core comes out different:
 | die | 1,534.32 x 2,301.48 um, 3,531,207 um2 |
 | core | 1,494.08 x 2,257.60 um, 3,373,035 um2 |
 | macros | 8 x 683.1 x 416.54 um, 2,276,308 um2 |
-| west strip | 93.88 um |
+| west strip | 75.88 um (candidate A as kept in run record 08) |
 
 This die area is the value for a `die_area_um2` goal in the limits.
 
@@ -80,10 +81,12 @@ This die area is the value for a `die_area_um2` goal in the limits.
   stitching into 16 chains, the clock tree built from the die centre and the power grid;
   the early sign-off run, the floorplan check, the four-state reset check and the scan shift
   check in CI, with coverage and mutants; `make signoff`.
-- Open: routing (R7 of the review table): the global route keeps overflow and the detailed
-  route of run 7 leaves violations; the misses of the whole sign-off run in
-  `signoff/pending`; the estimators' size, which is the main lever on the write channels'
-  density.
+- Open: routing (R7 of the review table): no floorplan routes yet. The kept arrangement
+  (candidate A as redesigned in run record 08) leaves 5,059 gcells of overflow over macro
+  rows 2 and 3 beside the centre gap; the registers, which the placer keeps in C3, and
+  region 1's estimators are the next causes to remove. The misses of run 7's whole sign-off
+  run stay in `signoff/pending`. Revision B has a specification, review, patch, bench and
+  synthesis, but no layout.
 
 ## Revision B
 
