@@ -333,45 +333,78 @@ Floorplan
 
 Utilization is the standard-cell area of the netlist entering placement, after scan
 replacement and before taps, the clock tree and repair, over the core area less the macro
-area. The outline is set from that measured area at 44%, as a 3:2 die, taller than wide, with
-a core margin of about 20 um. The eight macros take 8 x 683.1 x 416.54 = 2,276,308 um2.
+area. The outline was set at the RTL freeze (commit e8d1e84) from that netlist's 482,344 um2
+at 44%, as a 3:2 die, taller than wide, with a core margin of about 20 um, and it is frozen:
+the flow takes the die as given and stops if the core comes out different. The eight macros
+take 8 x 683.1 x 416.54 = 2,276,308 um2.
 
-The macros stand unrotated in two columns of four, rows counted from the south, macro m in row
-m/2 + 1 and in the west column for even m. Rows 1 and 3 are mirrored (MX), so the write
-channels C1 and C3 face the ``din0`` edges and the read channels C0, C2 and C4 face the
-``dout1`` edges. Across the core, from the west: the west strip, the west column, a centre gap
-of 14 um, the east column and an east gap of 20 um. The strip takes the rest of the width and
-must keep at least 40 um. The centre and east gaps are routing channels under placement
-blockage.
-
-The channel heights keep the plan's proportions (C0 35, C1 170, C2 72, C3 170, C4 65 um) and
-grow with the core height. Each macro's top edge lies 0.8 um above a multiple of 6.9 um.
-
-.. list-table:: Outline at ``FRAG_ENTRIES`` = 2 (run 4 of runs/, commit e8d1e84)
+.. list-table:: Frozen outline
    :header-rows: 1
 
    * - quantity
      - value
-   * - cell area entering placement
-     - 482,344 um2
-   * - free area at 44%
-     - 1,096,236 um2
+   * - die
+     - 1,534.32 x 2,301.48 um, 3,531,207 um2
    * - core
      - 1,494.08 x 2,257.60 um
-   * - die
-     - 1,534.32 x 2,301.48 um
+   * - free area (core less macros)
+     - 1,096,727 um2
+   * - cell area entering placement, revision A at commit 07fe94f
+     - 440,898 um2, 40.2%
+   * - revision B's limit at 48%
+     - 526,429 um2
+
+The macros stand unrotated in two columns of four, rows counted from the south. Macro m lies
+in row m/2 + 1 and in the west column for even m. Rows 1 and 3 are mirrored (MX), so the write
+channels C1 and C3 face the ``din0`` edges and the read channels C0, C2 and C4 face the
+``dout1`` edges. Region 0 (macros 0 to 3, tracks 0 to 3 and 8 to 11) writes in C1 and region
+1 (macros 4 to 7, tracks 4 to 7 and 12 to 15) in C3. Each macro's top edge lies 0.8 um above a
+multiple of 6.9 um.
+
+.. list-table:: Columns and channels (candidate A of run record 07, as changed in run record 08)
+   :header-rows: 1
+
+   * - part
+     - size
+     - holds
    * - west strip
-     - 93.88 um
-   * - channel heights C0 to C4
-     - 38.6, 197.6, 87.2, 190.7, 77.5 um
+     - 75.88 um wide
+     - channel pins, state stores, at most 45% of it placed beside each macro row
+   * - centre gap
+     - 22 um wide
+     - routing only, short-edge pins of both columns
+   * - east gap
+     - 30 um wide
+     - routing only, short-edge pins of the east column, read words
+   * - C0
+     - 31.70 um tall
+     - capture of macros 0 and 1, south pins
+   * - C1
+     - 225.16 um tall
+     - front ends, arbiter and estimators of region 0, write halves of slices 0 to 3
+   * - C2
+     - 73.36 um tall
+     - capture of macros 2 to 5, deskew, merge and output stage, the clock root at the die
+       centre
+   * - C3
+     - 225.16 um tall
+     - front ends, arbiter and estimators of region 1, write halves of slices 4 to 7
+   * - C4
+     - 36.06 um tall
+     - capture of macros 6 and 7, registers, north pins
 
-The core is wider than the 1,440 um that the two columns need with a 40 um strip, so the east
-gap stays inside the core. The RTL is frozen at commit e8d1e84, so this is the final outline
-of revision A, a die of 3,531,207 um2.
+C0 plus C1 stay under 295.7 um, so that the die centre (767.16, 1,150.74 um) lies in C2. The
+channel heights first held revision B's contents at about 52% (run record 07); C2 and the
+centre gap were then widened where the global route had filled them (run record 08).
 
-The west strip takes the channel pins and holds each track's ``tsm_state_store`` beside its
-pins, so the restore path never leaves the strip. Track pins run south to north in track
-order. Only the byte lane and the serial frequency link travel from the strip to a front end.
+Each region's channel pins lie on the west edge centred on its write channel, two met3 tracks
+apart. The state store of each track lies in the strip beside its pins, so the restore path
+never leaves the strip, and only the byte lane and the serial frequency link travel from the
+strip to a front end.
+
+This arrangement does not yet route: the global route of run 18 leaves 5,059 gcells of
+overflow over macro rows 2 and 3 beside the centre gap (run record 08). A second candidate,
+three columns of quarter-turned macros, had more overflow and was not kept (run record 07).
 
 Power: met1 rails, met4 straps in the channels, met5 straps over the whole block, joined to
 the SRAM ``vccd1`` and ``vssd1`` rings on met4. The chip's met5 continues from the ends of the
