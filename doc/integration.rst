@@ -48,7 +48,9 @@ Pins
      - ports
    * - west
      - ``ch_byte``, ``ch_byte_valid``, ``ch_resync``, ``ch_dropout``, ``ch_state``,
-       ``ch_restore_state``, ``ch_restore_valid``, in track order from south to north
+       ``ch_restore_state``, ``ch_restore_valid``; from south to north tracks 0 to 3 and 8 to
+       11 (centred on write channel C1), then tracks 4 to 7 and 12 to 15 (centred on C3),
+       each track's pins together
    * - east
      - ``m_data``, ``m_erasure``, ``m_valid``, ``m_ready``
    * - north
