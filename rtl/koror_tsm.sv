@@ -144,6 +144,8 @@ module koror_tsm #(
   for (genvar t = 0; t < 16; t++) begin : g_track
     localparam int REGION = (t / 4) % 2;
     localparam int PLACE = 4 * (t / 8) + t % 4;
+    localparam int BEFORE = region_track(REGION, PLACE - 1);
+    localparam int TWO_BEFORE = region_track(REGION, PLACE - 2);
 
     logic [31:0] operand_in;
     logic [31:0] operand_out;
@@ -157,7 +159,7 @@ module koror_tsm #(
     if (PLACE < 2) begin : g_first_operand
       assign operand_in = 32'h0000_0000;
     end else begin : g_next_operand
-      assign operand_in = g_track[region_track(REGION, PLACE - 2)].operand_out;
+      assign operand_in = g_track[TWO_BEFORE].operand_out;
     end
 
     if (PLACE == 0) begin : g_first
@@ -165,9 +167,9 @@ module koror_tsm #(
       assign passed_all_in = 1'b1;
       assign erasure_in = 4'b0000;
     end else begin : g_next
-      assign lead_any_in = g_track[region_track(REGION, PLACE - 1)].lead_any_out;
-      assign passed_all_in = g_track[region_track(REGION, PLACE - 1)].passed_all_out;
-      assign erasure_in = g_track[region_track(REGION, PLACE - 1)].erasure_out;
+      assign lead_any_in = g_track[BEFORE].lead_any_out;
+      assign passed_all_in = g_track[BEFORE].passed_all_out;
+      assign erasure_in = g_track[BEFORE].erasure_out;
     end
 
     tsm_state_store u_state_store (
@@ -245,12 +247,14 @@ module koror_tsm #(
   logic [3:0] erasure_region [2];
 
   for (genvar r = 0; r < 2; r++) begin : g_region
+    localparam int LAST = region_track(r, 7);
+
     logic [1:0] est_start;
     logic [3:0] est_track;
 
-    assign lead_any[r] = g_track[region_track(r, 7)].lead_any_out;
-    assign passed_all[r] = g_track[region_track(r, 7)].passed_all_out;
-    assign erasure_region[r] = g_track[region_track(r, 7)].erasure_out;
+    assign lead_any[r] = g_track[LAST].lead_any_out;
+    assign passed_all[r] = g_track[LAST].passed_all_out;
+    assign erasure_region[r] = g_track[LAST].erasure_out;
 
     tsm_gap_arb u_gap_arb (
       .clk       (clk),
@@ -262,13 +266,15 @@ module koror_tsm #(
     );
 
     for (genvar e = 0; e < 2; e++) begin : g_estimator
+      localparam int END = region_track(r, 6 + e);
+
       tsm_gap_est u_gap_est (
         .clk         (clk),
         .reset_n     (core_reset_n),
         .start       (est_start[e]),
         .start_track (est_track[2*e +: 2]),
-        .elapsed     (g_track[region_track(r, 6 + e)].operand_out[31:16]),
-        .frequency   (g_track[region_track(r, 6 + e)].operand_out[15:0]),
+        .elapsed     (g_track[END].operand_out[31:16]),
+        .frequency   (g_track[END].operand_out[15:0]),
         .done        (est_done[2*r + e]),
         .done_track  (est_done_track[2*r + e]),
         .bytes       (est_bytes[2*r + e])
