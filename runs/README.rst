@@ -201,6 +201,16 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - not routed
      - 440,898
      - 08
+   * - 19
+     - 07fe94f
+     - clock tree and repair; the clock report stopped it (``s_axi_`` 0.731 of 0.72 ns)
+     - -0.352 after the tree
+     - -1.181 after the tree
+     - +0.148 after the tree
+     - not routed
+     - not routed
+     - 440,898
+     - 08
    * - B1
      - 481e90e (revision B, ``eco/revb.patch`` on 7639d02)
      - scan replacement

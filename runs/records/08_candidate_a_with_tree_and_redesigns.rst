@@ -148,6 +148,33 @@ nets through the centre gap of row 4 and 14 through that of row 3, and region 1'
 66 nets past row 4. These are the next work: the registers held under the north pins in C4,
 the estimators whole in C3, and the centre of C2 relieved.
 
+Run 19: the kept settings with the tree
+---------------------------------------
+
+Run 19 (commit 07fe94f, ``make global-route`` at 8 threads) took run 18's settings through
+the clock tree and its repair, and stopped there: the clock report after the repair failed
+at ss on one AXI4-Lite port register,
+
+::
+
+   s_axi_         s_axi_aclk          74   -0.468    0.731    0.731    0.720  FAIL
+   FAIL s_axi_ register u_axil_regs/write_response_error$_SDFFE_PN0P_/CLK is 0.731 ns from the mean of s_axi_aclk
+
+The repair found 2,165 endpoints with hold misses at ff and inserted 1,854 hold buffers (run
+14: 1,788 and 1,416), and left setup at -0.352 ns at ss (run 14: -0.045 ns); hold ended at
++0.148 ns. So the denser placement costs the tree: more registers lie close together on
+short paths between branches, and the registers' leaf at the far end of C3 came out late.
+The global route with the tree was not reached.
+
+Units held whole in their channels
+----------------------------------
+
+A further trial moved the cells of the registers, and of the estimators that lay outside
+their write channel, into C4, C1 and C3 after run 18's global placement, packed row by row
+at 60% beside the unit's other cells. The detailed placement then failed (``DPL-0036``): C4,
+36 um tall, cannot take the registers (21,258 um2 had to move) beside the port buffers and
+the capture of macros 6 and 7. The script was not kept in the flow.
+
 What was not checked
 --------------------
 

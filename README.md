@@ -37,7 +37,7 @@ repeated on it.
 | stall path (lead chain of a region, deskew, write grant), placed at ss | one cycle | +0.059 ns of 12.0 ns, 5.7 ns in the chain's eight hops | run 14, record 08 |
 | port registers against their mean, after the tree | 3% of the period or 500 ps | `ch_` 0.340 ns, `s_axi_` 0.482 ns of 0.72 at ss on placement parasitics (skew script, run 14); 0.676 and 1.507 ns on run 7's unfinished route (`clocks`) | runs 14 and 7 |
 | SRAM clock pins against their partners | | at most 0.126 ns at ss | run 14 |
-| setup and hold after the tree and repair | 0 or better | -0.045 ns at ss, +0.148 ns at ff, 1,416 hold buffers (1,805 in run 5) | run 14 |
+| setup and hold after the tree and repair | 0 or better | -0.045 ns at ss, +0.148 ns at ff, 1,416 hold buffers (1,805 in run 5) on candidate A as first designed; -0.352 ns, +0.148 ns and 1,854 hold buffers with the kept settings, whose clock report failed on one `s_axi_` register (0.731 of 0.72 ns) | runs 14 and 19 |
 | global route overflow | none | 5,059 gcells on the placed database without the tree (run 18); 24,392 with the tree on candidate A as first designed (run 14); 66,736 in run 7 | runs 18, 14, 7 |
 | detailed route | no violation | 306,654 violations after two passes | run 7 |
 | logic checks on the placed netlist (size, structure, crossings, equiv, rtl, gatesim) | pass | all pass | partial sign-off run, 54ca133 |
