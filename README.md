@@ -99,11 +99,11 @@ a copy under `build/revb/src`.
 
 | target | limit | revision B | run, commit |
 |---|---|---|---|
-| bench runs, revision A's 12 cases and 5 legacy cases | all pass | 12 of 12 runs | `make revb-function`, ed5e7a1 |
-| `merge_words_per_cycle`, current and legacy format | at least 1.0 | 1.0 and 1.0 | `make revb-function`, ed5e7a1 |
-| `restore_latency_cycles`, current and legacy format | at most 4 | 4 and 4 | `make revb-function`, ed5e7a1 |
-| coverage, lines and branches | 90% and 90% | 100% and 99.7% | `make revb-function`, ed5e7a1 |
-| mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; the three survivors are listed in revision B's testbench note | `make revb-function`, ed5e7a1 |
+| bench runs, revision A's 12 cases and 5 legacy cases | all pass | 12 of 12 runs | `make revb-function`, 4aa92f7 |
+| `merge_words_per_cycle`, current and legacy format | at least 1.0 | 1.0 and 1.0 | `make revb-function`, 4aa92f7 |
+| `restore_latency_cycles`, current and legacy format | at most 4 | 4 and 4 | `make revb-function`, 4aa92f7 |
+| coverage, lines and branches | 90% and 90% | 100% and 99.7% | `make revb-function`, 4aa92f7 |
+| mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; the three survivors are listed in revision B's testbench note | `make revb-function`, 4aa92f7 |
 | cell area after scan replacement | 526,429 um2 (48%) | 453,892 um2 (41.4%), 43,275 cells, with the estimators mapped for area; 476,762 um2 (43.5%) with the delay script | `make revb-synth` at 9cd6f6e; run B1, 481e90e |
 
 | command | does |
