@@ -69,7 +69,7 @@ Plan review
      - congestion map and overflow at global route
      - open: the global route of run 7 kept 66,736 gcells of overflow beside and across
        macro rows 2 and 3 (run record 05); on the revised interfaces and floorplan the best
-       study still leaves 5,790 (run 15, record 08)
+       study still leaves 5,059 (run 18, record 08)
    * - R8
      - A clock trunk up the west strip spread port-register arrivals by about 1.5 ns.
      - serious

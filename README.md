@@ -16,7 +16,7 @@ streamed, kept 66,736 gcells of global-route overflow and 306,654 router violati
 records 05 and 06), and its whole sign-off run fails on the route. On the revised netlist two
 designed arrangements were compared at global route (record 07): two columns of four
 (candidate A, kept) and three columns of turned macros (candidate B). Further designs of A
-(record 08) brought the overflow from 22,918 to 5,790 gcells (run 15), still over the middle
+(record 08) brought the overflow from 22,918 to 5,059 gcells (run 18), still over the middle
 macro rows beside the centre gap, so the detailed route and the sign-off run were not
 repeated on it.
 
