@@ -169,6 +169,9 @@ The global route with the tree was not reached.
 Units held whole in their channels
 ----------------------------------
 
+In run 18's global placement the registers' cells reach from y = 493 to 2,272 um, and only
+236 of their 2,695 cells lie in C4, which fits the late ``s_axi_`` register of run 19.
+
 A further trial moved the cells of the registers, and of the estimators that lay outside
 their write channel, into C4, C1 and C3 after run 18's global placement, packed row by row
 at 60% beside the unit's other cells. The detailed placement then failed (``DPL-0036``): C4,
