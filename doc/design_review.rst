@@ -121,6 +121,7 @@ the plan as first written, and the specification carries the fix.
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 27 20 10
+
    * - #
      - failing case
      - severity
