@@ -148,6 +148,9 @@ nets through the centre gap of row 4 and 14 through that of row 3, and region 1'
 66 nets past row 4. These are the next work: the registers held under the north pins in C4,
 the estimators whole in C3, and the centre of C2 relieved.
 
+On run 18's placed database the stall path keeps +0.044 ns at ss with ideal clocks (to
+``g_track[12].u_fe/entry_count[1][0]``), its eight hops again 5.7 ns.
+
 Run 19: the kept settings with the tree
 ---------------------------------------
 
