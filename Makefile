@@ -119,7 +119,7 @@ $(STAMPS)/synth.$(synth_key): $(STAMPS)/kit.$(kit_key)
 
 # SCAN REPLACEMENT
 $(STAMPS)/scan.$(scan_key): $(STAMPS)/synth.$(synth_key)
-	@mkdir -p $(BUILD)/scan
+	@mkdir -p $(BUILD)/scan $(LOGS)
 	rm -f $(STAMPS)/scan.*
 	NETLIST=$(SYNTH_NETLIST) OUTPUT=$(SCAN_ODB) $(openroad_run) $(FLOW_DIR)/scan.tcl | tee $(LOGS)/scan.log
 	touch $@
