@@ -126,7 +126,7 @@ $(STAMPS)/scan.$(scan_key): $(STAMPS)/synth.$(synth_key)
 
 # FLOORPLAN, PINS, GRID
 $(STAMPS)/floorplan.$(floorplan_key): $(STAMPS)/scan.$(scan_key)
-	@mkdir -p $(BUILD)/floorplan
+	@mkdir -p $(BUILD)/floorplan $(LOGS)
 	rm -f $(STAMPS)/floorplan.*
 	INPUT=$(SCAN_ODB) OUTPUT=$(FLOORPLAN_ODB) PLAN=$(BUILD)/floorplan/plan.json \
 	    $(python_run) $(FLOW_DIR)/floorplan.py | tee $(LOGS)/floorplan.log
