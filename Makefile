@@ -215,6 +215,7 @@ clean-flow:
 
 # BACK END
 include flow/backend.mk
+include flow/views.mk
 
 # REVISION B
 # Revision B is revision A's tracked sources with eco/revb.patch applied, in a copy under

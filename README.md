@@ -80,7 +80,8 @@ This die area is the value for a `die_area_um2` goal in the limits.
   12 runs; constraints for the `func` and `shift` modes; the flow from RTL to GDS with scan
   stitching into 16 chains, the clock tree built from the die centre and the power grid;
   the early sign-off run, the floorplan check, the four-state reset check and the scan shift
-  check in CI, with coverage and mutants; `make signoff`.
+  check in CI, with coverage and mutants; `make signoff`; `make views` for the hand-off views,
+  so far built only from an earlier final database that does not route clean.
 - Open: routing (R7 of the review table): no floorplan routes yet. The kept arrangement
   (candidate A as redesigned in run record 08) leaves 5,059 gcells of overflow over macro
   rows 2 and 3 beside the centre gap; the registers, which the placer keeps in C3, and
@@ -147,6 +148,7 @@ module (`$PYTHON_EXE`) and the sky130A kit in `$PDK_ROOT`.
 | `make picture` | the placement picture above |
 | `make clock`, `make global-route`, `make route`, `make gds` | the back-end stages to the GDS |
 | `make signoff` | the GDS, then the whole sign-off run and the project's own checks on the final database |
+| `make views`, `make revb-views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) from a revision's final database |
 | `make clock-report` | skew and insertion delay after the tree |
 
 A stage of the flow is redone when the content of its inputs changes.
