@@ -40,6 +40,16 @@ ANTENNA_MARGIN = 30
 DETAIL_ROUTE_ITERATIONS = 1
 ANTENNA_ROUTE_ROUNDS = 0
 
+# ECO ON THE ROUTED DATABASE
+# Sign-off extracts with maximum RC at the slow corner and minimum RC at the fast one, about
+# 11% from the nominal rules that the ECO extracts with, so both repairs keep a margin.
+# Hold paths are short, and their margin is half the setup one. The second round repairs
+# what the first round's rerouting changed, and a round that leaves any figure worse is
+# dropped.
+ECO_ROUNDS = 2
+ECO_SETUP_MARGIN = 0.1
+ECO_HOLD_MARGIN = 0.05
+
 # FINISH
 FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 CELL_GDS = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
@@ -49,7 +59,7 @@ export CLOCK_TRUNK_CELL CLOCK_BUFFERS CLOCK_GATE_CLUSTER_SIZE CLOCK_GATE_CLUSTER
 export CLOCK_MACRO_RADIUS CLOCK_PORT_PATTERNS CLOCK_LEAF_CELL CLOCK_PAD_CELL CLOCK_PAD_STEP CLOCK_PAD_QUANTILE CLOCK_DELAY_CELL
 export CLOCK_DELAY_STEP CLOCK_BALANCE_STAGES HOLD_SLACK_MARGIN ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS
 export ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN DETAIL_ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS FILL_CELLS
-export ROUTE_ALLOW_OVERFLOW DETAIL_ROUTE_ALLOW_MARKERS ROUTE_REPAIR_TIMING
+export ROUTE_ALLOW_OVERFLOW DETAIL_ROUTE_ALLOW_MARKERS ROUTE_REPAIR_TIMING ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 
 # STAGE KEYS
 clock_key := $(call key,$(detail_key),$(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl \
@@ -63,7 +73,11 @@ global_route_key := $(call key,$(clock_repair_key),$(FLOW_DIR)/global_route.tcl 
     ANTENNA_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER))
 detail_route_key := $(call key,$(global_route_key),$(FLOW_DIR)/detail_route.tcl,\
     $(call settings_of,THREADS DETAIL_ROUTE_ITERATIONS DETAIL_ROUTE_ALLOW_MARKERS ANTENNA_ROUTE_ROUNDS ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN))
-finish_key := $(call key,$(detail_route_key),$(FLOW_DIR)/finish.tcl,$(call settings_of,THREADS FILL_CELLS))
+eco_key := $(call key,$(detail_route_key),$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_round.tcl $(FLOW_DIR)/eco_extract.tcl \
+    $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl $(FUNC_SDC),$(call settings_of,THREADS ECO_ROUNDS ECO_SETUP_MARGIN \
+    ECO_HOLD_MARGIN DONT_USE ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
+    DETAIL_ROUTE_ITERATIONS DETAIL_ROUTE_ALLOW_MARKERS ANTENNA_ROUTE_ROUNDS ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN))
+finish_key := $(call key,$(eco_key),$(FLOW_DIR)/finish.tcl,$(call settings_of,THREADS FILL_CELLS))
 gds_key := $(call key,$(finish_key),$(FLOW_DIR)/stream_gds.py $(FLOW_DIR)/picture.py,\
     $(call settings_of,PLATFORM_DIR CELL_GDS SRAM_GDS))
 
@@ -75,18 +89,20 @@ CLOCK_ODB = $(ROUTE)/1_clock_tree.odb
 CLOCK_REPAIR_ODB = $(ROUTE)/2_clock_repaired.odb
 GLOBAL_ROUTE_ODB = $(ROUTE)/3_global_route.odb
 DETAIL_ROUTE_ODB = $(ROUTE)/4_detail_route.odb
+ECO_ODB = $(ROUTE)/5_eco.odb
 FINAL_ODB = $(FINAL)/$(DESIGN_TOP).odb
 FINAL_GDS = $(FINAL)/$(DESIGN_TOP).gds
 TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 
-.PHONY: clock clock-repair global-route detail-route route finish gds final clock-report check-clock-fault
+.PHONY: clock clock-repair global-route detail-route route eco finish gds final clock-report check-clock-fault
 
 clock: $(STAMPS)/clock.$(clock_key)
 clock-repair: $(STAMPS)/clock_repair.$(clock_repair_key)
 global-route: $(STAMPS)/global_route.$(global_route_key)
 detail-route: $(STAMPS)/detail_route.$(detail_route_key)
 route: detail-route
+eco: $(STAMPS)/eco.$(eco_key)
 finish: $(STAMPS)/finish.$(finish_key)
 gds: $(STAMPS)/gds.$(gds_key)
 final: gds
@@ -133,11 +149,20 @@ $(STAMPS)/detail_route.$(detail_route_key): $(STAMPS)/global_route.$(global_rout
 	    $(openroad_run) $(FLOW_DIR)/detail_route.tcl | tee $(LOGS)/detail_route.log
 	touch $@
 
+# ECO
+# Rounds of repair on the extracted wires of the routed database, each rerouting only the
+# nets that it changed. The SPEF of every round stays in route/eco.
+$(STAMPS)/eco.$(eco_key): $(STAMPS)/detail_route.$(detail_route_key)
+	rm -f $(STAMPS)/eco.*
+	INPUT=$(DETAIL_ROUTE_ODB) OUTPUT=$(ECO_ODB) WORK=$(ROUTE)/eco REPORTS=$(REPORTS) OPENROAD=$(OPENROAD) \
+	    $(openroad_run) $(FLOW_DIR)/eco.tcl | tee $(LOGS)/eco.log
+	touch $@
+
 # FINAL VIEWS
-$(STAMPS)/finish.$(finish_key): $(STAMPS)/detail_route.$(detail_route_key)
+$(STAMPS)/finish.$(finish_key): $(STAMPS)/eco.$(eco_key)
 	@mkdir -p $(FINAL)
 	rm -f $(STAMPS)/finish.*
-	INPUT=$(DETAIL_ROUTE_ODB) OUTPUT_DIR=$(FINAL) $(openroad_run) $(FLOW_DIR)/finish.tcl | tee $(LOGS)/finish.log
+	INPUT=$(ECO_ODB) OUTPUT_DIR=$(FINAL) $(openroad_run) $(FLOW_DIR)/finish.tcl | tee $(LOGS)/finish.log
 	touch $@
 
 $(STAMPS)/gds.$(gds_key): $(STAMPS)/finish.$(finish_key)

@@ -1,0 +1,225 @@
+read_db $::env(INPUT)
+source $::env(FLOW_DIR)/libraries.tcl
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/timing.tcl
+set_thread_count $::env(THREADS)
+set block [ord::get_db_block]
+set round $::env(ROUND)
+
+# ROUTED FIGURES
+# Extraction rewrites the routed wires of the session that runs it, and the router then
+# finds shorts and spacing errors all over the design. Each database is therefore checked
+# and extracted in a session of its own, and only the SPEF is read back. A round starts
+# from the database that the round before it wrote, so that round's SPEF and router check
+# are taken over.
+proc count_markers {report} {
+    set channel [open $report]
+    set count 0
+    foreach line [split [read $channel] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr count
+        }
+    }
+    close $channel
+    return $count
+}
+
+proc routed_figures {state database} {
+    set spef $::env(WORK)/$state.spef
+    set drc $::env(REPORTS)/eco_${state}_drc.rpt
+    if {![file exists $spef] || ![file exists $drc]} {
+        file delete $drc
+        flush stdout
+        exec env INPUT=$database OUTPUT=$spef DRC_REPORT=$drc $::env(OPENROAD) -exit -no_init \
+            -threads $::env(THREADS) $::env(FLOW_DIR)/eco_extract.tcl >@ stdout 2>@ stderr
+    }
+    read_spef $spef
+
+    set figures [dict create \
+        setup_wns [sta::worst_slack -max -corner slow] \
+        setup_tns [sta::total_negative_slack -max -corner slow] \
+        hold_wns [sta::worst_slack -min -corner fast] \
+        hold_tns [sta::total_negative_slack -min -corner fast] \
+        slew [sta::max_slew_violation_count] \
+        capacitance [sta::max_capacitance_violation_count] \
+        markers [count_markers $drc] \
+        antennas [check_antennas -report_file $::env(REPORTS)/eco_${state}_antennas.txt] \
+        cells [llength [lsearch -all -inline -not -exact [lmap inst [$::block getInsts] {[$inst getMaster] getType}] CORE_SPACER]]]
+    puts [format "ECO FIGURES %s: setup WNS %.3f ns TNS %.3f ns (slow), hold WNS %.3f ns TNS %.3f ns (fast),\
+        %d slew, %d capacitance, %d router markers, %d antenna nets, %d cells without fill" $state {*}[dict values $figures]]
+    return $figures
+}
+
+proc write_figures {before after result} {
+    set channel [open $::env(WORK)/round_$::round.figures w]
+    puts $channel [list before $before after $after result $result]
+    close $channel
+}
+
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+# BEFORE
+puts "ECO ROUND $round"
+set before [routed_figures [expr {$round == 1 ? "input" : "round_[expr {$round - 1}]"}] $::env(INPUT)]
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+if {[dict get $before setup_wns] >= $setup_margin && [dict get $before hold_wns] >= $hold_margin
+    && [dict get $before slew] == 0 && [dict get $before capacitance] == 0} {
+    puts "round $round: nothing to fix beyond the margins, database passed through"
+    write_figures $before $before passed
+    exit
+}
+
+set cells {}
+foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [cell_state $inst]
+}
+set nets {}
+foreach net [$block getNets] {
+    dict set nets [$net getName] [net_pins $net]
+}
+
+# REPAIR
+# The guides kept in the database are loaded before the incremental route starts.
+# Started without them, the resizer stopped with RSZ-0074 (a route that reaches only one
+# of its net's pins) as soon as it buffered a net.
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+if {![grt::have_routes]} {
+    error "the routed database holds no global route"
+}
+global_route -start_incremental
+repair_design
+
+# Buffering on the routed database follows the global route restored from the guides. For
+# nets that the incremental router had written it stopped with RSZ-0074 (a route that
+# reaches only one of its net's pins), and a repair run again in that session left the
+# router's usage broken (GRT-0228). The round then ends without a database, and is run
+# again in a new session with setup repaired by sizing, pin swaps and cloning only.
+set setup_options [expr {$::env(SETUP_BUFFERING) ? {} : {-skip_buffering}}]
+if {[catch {repair_timing -setup -setup_margin $setup_margin {*}$setup_options} message]} {
+    if {$::env(SETUP_BUFFERING) && [string match "*RSZ-0074*" $message]} {
+        puts "WARNING round $round: setup repair stopped with RSZ-0074, to be run again without buffering"
+        write_figures $before $before retry
+        exit
+    }
+    error $message $::errorInfo
+}
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+
+# CHANGED CELLS AND NETS
+set changed_cells {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+        incr added
+        dict set changed_cells $name 1
+    } elseif {[dict get $cells $name] ne [cell_state $inst]} {
+        incr resized
+        dict set changed_cells $name 1
+    }
+}
+set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
+set changed_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] ne [net_pins $net]} {
+        dict set changed_nets [$net getName] 1
+    }
+}
+if {$added == 0 && $resized == 0 && $removed == 0 && [dict size $changed_nets] == 0} {
+    global_route -end_incremental
+    puts "round $round: the repair changed nothing, database passed through"
+    write_figures $before $before passed
+    exit
+}
+
+# LEGALIZE
+# Fill is taken out so that the new cells find room. The unchanged cells are locked
+# through the legalizer, so that only new and resized cells move.
+set fillers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        incr fillers
+    }
+}
+if {$fillers > 0} {
+    remove_fillers
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_cells [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# WIRES OF CHANGED NETS
+# A net keeps its wires only while its pins and the cells on them stay as they were.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] ne [cell_state $inst]} {
+        dict set changed_cells $name 1
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set touched [dict exists $changed_nets [$net getName]]
+    foreach iterm [$net getITerms] {
+        if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+            set touched 1
+            break
+        }
+    }
+    if {$touched} {
+        incr rerouted
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+puts "round $round: $added cells added, $resized resized or moved, $removed removed, $fillers fill cells taken out,\
+    $rerouted nets to route"
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/eco_congestion_$round.rpt
+
+# DETAILED ROUTE
+set drc_report $::env(REPORTS)/eco_route_drc_$round.rpt
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
+
+# ANTENNAS
+for {set antenna_round 1} {$antenna_round <= $::env(ANTENNA_ROUTE_ROUNDS) && [check_antennas]} {incr antenna_round} {
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+    detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
+}
+global_connect
+puts "round $round: router left [count_markers $drc_report] markers"
+
+# AFTER
+write_db $::env(OUTPUT)
+set after [routed_figures round_$round $::env(OUTPUT)]
+write_figures $before $after routed
