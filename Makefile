@@ -17,7 +17,7 @@ export TMPDIR = /tmp
 export FLOW_DIR BUILD KIT_DIR PLATFORM_DIR CELL_LIB_DIR SRAM_NAME SLOW_CORNER FAST_CORNER
 export CLOCK_PERIOD_PS ABC_DRIVER ABC_LOAD_FF DONT_USE SYNTH_DONT_USE SYNTH_DELAY_UNITS FRAG_ENTRIES
 export SCAN_CHAINS SCAN_CHAIN_AXI SCAN_GATE_CELL SCAN_TILE
-export FLOORPLAN DIE_SIZE DIE_ASPECT CORE_SIZE CORE_MARGIN UTILIZATION MACRO_HALO MANUFACTURING_GRID PLACE_SITE
+export FLOORPLAN FLOORPLAN_FROM DIE_SIZE DIE_ASPECT CORE_SIZE CORE_MARGIN UTILIZATION MACRO_HALO MANUFACTURING_GRID PLACE_SITE
 export A_WEST_STRIP_MIN A_CENTRE_GAP A_EAST_GAP A_CHANNEL_HEIGHTS A_STRIP_DENSITY MACRO_ROW_OFFSET MACRO_ROW_GRID
 export B_ORIENT B_PASSAGES B_CHANNEL_HEIGHTS B_MACRO_SLOTS STUDY_AREA PLACE_PADDING_REVB
 export PIN_LAYER_SIDES PIN_LAYER_ENDS PIN_DEPTH PIN_TRACK_STEP
@@ -51,8 +51,8 @@ synth_key := $(call key,$(kit_key),$(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR
     $(call settings_of,DESIGN_TOP RTL_FILES RTL_INCLUDES RTL_DEFINES SLOW_CORNER CLOCK_PERIOD_PS ABC_DRIVER \
     ABC_LOAD_FF DONT_USE SYNTH_DONT_USE SYNTH_DELAY_UNITS FRAG_ENTRIES))
 scan_key := $(call key,$(synth_key),$(FLOW_DIR)/scan.tcl $(FLOW_DIR)/libraries.tcl,$(call settings_of,FAST_CORNER DONT_USE))
-floorplan_key := $(call key,$(scan_key),$(FLOW_DIR)/floorplan.py $(FLOW_DIR)/settings.py,\
-    $(call settings_of,FLOORPLAN DIE_SIZE CORE_SIZE CORE_MARGIN MACRO_HALO MANUFACTURING_GRID PLACE_SITE \
+floorplan_key := $(call key,$(scan_key),$(FLOW_DIR)/floorplan.py $(FLOW_DIR)/settings.py $(FLOORPLAN_FROM),\
+    $(call settings_of,FLOORPLAN $(if $(FLOORPLAN_FROM),FLOORPLAN_FROM) DIE_SIZE CORE_SIZE CORE_MARGIN MACRO_HALO MANUFACTURING_GRID PLACE_SITE \
     $(if $(filter A,$(FLOORPLAN)),A_WEST_STRIP_MIN A_CENTRE_GAP A_EAST_GAP A_CHANNEL_HEIGHTS A_STRIP_DENSITY \
     MACRO_ROW_OFFSET MACRO_ROW_GRID,B_ORIENT B_PASSAGES B_CHANNEL_HEIGHTS B_MACRO_SLOTS)))
 pins_key := $(call key,$(floorplan_key),$(FLOW_DIR)/pins.py $(FLOW_DIR)/settings.py,\
@@ -125,14 +125,14 @@ $(STAMPS)/scan.$(scan_key): $(STAMPS)/synth.$(synth_key)
 	touch $@
 
 # FLOORPLAN, PINS, GRID
-$(STAMPS)/floorplan.$(floorplan_key): $(STAMPS)/scan.$(scan_key)
+$(STAMPS)/floorplan.$(floorplan_key): $(STAMPS)/scan.$(scan_key) | $(FLOORPLAN_FROM)
 	@mkdir -p $(BUILD)/floorplan
 	rm -f $(STAMPS)/floorplan.*
 	INPUT=$(SCAN_ODB) OUTPUT=$(FLOORPLAN_ODB) PLAN=$(BUILD)/floorplan/plan.json \
 	    $(python_run) $(FLOW_DIR)/floorplan.py | tee $(LOGS)/floorplan.log
 	touch $@
 
-$(STAMPS)/pins.$(pins_key): $(STAMPS)/floorplan.$(floorplan_key)
+$(STAMPS)/pins.$(pins_key): $(STAMPS)/floorplan.$(floorplan_key) | $(FLOORPLAN_FROM)
 	rm -f $(STAMPS)/pins.*
 	INPUT=$(FLOORPLAN_ODB) OUTPUT=$(PINS_ODB) PLAN=$(BUILD)/floorplan/plan.json \
 	    $(python_run) $(FLOW_DIR)/pins.py | tee $(LOGS)/pins.log
@@ -280,6 +280,29 @@ check-revb-fault:
 	$(check_revb_run) --frozen $(REVA_ODB) --revision $(REVA_ODB) > build/revb/fault/unchanged.log 2>&1
 	! $(check_revb_run) --frozen $(REVA_ODB) --revision build/revb/fault/moved_macro.odb > build/revb/fault/check.log 2>&1
 	grep -F 'FAIL macro g_slice\[2\]' build/revb/fault/check.log
+
+# REVISION B LAYOUT
+# Revision B's layout runs the flow's own stages under build/revb/flow, and its floorplan and
+# pin stages take the outline, rows, macro places and pins from REVA_ODB. For example,
+# make revb-global runs revision B through global placement. The padding that stands in for
+# revision B's growth on revision A's netlist stays off, since revision B's own cells are placed.
+REVB_BUILD = build/revb/flow
+REVB_STAGES = revb-floorplan revb-global revb-place revb-route revb-final
+revb_flow = $(MAKE) DESIGN=$(REVB_DESIGN) BUILD=$(REVB_BUILD) FLOORPLAN_FROM=$(REVA_ODB) STUDY_AREA=reva
+
+ifeq ($(DESIGN) $(STUDY_AREA),$(REVB_DESIGN) revb)
+$(error STUDY_AREA=revb pads revision A's netlist for studies, and revision B's own netlist is placed without it)
+endif
+
+.PHONY: $(REVB_STAGES)
+
+$(REVB_STAGES): revb-%: revb-source $(REVA_ODB)
+	$(revb_flow) $*
+
+# Revision A's own flow makes its final database when that is the one named.
+ifeq ($(REVA_ODB),$(FINAL_ODB))
+$(REVA_ODB): $(STAMPS)/finish.$(finish_key)
+endif
 
 # FLOORPLAN STUDY
 # The placed database, without a clock tree, through a global route with the route

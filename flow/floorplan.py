@@ -29,6 +29,14 @@ def dbu(value):
     return int(round(value * units))
 
 
+def corners(box):
+    return [box.xMin(), box.yMin(), box.xMax(), box.yMax()]
+
+
+def box_text(values):
+    return "(" + " ".join(f"{value:.3f}" for value in values) + ")"
+
+
 # MEASURED AREA
 # Utilization is the cell area entering placement over the core minus the macros, so
 # taps, the clock tree and repair buffers come on top of it.
@@ -79,15 +87,51 @@ utilization = cell_area / free_area
 # The clock root goes to the die centre, so the centre must lie in free space.
 centre = (die_width / 2, die_height / 2)
 
+# FROZEN LAYOUT
+# With FLOORPLAN_FROM the die, core, rows, macro places and placement blockages are taken
+# from that database, revision A's final one for revision B. The plan is still made from
+# the settings, and the stage stops wherever the two differ.
+frozen_path = settings.text("FLOORPLAN_FROM")
+frozen = None
+die_box = [0.0, 0.0, die_width, die_height]
+core_box = list(core)
+if frozen_path:
+    if not os.path.exists(frozen_path):
+        raise SystemExit(f"FLOORPLAN_FROM {frozen_path} does not exist")
+    frozen_db = odb.dbDatabase.create()
+    odb.read_db(frozen_db, frozen_path)
+    if frozen_db.getChip() is None or frozen_db.getChip().getBlock() is None:
+        raise SystemExit(f"no block in {frozen_path}")
+    frozen = frozen_db.getChip().getBlock()
+    if frozen.getDbUnitsPerMicron() != units:
+        raise SystemExit(f"{frozen_path} has {frozen.getDbUnitsPerMicron()} units per micron, the netlist {units}")
+    die_box = [value / units for value in corners(frozen.getDieArea())]
+    core_box = [value / units for value in corners(frozen.getCoreArea())]
+    if [dbu(value) for value in die_box] != [0, 0, dbu(die_width), dbu(die_height)] \
+            or [dbu(value) for value in core_box] != [dbu(value) for value in core]:
+        raise SystemExit(f"die {box_text(die_box)} and core {box_text(core_box)} um of {frozen_path} differ "
+                         f"from the planned die {box_text([0, 0, die_width, die_height])} and core {box_text(core)} um")
+
 design.evalTclString(
     f"initialize_floorplan -site {settings.text('PLACE_SITE')} "
-    f"-die_area {{0 0 {die_width:.3f} {die_height:.3f}}} "
-    f"-core_area {{{core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}}}"
+    f"-die_area {{0 0 {die_box[2]:.3f} {die_box[3]:.3f}}} "
+    f"-core_area {{{core_box[0]:.3f} {core_box[1]:.3f} {core_box[2]:.3f} {core_box[3]:.3f}}}"
 )
 actual = block.getCoreArea()
 if [actual.xMin(), actual.yMin(), actual.xMax(), actual.yMax()] != [dbu(value) for value in core]:
     raise SystemExit(f"the core was snapped to {actual.xMin()} {actual.yMin()} {actual.xMax()} {actual.yMax()}")
 design.evalTclString("make_tracks")
+
+# The database's rows were cut around the macros and keep-outs by its grid stage.
+if frozen:
+    for row in list(block.getRows()):
+        odb.dbRow_destroy(row)
+    for row in frozen.getRows():
+        if row.getSite().getName() != site.getName():
+            raise SystemExit(f"row {row.getName()} of {frozen_path} is on site {row.getSite().getName()}")
+        origin = row.getOrigin()
+        odb.dbRow_create(block, row.getName(), site, origin[0], origin[1], row.getOrient(), row.getDirection(),
+                         row.getSiteCount(), row.getSpacing())
 
 halo = settings.number("MACRO_HALO")
 placed = {}
@@ -243,6 +287,39 @@ else:
                 "columns_x": column_x, "rows_y": row_y, "slot": slot,
                 "slots": {number: [column + 1, row + 1] for number, (column, row) in slots.items()}}
 
+# FROZEN MACROS
+# Each macro takes the place and orientation of the instance of the same name in the
+# database, and the plan must have put it there too.
+if frozen:
+    frozen_macros = {inst.getName(): inst for inst in frozen.getInsts() if inst.getMaster().isBlock()}
+    own_macros = {inst.getName(): number for number, inst in macros.items()}
+    if sorted(frozen_macros) != sorted(own_macros):
+        raise SystemExit(f"macros {sorted(set(frozen_macros) ^ set(own_macros))} are not in both the netlist "
+                         f"and {frozen_path}")
+    for name, number in sorted(own_macros.items()):
+        source = frozen_macros[name]
+        inst = macros[number]
+        if source.getMaster().getName() != inst.getMaster().getName():
+            raise SystemExit(f"macro {name} is {source.getMaster().getName()} in {frozen_path}")
+        inst.setPlacementStatus("PLACED")
+        inst.setOrient(source.getOrient())
+        inst.setLocation(*source.getLocation())
+        inst.setPlacementStatus("FIRM")
+        box = inst.getBBox()
+        found = {"name": name, "x": box.xMin() / units, "y": box.yMin() / units,
+                 "x1": box.xMax() / units, "y1": box.yMax() / units, "orient": source.getOrient()}
+        if found != placed[number]:
+            raise SystemExit(f"macro {number} lies at ({found['x']:.3f}, {found['y']:.3f}) {found['orient']} in "
+                             f"{frozen_path}, the plan puts it at ({placed[number]['x']:.3f}, "
+                             f"{placed[number]['y']:.3f}) {placed[number]['orient']}")
+    for row in block.getRows():
+        row_box = corners(row.getBBox())
+        for inst in macros.values():
+            box = corners(inst.getBBox())
+            if row_box[0] < box[2] and row_box[2] > box[0] and row_box[1] < box[3] and row_box[3] > box[1]:
+                raise SystemExit(f"row {row.getName()} of {frozen_path} runs under macro {inst.getName()}, "
+                                 f"so the database comes from before the grid stage")
+
 # KEEP-OUTS
 # Hard blockages are routing channels only. A partial blockage caps the density that the
 # global placer may reach under it.
@@ -251,6 +328,18 @@ for entry in keep_outs:
 for entry in partial:
     blockage = odb.dbBlockage_create(block, *(dbu(value) for value in entry["box"]))
     blockage.setMaxDensity(100 * entry["max_density"])
+
+
+def blockages(source_block):
+    return sorted((*corners(blockage.getBBox()), round(blockage.getMaxDensity(), 3))
+                  for blockage in source_block.getBlockages())
+
+
+if frozen and blockages(block) != blockages(frozen):
+    differences = sorted(set(blockages(block)) ^ set(blockages(frozen)))
+    *edges, density = differences[0]
+    raise SystemExit(f"{len(differences)} placement blockages differ between the plan and {frozen_path}, such as "
+                     f"{box_text([value / units for value in edges])} um at {density}%")
 
 design.writeDb(settings.text("OUTPUT"))
 
@@ -283,3 +372,6 @@ for name, value in geometry.items():
         print(f"{name}: {value}")
 for number, entry in sorted(placed.items()):
     print(f"macro {number} at ({entry['x']:.3f}, {entry['y']:.3f}) {entry['orient']}")
+if frozen:
+    print(f"from {frozen_path}: die, core, {len(block.getRows())} rows and {len(macros)} macros, "
+          f"{len(keep_outs) + len(partial)} placement blockages as planned")

@@ -2,20 +2,23 @@ read_db $::env(INPUT)
 
 # ROWS AND TAPS
 # Rows are cut around each macro, and pieces too short for a tap go with them, as do
-# pieces that reach into the hard keep-outs of the gaps.
+# pieces that reach into the hard keep-outs of the gaps. With FLOORPLAN_FROM the rows are
+# that database's, cut already.
 set halo $::env(MACRO_HALO)
-cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width [expr {$::env(TAP_DISTANCE) + 1}]
-foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    foreach blockage [[ord::get_db_block] getBlockages] {
-        if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
-            continue
-        }
-        set keep_out [$blockage getBBox]
-        if {[$box xMin] < [$keep_out xMax] && [$box xMax] > [$keep_out xMin]
-                && [$box yMin] < [$keep_out yMax] && [$box yMax] > [$keep_out yMin]} {
-            odb::dbRow_destroy $row
-            break
+if {$::env(FLOORPLAN_FROM) eq ""} {
+    cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width [expr {$::env(TAP_DISTANCE) + 1}]
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        foreach blockage [[ord::get_db_block] getBlockages] {
+            if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+                continue
+            }
+            set keep_out [$blockage getBBox]
+            if {[$box xMin] < [$keep_out xMax] && [$box xMax] > [$keep_out xMin]
+                    && [$box yMin] < [$keep_out yMax] && [$box yMax] > [$keep_out yMin]} {
+                odb::dbRow_destroy $row
+                break
+            }
         }
     }
 }

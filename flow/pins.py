@@ -19,6 +19,7 @@ with open(settings.text("PLAN")) as handle:
     plan = json.load(handle)
 die = block.getDieArea()
 terms = {term.getName(): term for term in block.getBTerms()}
+ports = dict(terms)
 
 
 def bit(name, index):
@@ -119,21 +120,52 @@ def at(value):
     return int(round(value * units))
 
 
-# WEST
-# Each region's pins are centred as near its macros as its window allows.
-for group, centre, (low, high) in zip(west, pin_plan["west"], pin_plan["west_windows"]):
-    for term, position in zip(group, place_group(group, side_layer, False, at(centre), at(low), at(high))):
-        make_pin(term, side_layer, False, position, "west")
+# FROZEN PINS
+# With FLOORPLAN_FROM every signal port takes the layers, shapes and places of the port of
+# the same name in that database. The supply pins come from the grid stage.
+frozen_path = settings.text("FLOORPLAN_FROM")
+if frozen_path:
+    frozen_db = odb.dbDatabase.create()
+    odb.read_db(frozen_db, frozen_path)
+    frozen = frozen_db.getChip().getBlock()
+    frozen_ports = {term.getName(): term for term in frozen.getBTerms() if term.getSigType() not in ("POWER", "GROUND")}
+    for names, found_in, missing_from in ((set(ports) - set(frozen_ports), "the netlist", frozen_path),
+                                          (set(frozen_ports) - set(ports), frozen_path, "the netlist")):
+        if names:
+            raise SystemExit(f"{len(names)} ports of {found_in} are missing from {missing_from}, such as "
+                             f"{', '.join(sorted(names)[:4])}")
+    shapes = 0
+    for name, term in sorted(ports.items()):
+        source = frozen_ports[name]
+        if source.getIoType() != term.getIoType() or not source.getBPins():
+            raise SystemExit(f"port {name} is {source.getIoType()} with {len(source.getBPins())} pins in "
+                             f"{frozen_path}, {term.getIoType()} in the netlist")
+        for source_pin in source.getBPins():
+            pin = odb.dbBPin_create(term)
+            for box in source_pin.getBoxes():
+                layer = tech.findLayer(box.getTechLayer().getName())
+                odb.dbBox_create(pin, layer, box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                shapes += 1
+            pin.setPlacementStatus(source_pin.getPlacementStatus())
+else:
+    # WEST
+    # Each region's pins are centred as near its macros as its window allows.
+    for group, centre, (low, high) in zip(west, pin_plan["west"], pin_plan["west_windows"]):
+        for term, position in zip(group, place_group(group, side_layer, False, at(centre), at(low), at(high))):
+            make_pin(term, side_layer, False, position, "west")
 
-# EAST
-for term, position in zip(east, place_group(east, side_layer, False, at(pin_plan["east"]), die.yMin(), die.yMax())):
-    make_pin(term, side_layer, False, position, "east")
+    # EAST
+    for term, position in zip(east, place_group(east, side_layer, False, at(pin_plan["east"]),
+                                                die.yMin(), die.yMax())):
+        make_pin(term, side_layer, False, position, "east")
 
-# NORTH AND SOUTH
-for terms_in_order, edge in ((north, "north"), (south, "south")):
-    positions = place_group(terms_in_order, end_layer, True, at(pin_plan["ends_x"]), die.xMin(), die.xMax())
-    for term, position in zip(terms_in_order, positions):
-        make_pin(term, end_layer, True, position, edge)
+    # NORTH AND SOUTH
+    for terms_in_order, edge in ((north, "north"), (south, "south")):
+        positions = place_group(terms_in_order, end_layer, True, at(pin_plan["ends_x"]), die.xMin(), die.xMax())
+        for term, position in zip(terms_in_order, positions):
+            make_pin(term, end_layer, True, position, edge)
 
 design.writeDb(settings.text("OUTPUT"))
 print(f"pins: {len(west[0])} + {len(west[1])} west, {len(east)} east, {len(north)} north, {len(south)} south")
+if frozen_path:
+    print(f"pins from {frozen_path}: {len(ports)} ports, {shapes} shapes")

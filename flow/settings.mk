@@ -39,6 +39,9 @@ UTILIZATION = 0.44
 MACRO_HALO = 2.0
 MANUFACTURING_GRID = 0.005
 PLACE_SITE = unithd
+# Revision B's layout names revision A's final database here, and takes its outline, rows,
+# macro places and pins from it.
+FLOORPLAN_FROM =
 
 # Candidate A: two columns of four. The heights were first set to hold revision B's contents
 # (each unit's area in the netlist of 7639d02 plus its growth) at 52% in C1 to C4: C1 and C3
