@@ -221,3 +221,13 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - not placed
      - 476,762
      - B1
+   * - B2
+     - 555f35c (revision B in revision A's grid database of the same commit)
+     - detailed placement
+     - -0.377
+     - -1.254
+     - +0.125
+     - not routed
+     - not routed
+     - 453,892
+     - B2

@@ -86,7 +86,9 @@ This die area is the value for a `die_area_um2` goal in the limits.
   rows 2 and 3 beside the centre gap; the registers, which the placer keeps in C3, and
   region 1's estimators are the next causes to remove. The misses of run 7's whole sign-off
   run stay in `signoff/pending`. Revision B has a specification, review, patch, bench and
-  synthesis, but no layout.
+  synthesis, and one detailed placement in the outline, rows, macro places and pins of
+  revision A's grid database (run B2), which stands in for revision A's final database
+  until that exists.
 
 ## Revision B
 
@@ -105,6 +107,8 @@ a copy under `build/revb/src`.
 | coverage, lines and branches | 90% and 90% | 100% and 99.7% | `make revb-function`, 4aa92f7 |
 | mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; the three survivors are listed in revision B's testbench note | `make revb-function`, 4aa92f7 |
 | cell area after scan replacement | 526,429 um2 (48%) | 453,892 um2 (41.4%), 43,275 cells, with the estimators mapped for area; 476,762 um2 (43.5%) with the delay script | `make revb-synth` at 9cd6f6e; run B1, 481e90e |
+| outline, macro places and pins | revision A's | as in revision A's grid database, at the grid and after detailed placement (`make check-revb`) | run B2, 555f35c |
+| setup at ss, func, placed | WNS no worse than -0.60 ns | -0.377 ns, TNS -1.254 ns (revision A at the same commit: -0.061 ns, -0.094 ns) | run B2, 555f35c |
 
 | command | does |
 |---|---|
@@ -113,6 +117,7 @@ a copy under `build/revb/src`.
 | `make revb-synth` | synthesis and scan replacement of revision B under `build/revb/flow` |
 | `make revb-patch` | writes the patch again from an edited copy |
 | `make check-revb` | outline, macro places and pins against revision A's final database, and the 48% area limit |
+| `make revb-floorplan`, `revb-global`, `revb-place`, `revb-route`, `revb-final` | revision B's flow under `build/revb/flow` to that stage, with the outline, rows, macro places and pins of `REVA_ODB` (revision A's final database unless another is named) |
 
 ## Repository
 
