@@ -35,6 +35,9 @@ ANTENNA_ITERATIONS = 5
 ANTENNA_MARGIN = 30
 
 # DETAILED ROUTE
+# The router alone runs at a thread count of its own, since it takes most of the flow's time
+# and repeats exactly at any fixed count.
+ROUTE_THREADS = 12
 # While the global route keeps overflow, the router's repair passes cannot converge, so the
 # route stops after its first pass and adds no antenna rounds.
 DETAIL_ROUTE_ITERATIONS = 1
@@ -59,7 +62,7 @@ export CLOCK_TRUNK_CELL CLOCK_BUFFERS CLOCK_GATE_CLUSTER_SIZE CLOCK_GATE_CLUSTER
 export CLOCK_MACRO_RADIUS CLOCK_PORT_PATTERNS CLOCK_LEAF_CELL CLOCK_PAD_CELL CLOCK_PAD_STEP CLOCK_PAD_QUANTILE CLOCK_DELAY_CELL
 export CLOCK_DELAY_STEP CLOCK_BALANCE_STAGES HOLD_SLACK_MARGIN ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS
 export ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN DETAIL_ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS FILL_CELLS
-export ROUTE_ALLOW_OVERFLOW DETAIL_ROUTE_ALLOW_MARKERS ROUTE_REPAIR_TIMING ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+export ROUTE_THREADS ROUTE_ALLOW_OVERFLOW DETAIL_ROUTE_ALLOW_MARKERS ROUTE_REPAIR_TIMING ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 
 # STAGE KEYS
 clock_key := $(call key,$(detail_key),$(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl \
@@ -72,7 +75,7 @@ global_route_key := $(call key,$(clock_repair_key),$(FLOW_DIR)/global_route.tcl 
     $(call settings_of,THREADS ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS ROUTE_REPAIR_TIMING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ROUTE_ALLOW_OVERFLOW ANTENNA_DIODE ANTENNA_ITERATIONS \
     ANTENNA_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER))
 detail_route_key := $(call key,$(global_route_key),$(FLOW_DIR)/detail_route.tcl,\
-    $(call settings_of,THREADS DETAIL_ROUTE_ITERATIONS DETAIL_ROUTE_ALLOW_MARKERS ANTENNA_ROUTE_ROUNDS ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN))
+    $(call settings_of,ROUTE_THREADS DETAIL_ROUTE_ITERATIONS DETAIL_ROUTE_ALLOW_MARKERS ANTENNA_ROUTE_ROUNDS ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN))
 eco_key := $(call key,$(detail_route_key),$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_round.tcl $(FLOW_DIR)/eco_extract.tcl \
     $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl $(FUNC_SDC),$(call settings_of,THREADS ECO_ROUNDS ECO_SETUP_MARGIN \
     ECO_HOLD_MARGIN DONT_USE ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
@@ -145,8 +148,8 @@ $(STAMPS)/global_route.$(global_route_key): $(STAMPS)/clock_repair.$(clock_repai
 
 $(STAMPS)/detail_route.$(detail_route_key): $(STAMPS)/global_route.$(global_route_key)
 	rm -f $(STAMPS)/detail_route.*
-	INPUT=$(GLOBAL_ROUTE_ODB) OUTPUT=$(DETAIL_ROUTE_ODB) REPORTS=$(REPORTS) \
-	    $(openroad_run) $(FLOW_DIR)/detail_route.tcl | tee $(LOGS)/detail_route.log
+	INPUT=$(GLOBAL_ROUTE_ODB) OUTPUT=$(DETAIL_ROUTE_ODB) REPORTS=$(REPORTS) THREADS=$(ROUTE_THREADS) \
+	    $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) $(FLOW_DIR)/detail_route.tcl | tee $(LOGS)/detail_route.log
 	touch $@
 
 # ECO

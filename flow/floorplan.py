@@ -213,8 +213,10 @@ if arrangement == "A":
                         "box": [east_x + macro_width, row_bottoms[row], core[2], row_bottoms[row] + macro_height]})
     middle = [(edges[2 * index] + edges[2 * index + 1]) / 2 for index in range(5)]
     split = (middle[1] + middle[3]) / 2
-    pin_plan = {"west": [middle[1], middle[3]], "west_windows": [[0.0, split], [split, die_height]],
-                "east": middle[2], "ends_x": west_x + macro_width + centre_gap / 2}
+    pin_shift = settings.number("A_WEST_PIN_SHIFT")
+    ends_x = west_x + macro_width + centre_gap / 2
+    pin_plan = {"west": [middle[1] - pin_shift, middle[3] + pin_shift], "west_windows": [[0.0, split], [split, die_height]],
+                "east": middle[2], "ends_x": ends_x, "north_x": ends_x + settings.number("A_NORTH_PIN_OFFSET")}
     geometry = {"west_strip_um": round(strip, 3), "centre_gap_um": round(east_x - west_x - macro_width, 3),
                 "east_gap_um": round(core[2] - east_x - macro_width, 3),
                 "channel_heights_um": [round(edges[2 * index + 1] - edges[2 * index], 2) for index in range(5)]}

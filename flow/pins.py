@@ -161,7 +161,8 @@ else:
 
     # NORTH AND SOUTH
     for terms_in_order, edge in ((north, "north"), (south, "south")):
-        positions = place_group(terms_in_order, end_layer, True, at(pin_plan["ends_x"]), die.xMin(), die.xMax())
+        centre = pin_plan.get("north_x", pin_plan["ends_x"]) if edge == "north" else pin_plan["ends_x"]
+        positions = place_group(terms_in_order, end_layer, True, at(centre), die.xMin(), die.xMax())
         for term, position in zip(terms_in_order, positions):
             make_pin(term, end_layer, True, position, edge)
 

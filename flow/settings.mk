@@ -59,6 +59,15 @@ A_CENTRE_GAP = 22.0
 A_EAST_GAP = 30.0
 A_CHANNEL_HEIGHTS = 30 228 70.44 228 35
 A_STRIP_DENSITY = 0.45
+# Each region's channel pins sit as far from C2 as the west edge allows (the groups end at the
+# die corners). Centred on the write channels, region 1's first tracks faced row 3, and their
+# state stores pulled front end cells and write words into C2, whose wires then crossed row 3
+# over macro 4 (run record 10).
+A_WEST_PIN_SHIFT = 200
+# The north pins are centred 550 um east of the centre gap, over the east end of C3, which
+# was empty. The registers follow them there, and their wires to C2 take the east gap instead
+# of the centre gap of row 3 (run record 10).
+A_NORTH_PIN_OFFSET = 550
 MACRO_ROW_OFFSET = 0.8
 MACRO_ROW_GRID = 6.9
 
@@ -96,7 +105,7 @@ STRAP_PITCH_VERTICAL = 27.14
 STRAP_PITCH_HORIZONTAL = 27.2
 
 # PLACEMENT
-THREADS = 8
+THREADS = 4
 # The write channels sit near any lower target, and the placer then spreads their units,
 # estimators first, into the strip beside the macro rows (run record 08).
 PLACE_DENSITY = 0.76

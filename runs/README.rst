@@ -211,6 +211,96 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - not routed
      - 440,898
      - 08
+   * - 20
+     - fa1a2d3 with C2 90.44 um
+     - global route without the tree
+     - -0.016
+     - -0.016
+     - not timed
+     - 7,741
+     - not routed
+     - 440,898
+     - 10
+   * - 21
+     - fa1a2d3 with C2 90.44 um, centre gap 30 um, east gap 26 um
+     - global route without the tree
+     - -0.071
+     - -0.106
+     - not timed
+     - 7,426
+     - not routed
+     - 440,898
+     - 10
+   * - 22
+     - as run 21 at a density target of 0.68
+     - global route without the tree
+     - -0.941
+     - -0.989
+     - not timed
+     - 9,737
+     - not routed
+     - 440,898
+     - 10
+   * - 23
+     - fa1a2d3 with pins on every met3 track
+     - global route without the tree
+     - -0.120
+     - -0.498
+     - not timed
+     - 9,534
+     - not routed
+     - 440,898
+     - 10
+   * - 24
+     - as run 23 with run 21's channels and gaps
+     - global route without the tree
+     - -0.101
+     - -0.302
+     - not timed
+     - 14,486
+     - not routed
+     - 440,898
+     - 10
+   * - 25
+     - as run 23 with run 21's gaps
+     - global route without the tree
+     - -0.216
+     - -0.820
+     - not timed
+     - 10,163
+     - not routed
+     - 440,898
+     - 10
+   * - 26
+     - pin groups moved 200 um away from C2 (kept)
+     - global route without the tree; then tree, repair and global route (20 iterations)
+     - -0.064; -0.703 after the tree
+     - -0.127; -4.230 after the tree
+     - +0.106 after the tree
+     - 2,887 without the tree; 21,023 with the tree
+     - not routed
+     - 440,898
+     - 10
+   * - 27
+     - as run 26 with C2 80.26 um
+     - global route without the tree
+     - -0.030
+     - -0.056
+     - not timed
+     - 3,541
+     - not routed
+     - 440,898
+     - 10
+   * - 28
+     - as run 26 with the north pins 550 um east of the centre gap (kept)
+     - global route without the tree; tree and repair running
+     - -0.084
+     - -0.408
+     - not timed
+     - 1,066 without the tree
+     - not routed
+     - 440,898
+     - 10
    * - B1
      - 481e90e (revision B, ``eco/revb.patch`` on 7639d02)
      - scan replacement
