@@ -49,12 +49,12 @@ Pins
    * - west
      - ``ch_byte``, ``ch_byte_valid``, ``ch_resync``, ``ch_dropout``, ``ch_state``,
        ``ch_restore_state``, ``ch_restore_valid``; from south to north tracks 0 to 3 and 8 to
-       11 (centred on write channel C1), then tracks 4 to 7 and 12 to 15 (centred on C3),
-       each track's pins together
+       11 (from the south corner, beside row 1 and C1), then tracks 4 to 7 and 12 to 15 (up
+       to the north corner, beside C3 and row 4), each track's pins together
    * - east
      - ``m_data``, ``m_erasure``, ``m_valid``, ``m_ready``
    * - north
-     - ``s_axi_*``, ``ds_sync``, ``irq``
+     - ``s_axi_*``, ``ds_sync``, ``irq``, centred at x = 1,340 um, 550 um east of the centre gap
    * - south
      - ``clk``, ``s_axi_aclk``, ``rst_n``, ``s_axi_aresetn``, ``scan_en``, ``test_mode``,
        ``scan_in``, ``scan_out``

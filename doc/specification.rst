@@ -397,14 +397,22 @@ C0 plus C1 stay under 295.7 um, so that the die centre (767.16, 1,150.74 um) lie
 channel heights first held revision B's contents at about 52% (run record 07); C2 and the
 centre gap were then widened where the global route had filled them (run record 08).
 
-Each region's channel pins lie on the west edge centred on its write channel, two met3 tracks
-apart. The state store of each track lies in the strip beside its pins, so the restore path
-never leaves the strip, and only the byte lane and the serial frequency link travel from the
-strip to a front end.
+Each region's channel pins lie on the west edge two met3 tracks apart, in one group that
+reaches from its write channel to the die corner: tracks 0 to 3 and 8 to 11 from the south
+corner up to about 826 um, tracks 4 to 7 and 12 to 15 from about 1,475 um to the north corner.
+Both groups keep away from C2, because state stores beside rows 2 and 3 draw front end cells
+into C2 and their write words back across the rows (run record 10). The state store of each
+track lies in the strip beside its pins, so the restore path never leaves the strip, and only
+the byte lane and the serial frequency link travel from the strip to a front end.
 
-This arrangement does not yet route: the global route of run 18 leaves 5,059 gcells of
-overflow over macro rows 2 and 3 beside the centre gap (run record 08). A second candidate,
-three columns of quarter-turned macros, had more overflow and was not kept (run record 07).
+The north pins are centred 550 um east of the centre gap, over the east end of C3, where the
+interface registers are placed. Their wires to the deskew and the merge in C2 then pass row 3
+in the east gap.
+
+This arrangement does not yet route clean: without the clock tree the global route of run 28
+leaves 1,066 gcells of overflow, scattered over the channels (run record 10). A second
+candidate, three columns of quarter-turned macros, had more overflow and was not kept (run
+record 07).
 
 Power: met1 rails, met4 straps in the channels, met5 straps over the whole block, joined to
 the SRAM ``vccd1`` and ``vssd1`` rings on met4. The chip's met5 continues from the ends of the
@@ -445,7 +453,7 @@ typical view only and carries a 10% derate, so its margins are estimates.
      - capture register beside the macro
    * - AXI4-Lite to the interface registers
      - 24 - 9.6 - 0.36 = 14.04 ns
-     - interface registers at the north edge
+     - interface registers in the east end of C3, under the north pins
 
 Units and buses
 ---------------
