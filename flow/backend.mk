@@ -15,14 +15,18 @@ CLOCK_DELAY_STEP = 0.8
 CLOCK_BALANCE_STAGES = 16
 
 # REPAIR AFTER THE TREE
-# Hold is repaired with margin at the fast corner, since routing and extraction move it.
-HOLD_SLACK_MARGIN = 0.15
+# Hold is repaired at the fast corner with the ECO's margin. The ECO on the routed wires
+# mends what routing and extraction move, and each 0.05 ns of margin here cost some 200 to
+# 300 hold buffers in the passages that the route is short of (run record 10).
+HOLD_SLACK_MARGIN = 0.05
 
 # GLOBAL ROUTE AND ANTENNAS
 # met1 and met2 lose much of their capacity to pin access and the rails, so the global
 # router plans on less of them than on met3 and met4.
 ROUTE_LAYER_ADJUSTMENTS = met1 0.3 met2 0.2 met3 0.1 met4 0.1
-ROUTE_CONGESTION_ITERATIONS = 20
+# The router's extra iterations end on their last result, not their best, and past 10 they
+# added overflow on every placement tried (run record 10).
+ROUTE_CONGESTION_ITERATIONS = 10
 ROUTE_REPAIR_TIMING = 1
 
 # A route that keeps overflow or router markers fails its stage unless these are set. They

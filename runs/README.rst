@@ -293,11 +293,11 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 10
    * - 28
      - as run 26 with the north pins 550 um east of the centre gap (kept)
-     - global route without the tree; tree and repair running
-     - -0.084
-     - -0.408
-     - not timed
-     - 1,066 without the tree
+     - global route without the tree; then tree, repair and global route (10 iterations, hold margin 0.05 ns)
+     - -0.084; -0.006 after the tree; -4.454 on the global route
+     - -0.408; -0.010 after the tree
+     - +0.044 after the tree
+     - 1,066 without the tree; 2,056 with the tree
      - not routed
      - 440,898
      - 10

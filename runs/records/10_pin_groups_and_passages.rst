@@ -125,7 +125,7 @@ Runs
 
 The reports are in ``runs/studies`` (``run20_A6.txt`` to ``run28_A14.txt``), the pictures of
 runs 21, 23, 26 and 28 in ``runs/pictures`` (``congestion_A7.png``, ``congestion_A9.png``,
-``congestion_A12.png``, ``congestion_A14.png``).
+``congestion_A12.png``, ``congestion_A14.png``), and the stage's picture of run 28 with the tree in ``congestion_run28.png``.
 
 A taller C2 or a wider centre gap drew more cells into C2 and more wires across row 3
 (run 21: 63 and 66 nets in a centre gap of 112 tracks, against 52 and 55 in 68), and the
@@ -179,6 +179,63 @@ Setup repair before hold reached -0.017 ns; the hold buffers then took it to -0.
 tree and the 1,559 hold buffers, with the stage's 20 congestion iterations, took the overflow
 from 2,887 to 21,023 gcells: the router laid long wires over the macros of rows 2 and 3
 again (the picture of the stage shows them across the west macros of both rows).
+
+The same database routed again with 10 congestion iterations (the study's count, with the
+study's script) left 6,372 gcells (met1 702, met2 4,245, met3 623, met4 802). With run 18's
+placement, 30 iterations had left 8,041 against 5,059 at 10. The router's extra iterations
+with congestion allowed end on their last result, not their best, and past about 10 they
+add overflow on this block.
+
+Run 28 with the tree
+--------------------
+
+Run 28's placement went through the same stages (``build/flow``, 4 threads).
+
+::
+
+   after the tree and repair    setup WNS -0.028 ns (TNS -0.036), hold WNS +0.142 ns
+   hold repair (margin 0.15)    1,260 endpoints, 1,381 buffers
+   clock report                 pass at both corners
+                                clk 9,158 sinks, 4.516 to 5.248 ns at ss (spread 0.732 ns)
+                                s_axi_aclk 74 sinks, 4.805 to 5.795 ns at ss
+
+Its global route, with the same database routed three times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - congestion iterations
+     - overflow met1 / met2 / met3 / met4, total (gcells)
+   * - 5
+     - 252 / 7,801 / 246 / 2,623, 10,922
+   * - 10
+     - 171 / 1,343 / 340 / 273, 2,127
+   * - 20 (the stage's setting then)
+     - 2,294 / 3,664 / 841 / 471, 7,270
+
+At 10 iterations the wires over the macros are a handful beside the centre gap of rows 2
+and 3; the rest lies in C2's horizontal tracks (met3 206 gcells, met1 100) and in single
+gcells of the write channels and C4 (met2 139, 132 and 125). The stage now runs 10
+iterations (``ROUTE_CONGESTION_ITERATIONS``).
+
+The hold buffers are the other load that the tree brings. In trials of a revised tree on run
+19's placement (not in the flow), the repair inserted 1,112 buffers at a margin of 0.15 ns, 774 at 0.10 and 605
+at 0.05 (setup after repair -0.050, -0.128 and -0.151 ns). Since the ECO stage now repairs
+hold on the routed and extracted wires with 0.05 ns, the repair after the tree uses the same
+margin (``HOLD_SLACK_MARGIN``).
+
+With these two settings the stage was run again on run 28's placement: the repair after the
+tree inserted 847 hold buffers (824 endpoints) and left setup at -0.006 ns (TNS -0.010) and
+hold at +0.044 ns, and the global route left 2,056 gcells (met1 199, met2 1,311, met3 302,
+met4 244). Halving the hold buffers moved the overflow little, so they were not its cause.
+Read net by net, only six wires still cross rows 2 and 3 over the macros (a leaf clock net,
+a register net, two merge nets whose cells the placer put in C3, a buffered front end net
+and a top-level flop's input). The rest lies in C2's horizontal tracks (met3 170 gcells,
+met1 82), where 103 of the 176 nets that cross the east column's middle are the merge's own:
+the merge and its skid buffer lie stretched along the 73 um channel. The gcells at the
+macros' pin edges make up most of what the stage's table counts over the macros. Setup on
+the global route's wires reads -4.454 ns (TNS -1,933.8 ns), with the detoured wires of the
+overflow; the repair on the global route waits for a route without overflow.
 
 What is open
 ------------

@@ -16,9 +16,10 @@ streamed, kept 66,736 gcells of global-route overflow and 306,654 router violati
 records 05 and 06), and its whole sign-off run fails on the route. On the revised netlist two
 designed arrangements were compared at global route (record 07): two columns of four
 (candidate A, kept) and three columns of turned macros (candidate B). Further designs of A
-(record 08) brought the overflow from 22,918 to 5,059 gcells (run 18), still over the middle
-macro rows beside the centre gap, so the detailed route and the sign-off run were not
-repeated on it.
+(records 08 and 10) brought the overflow without the clock tree from 22,918 to 1,066 gcells
+(run 28: channel pin groups at the die ends, north pins and registers over C3's east end), and
+with the tree to 2,056 gcells, so the detailed route and the sign-off run were not repeated
+on it.
 
 ## Targets and results
 
@@ -29,16 +30,16 @@ repeated on it.
 | bench runs | all pass | 12 of 12 | `signoff --only bench`, 0296804 |
 | coverage, lines and branches | 90% and 90% | 100% and 99.7% | `signoff --only coverage`, 0296804 |
 | mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the two survivors are listed in the testbench note | `signoff --only mutants`, 0296804 |
-| cells at synthesis | about 36,000, ceiling 72,000 | 41,794 at `FRAG_ENTRIES` = 2, estimators mapped for area (48,286 with the delay script; 51,226 before the track map) | run 18, RTL of 7639d02, 07fe94f |
-| utilization, plan's definition | 44% at the outline's freeze | 40.20% in the frozen outline (440,898 um2 of 1,096,727 um2) | run 18 |
+| cells at synthesis | about 36,000, ceiling 72,000 | 41,794 at `FRAG_ENTRIES` = 2, estimators mapped for area (48,286 with the delay script; 51,226 before the track map) | runs 18 and 28, RTL of 7639d02 |
+| utilization, plan's definition | 44% at the outline's freeze | 40.20% in the frozen outline (440,898 um2 of 1,096,727 um2) | run 28 |
 | outline | 3:2, taller than wide | 1,534.32 x 2,301.48 um die, 3,531,207 um2 | run 7, RTL freeze |
-| west strip | at least 40 um | 75.88 um | run 18 |
-| setup at ss, func, placed | WNS no worse than -0.60 ns | -0.061 ns, TNS -0.094 ns | run 18 |
+| west strip | at least 40 um | 75.88 um | run 28 |
+| setup at ss, func, placed | WNS no worse than -0.60 ns | -0.084 ns, TNS -0.408 ns | run 28 |
 | stall path (lead chain of a region, deskew, write grant), placed at ss | one cycle | +0.059 ns of 12.0 ns, 5.7 ns in the chain's eight hops | run 14, record 08 |
 | port registers against their mean, after the tree | 3% of the period or 500 ps | `ch_` 0.340 ns, `s_axi_` 0.482 ns of 0.72 at ss on placement parasitics (skew script, run 14); 0.676 and 1.507 ns on run 7's unfinished route (`clocks`) | runs 14 and 7 |
 | SRAM clock pins against their partners | | at most 0.126 ns at ss | run 14 |
-| setup and hold after the tree and repair | 0 or better | -0.045 ns at ss, +0.148 ns at ff, 1,416 hold buffers (1,805 in run 5) on candidate A as first designed; -0.352 ns, +0.148 ns and 1,854 hold buffers with the kept settings, whose clock report failed on one `s_axi_` register (0.731 of 0.72 ns) | runs 14 and 19 |
-| global route overflow | none | 5,059 gcells on the placed database without the tree (run 18); 24,392 with the tree on candidate A as first designed (run 14); 66,736 in run 7 | runs 18, 14, 7 |
+| setup and hold after the tree and repair | 0 or better | -0.006 ns at ss, +0.044 ns at ff, 847 hold buffers at a margin of 0.05 ns (1,381 at 0.15); clock report passes at both corners (clk spread 0.732 ns at ss) | run 28 |
+| global route overflow | none | 1,066 gcells on the placed database without the tree; 2,056 with the tree at 10 congestion iterations and a hold margin of 0.05 ns (7,270 at 20 iterations); 66,736 in run 7 | runs 28, 7 |
 | detailed route | no violation | 306,654 violations after two passes | run 7 |
 | logic checks on the placed netlist (size, structure, crossings, equiv, rtl, gatesim) | pass | all pass | partial sign-off run, 54ca133 |
 | whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 14 checks pass; routing, drc, lvs, antenna, slack, electrical, clocks and parasitics fail, and the netlist checks stop with an error (run record 06, `signoff/pending`, `runs/signoff.csv`) | run 7 |
@@ -83,13 +84,13 @@ This die area is the value for a `die_area_um2` goal in the limits.
   check in CI, with coverage and mutants; `make signoff`; `make views` for the hand-off views,
   so far built only from an earlier final database that does not route clean.
 - Open: routing (R7 of the review table): no floorplan routes yet. The kept arrangement
-  (candidate A as redesigned in run record 08) leaves 5,059 gcells of overflow over macro
-  rows 2 and 3 beside the centre gap; the registers, which the placer keeps in C3, and
-  region 1's estimators are the next causes to remove. The misses of run 7's whole sign-off
-  run stay in `signoff/pending`. Revision B has a specification, review, patch, bench and
-  synthesis, and one detailed placement in the outline, rows, macro places and pins of
-  revision A's grid database (run B2), which stands in for revision A's final database
-  until that exists.
+  (candidate A with run 28's pin groups, record 10) leaves 2,056 gcells of overflow with the
+  clock tree, in C2's horizontal tracks, a few wires over rows 2 and 3 beside the centre gap,
+  and single gcells of the write channels. The misses of run 7's whole sign-off run stay in
+  `signoff/pending`. Revision B has a specification, review, patch, bench and synthesis, and
+  one detailed placement in the outline, rows, macro places and pins of revision A's grid
+  database (run B2), which stands in for revision A's final database until that exists. The
+  ECO stage (`make eco`) has run only on a small routed test design.
 
 ## Revision B
 
