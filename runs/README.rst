@@ -301,6 +301,16 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - not routed
      - 440,898
      - 10
+   * - 29
+     - as run 28 with C2 87.16 um
+     - global route without the tree
+     - -0.071
+     - -0.113
+     - not timed
+     - 2,456
+     - not routed
+     - 440,898
+     - 10
    * - B1
      - 481e90e (revision B, ``eco/revb.patch`` on 7639d02)
      - scan replacement

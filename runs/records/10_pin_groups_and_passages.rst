@@ -63,6 +63,7 @@ Runs
   to 2,127 um.
 - Runs 27 and 28: run 26 with C2 at 80.26 um, and run 26 with the north pins centred 550 um
   east of the centre gap, under the empty east end of C3.
+- Run 29: run 28 with C2 at 87.16 um (C1 and C3 218.26 um).
 
 .. list-table::
    :header-rows: 1
@@ -122,8 +123,13 @@ Runs
      - 86
      - 93%, 94%
      - -0.084
+   * - 29
+     - 526 / 1,460 / 339 / 131, 2,456
+     - 608
+     - 96%, 97%
+     - -0.071
 
-The reports are in ``runs/studies`` (``run20_A6.txt`` to ``run28_A14.txt``), the pictures of
+The reports are in ``runs/studies`` (``run20_A6.txt`` to ``run29_A15.txt``), the pictures of
 runs 21, 23, 26 and 28 in ``runs/pictures`` (``congestion_A7.png``, ``congestion_A9.png``,
 ``congestion_A12.png``, ``congestion_A14.png``), and the stage's picture of run 28 with the tree in ``congestion_run28.png``.
 
@@ -144,7 +150,10 @@ cells east of x = 1,100 um, mean x 1,250 um), their wires to C2 took the east ga
 row 4 there, 41 past row 3), and the overflow fell to 1,066 gcells, none of it in long
 wires over the macros: met2 over macros 86 gcells, the rest scattered in the channels and
 C2's horizontal tracks (98% at the middle of the east column). C3 holds 62% of its area in
-cells, C2 30%. Placed setup is -0.084 ns (TNS -0.408 ns). Run 28's settings are kept.
+cells, C2 30%. Placed setup is -0.084 ns (TNS -0.408 ns). Run 28's settings are kept. A
+taller C2 on top of them (run 29) failed a third time: 228 nets then crossed the middle of
+C2's east column instead of 202, its tracks were as full (98%), and the overflow rose to
+2,456 gcells.
 
 Router trials on run 18's placement
 -----------------------------------
