@@ -311,6 +311,26 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - not routed
      - 440,898
      - 10
+   * - 30
+     - as run 28 with a macro halo of 6 um
+     - global route without the tree
+     - -0.121
+     - -0.334
+     - not timed
+     - 900
+     - not routed
+     - 440,898
+     - 10
+   * - 31
+     - as run 28 with a macro halo of 10 um
+     - global route without the tree
+     - -0.106
+     - -0.488
+     - not timed
+     - 1,733
+     - not routed
+     - 440,898
+     - 10
    * - B1
      - 481e90e (revision B, ``eco/revb.patch`` on 7639d02)
      - scan replacement

@@ -64,6 +64,9 @@ Runs
 - Runs 27 and 28: run 26 with C2 at 80.26 um, and run 26 with the north pins centred 550 um
   east of the centre gap, under the empty east end of C3.
 - Run 29: run 28 with C2 at 87.16 um (C1 and C3 218.26 um).
+- Runs 30 and 31: run 28 with a macro halo of 6 and of 10 um instead of 2 um, since most of
+  run 28's met2 overflow in C1, C3 and C4 lay in single gcells along the macros' pin edges,
+  where the placer packs cells up to 2 um from the pins.
 
 .. list-table::
    :header-rows: 1
@@ -128,8 +131,18 @@ Runs
      - 608
      - 96%, 97%
      - -0.071
+   * - 30
+     - 95 / 520 / 154 / 131, 900
+     - 264
+     - 93%, 97%
+     - -0.121
+   * - 31
+     - 106 / 1,346 / 59 / 222, 1,733
+     - 888
+     - 90%, 100%
+     - -0.106
 
-The reports are in ``runs/studies`` (``run20_A6.txt`` to ``run29_A15.txt``), the pictures of
+The reports are in ``runs/studies`` (``run20_A6.txt`` to ``run31_A17.txt``), the pictures of
 runs 21, 23, 26 and 28 in ``runs/pictures`` (``congestion_A7.png``, ``congestion_A9.png``,
 ``congestion_A12.png``, ``congestion_A14.png``), and the stage's picture of run 28 with the tree in ``congestion_run28.png``.
 
@@ -154,6 +167,11 @@ cells, C2 30%. Placed setup is -0.084 ns (TNS -0.408 ns). Run 28's settings are 
 taller C2 on top of them (run 29) failed a third time: 228 nets then crossed the middle of
 C2's east column instead of 202, its tracks were as full (98%), and the overflow rose to
 2,456 gcells.
+
+A halo of 6 um (run 30) took the met2 overflow in C1, C3 and C4 from 110, 111 and 117 gcells
+to 27, 33 and 59, but more wires crossed the macros beside the centre gap (met2 over macros
+264 gcells instead of 86), for 900 gcells in all. At 10 um (run 31) the channels lost more
+area than the pin edges gained, and the overflow over macros rose to 888 gcells.
 
 Router trials on run 18's placement
 -----------------------------------
