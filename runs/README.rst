@@ -313,11 +313,11 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 10
    * - 30
      - as run 28 with a macro halo of 6 um
-     - global route without the tree
-     - -0.121
-     - -0.334
-     - not timed
-     - 900
+     - global route without the tree; then tree, repair and global route
+     - -0.121; -0.155 after the tree
+     - -0.334; -0.361 after the tree
+     - +0.051 after the tree
+     - 900 without the tree; 2,187 with the tree
      - not routed
      - 440,898
      - 10

@@ -172,6 +172,10 @@ A halo of 6 um (run 30) took the met2 overflow in C1, C3 and C4 from 110, 111 an
 to 27, 33 and 59, but more wires crossed the macros beside the centre gap (met2 over macros
 264 gcells instead of 86), for 900 gcells in all. At 10 um (run 31) the channels lost more
 area than the pin edges gained, and the overflow over macros rose to 888 gcells.
+Run 30 went on through the tree and the route stage with the settings below (699 hold
+buffers, setup -0.155 ns and hold +0.051 ns after repair) and left 2,187 gcells at global
+route (met1 353, met2 1,323, met3 276, met4 235), against 2,056 with the 2 um halo, so the
+halo stays at 2 um.
 
 Router trials on run 18's placement
 -----------------------------------
