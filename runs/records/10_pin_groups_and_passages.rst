@@ -2,12 +2,11 @@ Pin groups and passages of floorplan A
 ======================================
 
 Run 18 (record 08) left 5,059 gcells of overflow on the placed database without a clock
-tree, over macro rows 2 and 3 beside the centre gap. Runs 20 to 28 are studies (``make
+tree, over macro rows 2 and 3 beside the centre gap. Runs 20 to 31 are studies (``make
 study``, 4 threads, placed without the tree) of changes aimed at that overflow, all on the
 netlist of the kept settings (41,794 cells, 440,897.9 um2 after scan replacement, 40.20% of
-the free area). Runs 20 to 25 and 27 to 28 ran with their settings on make's command line;
-run 26's settings were then kept, and its placement went on through the tree to the global
-route in ``build/flow``.
+the free area), each with its settings on make's command line. The placements of runs 26,
+28 and 30 then went on through the tree to the global route. Run 28's settings are kept.
 
 Where the wires past row 3 come from
 ------------------------------------
@@ -144,7 +143,8 @@ Runs
 
 The reports are in ``runs/studies`` (``run20_A6.txt`` to ``run31_A17.txt``), the pictures of
 runs 21, 23, 26 and 28 in ``runs/pictures`` (``congestion_A7.png``, ``congestion_A9.png``,
-``congestion_A12.png``, ``congestion_A14.png``), and the stage's picture of run 28 with the tree in ``congestion_run28.png``.
+``congestion_A12.png``, ``congestion_A14.png``), and the route stage's picture of run 28 with
+the tree in ``congestion_run28.png``.
 
 A taller C2 or a wider centre gap drew more cells into C2 and more wires across row 3
 (run 21: 63 and 66 nets in a centre gap of 112 tracks, against 52 and 55 in 68), and the
@@ -182,7 +182,7 @@ Router trials on run 18's placement
 
 - The global route with 30 congestion iterations instead of the study's 10 left more overflow,
   8,041 gcells (met1 2,768, met2 4,647): the extra iterations move wires onto met1 and do not
-  converge. The flow's stage uses 20.
+  converge. The flow's stage then used 20.
 - Per-region adjustments (``set_global_routing_region_adjustment``) were tried to give the
   placement-blocked gaps their full met2 and met4 while the cell areas keep the layer
   adjustments. The router's resource table then showed met2 and met4 with 52 million
@@ -249,9 +249,9 @@ and 3; the rest lies in C2's horizontal tracks (met3 206 gcells, met1 100) and i
 gcells of the write channels and C4 (met2 139, 132 and 125). The stage now runs 10
 iterations (``ROUTE_CONGESTION_ITERATIONS``).
 
-The hold buffers are the other load that the tree brings. In trials of a revised tree on run
-19's placement (not in the flow), the repair inserted 1,112 buffers at a margin of 0.15 ns, 774 at 0.10 and 605
-at 0.05 (setup after repair -0.050, -0.128 and -0.151 ns). Since the ECO stage now repairs
+The hold buffers are the other load that the tree brings. In trials of a revised tree on
+run 19's placement (not in the flow), the repair inserted 1,112 buffers at a margin of 0.15 ns,
+774 at 0.10 and 605 at 0.05 (setup after repair -0.050, -0.128 and -0.151 ns). Since the ECO stage now repairs
 hold on the routed and extracted wires with 0.05 ns, the repair after the tree uses the same
 margin (``HOLD_SLACK_MARGIN``).
 
@@ -271,6 +271,8 @@ overflow; the repair on the global route waits for a route without overflow.
 What is open
 ------------
 
-The global route still overflows, so detailed routing was not started. The overflow that is
-left lies over row 3 at the west of the centre gap and in C2's horizontal tracks, between the
-deskew and merge in C2 and the front ends and registers of C3.
+The global route with the tree still overflows (2,056 gcells in run 28), so detailed routing
+was not started. What is left lies in C2's horizontal tracks, which the merge's own nets fill
+at the east column, in a few wires over rows 2 and 3 beside the centre gap, and in single
+gcells along the macros' pin edges. A taller C2 failed three times, since it draws cells and
+wires into C2; the merge's datapath (its skid buffer and output muxes) is the demand there.
