@@ -37,6 +37,18 @@ proc add_stage {net cell name x y {loads ""}} {
     return $inst
 }
 
+# Repeaters at most CLOCK_TRUNK_SPACING apart on the way from a point to a load of a net.
+proc add_repeaters {net from_x from_y load name} {
+    lassign [centre [[$load getInst] getBBox]] x y
+    set stages [expr {int(ceil((abs($x - $from_x) + abs($y - $from_y)) / double($::spacing))) - 1}]
+    for {set index $stages} {$index > 0} {incr index -1} {
+        set share [expr {double($index) / ($stages + 1)}]
+        set repeater [add_stage $net $::trunk_cell ${name}_$index [expr {round($from_x + $share * ($x - $from_x))}] \
+            [expr {round($from_y + $share * ($y - $from_y))}] [list $load]]
+        set load [$repeater findITerm A]
+    }
+}
+
 proc centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -82,6 +94,17 @@ proc leaf_nets {clock} {
     return $leaves
 }
 
+proc children {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && ([is_buffer $inst] || [is_gate $inst])} {
+            lappend found [list $iterm [[$inst findITerm [expr {[is_gate $inst] ? "GCLK" : "X"}]] getNet]]
+        }
+    }
+    return $found
+}
+
 proc leaf_registers {net} {
     return [lmap iterm [$net getITerms] {expr {[is_register_clock $iterm] ? $iterm : [continue]}}]
 }
@@ -102,16 +125,21 @@ proc registers_mean {iterms} {
     return [mean [lmap iterm $iterms {late_arrival $iterm}]]
 }
 
-proc clock_mean {clock} {
+# Late arrivals at the flops of a net, leaving out SRAM clock pins.
+proc flop_arrivals {net} {
+    return [lmap iterm [leaf_registers $net] {expr {[[$iterm getInst] isBlock] ? [continue] : [late_arrival $iterm]}}]
+}
+
+proc clock_arrivals {clock} {
     set times {}
     foreach net [dict keys [leaf_nets $clock]] {
-        foreach iterm [leaf_registers $net] {
-            if {![[$iterm getInst] isBlock]} {
-                lappend times [late_arrival $iterm]
-            }
-        }
+        lappend times {*}[flop_arrivals $net]
     }
-    return [mean $times]
+    return $times
+}
+
+proc clock_mean {clock} {
+    return [mean [clock_arrivals $clock]]
 }
 
 # SRAM CLOCK PINS
@@ -133,60 +161,152 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [llength $macro_clock_pins]"
 
-# TREE
-# The tree builder puts the clock gates on a tree of their own, with the insertion delay of
-# each gate's subtree, and balances it against the register tree at the root. Clock nets get
-# no non-default rule: the passages past the macro rows have no room for double spacing,
-# and the global router spends round after round taking such rules off again.
-set_cts_config -root_buf $trunk_cell -buf_list $::env(CLOCK_BUFFERS)
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none \
-    -macro_clustering_size $::env(CLOCK_GATE_CLUSTER_SIZE) \
-    -macro_clustering_max_diameter $::env(CLOCK_GATE_CLUSTER_DIAMETER)
+# REGISTER GROUPS
+# Registers are grouped, up to CLOCK_GROUP_FANOUT within CLOCK_GROUP_SPAN of the group's
+# first register, and each group gets a buffer at its centre, with repeaters on the way
+# from the net's driver where that is farther than CLOCK_TRUNK_SPACING.
+proc register_groups {registers span limit} {
+    set groups {}
+    foreach iterm $registers {
+        lassign [$iterm getAvgXY] found x y
+        set joined 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index] seed_x seed_y members
+            if {[llength $members] < $limit && abs($x - $seed_x) + abs($y - $seed_y) <= $span} {
+                lset groups $index 2 [linsert $members end $iterm]
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            lappend groups [list $x $y [list $iterm]]
+        }
+    }
+    return [lmap group $groups {lindex $group 2}]
+}
 
-# TRUNKS
-# The tree builder leaves the port driving its roots over a bare wire. Each clock gets a
-# buffer beside its south pin and a trunk of repeaters at most CLOCK_TRUNK_SPACING apart up
-# to a buffer at the die centre, which takes every root beyond the pin's reach. A root that
-# lies far from the centre gets repeaters of its own on the way.
+set group_span [expr {$::env(CLOCK_GROUP_SPAN) * $dbu}]
 set spacing [expr {$::env(CLOCK_TRUNK_SPACING) * $dbu}]
-
-proc add_repeaters {net from_x from_y load name} {
-    lassign [centre [[$load getInst] getBBox]] x y
-    set stages [expr {int(ceil((abs($x - $from_x) + abs($y - $from_y)) / double($::spacing))) - 1}]
-    for {set index $stages} {$index > 0} {incr index -1} {
-        set share [expr {double($index) / ($stages + 1)}]
-        set repeater [add_stage $net $::trunk_cell ${name}_$index [expr {round($from_x + $share * ($x - $from_x))}] \
-            [expr {round($from_y + $share * ($y - $from_y))}] [list $load]]
-        set load [$repeater findITerm A]
+set group_buffers 0
+proc group_registers {net registers} {
+    lassign [centre [[[$net getFirstOutput] getInst] getBBox]] from_x from_y
+    foreach group [register_groups $registers $::group_span $::env(CLOCK_GROUP_FANOUT)] {
+        set x [expr {round([mean [lmap iterm $group {lindex [$iterm getAvgXY] 1}]])}]
+        set y [expr {round([mean [lmap iterm $group {lindex [$iterm getAvgXY] 2}]])}]
+        set name clock_group_[incr ::group_buffers]
+        set buffer [add_stage $net $::env(CLOCK_LEAF_CELL) $name $x $y $group]
+        add_repeaters $net $from_x $from_y [$buffer findITerm A] $name
     }
 }
 
+# CLOCK GATES
+# Left to itself the tree builder hangs the clock gates on the register tree's root, with a
+# tree of their own across the die and two buffers below each gate, and balances the two by
+# delay buffers. The gates are taken off here and get their own root below. Each gate drives
+# its registers through group buffers, since even the largest gate cell, which it is sized
+# to, drives eight registers with edges close to the 150 ps limit at the typical corner.
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+set gates {}
+foreach inst [$block getInsts] {
+    if {![is_gate $inst]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    lappend gates [list $inst [get_name [lindex [get_property [sta_pin $clock_pin] clocks] 0]]]
+    $clock_pin disconnect
+    $inst swapMaster $gate_master
+    set output [[$inst findITerm GCLK] getNet]
+    group_registers $output [leaf_registers $output]
+}
+puts "clock gates taken off the tree: [llength $gates], with $group_buffers group buffers"
+
+# TRUNKS
+# Each clock gets a buffer beside its south pin and a trunk of repeaters at most
+# CLOCK_TRUNK_SPACING apart up to two buffers at the die centre, one for the registers and
+# one for the gates. The trees are then built from the centre, so that no register is
+# reached from the pin over a branch of its own.
+set roots {}
+set root_buffers {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set bterm [$block findBTerm [get_full_name [get_property $clock sources]]]
     lassign [centre [[lindex [$bterm getBPins] 0] getBBox]] pin_x pin_y
     set pin_buffer [add_stage [$bterm getNet] $trunk_cell clock_pin_$name $pin_x $pin_y]
     set net [[$pin_buffer findITerm X] getNet]
-    set far {}
-    foreach iterm [$net getITerms] {
-        lassign [centre [[$iterm getInst] getBBox]] x y
-        if {[$iterm isInputSignal] && abs($x - $pin_x) + abs($y - $pin_y) > $spacing} {
-            lappend far $iterm
+    set centre_buffer [add_stage $net $trunk_cell clock_centre_$name $centre_x $centre_y]
+    add_repeaters $net $pin_x $pin_y [$centre_buffer findITerm A] clock_trunk_$name
+    lappend roots [[[$centre_buffer findITerm X] getNet] getName]
+    lappend root_buffers $centre_buffer
+    set clock_pins {}
+    foreach item $gates {
+        lassign $item gate gate_clock
+        if {$gate_clock eq $name} {
+            lappend clock_pins [$gate findITerm CLK]
         }
     }
-    if {![llength $far]} {
-        continue
+    if {[llength $clock_pins]} {
+        set gate_root [add_stage [[$centre_buffer findITerm A] getNet] $trunk_cell clock_gates_$name $centre_x $centre_y \
+            $clock_pins]
+        lappend roots [[[$gate_root findITerm X] getNet] getName]
+        lappend root_buffers $gate_root
     }
-    set centre_buffer [add_stage $net $trunk_cell clock_centre_$name $centre_x $centre_y $far]
-    add_repeaters $net $pin_x $pin_y [$centre_buffer findITerm A] clock_trunk_$name
-    set centre_net [[$centre_buffer findITerm X] getNet]
-    set branch 0
-    foreach iterm [$centre_net getITerms] {
+}
+
+# TREES
+# The registers and the gates get a tree each, and the padding below balances the branches
+# of both. The tree builder is kept from balancing by the gates' insertion delay, which is
+# left to the padding. Clock nets get no non-default rule: the passages past the macro rows
+# have no room for double spacing, and the global router spends round after round taking
+# such rules off again.
+set_cts_config -root_buf $trunk_cell -buf_list $::env(CLOCK_BUFFERS)
+clock_tree_synthesis -clk_nets $roots -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+    -apply_ndr none -no_insertion_delay
+
+# The tree builder builds from a driven net and puts a root buffer of its own on it, so the
+# centre buffers, which only drove those nets, are taken out again.
+foreach root $root_buffers {
+    set input [[$root findITerm A] getNet]
+    set output [[$root findITerm X] getNet]
+    foreach iterm [$output getITerms] {
         if {[$iterm isInputSignal]} {
-            add_repeaters $centre_net $centre_x $centre_y $iterm clock_branch_${name}_[incr branch]
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $output
+}
+
+# New stages go in on top of the cells they feed, and their delay is only known once they
+# are legalized, so the steps below are measured on a legal placement. A tie cell beside
+# some cells breaks the kit's npc.2 rule, so it keeps a site free on each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# LONG LEAVES
+# The tree builder drives a clock with few registers, such as s_axi_aclk, from the branch
+# points of its tree over long wires. A leaf with a register farther than CLOCK_GROUP_SPAN
+# from its buffer has all its registers grouped, so that it drives only group buffers and
+# each group can be padded on its own.
+set before $group_buffers
+foreach clock [all_clocks] {
+    foreach net [dict keys [leaf_nets $clock]] {
+        set driver [[$net getFirstOutput] getInst]
+        if {![is_buffer $driver] || [string match clock_group_* [$driver getName]]} {
+            continue
+        }
+        lassign [centre [$driver getBBox]] driver_x driver_y
+        set registers [leaf_registers $net]
+        foreach iterm $registers {
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $group_span} {
+                group_registers $net $registers
+                break
+            }
         }
     }
 }
+puts "group buffers for long leaves: [expr {$group_buffers - $before}]"
 
 # SRAM LEAVES
 # Each SRAM clock pin joins the nearby leaf whose registers arrive closest to the mean of its
@@ -247,28 +367,20 @@ foreach macro_pin $macro_clock_pins {
 }
 
 # BRANCH PADDING
-# The tree builder balances the gate tree against the register tree only roughly, and small
-# gated branches come out early. Each branch whose latest register arrives well before most
-# of the clock's registers gets buffer stages at its top, as many whole steps as its latest
-# register allows, so that one early branch costs a few stages and no register is pushed
-# past the target.
-proc children {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && ([is_buffer $inst] || [is_gate $inst])} {
-            lappend found [list $iterm [[$inst findITerm [expr {[is_gate $inst] ? "GCLK" : "X"}]] getNet]]
-        }
-    }
-    return $found
-}
-
+# Each branch whose latest register arrives well before the clock's target gets buffer
+# stages at its top, as many whole steps as its latest register allows, so that one early
+# branch costs a few stages and no register is pushed past the target. A stage loads its
+# parent net less than the buffer it feeds, so padding one branch speeds up its siblings,
+# and two more rounds take up what the first one left. SRAM clock pins follow their leaf and
+# are not counted, since they lie at the end of a longer wire than its registers. Paths
+# between the clocks are timed as synchronous, so s_axi_aclk is padded towards the target
+# of clk.
 proc latest {net} {
     global latest_time
     if {[dict exists $latest_time $net]} {
         return [dict get $latest_time $net]
     }
-    set times [lmap iterm [leaf_registers $net] {late_arrival $iterm}]
+    set times [flop_arrivals $net]
     foreach child [children $net] {
         lappend times [latest [lindex $child 1]]
     }
@@ -295,20 +407,52 @@ proc pad_branches {net added target step} {
     }
 }
 
-set pad_index 0
-foreach clock [all_clocks] {
-    estimate_parasitics -placement
-    set times {}
-    foreach net [dict keys [leaf_nets $clock]] {
-        lappend times {*}[lmap iterm [leaf_registers $net] {late_arrival $iterm}]
+proc target_time {clock} {
+    set times [lsort -real [clock_arrivals $clock]]
+    return [lindex $times [expr {int($::env(CLOCK_PAD_QUANTILE) * ([llength $times] - 1))}]]
+}
+
+# A gate whose registers come in more than half a step after the target, mostly one that
+# drives a large bank through group buffers, first moves up one level of the gate tree,
+# where it comes early and is padded.
+proc lift_late_gates {gates target step} {
+    global latest_time
+    set lifted 0
+    foreach item $gates {
+        set gate [lindex $item 0]
+        set clock_pin [$gate findITerm CLK]
+        if {[latest [[$gate findITerm GCLK] getNet]] <= $target + $step / 2} {
+            continue
+        }
+        set driver [[[$clock_pin getNet] getFirstOutput] getInst]
+        if {[is_buffer $driver] && ![string match clock_* [$driver getName]]} {
+            $clock_pin disconnect
+            $clock_pin connect [[$driver findITerm A] getNet]
+            incr lifted
+        }
     }
-    set times [lsort -real $times]
-    set target [lindex $times [expr {int($::env(CLOCK_PAD_QUANTILE) * ([llength $times] - 1))}]]
+    return $lifted
+}
+
+set pad_index 0
+set step $::env(CLOCK_PAD_STEP)
+foreach round {1 2 3} {
+    estimate_parasitics -placement
+    set target [target_time [get_clocks clk]]
     set latest_time {}
+    set lifted [lift_late_gates $gates $target $step]
+    if {$lifted} {
+        estimate_parasitics -placement
+        set latest_time {}
+    }
     set padded 0
-    set pin_buffer [$block findInst clock_pin_[get_name $clock]]
-    pad_branches [[$pin_buffer findITerm X] getNet] 0.0 $target $::env(CLOCK_PAD_STEP)
-    puts [format "%s: branches padded towards %.3f ns with %d stages" [get_name $clock] $target $padded]
+    foreach clock [all_clocks] {
+        set pin_buffer [$block findInst clock_pin_[get_name $clock]]
+        pad_branches [[$pin_buffer findITerm X] getNet] 0.0 $target $step
+    }
+    puts [format "round %d: %d late gates moved up, branches padded towards %.3f ns with %d stages" \
+        $round $lifted $target $padded]
+    detailed_placement
 }
 
 # PORT REGISTERS
@@ -404,10 +548,12 @@ trim_port_leaves $port_nets $::env(CLOCK_PAD_STEP)
 
 # INSERTION DELAY OF BOTH CLOCKS
 # Paths between clk and s_axi_aclk are timed as synchronous, so the clock that arrives
-# earlier gets delay stages between its port and its pin buffer, where both nets are short.
-# Coarse stages go in while a whole one fits, then fine ones until the two agree within half
-# a fine stage.
+# earlier gets delay stages between its port and its pin buffer, where both nets are short,
+# coarse ones first and then fine ones. A stage goes in only while the early clock is behind
+# by three quarters of it, since a stage comes out somewhat longer than its step, and the
+# later clock never gets one, so that the two do not take turns.
 proc insertion_difference {} {
+    detailed_placement
     estimate_parasitics -placement
     set difference [expr {[clock_mean [get_clocks clk]] - [clock_mean [get_clocks s_axi_aclk]]}]
     puts [format "mean insertion delay of clk less that of s_axi_aclk: %.3f ns" $difference]
@@ -415,10 +561,11 @@ proc insertion_difference {} {
 }
 
 set difference [insertion_difference]
+set early [expr {$difference > 0 ? "s_axi_aclk" : "clk"}]
+set sign [expr {$difference > 0 ? 1 : -1}]
 set stages 0
-foreach {cell step share} [list $::env(CLOCK_DELAY_CELL) $::env(CLOCK_DELAY_STEP) 0.75 $pad_cell $::env(CLOCK_PAD_STEP) 0.5] {
-    while {abs($difference) > $share * $step && $stages < $::env(CLOCK_BALANCE_STAGES)} {
-        set early [expr {$difference > 0 ? "s_axi_aclk" : "clk"}]
+foreach {cell step} [list $::env(CLOCK_DELAY_CELL) $::env(CLOCK_DELAY_STEP) $pad_cell $::env(CLOCK_PAD_STEP)] {
+    while {$sign * $difference > 0.75 * $step && $stages < $::env(CLOCK_BALANCE_STAGES)} {
         set input [[$block findInst clock_pin_$early] findITerm A]
         lassign [centre [[$input getInst] getBBox]] x y
         add_stage [$input getNet] $cell clock_delay_${early}_$stages $x $y [list $input]
@@ -428,11 +575,28 @@ foreach {cell step share} [list $::env(CLOCK_DELAY_CELL) $::env(CLOCK_DELAY_STEP
 }
 
 # LEGALIZE
-# A tie cell beside some cells breaks the kit's npc.2 rule, so it keeps a site free on
-# each side.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
+
+# FIXED TREE
+# The repairs after the tree legalize around their new cells, which moved a pad stage by
+# 57 um and its registers by 0.17 ns (run record 11), so every cell of the tree is fixed.
+set fixed 0
+foreach clock [all_clocks] {
+    set nets [list [[$block findBTerm [get_full_name [get_property $clock sources]]] getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach child [children $net] {
+                [[lindex $child 0] getInst] setPlacementStatus FIRM
+                incr fixed
+                lappend next [lindex $child 1]
+            }
+        }
+        set nets $next
+    }
+}
+puts "clock tree cells fixed: $fixed"
 global_connect
 report_cts
 write_db $::env(OUTPUT)
