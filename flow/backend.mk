@@ -19,7 +19,10 @@ CLOCK_DELAY_STEP = 0.8
 CLOCK_BALANCE_STAGES = 16
 
 # REPAIR AFTER THE TREE
-# Hold is repaired with margin at the fast corner, since routing and extraction move it.
+# Hold is repaired with margin at the fast corner, since routing and extraction move it. The
+# margin stays at 0.15 ns while the global route overflows, because the repair on the global
+# route then waits and run 29's route lowered one hold slack in ten by more than 0.11 ns
+# (run record 11).
 HOLD_SLACK_MARGIN = 0.15
 
 # GLOBAL ROUTE AND ANTENNAS

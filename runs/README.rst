@@ -211,6 +211,16 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - not routed
      - 440,898
      - 08
+   * - 29
+     - 5fe5903 on run 19's placed database
+     - clock tree and repair; a global route for timing only
+     - -0.105 after the tree
+     - -0.247 after the tree
+     - +0.145 after the tree
+     - 26,118 with the tree
+     - not routed
+     - 440,898
+     - 11
    * - B1
      - 481e90e (revision B, ``eco/revb.patch`` on 7639d02)
      - scan replacement
