@@ -1,15 +1,19 @@
 # CLOCK TREE
+# Every clock gate drives its registers through group buffers, at most CLOCK_GROUP_FANOUT
+# registers within CLOCK_GROUP_SPAN um each, and a pad stage takes about 0.2 ns at ss once
+# legalized (run record 11).
 CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkbuf_16
 CLOCK_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-CLOCK_GATE_CLUSTER_SIZE = 16
-CLOCK_GATE_CLUSTER_DIAMETER = 150
 CLOCK_TRUNK_SPACING = 500
+CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
+CLOCK_GROUP_FANOUT = 10
+CLOCK_GROUP_SPAN = 100
 CLOCK_MACRO_RADIUS = 150
 CLOCK_PORT_PATTERNS = ch_* m_* ds_* s_axi_* irq
 CLOCK_LEAF_CELL = sky130_fd_sc_hd__clkbuf_8
 CLOCK_PAD_CELL = sky130_fd_sc_hd__clkbuf_2
-CLOCK_PAD_STEP = 0.25
-CLOCK_PAD_QUANTILE = 0.9
+CLOCK_PAD_STEP = 0.2
+CLOCK_PAD_QUANTILE = 0.99
 CLOCK_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s50_1
 CLOCK_DELAY_STEP = 0.8
 CLOCK_BALANCE_STAGES = 16
@@ -17,7 +21,8 @@ CLOCK_BALANCE_STAGES = 16
 # REPAIR AFTER THE TREE
 # Hold is repaired at the fast corner with the ECO's margin. The ECO on the routed wires
 # mends what routing and extraction move, and each 0.05 ns of margin here cost some 200 to
-# 300 hold buffers in the passages that the route is short of (run record 10).
+# 300 hold buffers in the passages that the route is short of (run record 10). Record 11 argues for 0.15 ns while the
+# route overflows; the ECO stage takes that role.
 HOLD_SLACK_MARGIN = 0.05
 
 # GLOBAL ROUTE AND ANTENNAS
@@ -62,7 +67,7 @@ FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fi
 CELL_GDS = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
 SRAM_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 
-export CLOCK_TRUNK_CELL CLOCK_BUFFERS CLOCK_GATE_CLUSTER_SIZE CLOCK_GATE_CLUSTER_DIAMETER CLOCK_TRUNK_SPACING
+export CLOCK_TRUNK_CELL CLOCK_BUFFERS CLOCK_TRUNK_SPACING CLOCK_GATE_CELL CLOCK_GROUP_FANOUT CLOCK_GROUP_SPAN
 export CLOCK_MACRO_RADIUS CLOCK_PORT_PATTERNS CLOCK_LEAF_CELL CLOCK_PAD_CELL CLOCK_PAD_STEP CLOCK_PAD_QUANTILE CLOCK_DELAY_CELL
 export CLOCK_DELAY_STEP CLOCK_BALANCE_STAGES HOLD_SLACK_MARGIN ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS
 export ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN DETAIL_ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS FILL_CELLS
@@ -71,7 +76,7 @@ export ROUTE_THREADS ROUTE_ALLOW_OVERFLOW DETAIL_ROUTE_ALLOW_MARKERS ROUTE_REPAI
 # STAGE KEYS
 clock_key := $(call key,$(detail_key),$(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl \
     $(FUNC_SDC) scripts/clock_report.tcl,$(call settings_of,THREADS CLOCK_TRUNK_CELL CLOCK_BUFFERS \
-    CLOCK_GATE_CLUSTER_SIZE CLOCK_GATE_CLUSTER_DIAMETER CLOCK_TRUNK_SPACING CLOCK_MACRO_RADIUS CLOCK_PORT_PATTERNS \
+    CLOCK_TRUNK_SPACING CLOCK_GATE_CELL CLOCK_GROUP_FANOUT CLOCK_GROUP_SPAN CLOCK_MACRO_RADIUS CLOCK_PORT_PATTERNS \
     CLOCK_LEAF_CELL CLOCK_PAD_CELL CLOCK_PAD_STEP CLOCK_PAD_QUANTILE CLOCK_DELAY_CELL CLOCK_DELAY_STEP CLOCK_BALANCE_STAGES DONT_USE))
 clock_repair_key := $(call key,$(clock_key),$(FLOW_DIR)/clock_repair.tcl scripts/clock_report.tcl,\
     $(call settings_of,THREADS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DONT_USE))

@@ -91,6 +91,10 @@ This die area is the value for a `die_area_um2` goal in the limits.
   one detailed placement in the outline, rows, macro places and pins of revision A's grid
   database (run B2), which stands in for revision A's final database until that exists. The
   ECO stage (`make eco`) has run only on a small routed test design.
+- The clock tree was rebuilt around the clock gates (record 11, run 32 on run 19's placement:
+  `clk` spread at ss from 1.595 to 0.281 ns, 1,081 hold buffers instead of 1,854, clock
+  report passing at both corners). Run 28's figures above come from the tree before it; the
+  kept placement has not yet been through the new tree.
 
 ## Revision B
 
