@@ -70,7 +70,7 @@ Plan review
      - open: the global route of run 7 kept 66,736 gcells of overflow beside and across
        macro rows 2 and 3 (run record 05); on the revised interfaces and floorplan, with the
        pin groups at the die ends and the registers over C3's east end, run 28 leaves 1,066
-       without the tree and 2,056 with it (record 10)
+       without the tree and 1,873 with it (records 10 and 11)
    * - R8
      - A clock trunk up the west strip spread port-register arrivals by about 1.5 ns.
      - serious

@@ -341,6 +341,16 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - not routed
      - 440,898
      - 11
+   * - 33
+     - 7667ec3 (run 28's placement, the new tree)
+     - tree, repair and global route (10 iterations, hold margin 0.05 ns)
+     - -0.007 after the tree; -4.904 on the global route
+     - -0.007 after the tree; -533.4 on the global route
+     - +0.048 after the tree; -0.339 on the global route
+     - 1,873
+     - not routed
+     - 440,898
+     - 11
    * - B1
      - 481e90e (revision B, ``eco/revb.patch`` on 7639d02)
      - scan replacement

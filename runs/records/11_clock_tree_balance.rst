@@ -316,6 +316,27 @@ placement, so the tree's balance holds only on a route that leaves the clock net
 paths. The worst hold endpoint on trial 15's route is ``u_axil_regs/write_request`` at
 -2.342 ns.
 
+The kept placement with the new tree
+------------------------------------
+
+Run 33 is the flow of 7667ec3 on run 28's placement (record 10), at 4 threads, with the
+hold margin of 0.05 ns:
+
+::
+
+   clk at ss                 4.175 to 4.404 ns (mean 4.294, spread 0.230 ns)
+   s_axi_aclk at ss          4.226 to 4.411 ns (spread 0.185 ns)
+   clock report              pass at both corners
+   hold repair               595 endpoints, 596 buffers (847 with the old tree)
+   after repair              setup WNS -0.007 ns, hold WNS +0.048 ns
+   global route              1,873 gcells (met1 199, met2 1,194, met3 247, met4 233),
+                             against 2,056 with the old tree
+   timing on the route       setup WNS -4.904 ns (TNS -533.4 ns), hold WNS -0.339 ns
+
+The repair on the global route still waits for a route without overflow, and the worst
+setup path again runs through buffers that drive detoured wires. The picture of the stage
+is ``runs/pictures/congestion_run33.png``.
+
 What was not checked
 --------------------
 

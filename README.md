@@ -18,7 +18,7 @@ designed arrangements were compared at global route (record 07): two columns of 
 (candidate A, kept) and three columns of turned macros (candidate B). Further designs of A
 (records 08 and 10) brought the overflow without the clock tree from 22,918 to 1,066 gcells
 (run 28: channel pin groups at the die ends, north pins and registers over C3's east end), and
-with the tree to 2,056 gcells, so the detailed route and the sign-off run were not repeated
+with the tree to 1,873 gcells (run 33, with the rebuilt clock tree of record 11), so the detailed route and the sign-off run were not repeated
 on it.
 
 ## Targets and results
@@ -38,8 +38,8 @@ on it.
 | stall path (lead chain of a region, deskew, write grant), placed at ss | one cycle | +0.059 ns of 12.0 ns, 5.7 ns in the chain's eight hops | run 14, record 08 |
 | port registers against their mean, after the tree | 3% of the period or 500 ps | `ch_` 0.340 ns, `s_axi_` 0.482 ns of 0.72 at ss on placement parasitics (skew script, run 14); 0.676 and 1.507 ns on run 7's unfinished route (`clocks`) | runs 14 and 7 |
 | SRAM clock pins against their partners | | at most 0.126 ns at ss | run 14 |
-| setup and hold after the tree and repair | 0 or better | -0.006 ns at ss, +0.044 ns at ff, 847 hold buffers at a margin of 0.05 ns (1,381 at 0.15); clock report passes at both corners (clk spread 0.732 ns at ss) | run 28 |
-| global route overflow | none | 1,066 gcells on the placed database without the tree; 2,056 with the tree at 10 congestion iterations and a hold margin of 0.05 ns (7,270 at 20 iterations); 66,736 in run 7 | runs 28, 7 |
+| setup and hold after the tree and repair | 0 or better | -0.007 ns at ss, +0.048 ns at ff, 596 hold buffers at a margin of 0.05 ns (847 with the old tree, 1,381 at 0.15 ns); clock report passes at both corners, `clk` spread 0.230 ns at ss, mean insertion 4.294 ns | run 33 |
+| global route overflow | none | 1,066 gcells on the placed database without the tree; 1,873 with the tree (2,056 with the old tree, 7,270 at 20 congestion iterations); 66,736 in run 7 | runs 28, 33, 7 |
 | detailed route | no violation | 306,654 violations after two passes | run 7 |
 | logic checks on the placed netlist (size, structure, crossings, equiv, rtl, gatesim) | pass | all pass | partial sign-off run, 54ca133 |
 | whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 14 checks pass; routing, drc, lvs, antenna, slack, electrical, clocks and parasitics fail, and the netlist checks stop with an error (run record 06, `signoff/pending`, `runs/signoff.csv`) | run 7 |
@@ -84,17 +84,15 @@ This die area is the value for a `die_area_um2` goal in the limits.
   check in CI, with coverage and mutants; `make signoff`; `make views` for the hand-off views,
   so far built only from an earlier final database that does not route clean.
 - Open: routing (R7 of the review table): no floorplan routes yet. The kept arrangement
-  (candidate A with run 28's pin groups, record 10) leaves 2,056 gcells of overflow with the
-  clock tree, in C2's horizontal tracks, a few wires over rows 2 and 3 beside the centre gap,
+  (candidate A with run 28's pin groups, record 10) leaves 1,873 gcells of overflow with the
+  clock tree (run 33), in C2's horizontal tracks, a few wires over rows 2 and 3 beside the centre gap,
   and single gcells of the write channels. The misses of run 7's whole sign-off run stay in
   `signoff/pending`. Revision B has a specification, review, patch, bench and synthesis, and
   one detailed placement in the outline, rows, macro places and pins of revision A's grid
   database (run B2), which stands in for revision A's final database until that exists. The
   ECO stage (`make eco`) has run only on a small routed test design.
-- The clock tree was rebuilt around the clock gates (record 11, run 32 on run 19's placement:
-  `clk` spread at ss from 1.595 to 0.281 ns, 1,081 hold buffers instead of 1,854, clock
-  report passing at both corners). Run 28's figures above come from the tree before it; the
-  kept placement has not yet been through the new tree.
+- The clock tree was rebuilt around the clock gates (record 11: `clk` spread at ss from 1.595
+  to 0.281 ns on run 19's placement, run 32, and 0.230 ns on the kept placement, run 33).
 
 ## Revision B
 
