@@ -51,8 +51,13 @@ synth_key := $(call key,$(kit_key),$(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR
     $(call settings_of,DESIGN_TOP RTL_FILES RTL_INCLUDES RTL_DEFINES SLOW_CORNER CLOCK_PERIOD_PS ABC_DRIVER \
     ABC_LOAD_FF DONT_USE SYNTH_DONT_USE SYNTH_DELAY_UNITS FRAG_ENTRIES))
 scan_key := $(call key,$(synth_key),$(FLOW_DIR)/scan.tcl $(FLOW_DIR)/libraries.tcl,$(call settings_of,FAST_CORNER DONT_USE))
-floorplan_key := $(call key,$(scan_key),$(FLOW_DIR)/floorplan.py $(FLOW_DIR)/settings.py $(FLOORPLAN_FROM),\
-    $(call settings_of,FLOORPLAN $(if $(FLOORPLAN_FROM),FLOORPLAN_FROM) DIE_SIZE CORE_SIZE CORE_MARGIN MACRO_HALO MANUFACTURING_GRID PLACE_SITE \
+# With FLOORPLAN_FROM the floorplan key holds the digest of what the floorplan and pin stages
+# take from that database (FROZEN_DIGEST), not the database or its name, so that revision A's
+# grid and final databases give the same key when their outline, rows, macros, blockages and
+# pins agree. The floorplan stage stops if the digest does not match the database.
+FROZEN_DIGEST = $(BUILD)/frozen_digest.txt
+floorplan_key := $(call key,$(scan_key),$(FLOW_DIR)/floorplan.py $(FLOW_DIR)/settings.py $(if $(FLOORPLAN_FROM),$(FROZEN_DIGEST)),\
+    $(call settings_of,FLOORPLAN $(if $(FLOORPLAN_FROM),FROZEN_DIGEST) DIE_SIZE CORE_SIZE CORE_MARGIN MACRO_HALO MANUFACTURING_GRID PLACE_SITE \
     $(if $(filter A,$(FLOORPLAN)),A_WEST_STRIP_MIN A_CENTRE_GAP A_EAST_GAP A_CHANNEL_HEIGHTS A_STRIP_DENSITY \
     A_WEST_PIN_SHIFT A_NORTH_PIN_OFFSET MACRO_ROW_OFFSET MACRO_ROW_GRID,B_ORIENT B_PASSAGES B_CHANNEL_HEIGHTS B_MACRO_SLOTS)))
 pins_key := $(call key,$(floorplan_key),$(FLOW_DIR)/pins.py $(FLOW_DIR)/settings.py,\
@@ -128,6 +133,11 @@ $(STAMPS)/scan.$(scan_key): $(STAMPS)/synth.$(synth_key)
 $(STAMPS)/floorplan.$(floorplan_key): $(STAMPS)/scan.$(scan_key) | $(FLOORPLAN_FROM)
 	@mkdir -p $(BUILD)/floorplan $(LOGS)
 	rm -f $(STAMPS)/floorplan.*
+ifneq ($(FLOORPLAN_FROM),)
+	INPUT=$(FLOORPLAN_FROM) OUTPUT=$(BUILD)/floorplan/frozen_digest.txt $(python_run) $(FLOW_DIR)/frozen_digest.py
+	cmp $(BUILD)/floorplan/frozen_digest.txt $(FROZEN_DIGEST) || \
+	    (echo "$(FROZEN_DIGEST) is not the digest of $(FLOORPLAN_FROM); the revb- targets write it"; exit 1)
+endif
 	INPUT=$(SCAN_ODB) OUTPUT=$(FLOORPLAN_ODB) PLAN=$(BUILD)/floorplan/plan.json \
 	    $(python_run) $(FLOW_DIR)/floorplan.py | tee $(LOGS)/floorplan.log
 	touch $@
@@ -288,7 +298,7 @@ check-revb-fault:
 # make revb-global runs revision B through global placement. The padding that stands in for
 # revision B's growth on revision A's netlist stays off, since revision B's own cells are placed.
 REVB_BUILD = build/revb/flow
-REVB_STAGES = revb-floorplan revb-global revb-place revb-route revb-final
+REVB_STAGES = revb-floorplan revb-global revb-place revb-clock-repair revb-global-route revb-route revb-eco revb-final
 revb_flow = $(MAKE) DESIGN=$(REVB_DESIGN) BUILD=$(REVB_BUILD) FLOORPLAN_FROM=$(REVA_ODB) STUDY_AREA=reva
 
 ifeq ($(DESIGN) $(STUDY_AREA),$(REVB_DESIGN) revb)
@@ -298,6 +308,8 @@ endif
 .PHONY: $(REVB_STAGES)
 
 $(REVB_STAGES): revb-%: revb-source $(REVA_ODB)
+	@mkdir -p $(REVB_BUILD)
+	INPUT=$(REVA_ODB) OUTPUT=$(REVB_BUILD)/frozen_digest.txt $(python_run) $(FLOW_DIR)/frozen_digest.py
 	$(revb_flow) $*
 
 # Revision A's own flow makes its final database when that is the one named.
