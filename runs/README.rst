@@ -371,3 +371,13 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - not routed
      - 453,892
      - B2
+   * - B3
+     - 01fc6c0 (revision B in revision A's grid database, run 33's settings)
+     - tree, repair and global route
+     - -0.073 placed; -0.098 after the tree; -2.722 on the global route
+     - -0.352 placed; -0.200 after the tree; -608.3 on the global route
+     - +0.048 after the tree; -0.762 on the global route
+     - 5,941
+     - not routed
+     - 453,892
+     - B3
