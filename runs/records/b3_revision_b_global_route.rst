@@ -69,10 +69,51 @@ Reading
 -------
 
 Revision B's tree and repair come out close to revision A's, and its placed setup misses by
-0.073 ns (run B2, at commit 555f35c: -0.377 ns). Its route does not: 43 more nets pass row 3 in the west strip, where the passage is now full (251 of 248
-tracks), and 60 more pass row 2 there. Which of revision B's additions (the legacy lanes'
-steering in the front ends, the legacy detectors in the state stores beside the rows) make
-these wires was not read from the guides. Row 3's macro gcells carry 2,025 of the 3,719 on met2,
-the wires that the router laid over macro 4 with the strip full. Revision B is not taken
-further until revision A's route is closed and these crossings are read net by net; the
-detailed route of revision B was not run.
+0.073 ns (run B2, at commit 555f35c: -0.377 ns). Its route does not: 43 more nets pass row 3
+in the west strip, where the passage is now full (251 of 248 tracks), and 60 more pass row 2
+there.
+
+The guides of both global routes were then read net by net from the databases
+(``build/flow/route/3_global_route.odb`` and revision B's), counting every net with a met2 or
+met4 guide across the middle of a row within the west strip, each net named by the units of
+its pins. This count is a little higher than the route stage's table, which counts the nets
+at the middle line within the passage's tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets past the middle of the row in the west strip
+     - row 2, A
+     - row 2, B
+     - row 3, A
+     - row 3, B
+   * - all
+     - 91
+     - 151
+     - 152
+     - 202
+   * - only gap estimator pins (region 0's estimator 0 at row 2, region 1's at row 3), with
+       top-level buffers
+     - 1
+     - 37
+     - 64
+     - 76
+   * - only state store pins (track 11 at row 2, tracks 4 and 5 at row 3), with ports and
+       top-level buffers
+     - 21
+     - 37
+     - 34
+     - 58
+   * - only slice 2 pins
+     - 28
+     - 26
+     - 0
+     - 0
+
+Revision B's state stores, which hold the legacy detectors, bring 16 and 24 more nets past
+the rows, and in revision B region 0's estimator 0 spreads into the strip beside row 2 as
+region 1's does beside row 3 in both revisions, with its own nets running along the strip.
+Row 3's macro gcells carry 2,025 of the 3,719 on met2, the wires that the router laid over
+macro 4 with the strip full. The estimators spread into the strip because the write channels
+sit at the density target (run record 08); their nets along the strip are the largest single
+share of the wires past rows 2 and 3 there. Revision B's detailed route was not run.
