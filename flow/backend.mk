@@ -48,7 +48,9 @@ ANTENNA_MARGIN = 30
 # and repeats exactly at any fixed count.
 ROUTE_THREADS = 12
 # While the global route keeps overflow, the router's repair passes cannot converge, so the
-# route stops after its first pass and adds no antenna rounds.
+# route stops after its first pass and adds no antenna rounds. Run 34 took run 33's route
+# through 9 of the router's 64 passes in 2.5 hours and 47,660 markers fell to 1,442, most of
+# them in the register block (run record 12).
 DETAIL_ROUTE_ITERATIONS = 1
 ANTENNA_ROUTE_ROUNDS = 0
 
@@ -86,7 +88,7 @@ global_route_key := $(call key,$(clock_repair_key),$(FLOW_DIR)/global_route.tcl 
 detail_route_key := $(call key,$(global_route_key),$(FLOW_DIR)/detail_route.tcl,\
     $(call settings_of,ROUTE_THREADS DETAIL_ROUTE_ITERATIONS DETAIL_ROUTE_ALLOW_MARKERS ANTENNA_ROUTE_ROUNDS ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN))
 eco_key := $(call key,$(detail_route_key),$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_round.tcl $(FLOW_DIR)/eco_extract.tcl \
-    $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl $(FUNC_SDC),$(call settings_of,THREADS ECO_ROUNDS ECO_SETUP_MARGIN \
+    $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl $(FUNC_SDC),$(call settings_of,THREADS ROUTE_THREADS ECO_ROUNDS ECO_SETUP_MARGIN \
     ECO_HOLD_MARGIN DONT_USE ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
     DETAIL_ROUTE_ITERATIONS DETAIL_ROUTE_ALLOW_MARKERS ANTENNA_ROUTE_ROUNDS ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN))
 finish_key := $(call key,$(eco_key),$(FLOW_DIR)/finish.tcl,$(call settings_of,THREADS FILL_CELLS))

@@ -1,11 +1,12 @@
 # ROUNDS
 # Each round runs in a session of its own. In the session that had routed a round, the
 # next round's repair_design stopped with RSZ-0074, and in a new session on the written
-# database it went through.
+# database it went through. The rounds run at the detailed router's thread count
+# (ROUTE_THREADS), since the router takes most of their time.
 proc run_round {round input output buffering} {
     flush stdout
-    exec env INPUT=$input OUTPUT=$output ROUND=$round SETUP_BUFFERING=$buffering $::env(OPENROAD) -exit -no_init \
-        -threads $::env(THREADS) $::env(FLOW_DIR)/eco_round.tcl >@ stdout 2>@ stderr
+    exec env INPUT=$input OUTPUT=$output ROUND=$round SETUP_BUFFERING=$buffering THREADS=$::env(ROUTE_THREADS) \
+        $::env(OPENROAD) -exit -no_init -threads $::env(ROUTE_THREADS) $::env(FLOW_DIR)/eco_round.tcl >@ stdout 2>@ stderr
     set channel [open $::env(WORK)/round_$round.figures]
     set figures [read $channel]
     close $channel

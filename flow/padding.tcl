@@ -43,16 +43,45 @@ if {$::env(STUDY_AREA) eq "revb" && [info exists assign_padding]} {
     puts [format "revision B padding: %.0f um2 over the units of PLACE_PADDING_REVB" $padded_total]
 }
 
-# Left and right padding from the property, grouped by amount.
+# UNIT PADDING
+# At global placement every cell of a unit named in PLACE_PADDING_UNITS (unit:sites) gets
+# that many sites of padding, which it keeps in the property unit_padding. Cells added
+# later, such as repair buffers, get none.
+if {[info exists assign_padding]} {
+    foreach entry $::env(PLACE_PADDING_UNITS) {
+        if {![regexp {^([^:]+):(\d+)$} $entry -> unit sites]} {
+            error "unparsed unit padding entry $entry"
+        }
+        set count 0
+        foreach inst [$block getInsts] {
+            if {[string first "$unit/" [string map {\\ {}} [$inst getName]]] == 0 && ![[$inst getMaster] isBlock]} {
+                odb::dbIntProperty_create $inst unit_padding $sites
+                incr count
+            }
+        }
+        if {$count == 0} {
+            error "padding unit $unit has no cells"
+        }
+        puts "unit padding: $sites sites beside each of $count cells of $unit"
+    }
+}
+
+# Left and right padding from the properties, grouped by amount.
 set groups {}
 foreach inst [$block getInsts] {
-    set property [odb::dbIntProperty_find $inst revb_padding]
-    if {$property ne "NULL" && [$property getValue] > 0} {
+    set count 0
+    foreach name {revb_padding unit_padding} {
+        set property [odb::dbIntProperty_find $inst $name]
+        if {$property ne "NULL"} {
+            incr count [$property getValue]
+        }
+    }
+    if {$count > 0} {
         set instance [sta::find_instance [$inst getName]]
         if {$instance eq "NULL"} {
             error "no timing instance for [$inst getName]"
         }
-        dict lappend groups [$property getValue] $instance
+        dict lappend groups $count $instance
     }
 }
 set padded_area 0.0

@@ -110,6 +110,8 @@ THREADS = 4
 # estimators first, into the strip beside the macro rows (run record 08).
 PLACE_DENSITY = 0.76
 PLACE_ROUTABILITY = 0
+# Units whose cells keep free sites beside them from detailed placement on (unit:sites).
+PLACE_PADDING_UNITS =
 MIN_ROUTING_LAYER = met1
 MAX_ROUTING_LAYER = met4
 MIN_CLOCK_LAYER = met3
