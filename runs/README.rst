@@ -351,6 +351,36 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - not routed
      - 440,898
      - 11
+   * - 34
+     - aeda4ab with 64 router passes (run 33's global route)
+     - detailed route stopped in pass 9 of 64, no database
+     - not timed
+     - not timed
+     - not timed
+     - 1,873 at global route
+     - 1,442 router markers after pass 8 (915 in the register block)
+     - 440,898
+     - 12
+   * - 35
+     - aeda4ab with ``MACRO_ROW_OFFSET`` 1.27
+     - tree, repair and global route
+     - -0.008 placed; -0.597 after the tree; -3.889 on the global route
+     - -0.615 after the tree; -2,929.7 on the global route
+     - +0.046 after the tree; -0.810 on the global route
+     - 2,646
+     - not routed
+     - 440,898
+     - 12
+   * - 36
+     - 12c7810 with ``PLACE_PADDING_UNITS=u_axil_regs:2``
+     - tree, repair and global route
+     - +0.002 placed; -0.024 after the tree; -1.423 on the global route
+     - -0.024 after the tree; -161.7 on the global route
+     - +0.050 after the tree; -0.184 on the global route
+     - 1,800
+     - not routed
+     - 440,898
+     - 12
    * - B1
      - 481e90e (revision B, ``eco/revb.patch`` on 7639d02)
      - scan replacement
