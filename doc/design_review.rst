@@ -70,7 +70,9 @@ Plan review
      - open: the global route of run 7 kept 66,736 gcells of overflow beside and across
        macro rows 2 and 3 (run record 05); on the revised interfaces and floorplan, with the
        pin groups at the die ends and the registers over C3's east end, run 28 leaves 1,066
-       without the tree and 1,873 with it (records 10 and 11)
+       without the tree and 1,873 with it (records 10 and 11); the detailed route of that
+       database fell to 1,442 markers in 9 passes and was stopped, most of them inside the
+       register block, with row 3's centre gap still full (run 34, record 12)
    * - R8
      - A clock trunk up the west strip spread port-register arrivals by about 1.5 ns.
      - serious

@@ -373,12 +373,12 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 12
    * - 36
      - 12c7810 with ``PLACE_PADDING_UNITS=u_axil_regs:2``
-     - tree, repair and global route
+     - tree, repair and global route; detailed route of 7 passes
      - +0.002 placed; -0.024 after the tree; -1.423 on the global route
      - -0.024 after the tree; -161.7 on the global route
      - +0.050 after the tree; -0.184 on the global route
      - 1,800
-     - not routed
+     - 3,066 router markers after pass 5 (run 34: 2,780)
      - 440,898
      - 12
    * - B1

@@ -246,3 +246,40 @@ same tiles (71% of the densest 50 um tile is still cells), now with a site free 
    * - setup WNS / TNS, hold WNS on the global route (ns)
      - -4.904 / -533.4, -0.339
      - -1.423 / -161.7, -0.184
+
+Run 36's global route then went through the detailed router with the pass limit of the
+command line set to 6 (``make detail-route BUILD=build/s_pad
+PLACE_PADDING_UNITS=u_axil_regs:2 DETAIL_ROUTE_ITERATIONS=6``, 12 threads, alone on the
+machine), which the router ran as passes 0 to 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - run 34 markers
+     - run 36 markers
+     - run 36 elapsed
+   * - 0
+     - 47,660
+     - 47,539
+     - 16 min 44 s
+   * - 1
+     - 30,459
+     - 29,784
+     - 18 min 13 s
+   * - 2
+     - 29,101
+     - 28,228
+     - 18 min 21 s
+   * - 3
+     - 11,178
+     - 11,722
+     - 28 min 36 s
+   * - 4
+     - 4,617
+     - 5,245
+     - 16 min 51 s
+   * - 5
+     - 2,780
+     - 3,066
+     - 12 min 36 s

@@ -18,8 +18,10 @@ designed arrangements were compared at global route (record 07): two columns of 
 (candidate A, kept) and three columns of turned macros (candidate B). Further designs of A
 (records 08 and 10) brought the overflow without the clock tree from 22,918 to 1,066 gcells
 (run 28: channel pin groups at the die ends, north pins and registers over C3's east end), and
-with the tree to 1,873 gcells (run 33, with the rebuilt clock tree of record 11), so the detailed route and the sign-off run were not repeated
-on it.
+with the tree to 1,873 gcells (run 33, with the rebuilt clock tree of record 11). Its
+detailed route (run 34, record 12) fell from 47,660 to 1,442 router markers in 9 of the
+router's 64 passes and was stopped there, most of the markers in the register block at C3's
+east end; the ECO stage and the sign-off run were not repeated.
 
 ## Targets and results
 
@@ -40,7 +42,7 @@ on it.
 | SRAM clock pins against their partners | | at most 0.126 ns at ss | run 14 |
 | setup and hold after the tree and repair | 0 or better | -0.007 ns at ss, +0.048 ns at ff, 596 hold buffers at a margin of 0.05 ns (847 with the old tree, 1,381 at 0.15 ns); clock report passes at both corners, `clk` spread 0.230 ns at ss, mean insertion 4.294 ns | run 33 |
 | global route overflow | none | 1,066 gcells on the placed database without the tree; 1,873 with the tree (2,056 with the old tree, 7,270 at 20 congestion iterations); 66,736 in run 7 | runs 28, 33, 7 |
-| detailed route | no violation | 306,654 violations after two passes | run 7 |
+| detailed route | no violation | 1,442 router markers after 9 of 64 passes, stopped (915 in the register block, 263 into the SRAM obstructions); with the register block padded (run 36) 3,066 after pass 5 against run 34's 2,780; 306,654 violations after two passes in run 7 | runs 34, 36, 7 |
 | logic checks on the placed netlist (size, structure, crossings, equiv, rtl, gatesim) | pass | all pass | partial sign-off run, 54ca133 |
 | whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 14 checks pass; routing, drc, lvs, antenna, slack, electrical, clocks and parasitics fail, and the netlist checks stop with an error (run record 06, `signoff/pending`, `runs/signoff.csv`) | run 7 |
 
@@ -85,11 +87,14 @@ This die area is the value for a `die_area_um2` goal in the limits.
   so far built only from an earlier final database that does not route clean.
 - Open: routing (R7 of the review table): no floorplan routes yet. The kept arrangement
   (candidate A with run 28's pin groups, record 10) leaves 1,873 gcells of overflow with the
-  clock tree (run 33), in C2's horizontal tracks, a few wires over rows 2 and 3 beside the centre gap,
-  and single gcells of the write channels. The misses of run 7's whole sign-off run stay in
+  clock tree (run 33): 905 in the gcell rows along the macros' pin edges, 567 of wires laid
+  over the macros beside the full centre gaps of rows 2 and 3, 323 in the channels (record
+  12). The detailed route of that database did not converge in 9 passes (run 34), with the
+  register block's own nets at C3's east end holding most of the markers; padding that block's cells (run 36) did not lower the markers at equal passes. The misses of run 7's whole sign-off run stay in
   `signoff/pending`. Revision B has a specification, review, patch, bench and synthesis, and
-  one detailed placement in the outline, rows, macro places and pins of revision A's grid
-  database (run B2), which stands in for revision A's final database until that exists. The
+  a layout through the clock tree and the global route in the outline, rows, macro places and
+  pins of revision A's grid database (run B3: 5,941 gcells of overflow, row 3's west strip
+  full), which stands in for revision A's final database until that exists. The
   ECO stage (`make eco`) has run only on a small routed test design.
 - The clock tree was rebuilt around the clock gates (record 11: `clk` spread at ss from 1.595
   to 0.281 ns on run 19's placement, run 32, and 0.230 ns on the kept placement, run 33).
@@ -112,7 +117,9 @@ a copy under `build/revb/src`.
 | mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; the three survivors are listed in revision B's testbench note | `make revb-function`, 4aa92f7 |
 | cell area after scan replacement | 526,429 um2 (48%) | 453,892 um2 (41.4%), 43,275 cells, with the estimators mapped for area; 476,762 um2 (43.5%) with the delay script | `make revb-synth` at 9cd6f6e; run B1, 481e90e |
 | outline, macro places and pins | revision A's | as in revision A's grid database, at the grid and after detailed placement (`make check-revb`) | run B2, 555f35c |
-| setup at ss, func, placed | WNS no worse than -0.60 ns | -0.377 ns, TNS -1.254 ns (revision A at the same commit: -0.061 ns, -0.094 ns) | run B2, 555f35c |
+| setup at ss, func, placed | WNS no worse than -0.60 ns | -0.073 ns, TNS -0.352 ns (run B2 at 555f35c: -0.377 ns) | run B3, 01fc6c0 |
+| setup and hold after the tree and repair | 0 or better | -0.098 ns at ss, +0.048 ns at ff, 647 hold buffers; `clk` spread 0.286 ns at ss, `s_axi_` registers 0.150 ns of 0.72 | run B3, 01fc6c0 |
+| global route overflow | none | 5,941 gcells, row 3's west strip at 251 of 248 tracks (record B3) | run B3, 01fc6c0 |
 
 | command | does |
 |---|---|
@@ -121,7 +128,7 @@ a copy under `build/revb/src`.
 | `make revb-synth` | synthesis and scan replacement of revision B under `build/revb/flow` |
 | `make revb-patch` | writes the patch again from an edited copy |
 | `make check-revb` | outline, macro places and pins against revision A's final database, and the 48% area limit |
-| `make revb-floorplan`, `revb-global`, `revb-place`, `revb-route`, `revb-final` | revision B's flow under `build/revb/flow` to that stage, with the outline, rows, macro places and pins of `REVA_ODB` (revision A's final database unless another is named) |
+| `make revb-floorplan`, `revb-global`, `revb-place`, `revb-clock-repair`, `revb-global-route`, `revb-route`, `revb-eco`, `revb-final` | revision B's flow under `build/revb/flow` to that stage, with the outline, rows, macro places and pins of `REVA_ODB` (revision A's final database unless another is named), keyed on their digest (`flow/frozen_digest.py`) |
 
 ## Repository
 
