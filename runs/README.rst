@@ -378,7 +378,7 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - -0.024 after the tree; -161.7 on the global route
      - +0.050 after the tree; -0.184 on the global route
      - 1,800
-     - 3,066 router markers after pass 5 (run 34: 2,780)
+     - 2,391 router markers after pass 6, 1,611 in the register block (run 34: 2,179 after pass 6)
      - 440,898
      - 12
    * - B1

@@ -283,3 +283,16 @@ machine), which the router ran as passes 0 to 6:
      - 2,780
      - 3,066
      - 12 min 36 s
+   * - 6
+     - 2,179
+     - 2,391
+     - about 12 min
+
+The stage wrote its database with 2,391 markers (``build/s_pad/reports/route_drc.rpt``),
+read as for run 34: 1,611 lie in the register block's tiles (x = 1,150 to 1,350 um, y = 1,600
+to 1,800 um) and 1,676 name one of its nets; 228 lie inside the macros; the 39 tiles at 60 to
+70% density hold 1,533. Padding the block's cells did not lower the markers at equal passes
+(2,391 against run 34's 2,179 after pass 6), and the register block holds two thirds of them
+in both runs. The padding is not kept. The block's high-fanout select and strobe nets, not
+the spacing of its cells, are the next cause to take on, with the wires over the macros
+beside the full centre gaps.

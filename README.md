@@ -42,7 +42,7 @@ east end; the ECO stage and the sign-off run were not repeated.
 | SRAM clock pins against their partners | | at most 0.126 ns at ss | run 14 |
 | setup and hold after the tree and repair | 0 or better | -0.007 ns at ss, +0.048 ns at ff, 596 hold buffers at a margin of 0.05 ns (847 with the old tree, 1,381 at 0.15 ns); clock report passes at both corners, `clk` spread 0.230 ns at ss, mean insertion 4.294 ns | run 33 |
 | global route overflow | none | 1,066 gcells on the placed database without the tree; 1,873 with the tree (2,056 with the old tree, 7,270 at 20 congestion iterations); 66,736 in run 7 | runs 28, 33, 7 |
-| detailed route | no violation | 1,442 router markers after 9 of 64 passes, stopped (915 in the register block, 263 into the SRAM obstructions); with the register block padded (run 36) 3,066 after pass 5 against run 34's 2,780; 306,654 violations after two passes in run 7 | runs 34, 36, 7 |
+| detailed route | no violation | 1,442 router markers after 9 of 64 passes, stopped (915 in the register block, 263 into the SRAM obstructions); with the register block padded (run 36) 2,391 after 7 passes, 1,611 of them in that block, against run 34's 2,179 at the same pass; 306,654 violations after two passes in run 7 | runs 34, 36, 7 |
 | logic checks on the placed netlist (size, structure, crossings, equiv, rtl, gatesim) | pass | all pass | partial sign-off run, 54ca133 |
 | whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 14 checks pass; routing, drc, lvs, antenna, slack, electrical, clocks and parasitics fail, and the netlist checks stop with an error (run record 06, `signoff/pending`, `runs/signoff.csv`) | run 7 |
 
