@@ -20,6 +20,8 @@ if {$::env(PLACE_ROUTABILITY)} {
 }
 global_placement {*}$modes -density $::env(PLACE_DENSITY)
 
+source $::env(FLOW_DIR)/stretch.tcl
+
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3

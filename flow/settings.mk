@@ -112,6 +112,9 @@ PLACE_DENSITY = 0.76
 PLACE_ROUTABILITY = 0
 # Units whose cells keep free sites beside them from detailed placement on (unit:sites).
 PLACE_PADDING_UNITS =
+# Units whose cells in their main channel are moved east after global placement, their
+# distance from the unit's west edge times the factor (unit:factor).
+PLACE_STRETCH_UNITS =
 MIN_ROUTING_LAYER = met1
 MAX_ROUTING_LAYER = met4
 MIN_CLOCK_LAYER = met3

@@ -269,31 +269,26 @@ module tsm_axil_regs (
 
   // DROPOUT COUNTERS (clk)
 
-  // Only one counter is written at a time, so the written value and its sum are shared.
+  // Each counter merges a write with its own count, so that a count leaves its counter only
+  // for the read mux; a mux of all 16 counts into one shared sum packed the block's select
+  // trees too tightly to route (run record 13).
   logic [255:0] dropout_counts;
-  logic [15:0]  selected_count;
-  logic [15:0]  written;
-  logic [15:0]  written_next;
-
-  always_comb begin
-    selected_count = 16'h0000;
-    for (int t = 0; t < 16; t++) begin
-      selected_count = selected_count | (dropout_counts[16*t +: 16] & {16{write_counter[t]}});
-    end
-  end
-
-  assign written[7:0] = write_strobe[0] ? write_data[7:0] : selected_count[7:0];
-  assign written[15:8] = write_strobe[1] ? write_data[15:8] : selected_count[15:8];
-  assign written_next = (written == 16'hffff) ? written : written + 16'd1;
 
   for (genvar t = 0; t < 16; t++) begin : g_counter
     logic        counter_clk;
     logic        counter_write;
+    logic        step;
     logic [15:0] count;
+    logic [15:0] base;
     logic [15:0] count_next;
 
     assign counter_write = write_take && write_counter[t];
-    assign count_next = (count == 16'hffff) ? count : count + 16'd1;
+    assign base[7:0] = (counter_write && write_strobe[0]) ? write_data[7:0] : count[7:0];
+    assign base[15:8] = (counter_write && write_strobe[1]) ? write_data[15:8] : count[15:8];
+    // A write takes the written value, plus one when a dropout comes with it, so no dropout
+    // is lost; without a write the counter counts. Both saturate.
+    assign step = !counter_write || dropout_event[t];
+    assign count_next = (step && (base != 16'hffff)) ? base + 16'd1 : base;
 
     tsm_clock_gate u_gate (
       .clk         (clk),
@@ -302,16 +297,12 @@ module tsm_axil_regs (
       .gated_clk   (counter_clk)
     );
 
-    // Loads only when the gate opens, so without a write it counts
+    // Loads only when the gate opens
     always_ff @(posedge counter_clk) begin
       if (!core_reset_n) begin
         count <= '0;
-      end else if (!counter_write) begin
-        count <= count_next;
-      end else if (dropout_event[t]) begin
-        count <= written_next;
       end else begin
-        count <= written;
+        count <= count_next;
       end
     end
 

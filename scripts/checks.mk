@@ -57,3 +57,36 @@ scan-shift-fault:
 	cat $(CHECKS_DIR)/scan/fault/check.log
 	grep -q "^FAIL chain 5 starts at port scan_in\[6\]" $(CHECKS_DIR)/scan/fault/check.log
 	grep -q "^FAIL scan_out\[5\] does not repeat the pattern" $(CHECKS_DIR)/scan/fault/check.log
+
+# REGISTER BLOCK EQUIVALENCE
+# The register block's counters were rewritten after the RTL freeze (run record 13). The
+# version of REGS_GOLD_COMMIT is the reference; yosys proves the two sequentially equal on
+# every output and register. The internal count_next changed meaning, so it is renamed in
+# the copy under check.
+REGS_GOLD_COMMIT ?= 2382285
+regs_equiv_run = (cd $(1) && yosys -q -l equiv.log $(CURDIR)/scripts/regs_equiv/equiv.ys > /dev/null)
+
+.PHONY: regs-equiv regs-equiv-fault
+
+define regs_equiv_copy
+	rm -rf $(1)
+	@mkdir -p $(1)
+	git show $(REGS_GOLD_COMMIT):rtl/tsm_axil_regs.sv | sed 's/^module tsm_axil_regs/module gold_regs/' > $(1)/gold.sv
+	sed 's/^module tsm_axil_regs/module gate_regs/; s/count_next/count_load/g' rtl/tsm_axil_regs.sv > $(1)/gate.sv
+	grep -q '^module gold_regs' $(1)/gold.sv
+	grep -q '^module gate_regs' $(1)/gate.sv
+	cp scripts/regs_equiv/clock_gate_model.sv $(1)/
+endef
+
+regs-equiv:
+	$(call regs_equiv_copy,$(CHECKS_DIR)/regs_equiv/run)
+	$(call regs_equiv_run,$(CHECKS_DIR)/regs_equiv/run)
+	grep "Equivalence successfully proven" $(CHECKS_DIR)/regs_equiv/run/equiv.log
+
+# The check must fail once a write with a dropout no longer counts the dropout.
+regs-equiv-fault:
+	$(call regs_equiv_copy,$(CHECKS_DIR)/regs_equiv/fault)
+	sed -i 's/assign step = !counter_write || dropout_event\[t\];/assign step = !counter_write;/' $(CHECKS_DIR)/regs_equiv/fault/gate.sv
+	grep -q 'assign step = !counter_write;' $(CHECKS_DIR)/regs_equiv/fault/gate.sv
+	! $(call regs_equiv_run,$(CHECKS_DIR)/regs_equiv/fault)
+	grep "unproven .equiv cells" $(CHECKS_DIR)/regs_equiv/fault/equiv.log
