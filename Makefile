@@ -257,9 +257,9 @@ revb-function: revb-source
 # After an edit of the copy, the patch is written again from it against revision A's files.
 revb-patch:
 	rm -f build/revb/index
-	GIT_INDEX_FILE=build/revb/index git read-tree HEAD
-	GIT_INDEX_FILE=build/revb/index git --work-tree=$(REVB_SOURCE) add -A $(REVB_PARTS)
-	GIT_INDEX_FILE=build/revb/index git --work-tree=$(REVB_SOURCE) diff --cached HEAD -- $(REVB_PARTS) > eco/revb.patch
+	GIT_INDEX_FILE=$(CURDIR)/build/revb/index git read-tree HEAD
+	GIT_INDEX_FILE=$(CURDIR)/build/revb/index git --work-tree=$(REVB_SOURCE) add -A $(REVB_PARTS)
+	GIT_INDEX_FILE=$(CURDIR)/build/revb/index git --work-tree=$(REVB_SOURCE) diff --cached HEAD -- $(REVB_PARTS) > eco/revb.patch
 
 # FROZEN OUTLINE
 # Revision B's layout must keep revision A's outline, macro places and pins, and its cells
