@@ -80,9 +80,9 @@ clock_key := $(call key,$(detail_key),$(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/lib
     $(FUNC_SDC) scripts/clock_report.tcl,$(call settings_of,THREADS CLOCK_TRUNK_CELL CLOCK_BUFFERS \
     CLOCK_TRUNK_SPACING CLOCK_GATE_CELL CLOCK_GROUP_FANOUT CLOCK_GROUP_SPAN CLOCK_MACRO_RADIUS CLOCK_PORT_PATTERNS \
     CLOCK_LEAF_CELL CLOCK_PAD_CELL CLOCK_PAD_STEP CLOCK_PAD_QUANTILE CLOCK_DELAY_CELL CLOCK_DELAY_STEP CLOCK_BALANCE_STAGES DONT_USE))
-clock_repair_key := $(call key,$(clock_key),$(FLOW_DIR)/clock_repair.tcl scripts/clock_report.tcl,\
+clock_repair_key := $(call key,$(clock_key),$(FLOW_DIR)/clock_repair.tcl $(FLOW_DIR)/rebuffer_chains.tcl scripts/clock_report.tcl,\
     $(call settings_of,THREADS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DONT_USE))
-global_route_key := $(call key,$(clock_repair_key),$(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/picture.py,\
+global_route_key := $(call key,$(clock_repair_key),$(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/rebuffer_chains.tcl $(FLOW_DIR)/picture.py,\
     $(call settings_of,THREADS ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS ROUTE_REPAIR_TIMING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ROUTE_ALLOW_OVERFLOW ANTENNA_DIODE ANTENNA_ITERATIONS \
     ANTENNA_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER))
 detail_route_key := $(call key,$(global_route_key),$(FLOW_DIR)/detail_route.tcl,\

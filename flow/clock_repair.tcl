@@ -21,6 +21,12 @@ report_worst_slack -min -digits 3
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+source $::env(FLOW_DIR)/rebuffer_chains.tcl
+if {[remove_rebuffer_chains 4]} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+    remove_rebuffer_chains 4
+}
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 

@@ -191,6 +191,12 @@ if {$::env(ROUTE_REPAIR_TIMING) && ![dict size $overflow]} {
     estimate_parasitics -global_routing
     repair_design
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+    source $::env(FLOW_DIR)/rebuffer_chains.tcl
+    if {[remove_rebuffer_chains 4]} {
+        estimate_parasitics -global_routing
+        repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+        remove_rebuffer_chains 4
+    }
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement

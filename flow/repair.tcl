@@ -23,6 +23,12 @@ repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/HI
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+source $::env(FLOW_DIR)/rebuffer_chains.tcl
+if {[remove_rebuffer_chains 4]} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+    remove_rebuffer_chains 4
+}
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
