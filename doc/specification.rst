@@ -256,8 +256,10 @@ samples them at c+2 and gives ``dout1`` after the falling edge, and the capture 
 beside the macro takes it at c+3, with a valid flag.
 
 The read word is selected within the read channels by two OR chains through the slices. The
-south chain runs from slice 0 to slice 3 and the north chain from slice 7 to slice 4, and
-both end at the merge. In the cycle after edge c+3 the capturing slice ORs its word and valid
+south chain runs from slice 1 to slice 0 in C0, up the west column to slice 2 and on to slice
+3; the north chain runs from slice 7 to slice 6 in C4, down the west column to slice 4 and on
+to slice 5. Both end at the merge at C2's east end, so each chain crosses C2 once, from west to
+east. In the cycle after edge c+3 the capturing slice ORs its word and valid
 flag into the chain, and every other slice passes the chain on unchanged, so only one word and
 its valid pass between read channels. Only one slice captures in a cycle, so the merge ORs the two chain ends
 and registers the word at c+4. It enters the skid buffer at c+5.
@@ -563,7 +565,7 @@ estimator and per hop widths are given with the count of such buses.
      - every slice and front end
    * - read chain (word, valid), south and north
      - 2 x 33 per hop
-     - slices 0 to 3 and 7 to 4
+     - slices 1, 0, 2, 3 and 7, 6, 4, 5
      - merge
    * - erasure chain, one per region
      - 2 x 4 per hop

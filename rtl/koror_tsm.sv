@@ -306,23 +306,25 @@ module koror_tsm #(
 
   // FRAGMENT BUFFER
 
-  // Slice m holds tracks m and m + 8. The south read chain runs from slice 0 to slice 3 and
-  // the north one from slice 7 to slice 4, each ending at the merge.
+  // Slice m holds tracks m and m + 8. Each read chain crosses C2 once, from west to east,
+  // ending at the merge at C2's east end: the south chain runs from slice 1 to slice 0 in C0,
+  // up the west column to slice 2, then to slice 3; the north chain from slice 7 to slice 6
+  // in C4, down the west column to slice 4, then to slice 5. The chains OR the words, so
+  // their order is not seen in the stream (run record 13).
   for (genvar m = 0; m < 8; m++) begin : g_slice
+    localparam int PREVIOUS = (m == 0) ? 1 : (m == 2) ? 0 : (m == 3) ? 2 :
+                              (m == 4) ? 6 : (m == 5) ? 4 : (m == 6) ? 7 : -1;
     logic [31:0] read_word_in;
     logic        read_valid_in;
     logic [31:0] read_word_out;
     logic        read_valid_out;
 
-    if (m == 0 || m == 7) begin : g_first
+    if (PREVIOUS < 0) begin : g_first
       assign read_word_in = 32'h0000_0000;
       assign read_valid_in = 1'b0;
-    end else if (m < 4) begin : g_south
-      assign read_word_in = g_slice[m - 1].read_word_out;
-      assign read_valid_in = g_slice[m - 1].read_valid_out;
-    end else begin : g_north
-      assign read_word_in = g_slice[m + 1].read_word_out;
-      assign read_valid_in = g_slice[m + 1].read_valid_out;
+    end else begin : g_link
+      assign read_word_in = g_slice[PREVIOUS].read_word_out;
+      assign read_valid_in = g_slice[PREVIOUS].read_valid_out;
     end
 
     tsm_buf_slice #(
@@ -364,8 +366,8 @@ module koror_tsm #(
     .read_row         (read_row),
     .read_word_south  (g_slice[3].read_word_out),
     .read_valid_south (g_slice[3].read_valid_out),
-    .read_word_north  (g_slice[4].read_word_out),
-    .read_valid_north (g_slice[4].read_valid_out),
+    .read_word_north  (g_slice[5].read_word_out),
+    .read_valid_north (g_slice[5].read_valid_out),
     .erasure_region0  (erasure_region[0]),
     .erasure_region1  (erasure_region[1]),
     .m_data           (m_data),

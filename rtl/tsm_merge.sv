@@ -13,9 +13,9 @@ module tsm_merge (
   output wire [3:0]   read_track,
   output wire         read_half,
   output wire [6:0]   read_row,
-  input  wire [31:0]  read_word_south,    // read chain of slices 0 to 3
+  input  wire [31:0]  read_word_south,    // read chain of slices 1, 0, 2 and 3
   input  wire         read_valid_south,
-  input  wire [31:0]  read_word_north,    // read chain of slices 7 to 4
+  input  wire [31:0]  read_word_north,    // read chain of slices 7, 6, 4 and 5
   input  wire         read_valid_north,
   input  wire [3:0]   erasure_region0,
   input  wire [3:0]   erasure_region1,
