@@ -72,7 +72,11 @@ Plan review
        pin groups at the die ends and the registers over C3's east end, run 28 leaves 1,066
        without the tree and 1,873 with it (records 10 and 11); the detailed route of that
        database fell to 1,442 markers in 9 passes and was stopped, most of them inside the
-       register block, with row 3's centre gap still full (run 34, record 12)
+       register block, with row 3's centre gap still full (run 34, record 12); with the
+       register block's counters rewritten and stretched, the read chains reordered and a
+       30 um centre gap, run 40 leaves 1,262 with the tree, and the detailed route of run
+       38 ended its register block's markers, leaving the wires that the global route laid
+       over row 2's macros (record 13)
    * - R8
      - A clock trunk up the west strip spread port-register arrivals by about 1.5 ns.
      - serious

@@ -53,9 +53,12 @@ FLOORPLAN_FROM =
 # ones, so C2 takes 22 um from the write channels and the centre gap 8 um from the strip (run
 # record 08). C0 plus C1 must stay under 295.7 um, so that the die centre lies in C2. The strip
 # beside the rows holds the state stores with the legacy detectors (59,906 um2 in all) and
-# is held to 45%.
+# is held to 45%. With the read chains reordered, the centre gaps of rows 2 and 3 still held
+# 88 of 90 tracks and 19 nets crossed the macros beside them; at 30 um (the strip 67.88 um)
+# they held 106 and 110 of 112, 5 nets crossed macros and the overflow fell from 1,816 to
+# 1,262 gcells (runs 39 and 40, run record 13).
 A_WEST_STRIP_MIN = 40.0
-A_CENTRE_GAP = 22.0
+A_CENTRE_GAP = 30
 A_EAST_GAP = 30.0
 A_CHANNEL_HEIGHTS = 30 228 70.44 228 35
 A_STRIP_DENSITY = 0.45
@@ -113,8 +116,11 @@ PLACE_ROUTABILITY = 0
 # Units whose cells keep free sites beside them from detailed placement on (unit:sites).
 PLACE_PADDING_UNITS =
 # Units whose cells in their main channel are moved east after global placement, their
-# distance from the unit's west edge times the factor (unit:factor).
-PLACE_STRETCH_UNITS =
+# distance from the unit's west edge times the factor (unit:factor). The register block at
+# C3's east end packs its counters at about 60% and held 915 of run 34's 1,442 router
+# markers; stretched 1.8 times into the empty east end of C3 it held 6 of run 38's 588 after
+# the same number of passes (run record 13).
+PLACE_STRETCH_UNITS = u_axil_regs:1.8
 MIN_ROUTING_LAYER = met1
 MAX_ROUTING_LAYER = met4
 MIN_CLOCK_LAYER = met3

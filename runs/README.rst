@@ -381,6 +381,46 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 2,391 router markers after pass 6, 1,611 in the register block (run 34: 2,179 after pass 6)
      - 440,898
      - 12
+   * - 37
+     - cb24ba5 (register block's counters rewritten)
+     - tree, repair and global route; detailed route stopped in pass 2
+     - -0.488 placed; -0.435 after the tree; -5.886 on the global route
+     - -0.620 placed; -0.455 after the tree; -2,620.2 on the global route
+     - +0.052 after the tree
+     - 1,806
+     - 28,577 router markers after pass 1
+     - 439,699
+     - 13
+   * - 38
+     - cb24ba5 with ``PLACE_STRETCH_UNITS=u_axil_regs:1.8``
+     - tree, repair and global route; detailed route stopped in pass 19, no database
+     - -0.488 placed; -0.252 after the tree; -5.127 on the global route
+     - -0.620 placed; -0.288 after the tree; -1,458.4 on the global route
+     - +0.044 after the tree
+     - 1,762
+     - 588 router markers after pass 8 (6 in the register block), 146 after pass 16 (145 inside the macros of row 2, four nets)
+     - 439,699
+     - 13
+   * - 39
+     - 9e30c39 (read chains reordered)
+     - tree, repair and global route
+     - -0.282 placed; -0.023 after the tree; -1.440 on the global route
+     - -0.747 placed; -0.064 after the tree; -190.5 on the global route
+     - +0.050 after the tree
+     - 1,816
+     - not routed
+     - 439,699
+     - 13
+   * - 40
+     - 9e30c39 with ``A_CENTRE_GAP=30``
+     - tree, repair and global route; detailed route stopped in pass 2
+     - -0.126 placed; -0.028 after the tree; -2.929 on the global route
+     - -0.585 placed; -0.028 after the tree; -437.2 on the global route
+     - +0.038 after the tree
+     - 1,262
+     - 26,144 router markers after pass 1
+     - 439,699
+     - 13
    * - B1
      - 481e90e (revision B, ``eco/revb.patch`` on 7639d02)
      - scan replacement

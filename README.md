@@ -29,20 +29,20 @@ east end; the ECO stage and the sign-off run were not repeated.
 |---|---|---|---|
 | merge throughput, `merge_words_per_cycle` | at least 1.0 | 1.0 | bench workload run, dd26e8b |
 | restore latency, `restore_latency_cycles` | at most 4 | 4 in every run | bench, dd26e8b |
-| bench runs | all pass | 12 of 12 | `signoff --only bench`, 0296804 |
-| coverage, lines and branches | 90% and 90% | 100% and 99.7% | `signoff --only coverage`, 0296804 |
-| mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the two survivors are listed in the testbench note | `signoff --only mutants`, 0296804 |
-| cells at synthesis | about 36,000, ceiling 72,000 | 41,794 at `FRAG_ENTRIES` = 2, estimators mapped for area (48,286 with the delay script; 51,226 before the track map) | runs 18 and 28, RTL of 7639d02 |
-| utilization, plan's definition | 44% at the outline's freeze | 40.20% in the frozen outline (440,898 um2 of 1,096,727 um2) | run 28 |
+| bench runs | all pass | 12 of 12 | `signoff --only bench`, 9e30c39 |
+| coverage, lines and branches | 90% and 90% | 100% and 99.7% | `signoff --only coverage`, 9e30c39 |
+| mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the two survivors are listed in the testbench note | `signoff --only mutants`, 9e30c39 |
+| cells at synthesis | about 36,000, ceiling 72,000 | 41,670 at `FRAG_ENTRIES` = 2, estimators mapped for area (41,794 before the register block's counters were rewritten; 48,286 with the delay script; 51,226 before the track map) | runs 37 to 41, RTL of 9e30c39 |
+| utilization, plan's definition | 44% at the outline's freeze | 40.09% in the frozen outline (439,699 um2 of 1,096,727 um2) | run 41 |
 | outline | 3:2, taller than wide | 1,534.32 x 2,301.48 um die, 3,531,207 um2 | run 7, RTL freeze |
-| west strip | at least 40 um | 75.88 um | run 28 |
-| setup at ss, func, placed | WNS no worse than -0.60 ns | -0.084 ns, TNS -0.408 ns | run 28 |
+| west strip | at least 40 um | 67.88 um, with a centre gap of 30 um | run 41 |
+| setup at ss, func, placed | WNS no worse than -0.60 ns | -0.126 ns, TNS -0.585 ns | run 41 |
 | stall path (lead chain of a region, deskew, write grant), placed at ss | one cycle | +0.059 ns of 12.0 ns, 5.7 ns in the chain's eight hops | run 14, record 08 |
-| port registers against their mean, after the tree | 3% of the period or 500 ps | `ch_` 0.340 ns, `s_axi_` 0.482 ns of 0.72 at ss on placement parasitics (skew script, run 14); 0.676 and 1.507 ns on run 7's unfinished route (`clocks`) | runs 14 and 7 |
-| SRAM clock pins against their partners | | at most 0.126 ns at ss | run 14 |
-| setup and hold after the tree and repair | 0 or better | -0.007 ns at ss, +0.048 ns at ff, 596 hold buffers at a margin of 0.05 ns (847 with the old tree, 1,381 at 0.15 ns); clock report passes at both corners, `clk` spread 0.230 ns at ss, mean insertion 4.294 ns | run 33 |
-| global route overflow | none | 1,066 gcells on the placed database without the tree; 1,873 with the tree (2,056 with the old tree, 7,270 at 20 congestion iterations); 66,736 in run 7 | runs 28, 33, 7 |
-| detailed route | no violation | 1,442 router markers after 9 of 64 passes, stopped (915 in the register block, 263 into the SRAM obstructions); with the register block padded (run 36) 2,391 after 7 passes, 1,611 of them in that block, against run 34's 2,179 at the same pass; 306,654 violations after two passes in run 7 | runs 34, 36, 7 |
+| port registers against their mean, after the tree | 3% of the period or 500 ps | `ch_` 0.115 ns, `s_axi_` 0.118 ns of 0.72 at ss on placement parasitics (skew script, run 41); 0.676 and 1.507 ns on run 7's unfinished route (`clocks`) | runs 41 and 7 |
+| SRAM clock pins against their partners | | at most 0.150 ns at ss | run 41 |
+| setup and hold after the tree and repair | 0 or better | -0.001 ns at ss, +0.051 ns at ff, 582 hold buffers at a margin of 0.05 ns (596 in run 33, 1,381 at 0.15 ns); clock report passes at both corners, `clk` spread 0.263 ns at ss, mean insertion 4.378 ns | run 41 |
+| global route overflow | none | 1,408 gcells with the tree, 6 nets over the macros; 890 and none over the macros with lower reductions on met2 to met4 (run 41's database); 1,262 in run 40, 1,873 in run 33, 66,736 in run 7 | runs 41, 40, 33, 7 |
+| detailed route | no violation | no database routed clean: 146 router markers after 16 passes of run 38 (145 inside row 2's macros, on four nets that the global route laid over them; 6 in the register block after pass 8, against 915 of 1,442 in run 34), stopped in pass 19; 306,654 violations after two passes in run 7 | runs 38, 34, 7 |
 | logic checks on the placed netlist (size, structure, crossings, equiv, rtl, gatesim) | pass | all pass | partial sign-off run, 54ca133 |
 | whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 14 checks pass; routing, drc, lvs, antenna, slack, electrical, clocks and parasitics fail, and the netlist checks stop with an error (run record 06, `signoff/pending`, `runs/signoff.csv`) | run 7 |
 
@@ -85,12 +85,17 @@ This die area is the value for a `die_area_um2` goal in the limits.
   the early sign-off run, the floorplan check, the four-state reset check and the scan shift
   check in CI, with coverage and mutants; `make signoff`; `make views` for the hand-off views,
   so far built only from an earlier final database that does not route clean.
-- Open: routing (R7 of the review table): no floorplan routes yet. The kept arrangement
-  (candidate A with run 28's pin groups, record 10) leaves 1,873 gcells of overflow with the
-  clock tree (run 33): 905 in the gcell rows along the macros' pin edges, 567 of wires laid
-  over the macros beside the full centre gaps of rows 2 and 3, 323 in the channels (record
-  12). The detailed route of that database did not converge in 9 passes (run 34), with the
-  register block's own nets at C3's east end holding most of the markers; padding that block's cells (run 36) did not lower the markers at equal passes. The misses of run 7's whole sign-off run stay in
+- Open: routing (R7 of the review table): no database is routed to zero markers yet. The
+  register block's counters were rewritten so that no 16-way mux of the counts remains (its
+  equivalence is proven by `make regs-equiv`), the block is stretched into C3's empty east
+  end after global placement, the read chains cross C2 once from west to east, and the
+  centre gap is 30 um (record 13). Run 38's detailed route cleared the register block (6 of
+  588 markers after pass 8, against 915 of 1,442 in run 34) and, after 16 passes, kept 146
+  markers, 145 on four nets that the global route had laid over row 2's macros. Run 41 has
+  all three changes: 1,408 gcells of overflow with the tree, six nets over the macros, setup
+  -0.001 ns after the tree. With lower global-route reductions (met2 0.1, met3 0.05, met4
+  0) its database kept 890 gcells and no net over a macro. The misses of run 7's whole
+  sign-off run stay in
   `signoff/pending`. Revision B has a specification, review, patch, bench and synthesis, and
   a layout through the clock tree and the global route in the outline, rows, macro places and
   pins of revision A's grid database (run B3: 5,941 gcells of overflow, row 3's west strip
