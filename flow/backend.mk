@@ -27,8 +27,12 @@ HOLD_SLACK_MARGIN = 0.05
 
 # GLOBAL ROUTE AND ANTENNAS
 # met1 and met2 lose much of their capacity to pin access and the rails, so the global
-# router plans on less of them than on met3 and met4.
-ROUTE_LAYER_ADJUSTMENTS = met1 0.3 met2 0.2 met3 0.1 met4 0.1
+# router plans on less of them than on met3 and met4. The gaps beside the macro rows hold no
+# cells, and there the reductions only pushed wires over the macros, which the detailed
+# router does not move (run 38); region adjustments are broken in this router, so met2 to
+# met4 are reduced less everywhere: run 41's database then kept no net over a macro and 872
+# gcells of overflow, 794 of them along the macros' pin edges (run 42, run record 13).
+ROUTE_LAYER_ADJUSTMENTS = met1 0.3 met2 0.1 met3 0.05 met4 0
 # The router's extra iterations end on their last result, not their best, and past 10 they
 # added overflow on every placement tried (run record 10).
 ROUTE_CONGESTION_ITERATIONS = 10

@@ -421,6 +421,26 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 26,144 router markers after pass 1
      - 439,699
      - 13
+   * - 41
+     - 9e30c39 with ``A_CENTRE_GAP=30`` and ``PLACE_STRETCH_UNITS=u_axil_regs:1.8`` (kept at c05808d)
+     - tree, repair and global route; detailed route stopped in pass 6
+     - -0.126 placed; -0.001 after the tree; -2.009 on the global route
+     - -0.585 placed; -0.001 after the tree; -331.8 on the global route
+     - +0.051 after the tree
+     - 1,408 (six nets over the macros)
+     - 1,321 router markers after pass 5
+     - 439,699
+     - 13
+   * - 42
+     - run 41's database after the tree with ``ROUTE_LAYER_ADJUSTMENTS`` met1 0.3, met2 0.1, met3 0.05, met4 0 (kept)
+     - global route; detailed route started
+     - -2.817 on the global route
+     - -548.6 on the global route
+     - -0.141 on the global route
+     - 872 (794 along the macros' pin edges, none over the macros)
+     - see record 13
+     - 439,699
+     - 13
    * - B1
      - 481e90e (revision B, ``eco/revb.patch`` on 7639d02)
      - scan replacement

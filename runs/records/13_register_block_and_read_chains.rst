@@ -298,3 +298,26 @@ first attempt above; the run was stopped. With lower reductions on every layer i
 0.3, met2 0.1, met3 0.05, met4 0 (run 41's database after the tree, 3 threads), the router
 left 26 / 662 / 125 / 77 gcells of overflow (890; 1,428 with the kept reductions) and no net
 with a guide inside a macro.
+
+Run 42: the lower reductions kept
+---------------------------------
+
+Run 42 is run 41's database after the tree taken through the flow's global route stage with
+``ROUTE_LAYER_ADJUSTMENTS`` met1 0.3, met2 0.1, met3 0.05, met4 0 (now the kept setting;
+``make global-route BUILD=build/r42`` on a copy of run 41's build, 4 threads). Overflow 12 /
+662 / 122 / 76 gcells on met1 to met4 (872); by place in the map, 794 along the macros' top
+and bottom edges, none inside a macro, 5 beside their west and east edges and 73 outside them
+(C2's met3 mostly); no net has a guide inside a macro. Centre gaps of rows 2, 3 and 4: 102,
+104 and 95 of 112 tracks; west strips 165, 193 and 150 of 225. A second database with met2
+kept at 0.2 (the other layers as run 42, not a flow run) kept 930 gcells and no net over a
+macro either.
+
+Setup on run 42's global route is -2.817 ns (TNS -548.6 ns): the worst paths run from the
+core reset synchronizer's output through its buffer tree (``u_bypass`` mux2_8 driving
+0.616 pF, then ``place4821`` buf_2 driving 0.354 pF at a slew of 2.66 ns) and into the front
+ends' holding-gate enables (-2.05 ns). The stage repairs timing on the global route only
+when no gcell overflows, and the pin-edge rows still do, so this repair waits for the ECO
+stage on the routed database, or for a route stage that tells the pin-edge rows apart.
+
+Its detailed route was started at the kept 12 threads with ``DETAIL_ROUTE_ITERATIONS=64``
+(``make detail-route BUILD=build/r42``).

@@ -115,16 +115,22 @@ a copy under `build/revb/src`.
 
 | target | limit | revision B | run, commit |
 |---|---|---|---|
-| bench runs, revision A's 12 cases and 5 legacy cases | all pass | 12 of 12 runs | `make revb-function`, 4aa92f7 |
-| `merge_words_per_cycle`, current and legacy format | at least 1.0 | 1.0 and 1.0 | `make revb-function`, 4aa92f7 |
-| `restore_latency_cycles`, current and legacy format | at most 4 | 4 and 4 | `make revb-function`, 4aa92f7 |
-| coverage, lines and branches | 90% and 90% | 100% and 99.7% | `make revb-function`, 4aa92f7 |
-| mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; the three survivors are listed in revision B's testbench note | `make revb-function`, 4aa92f7 |
+| bench runs, revision A's 12 cases and 5 legacy cases | all pass | 12 of 12 runs | `make revb-function`, c05808d |
+| `merge_words_per_cycle`, current and legacy format | at least 1.0 | 1.0 and 1.0 | `make revb-function`, c05808d |
+| `restore_latency_cycles`, current and legacy format | at most 4 | 4 and 4 | `make revb-function`, c05808d |
+| coverage, lines and branches | 90% and 90% | 100% and 99.7% | `make revb-function`, c05808d |
+| mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; the three survivors are listed in revision B's testbench note | `make revb-function`, c05808d |
 | cell area after scan replacement | 526,429 um2 (48%) | 453,892 um2 (41.4%), 43,275 cells, with the estimators mapped for area; 476,762 um2 (43.5%) with the delay script | `make revb-synth` at 9cd6f6e; run B1, 481e90e |
 | outline, macro places and pins | revision A's | as in revision A's grid database, at the grid and after detailed placement (`make check-revb`) | run B2, 555f35c |
 | setup at ss, func, placed | WNS no worse than -0.60 ns | -0.073 ns, TNS -0.352 ns (run B2 at 555f35c: -0.377 ns) | run B3, 01fc6c0 |
 | setup and hold after the tree and repair | 0 or better | -0.098 ns at ss, +0.048 ns at ff, 647 hold buffers; `clk` spread 0.286 ns at ss, `s_axi_` registers 0.150 ns of 0.72 | run B3, 01fc6c0 |
 | global route overflow | none | 5,941 gcells, row 3's west strip at 251 of 248 tracks (record B3) | run B3, 01fc6c0 |
+
+Runs B2 and B3 were laid in revision A's floorplan with a 22 um centre gap and a 75.88 um
+strip; revision A's floorplan now has a 30 um gap and a 67.88 um strip (record 13), so their
+digest no longer matches, and revision B is to be laid again on the new grid. Its patch was
+written again on the rewritten counters and the reordered read chains; the figures above are
+those of the runs named.
 
 | command | does |
 |---|---|
