@@ -10,18 +10,23 @@ macros as the fragment buffer.
 ![Layout of run 7 (commit 5e5fe60, RTL of e8d1e84), with fill: macros, routing and power grid](runs/pictures/layout.png)
 
 This is revision A. It is **not signed off**. The RTL was frozen at commit e8d1e84 and changed
-once after the first route, at 8a72924, for the track map and the chained interfaces. The flow
-runs from RTL to GDS, but no floorplan routes clean yet. Run 7, from which the GDS below was
+after the first route, at 8a72924, for the track map and the chained interfaces, and since
+for routing: the register block's dropout counters at cb24ba5 (proven sequentially equal to
+the block before) and the order of the read chains at 9e30c39 (record 13). The flow runs from
+RTL to GDS, but no floorplan routes clean yet. Run 7, from which the picture above was
 streamed, kept 66,736 gcells of global-route overflow and 306,654 router violations (run
 records 05 and 06), and its whole sign-off run fails on the route. On the revised netlist two
 designed arrangements were compared at global route (record 07): two columns of four
 (candidate A, kept) and three columns of turned macros (candidate B). Further designs of A
-(records 08 and 10) brought the overflow without the clock tree from 22,918 to 1,066 gcells
-(run 28: channel pin groups at the die ends, north pins and registers over C3's east end), and
-with the tree to 1,873 gcells (run 33, with the rebuilt clock tree of record 11). Its
-detailed route (run 34, record 12) fell from 47,660 to 1,442 router markers in 9 of the
-router's 64 passes and was stopped there, most of the markers in the register block at C3's
-east end; the ECO stage and the sign-off run were not repeated.
+(records 08, 10 to 13) brought the overflow with the clock tree to 872 gcells, 794 of them
+along the macros' pin edges and none over a macro (run 42: 30 um centre gap, register block
+stretched into C3's east end, read chains reordered, lower global-route reductions on met2
+to met4). Run 38's detailed route, one step before, cleared every marker but those of four
+nets laid over row 2's macros (146 after 16 passes). The ECO stage and the sign-off run were
+not repeated on a new database.
+
+![Placement of run 41 (kept settings before the route stage): macros in blue, cells in grey, the register block stretched into C3's east end](runs/pictures/placed.png)
+![Congestion of run 42's global route with the tree](runs/pictures/congestion_run42.png)
 
 ## Targets and results
 
