@@ -320,4 +320,9 @@ when no gcell overflows, and the pin-edge rows still do, so this repair waits fo
 stage on the routed database, or for a route stage that tells the pin-edge rows apart.
 
 Its detailed route was started at the kept 12 threads with ``DETAIL_ROUTE_ITERATIONS=64``
-(``make detail-route BUILD=build/r42``).
+(``make detail-route BUILD=build/r42``). Markers after passes 0 to 8: 44,867 / 27,765 /
+25,155 / 8,849 / 2,939 / 1,289 / 583 / 304 / 210 (run 38: 588 after pass 8, run 34: 1,442),
+in 63 minutes to pass 8. The report after pass 8 (``build/r42/reports/route_drc.rpt-8.rpt``)
+holds no marker inside a macro: 107 lie in C3 (between the nets of track 6's state store and
+front end and track 4's front end), 92 in C2 (85 naming the merge's nets) and 11 in C1, all
+met1 and met2 shorts and spacing between cells' own nets.

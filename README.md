@@ -47,7 +47,7 @@ not repeated on a new database.
 | SRAM clock pins against their partners | | at most 0.150 ns at ss | run 41 |
 | setup and hold after the tree and repair | 0 or better | -0.001 ns at ss, +0.051 ns at ff, 582 hold buffers at a margin of 0.05 ns (596 in run 33, 1,381 at 0.15 ns); clock report passes at both corners, `clk` spread 0.263 ns at ss, mean insertion 4.378 ns | run 41 |
 | global route overflow | none | 1,408 gcells with the tree, 6 nets over the macros; 890 and none over the macros with lower reductions on met2 to met4 (run 41's database); 1,262 in run 40, 1,873 in run 33, 66,736 in run 7 | runs 41, 40, 33, 7 |
-| detailed route | no violation | no database routed clean: 146 router markers after 16 passes of run 38 (145 inside row 2's macros, on four nets that the global route laid over them; 6 in the register block after pass 8, against 915 of 1,442 in run 34), stopped in pass 19; 306,654 violations after two passes in run 7 | runs 38, 34, 7 |
+| detailed route | no violation | no database routed clean yet: 210 router markers after 8 passes of run 42, none inside a macro (run 38: 588); 146 after 16 passes of run 38 (145 inside row 2's macros, on four nets that the global route laid over them; 6 in the register block after pass 8, against 915 of 1,442 in run 34), stopped in pass 19; 306,654 violations after two passes in run 7 | runs 42, 38, 34, 7 |
 | logic checks on the placed netlist (size, structure, crossings, equiv, rtl, gatesim) | pass | all pass | partial sign-off run, 54ca133 |
 | whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 14 checks pass; routing, drc, lvs, antenna, slack, electrical, clocks and parasitics fail, and the netlist checks stop with an error (run record 06, `signoff/pending`, `runs/signoff.csv`) | run 7 |
 
