@@ -433,12 +433,12 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 13
    * - 42
      - run 41's database after the tree with ``ROUTE_LAYER_ADJUSTMENTS`` met1 0.3, met2 0.1, met3 0.05, met4 0 (kept)
-     - global route; detailed route running
+     - detailed route, zero markers after 14 passes
      - -2.817 on the global route
      - -548.6 on the global route
      - -0.141 on the global route
      - 872 (794 along the macros' pin edges, none over the macros)
-     - 210 router markers after pass 8, none inside a macro
+     - 0 router markers (210 after pass 8); 866 nets over an antenna ratio
      - 439,699
      - 13
    * - B1

@@ -326,3 +326,12 @@ in 63 minutes to pass 8. The report after pass 8 (``build/r42/reports/route_drc.
 holds no marker inside a macro: 107 lie in C3 (between the nets of track 6's state store and
 front end and track 4's front end), 92 in C2 (85 naming the merge's nets) and 11 in C1, all
 met1 and met2 shorts and spacing between cells' own nets.
+
+The route went on: 144 / 32 / 1 / 1 / 0 markers after passes 9 to 13, and the stage wrote
+its database with no router marker (``build/r42/route/4_detail_route.odb``, 63 minutes for the
+router at 12 threads; wire length met1 784,916, met2 936,158, met3 651,095, met4 224,430 um).
+This is the first database of the design routed to zero markers. The stage's antenna check
+then found 866 nets and 1,122 pins over their ratio (``reports/detail_route_antennas.txt``):
+the antenna repair on the global route waits for a route without overflow, and the kept
+settings add no antenna rounds after the detailed route (``ANTENNA_ROUTE_ROUNDS`` 0). The ECO
+stage, the finish, the GDS and the sign-off run were not run on this database in this session.

@@ -21,9 +21,9 @@ designed arrangements were compared at global route (record 07): two columns of 
 (records 08, 10 to 13) brought the overflow with the clock tree to 872 gcells, 794 of them
 along the macros' pin edges and none over a macro (run 42: 30 um centre gap, register block
 stretched into C3's east end, read chains reordered, lower global-route reductions on met2
-to met4). Run 38's detailed route, one step before, cleared every marker but those of four
-nets laid over row 2's macros (146 after 16 passes). The ECO stage and the sign-off run were
-not repeated on a new database.
+to met4). Run 42's detailed route reached zero router markers after 14 passes, the design's first
+clean route; 866 nets still break an antenna ratio, and the ECO stage, the finish and the
+sign-off run were not yet run on that database.
 
 ![Placement of run 41 (kept settings before the route stage): macros in blue, cells in grey, the register block stretched into C3's east end](runs/pictures/placed.png)
 ![Congestion of run 42's global route with the tree](runs/pictures/congestion_run42.png)
@@ -47,7 +47,7 @@ not repeated on a new database.
 | SRAM clock pins against their partners | | at most 0.150 ns at ss | run 41 |
 | setup and hold after the tree and repair | 0 or better | -0.001 ns at ss, +0.051 ns at ff, 582 hold buffers at a margin of 0.05 ns (596 in run 33, 1,381 at 0.15 ns); clock report passes at both corners, `clk` spread 0.263 ns at ss, mean insertion 4.378 ns | run 41 |
 | global route overflow | none | 1,408 gcells with the tree, 6 nets over the macros; 890 and none over the macros with lower reductions on met2 to met4 (run 41's database); 1,262 in run 40, 1,873 in run 33, 66,736 in run 7 | runs 41, 40, 33, 7 |
-| detailed route | no violation | no database routed clean yet: 210 router markers after 8 passes of run 42, none inside a macro (run 38: 588); 146 after 16 passes of run 38 (145 inside row 2's macros, on four nets that the global route laid over them; 6 in the register block after pass 8, against 915 of 1,442 in run 34), stopped in pass 19; 306,654 violations after two passes in run 7 | runs 42, 38, 34, 7 |
+| detailed route | no violation | 0 router markers after 14 passes of run 42 (210 after pass 8; run 38: 588); 866 nets over an antenna ratio, not yet repaired; before it, 146 after 16 passes of run 38 (145 inside row 2's macros, on four nets that the global route laid over them; 6 in the register block after pass 8, against 915 of 1,442 in run 34), stopped in pass 19; 306,654 violations after two passes in run 7 | runs 42, 38, 34, 7 |
 | logic checks on the placed netlist (size, structure, crossings, equiv, rtl, gatesim) | pass | all pass | partial sign-off run, 54ca133 |
 | whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 14 checks pass; routing, drc, lvs, antenna, slack, electrical, clocks and parasitics fail, and the netlist checks stop with an error (run record 06, `signoff/pending`, `runs/signoff.csv`) | run 7 |
 
@@ -90,7 +90,7 @@ This die area is the value for a `die_area_um2` goal in the limits.
   the early sign-off run, the floorplan check, the four-state reset check and the scan shift
   check in CI, with coverage and mutants; `make signoff`; `make views` for the hand-off views,
   so far built only from an earlier final database that does not route clean.
-- Open: routing (R7 of the review table): no database is routed to zero markers yet. The
+- Open: routing (R7 of the review table): run 42's detailed route has zero router markers (record 13); antenna repair, the ECO, the finish and the sign-off run on it are open. The
   register block's counters were rewritten so that no 16-way mux of the counts remains (its
   equivalence is proven by `make regs-equiv`), the block is stretched into C3's empty east
   end after global placement, the read chains cross C2 once from west to east, and the
