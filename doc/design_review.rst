@@ -76,7 +76,8 @@ Plan review
        register block's counters rewritten and stretched, the read chains reordered and a
        30 um centre gap, run 40 leaves 1,262 with the tree, and the detailed route of run
        38 ended its register block's markers, leaving the wires that the global route laid
-       over row 2's macros (record 13)
+       over row 2's macros; with lower global-route reductions on met2 to met4, run 42's
+       detailed route reached zero markers (record 13)
    * - R8
      - A clock trunk up the west strip spread port-register arrivals by about 1.5 ns.
      - serious

@@ -51,11 +51,10 @@ ANTENNA_MARGIN = 30
 # The router alone runs at a thread count of its own, since it takes most of the flow's time
 # and repeats exactly at any fixed count.
 ROUTE_THREADS = 12
-# While the global route keeps overflow, the router's repair passes cannot converge, so the
-# route stops after its first pass and adds no antenna rounds. Run 34 took run 33's route
-# through 9 of the router's 64 passes in 2.5 hours and 47,660 markers fell to 1,442, most of
-# them in the register block (run record 12).
-DETAIL_ROUTE_ITERATIONS = 1
+# Run 34 took run 33's route through 9 of the router's 64 passes in 2.5 hours and 47,660
+# markers fell to 1,442, most of them in the register block (run record 12). Run 42 reached
+# zero markers after 14 of 64 passes in 63 minutes (run record 13). The antenna rounds wait.
+DETAIL_ROUTE_ITERATIONS = 64
 ANTENNA_ROUTE_ROUNDS = 0
 
 # ECO ON THE ROUTED DATABASE
