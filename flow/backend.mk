@@ -62,10 +62,15 @@ ANTENNA_ROUTE_ROUNDS = 0
 # 11% from the nominal rules that the ECO extracts with, so both repairs keep a margin.
 # Hold paths are short, and their margin is half the setup one. The second round repairs
 # what the first round's rerouting changed, and a round that leaves any figure worse is
-# dropped.
-ECO_ROUNDS = 2
+# dropped. A third round is there for what the second one's rerouting changes.
+ECO_ROUNDS = 3
 ECO_SETUP_MARGIN = 0.1
 ECO_HOLD_MARGIN = 0.05
+# Each round repairs antennas on its routed database, adding diodes and routing again up to
+# this many times: run 42's detailed route left 866 nets over their ratio (run record 13), and
+# the detailed route's own antenna rounds (ANTENNA_ROUTE_ROUNDS) stay off so that its
+# database is kept.
+ECO_ANTENNA_ROUNDS = 3
 
 # FINISH
 FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
@@ -77,6 +82,7 @@ export CLOCK_MACRO_RADIUS CLOCK_PORT_PATTERNS CLOCK_LEAF_CELL CLOCK_PAD_CELL CLO
 export CLOCK_DELAY_STEP CLOCK_BALANCE_STAGES HOLD_SLACK_MARGIN ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS
 export ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN DETAIL_ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS FILL_CELLS
 export ROUTE_THREADS ROUTE_ALLOW_OVERFLOW DETAIL_ROUTE_ALLOW_MARKERS ROUTE_REPAIR_TIMING ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+export ECO_ANTENNA_ROUNDS
 
 # STAGE KEYS
 clock_key := $(call key,$(detail_key),$(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl \
@@ -93,7 +99,7 @@ detail_route_key := $(call key,$(global_route_key),$(FLOW_DIR)/detail_route.tcl,
 eco_key := $(call key,$(detail_route_key),$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_round.tcl $(FLOW_DIR)/eco_extract.tcl \
     $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl $(FUNC_SDC),$(call settings_of,THREADS ROUTE_THREADS ECO_ROUNDS ECO_SETUP_MARGIN \
     ECO_HOLD_MARGIN DONT_USE ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
-    DETAIL_ROUTE_ITERATIONS DETAIL_ROUTE_ALLOW_MARKERS ANTENNA_ROUTE_ROUNDS ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN))
+    DETAIL_ROUTE_ITERATIONS DETAIL_ROUTE_ALLOW_MARKERS ECO_ANTENNA_ROUNDS ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN))
 finish_key := $(call key,$(eco_key),$(FLOW_DIR)/finish.tcl,$(call settings_of,THREADS FILL_CELLS))
 gds_key := $(call key,$(finish_key),$(FLOW_DIR)/stream_gds.py $(FLOW_DIR)/picture.py,\
     $(call settings_of,PLATFORM_DIR CELL_GDS SRAM_GDS))

@@ -73,10 +73,44 @@ puts "ECO ROUND $round"
 set before [routed_figures [expr {$round == 1 ? "input" : "round_[expr {$round - 1}]"}] $::env(INPUT)]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
-if {[dict get $before setup_wns] >= $setup_margin && [dict get $before hold_wns] >= $hold_margin
-    && [dict get $before slew] == 0 && [dict get $before capacitance] == 0} {
+set timing_met [expr {[dict get $before setup_wns] >= $setup_margin && [dict get $before hold_wns] >= $hold_margin
+    && [dict get $before slew] == 0 && [dict get $before capacitance] == 0}]
+if {$timing_met && [dict get $before antennas] == 0} {
     puts "round $round: nothing to fix beyond the margins, database passed through"
     write_figures $before $before passed
+    exit
+}
+set drc_report $::env(REPORTS)/eco_route_drc_$round.rpt
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# ANTENNAS
+# Diodes are added where a net breaks its ratio, and the router connects them. Rerouted
+# long nets can break a ratio again, so the repair and the route repeat, up to
+# ECO_ANTENNA_ROUNDS times. The rounds run on the database without fill.
+proc repair_routed_antennas {drc_report} {
+    for {set antenna_round 1} {$antenna_round <= $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr antenna_round} {
+        set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+        repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+        detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
+    }
+}
+
+proc finish_round {drc_report} {
+    global_connect
+    if {![file exists $drc_report]} {
+        error "the round's router report $drc_report was not written"
+    }
+    puts "round $::round: router left [count_markers $drc_report] markers"
+    write_db $::env(OUTPUT)
+    set after [routed_figures round_$::round $::env(OUTPUT)]
+    write_figures $::before $after routed
+}
+
+# With timing, slew and capacitance within their margins, the round repairs antennas only.
+if {$timing_met} {
+    puts "round $round: timing within its margins, [dict get $before antennas] antenna nets to repair"
+    repair_routed_antennas $drc_report
+    finish_round $drc_report
     exit
 }
 
@@ -141,8 +175,14 @@ foreach net [$block getNets] {
 }
 if {$added == 0 && $resized == 0 && $removed == 0 && [dict size $changed_nets] == 0} {
     global_route -end_incremental
-    puts "round $round: the repair changed nothing, database passed through"
-    write_figures $before $before passed
+    if {[dict get $before antennas] == 0} {
+        puts "round $round: the repair changed nothing, database passed through"
+        write_figures $before $before passed
+        exit
+    }
+    puts "round $round: the repair changed nothing, [dict get $before antennas] antenna nets to repair"
+    repair_routed_antennas $drc_report
+    finish_round $drc_report
     exit
 }
 
@@ -206,20 +246,6 @@ puts "round $round: $added cells added, $resized resized or moved, $removed remo
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/eco_congestion_$round.rpt
 
 # DETAILED ROUTE
-set drc_report $::env(REPORTS)/eco_route_drc_$round.rpt
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
-
-# ANTENNAS
-for {set antenna_round 1} {$antenna_round <= $::env(ANTENNA_ROUTE_ROUNDS) && [check_antennas]} {incr antenna_round} {
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
-    detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
-}
-global_connect
-puts "round $round: router left [count_markers $drc_report] markers"
-
-# AFTER
-write_db $::env(OUTPUT)
-set after [routed_figures round_$round $::env(OUTPUT)]
-write_figures $before $after routed
+repair_routed_antennas $drc_report
+finish_round $drc_report
