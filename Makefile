@@ -299,7 +299,11 @@ check-revb-fault:
 # revision B's growth on revision A's netlist stays off, since revision B's own cells are placed.
 REVB_BUILD = build/revb/flow
 REVB_STAGES = revb-floorplan revb-global revb-place revb-clock-repair revb-global-route revb-route revb-eco revb-final
-revb_flow = $(MAKE) DESIGN=$(REVB_DESIGN) BUILD=$(REVB_BUILD) FLOORPLAN_FROM=$(REVA_ODB) STUDY_AREA=reva
+# Revision B's growth in region 1 does not fit in C3 at revision A's density and spills
+# across row 3 into C2 (run record B4).
+REVB_PLACE_DENSITY = 0.80
+revb_flow = $(MAKE) DESIGN=$(REVB_DESIGN) BUILD=$(REVB_BUILD) FLOORPLAN_FROM=$(REVA_ODB) STUDY_AREA=reva \
+    PLACE_DENSITY=$(REVB_PLACE_DENSITY)
 
 ifeq ($(DESIGN) $(STUDY_AREA),$(REVB_DESIGN) revb)
 $(error STUDY_AREA=revb pads revision A's netlist for studies, and revision B's own netlist is placed without it)
