@@ -441,6 +441,46 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 0 router markers (210 after pass 8); 866 nets over an antenna ratio
      - 439,699
      - 13
+   * - 43
+     - 36b0d5c (run 42 rebuilt from the netlist, then the ECO)
+     - detailed route, zero markers; ECO round 1 stopped in its reroute
+     - -2.817 on the global route; -3.639 extracted
+     - -548.6 on the global route; -1,148.9 extracted
+     - -0.141 on the global route; -0.175 extracted
+     - 872 (as run 42)
+     - 0 router markers; 866 nets over an antenna ratio
+     - 439,699
+     - 14
+   * - B4
+     - b539d34 (revision B in revision A's grid database, run 42's settings)
+     - global route
+     - -0.211 after the tree; -2.762 on the global route
+     - -0.448 after the tree; -365.7 on the global route
+     - +0.052 after the tree; -0.894 on the global route
+     - 3,242
+     - not routed
+     - 452,155
+     - B4
+   * - B5
+     - b539d34 with ``PLACE_DENSITY=0.80`` (kept for revision B)
+     - global route
+     - -0.149 after the tree; -3.134 on the global route
+     - -0.633 after the tree; -2,263.2 on the global route
+     - +0.050 after the tree; -0.904 on the global route
+     - 1,745
+     - not routed
+     - 452,155
+     - B4
+   * - B6
+     - b539d34 with ``PLACE_DENSITY=0.84``
+     - global route
+     - -0.445 after the tree; -5.357 on the global route
+     - -1.601 after the tree; -929.9 on the global route
+     - +0.043 after the tree; -0.981 on the global route
+     - 1,998
+     - not routed
+     - 452,155
+     - B4
    * - B1
      - 481e90e (revision B, ``eco/revb.patch`` on 7639d02)
      - scan replacement
