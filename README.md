@@ -22,8 +22,11 @@ designed arrangements were compared at global route (record 07): two columns of 
 along the macros' pin edges and none over a macro (run 42: 30 um centre gap, register block
 stretched into C3's east end, read chains reordered, lower global-route reductions on met2
 to met4). Run 42's detailed route reached zero router markers after 14 passes, the design's first
-clean route; 866 nets still break an antenna ratio, and the ECO stage, the finish and the
-sign-off run were not yet run on that database.
+clean route; 866 nets still break an antenna ratio. Run 43 rebuilt it from the netlist with
+the same figures at every stage, and its first ECO round (now also repairing antennas)
+rerouted nearly the whole design and was stopped in pass 18 with 479 markers after pass 16
+(record 14), so no sign-off run has read a routed database yet. Revision B places at a
+density of 0.80, which halves its global-route overflow to 1,745 gcells (record B4).
 
 ![Placement of run 41 (kept settings before the route stage): macros in blue, cells in grey, the register block stretched into C3's east end](runs/pictures/placed.png)
 ![Congestion of run 42's global route with the tree](runs/pictures/congestion_run42.png)
