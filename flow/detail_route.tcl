@@ -13,7 +13,10 @@ detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
 # adds diodes and routes again.
 for {set round 1} {$round <= $::env(ANTENNA_ROUTE_ROUNDS) && [check_antennas]} {incr round} {
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+    # On detailed wires the repair takes one iteration (GRT-0121): the wires do not change
+    # between iterations, so each further one adds diodes to the same nets again (7,797
+    # diodes for 866 nets in five iterations on run 43's route, run record 15).
+    repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
     detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
         -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1
 }

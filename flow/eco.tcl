@@ -42,8 +42,15 @@ proc worse {before after} {
     return $found
 }
 
-if {$::env(ECO_ROUNDS) < 1} {
-    error "ECO_ROUNDS must be at least 1"
+# ECO_ROUNDS 0 takes the routed database through unchanged, so that a route can be signed
+# off before its ECO. Its figures are then the sign-off run's own.
+if {$::env(ECO_ROUNDS) == 0} {
+    file copy -force $::env(INPUT) $::env(OUTPUT)
+    puts "ECO SUMMARY (ECO_ROUNDS 0: the routed database taken through unchanged)"
+    exit
+}
+if {$::env(ECO_ROUNDS) < 0} {
+    error "ECO_ROUNDS must be 0 or more"
 }
 file delete -force $::env(WORK)
 file mkdir $::env(WORK) $::env(REPORTS)

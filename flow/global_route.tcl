@@ -2,9 +2,8 @@ read_db $::env(INPUT)
 source $::env(FLOW_DIR)/libraries.tcl
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
+source $::env(FLOW_DIR)/rebuffer_chains.tcl
 set_thread_count $::env(THREADS)
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # LAYER ADJUSTMENTS
 # The capacity that the global router may plan on each layer. The lower layers lose most
@@ -13,185 +12,54 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# GLOBAL ROUTE
-# A route that keeps overflow writes its database, map and tables below and fails the
-# stage there, before antenna repair.
-pin_access
-global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
-    -congestion_report_file $::env(REPORTS)/congestion.rpt -allow_congestion -verbose
+# OVERFLOW ALONG THE MACROS' PIN EDGES
+# The gcell row along each macro's pin edge holds a strip of macro, and the router counts
+# its met2 and met4 as blocked, so every wire to a data pin there counts over (run record
+# 12); the detailed router reaches those pins in the free part of the gcell. With
+# ROUTE_ALLOW_OVERFLOW the router, also where the resizer calls it for the nets it changes,
+# accepts overflow, which the tables below then list by place.
+if {$::env(ROUTE_ALLOW_OVERFLOW)} {
+    grt::set_allow_congestion 1
+}
 
-# TIMING
-estimate_parasitics -global_routing
-puts "TIMING AT GLOBAL ROUTE"
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
+proc route {report} {
+    pin_access
+    global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
+        -congestion_report_file $report -allow_congestion -verbose
+}
+
+proc report_route_timing {title} {
+    estimate_parasitics -global_routing
+    puts $title
+    report_worst_slack -max -digits 3
+    report_tns -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -min -digits 3
+    puts "max slew violations [sta::max_slew_violation_count], max capacitance violations\
+        [sta::max_capacitance_violation_count]"
+}
+
+# GLOBAL ROUTE
+route $::env(REPORTS)/congestion.rpt
+report_route_timing "TIMING AT GLOBAL ROUTE"
 report_wire_length -global_route -summary
 write_db $::env(OUTPUT)
-
-# MACRO ROWS
-# Channels are counted from the south, C0 below the first macro row. Within a macro row the
-# free passages are the west strip, the gaps between the columns and the east gap.
-set rows {}
-foreach inst [$block getInsts] {
-    if {[$inst isBlock]} {
-        set box [$inst getBBox]
-        dict lappend rows [list [$box yMin] [$box yMax]] [list [$box xMin] [$box xMax]]
-    }
-}
-set rows [lsort -integer -stride 2 -index {0 0} $rows]
-set core [$block getCoreArea]
-
-proc passages {columns} {
-    set columns [lsort -integer -index 0 $columns]
-    set found [list "west strip" [$::core xMin] [lindex $columns 0 0]]
-    for {set k 1} {$k < [llength $columns]} {incr k} {
-        lappend found [expr {$k == 1 ? "centre gap" : "gap $k"}] [lindex $columns [expr {$k - 1}] 1] [lindex $columns $k 0]
-    }
-    lappend found "east gap" [lindex $columns end 1] [$::core xMax]
-    return $found
-}
-
-proc region {x y} {
-    set index 0
-    foreach {span columns} $::rows {
-        lassign $span bottom top
-        if {$y < $bottom} {
-            return "C$index"
-        }
-        incr index
-        if {$y < $top} {
-            foreach {name left right} [passages $columns] {
-                if {$x >= $left && $x < $right} {
-                    return "row $index $name"
-                }
-            }
-            return "row $index macro"
-        }
-    }
-    return "C$index"
-}
-
-# CONGESTION MAP
-# Usage and capacity of every gcell and layer, for the picture and the table below.
-set grid [$block getGCellGrid]
-set grid_x [$grid getGridX]
-set grid_y [$grid getGridY]
-set layers {}
-foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]} {
-        lappend layers $layer
-    }
-}
-set overflow {}
-set map [open $::env(REPORTS)/congestion_map.tsv w]
-puts $map "x0\ty0\tx1\ty1\tlayer\tcapacity\tusage"
-set die [$block getDieArea]
-for {set i 0} {$i < [llength $grid_x]} {incr i} {
-    set x0 [lindex $grid_x $i]
-    set x1 [expr {$i + 1 < [llength $grid_x] ? [lindex $grid_x [expr {$i + 1}]] : [$die xMax]}]
-    for {set j 0} {$j < [llength $grid_y]} {incr j} {
-        set y0 [lindex $grid_y $j]
-        set y1 [expr {$j + 1 < [llength $grid_y] ? [lindex $grid_y [expr {$j + 1}]] : [$die yMax]}]
-        foreach layer $layers {
-            set capacity [$grid getCapacity $layer $i $j]
-            set usage [$grid getUsage $layer $i $j]
-            puts $map [format "%.2f\t%.2f\t%.2f\t%.2f\t%s\t%g\t%g" [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
-                [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [$layer getName] $capacity $usage]
-            if {$usage > $capacity} {
-                dict set overflow [$layer getName] [expr {$usage - $capacity + \
-                    ([dict exists $overflow [$layer getName]] ? [dict get $overflow [$layer getName]] : 0)}]
-                dict lappend overflow_cells [$layer getName] [list $x0 $y0]
-            }
-        }
-    }
-}
-close $map
-
-# OVERFLOW
-puts "OVERFLOW BY LAYER AND PLACE"
-foreach layer $layers {
-    set name [$layer getName]
-    if {![dict exists $overflow $name]} {
-        puts [format "%-5s %8g" $name 0]
-        continue
-    }
-    set places {}
-    foreach cell [dict get $overflow_cells $name] {
-        dict incr places [region {*}$cell]
-    }
-    set summary [lmap {place count} [lsort -stride 2 -index 1 -integer -decreasing $places] {string cat "$place: $count"}]
-    puts [format "%-5s %8g  gcells by place: %s" $name [dict get $overflow $name] [join $summary ", "]]
-}
-
-# WIRES PAST THE MACRO ROWS
-# Signal routing on met1 to met4 can pass a macro row only in the west strip and the two
-# gaps. For each row the nets whose guides cross its middle are counted in each passage,
-# against the plan's budget of about 120 wires a row, with the vertical tracks used there.
-puts [format "%-4s %-12s %10s %6s %14s" row passage x_um nets "vertical use"]
-set index 0
-foreach {span columns} $rows {
-    incr index
-    lassign $span row_bottom row_top
-    set middle [expr {($row_bottom + $row_top) / 2}]
-    set passages [passages $columns]
-    set counts {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set seen {}
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            if {[$box yMin] > $middle || [$box yMax] <= $middle} {
-                continue
-            }
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            foreach {name left right} $passages {
-                if {$x >= $left && $x < $right && ![dict exists $seen $name]} {
-                    dict set seen $name 1
-                    dict incr counts $name
-                }
-            }
-        }
-    }
-    set row_j [expr {[lsearch -sorted -integer -bisect $grid_y $middle]}]
-    foreach {name left right} $passages {
-        set capacity 0
-        set usage 0
-        for {set i 0} {$i < [llength $grid_x]} {incr i} {
-            set x [lindex $grid_x $i]
-            if {$x < $left || $x >= $right} {
-                continue
-            }
-            foreach layer $layers {
-                if {[$layer getDirection] eq "VERTICAL"} {
-                    set capacity [expr {$capacity + [$grid getCapacity $layer $i $row_j]}]
-                    set usage [expr {$usage + [$grid getUsage $layer $i $row_j]}]
-                }
-            }
-        }
-        puts [format "%-4d %-12s %10.1f %6d %8g / %-8g" $index $name [expr {($right - $left) / double($dbu)}] \
-            [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}] $usage $capacity]
-    }
-}
-
-if {[dict size $overflow]} {
-    if {!$::env(ROUTE_ALLOW_OVERFLOW)} {
-        error "global route left overflow on [join [dict keys $overflow] {, }]"
-    }
-    puts "WARNING global route left overflow on [join [dict keys $overflow] {, }], carried on to detailed route"
-}
+source $::env(FLOW_DIR)/route_tables.tcl
 
 # REPAIR ON THE GLOBAL ROUTE
-# The placement estimate misses the route's detours, so setup and hold are repaired again on
-# the global route's wires, and the nets that the repair touched are routed again.
-if {$::env(ROUTE_REPAIR_TIMING) && ![dict size $overflow]} {
-    global_route -start_incremental
+# The placement estimate draws a net's tree straight across the macros, and the route takes
+# it round them through the strips and gaps: on run 43's route the core reset synchronizer's
+# output carried 0.616 pF against 0.270 pF estimated, its next buffer 0.354 pF against
+# 0.099 pF, and setup fell from -0.001 ns after the tree to -2.817 ns. Slew, capacitance,
+# setup and hold are therefore repaired on the global route's wires, ROUTE_REPAIR_ROUNDS
+# times. The incremental router stopped on this route with GRT-0183 (heap underflow in the
+# 3D maze route) while the resizer buffered, so each round legalizes the repaired netlist
+# and routes it again from the start (run record 15).
+for {set round 1} {$::env(ROUTE_REPAIR_TIMING) && $round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
+    puts "REPAIR ROUND $round ON THE GLOBAL ROUTE"
     estimate_parasitics -global_routing
     repair_design
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-    source $::env(FLOW_DIR)/rebuffer_chains.tcl
     if {[remove_rebuffer_chains 4]} {
         estimate_parasitics -global_routing
         repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
@@ -201,31 +69,17 @@ if {$::env(ROUTE_REPAIR_TIMING) && ![dict size $overflow]} {
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement
     check_placement -verbose
-    global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair.rpt
-    estimate_parasitics -global_routing
-    puts "TIMING AFTER REPAIR ON THE GLOBAL ROUTE"
-    report_worst_slack -max -digits 3
-    report_tns -digits 3
-    report_worst_slack -min -digits 3
-    report_tns -min -digits 3
+    grt::clear
+    route $::env(REPORTS)/congestion_round_$round.rpt
+    report_route_timing "TIMING AFTER REPAIR ROUND $round"
     report_design_area
     write_db $::env(OUTPUT)
+    source $::env(FLOW_DIR)/route_tables.tcl
 }
 
-# ANTENNAS
-# The SRAM view carries a gate area on each input, so nets into the macros are judged too.
-# Diodes are inserted with a margin on the ratio, since the detailed route runs longer than
-# the guides. On a route with overflow the incremental reroute after the diodes did not end
-# within 40 minutes, so the repair waits for a route without overflow.
 if {[dict size $overflow]} {
-    puts "WARNING antenna repair skipped on a route with overflow"
-} else {
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
-    check_placement -verbose
-    check_antennas -report_file $::env(REPORTS)/global_route_antennas.txt
-    estimate_parasitics -global_routing
-    report_worst_slack -max -digits 3
-    report_worst_slack -min -digits 3
-    write_db $::env(OUTPUT)
+    if {!$::env(ROUTE_ALLOW_OVERFLOW)} {
+        error "global route left overflow on [join [dict keys $overflow] {, }]"
+    }
+    puts "WARNING global route left overflow on [join [dict keys $overflow] {, }], carried on to detailed route"
 }
