@@ -89,7 +89,7 @@ openroad_run = $(OPENROAD) -exit -no_init -threads $(THREADS)
 python_run = $(OPENROAD) -python -exit
 
 .PHONY: kit synth scan floorplan pins grid place global stitch repair detail early check-floorplan \
-    check-floorplan-fault ci-function ci-flow ci-checks clean-flow picture
+    check-floorplan-fault ci-function ci-flow ci-checks clean-flow picture layout-units-picture
 
 kit: $(STAMPS)/kit.$(kit_key)
 synth: $(STAMPS)/synth.$(synth_key)
@@ -207,6 +207,12 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 picture: place
 	$(KLAYOUT_PYTHON) $(FLOW_DIR)/layout_picture.py --odb $(PLACED_ODB) --output runs/pictures/placed.png
 
+# The routed picture reads the final database as it stands and never starts the flow.
+layout-units-picture:
+	test -s $(FINAL_ODB)
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/layout_picture.py --odb $(FINAL_ODB) --units --routing --height 900 \
+	    --output runs/pictures/layout_units.png
+
 # CONTINUOUS INTEGRATION
 # Each target is one step of .ci/run, which counts them.
 CI_OUT = build/signoff/ci
@@ -298,7 +304,8 @@ check-revb-fault:
 # make revb-global runs revision B through global placement. The padding that stands in for
 # revision B's growth on revision A's netlist stays off, since revision B's own cells are placed.
 REVB_BUILD = build/revb/flow
-REVB_STAGES = revb-floorplan revb-global revb-place revb-clock-repair revb-global-route revb-route revb-eco revb-final
+REVB_STAGES = revb-floorplan revb-global revb-place revb-clock-repair revb-global-route revb-antennas revb-route-repair \
+    revb-route revb-eco revb-final
 # Revision B's growth in region 1 does not fit in C3 at revision A's density and spills
 # across row 3 into C2 (run record B4).
 REVB_PLACE_DENSITY = 0.80

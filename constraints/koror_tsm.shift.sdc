@@ -67,3 +67,9 @@ set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
 # chains shift, so they keep a bound and no hold check.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+# Through the bypass the AXI4-Lite reset also reaches the ready outputs through the register
+# block's logic. The tester strobes only scan_out while the chains shift and holds the resets
+# still, so no reset edge has to reach an output within a shift cycle, and those paths are
+# not timed in this mode (run 45 read -4.587 ns on s_axi_aresetn to s_axi_wready against
+# the 20 ns bound less the 20 ns output budget).
+set_false_path -from [get_ports {rst_n s_axi_aresetn}] -to [all_outputs]

@@ -37,10 +37,11 @@ ROUTE_LAYER_ADJUSTMENTS = met1 0.3 met2 0.1 met3 0.05 met4 0
 # added overflow on every placement tried (run record 10).
 ROUTE_CONGESTION_ITERATIONS = 10
 ROUTE_REPAIR_TIMING = 1
-# Each repair round on the global route is followed by a new route from the start. On run
-# 43's database the first round took setup from -2.817 ns to -0.442 ns and the second to
-# -0.007 ns before its route (run record 15).
+# The route is repaired after the antenna stage, so that the diodes' load is timed, in
+# rounds that each end with a new route from the start. Setup is repaired with a margin for
+# what the new route moves (run record 15).
 ROUTE_REPAIR_ROUNDS = 2
+ROUTE_SETUP_MARGIN = 0.3
 
 # A route that keeps overflow or router markers fails its stage unless these are set. They
 # are set while the floorplan does not route clean, so that the final views and a whole
@@ -66,7 +67,11 @@ ANTENNA_ROUTE_ROUNDS = 0
 # Hold paths are short, and their margin is half the setup one. The second round repairs
 # what the first round's rerouting changed, and a round that leaves any figure worse is
 # dropped. A third round is there for what the second one's rerouting changes.
-ECO_ROUNDS = 3
+# The rounds are off for now (ECO_ROUNDS 0 takes the routed database through): a repair
+# that opens the wires of long nets across the design sends the router through a route
+# that costs as much as the first one (run records 14 and 15), and runs 45 and 46 were
+# signed off on their routed databases as they stand.
+ECO_ROUNDS = 0
 ECO_SETUP_MARGIN = 0.1
 ECO_HOLD_MARGIN = 0.05
 # Each round repairs antennas on its routed database, adding diodes and routing again up to
@@ -85,7 +90,7 @@ export CLOCK_MACRO_RADIUS CLOCK_PORT_PATTERNS CLOCK_LEAF_CELL CLOCK_PAD_CELL CLO
 export CLOCK_DELAY_STEP CLOCK_BALANCE_STAGES HOLD_SLACK_MARGIN ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS
 export ANTENNA_DIODE ANTENNA_MARGIN DETAIL_ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS FILL_CELLS
 export ROUTE_THREADS ROUTE_ALLOW_OVERFLOW DETAIL_ROUTE_ALLOW_MARKERS ROUTE_REPAIR_TIMING ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
-export ROUTE_REPAIR_ROUNDS
+export ROUTE_REPAIR_ROUNDS ROUTE_SETUP_MARGIN
 export ECO_ANTENNA_ROUNDS
 
 # STAGE KEYS
@@ -95,12 +100,15 @@ clock_key := $(call key,$(detail_key),$(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/lib
     CLOCK_LEAF_CELL CLOCK_PAD_CELL CLOCK_PAD_STEP CLOCK_PAD_QUANTILE CLOCK_DELAY_CELL CLOCK_DELAY_STEP CLOCK_BALANCE_STAGES DONT_USE))
 clock_repair_key := $(call key,$(clock_key),$(FLOW_DIR)/clock_repair.tcl $(FLOW_DIR)/rebuffer_chains.tcl scripts/clock_report.tcl,\
     $(call settings_of,THREADS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DONT_USE))
-global_route_key := $(call key,$(clock_repair_key),$(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/route_tables.tcl $(FLOW_DIR)/rebuffer_chains.tcl $(FLOW_DIR)/picture.py,\
-    $(call settings_of,THREADS ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS ROUTE_REPAIR_TIMING ROUTE_REPAIR_ROUNDS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ROUTE_ALLOW_OVERFLOW \
+global_route_key := $(call key,$(clock_repair_key),$(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/route_tables.tcl $(FLOW_DIR)/picture.py,\
+    $(call settings_of,THREADS ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS ROUTE_ALLOW_OVERFLOW \
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER))
 antennas_key := $(call key,$(global_route_key),$(FLOW_DIR)/antennas.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl,\
     $(call settings_of,THREADS ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS ROUTE_ALLOW_OVERFLOW ANTENNA_DIODE ANTENNA_MARGIN))
-detail_route_key := $(call key,$(antennas_key),$(FLOW_DIR)/detail_route.tcl,\
+route_repair_key := $(call key,$(antennas_key),$(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/route_tables.tcl $(FLOW_DIR)/rebuffer_chains.tcl \
+    $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl $(FUNC_SDC),$(call settings_of,THREADS ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS \
+    ROUTE_REPAIR_TIMING ROUTE_REPAIR_ROUNDS ROUTE_SETUP_MARGIN HOLD_SLACK_MARGIN ROUTE_ALLOW_OVERFLOW DONT_USE))
+detail_route_key := $(call key,$(route_repair_key),$(FLOW_DIR)/detail_route.tcl,\
     $(call settings_of,ROUTE_THREADS DETAIL_ROUTE_ITERATIONS DETAIL_ROUTE_ALLOW_MARKERS ANTENNA_ROUTE_ROUNDS ANTENNA_DIODE ANTENNA_MARGIN))
 eco_key := $(call key,$(detail_route_key),$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_round.tcl $(FLOW_DIR)/eco_extract.tcl \
     $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl $(FUNC_SDC),$(call settings_of,THREADS ROUTE_THREADS ECO_ROUNDS ECO_SETUP_MARGIN \
@@ -118,6 +126,7 @@ CLOCK_ODB = $(ROUTE)/1_clock_tree.odb
 CLOCK_REPAIR_ODB = $(ROUTE)/2_clock_repaired.odb
 GLOBAL_ROUTE_ODB = $(ROUTE)/3_global_route.odb
 ANTENNAS_ODB = $(ROUTE)/3_antennas.odb
+ROUTE_REPAIR_ODB = $(ROUTE)/3_repaired_route.odb
 DETAIL_ROUTE_ODB = $(ROUTE)/4_detail_route.odb
 ECO_ODB = $(ROUTE)/5_eco.odb
 FINAL_ODB = $(FINAL)/$(DESIGN_TOP).odb
@@ -125,12 +134,13 @@ FINAL_GDS = $(FINAL)/$(DESIGN_TOP).gds
 TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 
-.PHONY: clock clock-repair global-route antennas detail-route route eco finish gds final clock-report check-clock-fault
+.PHONY: clock clock-repair global-route antennas route-repair detail-route route eco finish gds final clock-report check-clock-fault
 
 clock: $(STAMPS)/clock.$(clock_key)
 clock-repair: $(STAMPS)/clock_repair.$(clock_repair_key)
 global-route: $(STAMPS)/global_route.$(global_route_key)
 antennas: $(STAMPS)/antennas.$(antennas_key)
+route-repair: $(STAMPS)/route_repair.$(route_repair_key)
 detail-route: $(STAMPS)/detail_route.$(detail_route_key)
 route: detail-route
 eco: $(STAMPS)/eco.$(eco_key)
@@ -180,9 +190,16 @@ $(STAMPS)/antennas.$(antennas_key): $(STAMPS)/global_route.$(global_route_key)
 	    $(openroad_run) $(FLOW_DIR)/antennas.tcl | tee $(LOGS)/antennas.log
 	touch $@
 
-$(STAMPS)/detail_route.$(detail_route_key): $(STAMPS)/antennas.$(antennas_key)
+$(STAMPS)/route_repair.$(route_repair_key): $(STAMPS)/antennas.$(antennas_key)
+	rm -f $(STAMPS)/route_repair.*
+	INPUT=$(ANTENNAS_ODB) OUTPUT=$(ROUTE_REPAIR_ODB) REPORTS=$(REPORTS) \
+	    $(openroad_run) $(FLOW_DIR)/route_repair.tcl | tee $(LOGS)/route_repair.log
+	$(PYTHON) $(FLOW_DIR)/picture.py congestion --map $(REPORTS)/congestion_map.tsv --plan $(BUILD)/floorplan/plan.json --out $(PICTURES)/congestion.png
+	touch $@
+
+$(STAMPS)/detail_route.$(detail_route_key): $(STAMPS)/route_repair.$(route_repair_key)
 	rm -f $(STAMPS)/detail_route.*
-	INPUT=$(ANTENNAS_ODB) OUTPUT=$(DETAIL_ROUTE_ODB) REPORTS=$(REPORTS) THREADS=$(ROUTE_THREADS) \
+	INPUT=$(ROUTE_REPAIR_ODB) OUTPUT=$(DETAIL_ROUTE_ODB) REPORTS=$(REPORTS) THREADS=$(ROUTE_THREADS) \
 	    $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) $(FLOW_DIR)/detail_route.tcl | tee $(LOGS)/detail_route.log
 	touch $@
 

@@ -2,7 +2,6 @@ read_db $::env(INPUT)
 source $::env(FLOW_DIR)/libraries.tcl
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
-source $::env(FLOW_DIR)/rebuffer_chains.tcl
 set_thread_count $::env(THREADS)
 
 # LAYER ADJUSTMENTS
@@ -45,37 +44,6 @@ report_route_timing "TIMING AT GLOBAL ROUTE"
 report_wire_length -global_route -summary
 write_db $::env(OUTPUT)
 source $::env(FLOW_DIR)/route_tables.tcl
-
-# REPAIR ON THE GLOBAL ROUTE
-# The placement estimate draws a net's tree straight across the macros, and the route takes
-# it round them through the strips and gaps: on run 43's route the core reset synchronizer's
-# output carried 0.616 pF against 0.270 pF estimated, its next buffer 0.354 pF against
-# 0.099 pF, and setup fell from -0.001 ns after the tree to -2.817 ns. Slew, capacitance,
-# setup and hold are therefore repaired on the global route's wires, ROUTE_REPAIR_ROUNDS
-# times. The incremental router stopped on this route with GRT-0183 (heap underflow in the
-# 3D maze route) while the resizer buffered, so each round legalizes the repaired netlist
-# and routes it again from the start (run record 15).
-for {set round 1} {$::env(ROUTE_REPAIR_TIMING) && $round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
-    puts "REPAIR ROUND $round ON THE GLOBAL ROUTE"
-    estimate_parasitics -global_routing
-    repair_design
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-    if {[remove_rebuffer_chains 4]} {
-        estimate_parasitics -global_routing
-        repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-        remove_rebuffer_chains 4
-    }
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    detailed_placement
-    check_placement -verbose
-    grt::clear
-    route $::env(REPORTS)/congestion_round_$round.rpt
-    report_route_timing "TIMING AFTER REPAIR ROUND $round"
-    report_design_area
-    write_db $::env(OUTPUT)
-    source $::env(FLOW_DIR)/route_tables.tcl
-}
 
 if {[dict size $overflow]} {
     if {!$::env(ROUTE_ALLOW_OVERFLOW)} {
