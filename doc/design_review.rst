@@ -52,8 +52,8 @@ Plan review
      - serious
      - raw resets reach only their synchronizers; readies low while either reset is active
      - bench run ``resets``; sign-off check ``crossings``
-     - open: bench runs pass and ``crossings`` passes on the placed netlist; run 7's final
-       netlist could not be read
+     - covered: bench runs pass, and ``crossings`` passes on run 45's final netlist
+       (record 15)
    * - R6
      - Channel C2 was filled to 71% before taps, tree and repair.
      - serious
@@ -77,15 +77,18 @@ Plan review
        30 um centre gap, run 40 leaves 1,262 with the tree, and the detailed route of run
        38 ended its register block's markers, leaving the wires that the global route laid
        over row 2's macros; with lower global-route reductions on met2 to met4, run 42's
-       detailed route reached zero markers (record 13)
+       detailed route reached zero markers (record 13); run 45's route passes ``routing``,
+       ``drc`` and ``lvs`` in sign-off, and its global route keeps about 1,000 gcells of
+       overflow along the macros' pin edges (record 15), so the row stays open until the
+       global route is clear
    * - R8
      - A clock trunk up the west strip spread port-register arrivals by about 1.5 ns.
      - serious
      - root buffered to the die centre and the whole tree balanced from there
      - skew script after the tree; sign-off check ``clocks``
-     - open: the skew script passes in run 7 on placement parasitics, with port registers
-       within 0.175 ns (``ch_``) and 0.621 of 0.72 ns (``s_axi_``) of their mean at ss;
-       ``clocks`` fails on run 7's unfinished route (0.676 and 1.507 ns)
+     - open: on run 45's extracted route the skew script passes at both corners, and
+       ``clocks`` reads 0.560 ns for ``clk`` (one of 1,262 registers over 0.5 ns) and
+       0.763 ns for ``s_axi_aclk`` (``u_axil_regs/irq``, limit 0.72 ns) at ss (record 15)
    * - R9
      - The two-column arrangement had no width slack against the measured outline.
      - serious
@@ -177,8 +180,8 @@ the plan as first written, and the specification carries the fix.
      - synchronizers of plain flops, so assertion and release are both synchronous; two
        delay flops give the AXI interface its look-ahead
      - bench run ``resets``; sign-off check ``crossings``
-     - open: bench runs pass and ``crossings`` passes on the placed netlist; run 7's final
-       netlist could not be read
+     - covered: bench runs pass, and ``crossings`` passes on run 45's final netlist
+       (record 15)
    * - S6
      - Four entries cover only three dropouts, because the fragment after the last dropout
        also needs an entry, so 102 good bytes are sent as erased.

@@ -451,6 +451,26 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 0 router markers; 866 nets over an antenna ratio
      - 439,699
      - 14
+   * - 44
+     - ef38d1e (run 43 rebuilt from an empty build folder)
+     - detailed route, zero markers after 14 passes
+     - -2.817 on the global route
+     - -548.6 on the global route
+     - -0.141 on the global route
+     - 890 (router's count)
+     - 0 router markers; 866 nets over an antenna ratio
+     - 439,699
+     - 15
+   * - 45
+     - 42239ab (two repair rounds on the global route, antenna stage); sign-off with ``ECO_ROUNDS=0``
+     - whole sign-off run on the routed database: drc, lvs, routing, ir, power and the logic checks pass; antenna, slack, electrical and clocks open
+     - -0.678 on the global route; -0.667 extracted (flow); -1.037 at ss in sign-off (func), -4.587 in shift (reset to outputs)
+     - -2.7 on the global route; -8.3 extracted (flow)
+     - +0.018 on the global route; -0.046 extracted (flow); -0.0008 at ff in sign-off (func), -0.444 in shift (scan_in[15])
+     - 1,053 (router's count, after the antenna stage)
+     - 0 router markers, 0 deck violations; 450 nets over an antenna ratio
+     - 439,699
+     - 15
    * - B4
      - b539d34 (revision B in revision A's grid database, run 42's settings)
      - global route
@@ -478,6 +498,16 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - -1.601 after the tree; -929.9 on the global route
      - +0.043 after the tree; -0.981 on the global route
      - 1,998
+     - not routed
+     - 452,155
+     - B4
+   * - B7
+     - 42239ab's global route stage, revision B in revision A's grid database, 3 threads
+     - global route with two repair rounds
+     - -3.134 on the global route; -1.528 after round 1; -2.667 after round 2
+     - -2,263.2 on the global route; -6.1 after round 1; -2,938.3 after round 2
+     - -0.904 on the global route; -0.147 after round 2
+     - 1,745; 2,035 after round 2
      - not routed
      - 452,155
      - B4

@@ -147,3 +147,46 @@ revision A's overflow and 7 nets over macros, which revision A's detailed route 
 to clear. Not run: the detailed route, the ECO and sign-off of revision B, revision A at
 0.80, and a look at the -0.9 ns hold on revision B's global route (at ss, on slice 2's SRAM
 read address and the slices' capture registers), which is in every revision B run.
+
+Run B7: repair rounds on the global route
+-----------------------------------------
+
+Revision B went through the global route stage of 42239ab (two repair rounds on the global
+route, each routed again from the start; run record 15) at density 0.80, 3 threads
+(``make revb-global-route REVA_ODB=build/flow/floorplan/3_grid.odb THREADS=3``), from an
+empty build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - slew / capacitance violations
+     - overflow (router's count)
+   * - first global route
+     - -3.134
+     - -2,263.2
+     - -0.904
+     - 388 / 152
+     - 1,745
+   * - repair round 1 and its route
+     - -1.528
+     - -6.1
+     - -0.187
+     - 124 / 33
+     - 2,023
+   * - repair round 2 and its route
+     - -2.667
+     - -2,938.3
+     - -0.147
+     - 29 / 11
+     - 2,035
+
+Round 2's route undid round 1's gain. Its worst path runs from the core reset synchronizer
+through the top-level gate ``_50_`` (nor2b_4) into ``place5573`` (buf_12, 0.958 pF) and
+``place5538`` (clkbuf_4, 3.064 ns) to ``g_slice[1].u_slice/write_word[10]``; met2 overflow
+in row 3's macros grew to 487 gcells. Revision B's reset tree crosses the die through a gate
+that revision A does not have, and each new route moves its long nets. Revision B was not
+detail-routed.

@@ -7,29 +7,31 @@ decoder in codeword order with byte-erasure flags. It is one flat block, `koror_
 sky130hd at 12.0 ns (83.33 MHz) at ss_100C_1v60, with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 macros as the fragment buffer.
 
-![Layout of run 7 (commit 5e5fe60, RTL of e8d1e84), with fill: macros, routing and power grid](runs/pictures/layout.png)
+![Layout of run 45 (commit 42239ab) without fill: SRAM macros in blue, cells coloured by unit, routing on met1 to met4 (flow/layout_picture.py --units --routing)](runs/pictures/layout_units.png)
 
 This is revision A. It is **not signed off**. The RTL was frozen at commit e8d1e84 and changed
 after the first route, at 8a72924, for the track map and the chained interfaces, and since
 for routing: the register block's dropout counters at cb24ba5 (proven sequentially equal to
-the block before) and the order of the read chains at 9e30c39 (record 13). The flow runs from
-RTL to GDS, but no floorplan routes clean yet. Run 7, from which the picture above was
-streamed, kept 66,736 gcells of global-route overflow and 306,654 router violations (run
-records 05 and 06), and its whole sign-off run fails on the route. On the revised netlist two
-designed arrangements were compared at global route (record 07): two columns of four
-(candidate A, kept) and three columns of turned macros (candidate B). Further designs of A
-(records 08, 10 to 13) brought the overflow with the clock tree to 872 gcells, 794 of them
-along the macros' pin edges and none over a macro (run 42: 30 um centre gap, register block
-stretched into C3's east end, read chains reordered, lower global-route reductions on met2
-to met4). Run 42's detailed route reached zero router markers after 14 passes, the design's first
-clean route; 866 nets still break an antenna ratio. Run 43 rebuilt it from the netlist with
-the same figures at every stage, and its first ECO round (now also repairing antennas)
-rerouted nearly the whole design and was stopped in pass 18 with 479 markers after pass 16
-(record 14), so no sign-off run has read a routed database yet. Revision B places at a
-density of 0.80, which halves its global-route overflow to 1,745 gcells (record B4).
+the block before) and the order of the read chains at 9e30c39 (record 13). The kept
+floorplan is two columns of four macros (candidate A, records 07 to 13).
 
-![Placement of run 41 (kept settings before the route stage): macros in blue, cells in grey, the register block stretched into C3's east end](runs/pictures/placed.png)
-![Congestion of run 42's global route with the tree](runs/pictures/congestion_run42.png)
+Run 45 (commit 42239ab) is the first routed database that the whole sign-off run has read
+since run 7. Timing is now repaired on the global route's own wires, the antenna repair has a
+stage of its own, and the detailed route ends with zero router markers. Its sign-off run
+(`make signoff ECO_ROUNDS=0`, record 15) gives SIGNOFF FAIL, but drc (0 violations), lvs,
+routing, static IR drop (0.18% on VDD), power (127.7 mW), rtl, structure, crossings, equiv
+and gatesim all pass, and so do the project's own checks on the final netlist. Open are
+antenna (450 nets), slack (setup -1.037 ns at ss on the lead chain and the estimators'
+products, hold -0.444 ns on `scan_in[15]` in shift), electrical (769 pins over their slew
+limit at ss) and port skew (0.560 ns for `clk` against 0.5). The global route keeps about
+1,000 gcells of overflow along the macros' pin edges, which the detailed router clears. The
+ECO rounds are off, because a repair that reopens long nets sends the router through a
+whole new route (records 14 and 15). Run 46 (2159ddd) repairs the route after the antenna
+stage with a 0.3 ns margin, which gives -0.107 ns on its global route, and its detailed
+route was still running when this was written. Revision B has not been detail-routed
+(record B4).
+
+![Congestion of run 46's global route after its repair rounds](runs/pictures/congestion_run46.png)
 
 ## Targets and results
 
@@ -46,13 +48,17 @@ density of 0.80, which halves its global-route overflow to 1,745 gcells (record 
 | west strip | at least 40 um | 67.88 um, with a centre gap of 30 um | run 41 |
 | setup at ss, func, placed | WNS no worse than -0.60 ns | -0.126 ns, TNS -0.585 ns | run 41 |
 | stall path (lead chain of a region, deskew, write grant), placed at ss | one cycle | +0.059 ns of 12.0 ns, 5.7 ns in the chain's eight hops | run 14, record 08 |
-| port registers against their mean, after the tree | 3% of the period or 500 ps | `ch_` 0.115 ns, `s_axi_` 0.118 ns of 0.72 at ss on placement parasitics (skew script, run 41); 0.676 and 1.507 ns on run 7's unfinished route (`clocks`) | runs 41 and 7 |
+| port registers against their mean, after the tree | 3% of the period or 500 ps | `clk` 0.560 ns (one of 1,262 registers over) and `s_axi_aclk` 0.763 ns of 0.72 at ss in sign-off (`clocks`); the skew script passes at both corners on the same database | run 45, 42239ab |
 | SRAM clock pins against their partners | | at most 0.150 ns at ss | run 41 |
 | setup and hold after the tree and repair | 0 or better | -0.001 ns at ss, +0.051 ns at ff, 582 hold buffers at a margin of 0.05 ns (596 in run 33, 1,381 at 0.15 ns); clock report passes at both corners, `clk` spread 0.263 ns at ss, mean insertion 4.378 ns | run 41 |
-| global route overflow | none | 1,408 gcells with the tree, 6 nets over the macros; 890 and none over the macros with lower reductions on met2 to met4 (run 41's database); 1,262 in run 40, 1,873 in run 33, 66,736 in run 7 | runs 41, 40, 33, 7 |
-| detailed route | no violation | 0 router markers after 14 passes of run 42 (210 after pass 8; run 38: 588); 866 nets over an antenna ratio, not yet repaired; before it, 146 after 16 passes of run 38 (145 inside row 2's macros, on four nets that the global route laid over them; 6 in the register block after pass 8, against 915 of 1,442 in run 34), stopped in pass 19; 306,654 violations after two passes in run 7 | runs 42, 38, 34, 7 |
+| global route overflow | none | 1,068 gcells after run 46's repair rounds, nearly all in the gcell rows along the macros' pin edges; 890 and none over the macros on run 44's first route; 66,736 in run 7 | runs 46, 44, 7 |
+| detailed route | no violation | 0 router markers after 22 passes and 0 violations of the kit's deck in sign-off; 450 nets over an antenna ratio | run 45, 42239ab |
 | logic checks on the placed netlist (size, structure, crossings, equiv, rtl, gatesim) | pass | all pass | partial sign-off run, 54ca133 |
-| whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 14 checks pass; routing, drc, lvs, antenna, slack, electrical, clocks and parasitics fail, and the netlist checks stop with an error (run record 06, `signoff/pending`, `runs/signoff.csv`) | run 7 |
+| setup at ss, func, extracted, sign-off | 0 or better | -1.037 ns, 212 endpoints, TNS -70.7 ns | run 45, 42239ab |
+| hold at ff, func, extracted, sign-off | 0 or better | -0.0008 ns, one endpoint; -0.444 ns on `scan_in[15]` in shift at ss | run 45, 42239ab |
+| static IR drop | 3% per rail | VDD 0.176% (3.16 mV), VSS 0.157% (2.83 mV) | run 45, 42239ab |
+| power, workload at tt | | 127.7 mW | run 45, 42239ab |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: drc, lvs, routing, ir, power and the logic checks pass, antenna, slack, electrical and clocks open (`signoff/pending`, `runs/signoff.csv`); own checks pass | run 45, 42239ab, `make signoff ECO_ROUNDS=0` |
 
 Placed timing uses ideal clocks and parasitics estimated from placement; timing after the
 tree uses the propagated clocks with parasitics from placement. Run numbers refer to the
@@ -93,22 +99,17 @@ This die area is the value for a `die_area_um2` goal in the limits.
   the early sign-off run, the floorplan check, the four-state reset check and the scan shift
   check in CI, with coverage and mutants; `make signoff`; `make views` for the hand-off views,
   so far built only from an earlier final database that does not route clean.
-- Open: routing (R7 of the review table): run 42's detailed route has zero router markers (record 13); antenna repair, the ECO, the finish and the sign-off run on it are open. The
-  register block's counters were rewritten so that no 16-way mux of the counts remains (its
-  equivalence is proven by `make regs-equiv`), the block is stretched into C3's empty east
-  end after global placement, the read chains cross C2 once from west to east, and the
-  centre gap is 30 um (record 13). Run 38's detailed route cleared the register block (6 of
-  588 markers after pass 8, against 915 of 1,442 in run 34) and, after 16 passes, kept 146
-  markers, 145 on four nets that the global route had laid over row 2's macros. Run 41 has
-  all three changes: 1,408 gcells of overflow with the tree, six nets over the macros, setup
-  -0.001 ns after the tree. With lower global-route reductions (met2 0.1, met3 0.05, met4
-  0) its database kept 890 gcells and no net over a macro. The misses of run 7's whole
-  sign-off run stay in
-  `signoff/pending`. Revision B has a specification, review, patch, bench and synthesis, and
-  a layout through the clock tree and the global route in the outline, rows, macro places and
-  pins of revision A's grid database (run B3: 5,941 gcells of overflow, row 3's west strip
-  full), which stands in for revision A's final database until that exists. The
-  ECO stage (`make eco`) has run only on a small routed test design.
+- Open: the sign-off classes antenna, slack, electrical and clocks of revision A (run 45,
+  `signoff/pending`, record 15). The routed database has zero router markers and passes
+  drc, lvs and routing. Its antenna nets come from one diode iteration on the global route,
+  whose own incremental route stops on the overflow along the macros' pin edges. Its setup
+  miss lies on the lead chain and the estimators' products, and each new global route moves
+  the long nets by some hundred picoseconds. The ECO rounds exist (`make eco`, `ECO_ROUNDS`)
+  but are off, since run 43's first round rerouted nearly the whole design (record 14).
+  Revision B has a specification, review, patch, bench and synthesis, and a layout through
+  the global route and its repair rounds in the outline, rows, macro places and pins of
+  revision A's grid database, which stands in for revision A's final database until that is
+  signed off (runs B4 to B7). It has not been detail-routed.
 - The clock tree was rebuilt around the clock gates (record 11: `clk` spread at ss from 1.595
   to 0.281 ns on run 19's placement, run 32, and 0.230 ns on the kept placement, run 33).
 
