@@ -511,6 +511,16 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - not routed
      - 452,155
      - B4
+   * - B8
+     - 2159ddd (global route, antenna stage, route repair with a 0.3 ns margin), revision B in revision A's grid database, 3 threads
+     - route repair
+     - -2.970 after the antenna stage; -0.793 after round 1; -1.819 after round 2
+     - -2,161.5 after the antenna stage; -16.5 after round 1; -10.1 after round 2
+     - -0.910 after the antenna stage; +0.013 after round 2
+     - 1,745 on the first route; 2,469 after round 2
+     - not routed; 506 nets over an antenna ratio on the global route
+     - 452,155
+     - B4
    * - B1
      - 481e90e (revision B, ``eco/revb.patch`` on 7639d02)
      - scan replacement

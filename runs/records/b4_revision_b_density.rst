@@ -190,3 +190,10 @@ through the top-level gate ``_50_`` (nor2b_4) into ``place5573`` (buf_12, 0.958 
 in row 3's macros grew to 487 gcells. Revision B's reset tree crosses the die through a gate
 that revision A does not have, and each new route moves its long nets. Revision B was not
 detail-routed.
+
+Run B8 took revision B through 2159ddd's stages (global route, antenna stage, then two repair
+rounds with a 0.3 ns setup margin, 3 threads): the antenna stage left 481 of 937 nets over
+their ratio with 3,924 diodes, and the rounds read -0.793 ns and then -1.819 ns (TNS
+-10.1 ns), hold +0.013 ns, 47 slew and 17 capacitance violations, and 2,469 gcells of
+overflow. Revision B's route repair does not hold its result from one route to the next
+either.
