@@ -282,3 +282,9 @@ folder, then copied into the build folder for the detailed route):
 Round 1 inserted 160 buffers for slew and capacitance and 129 for setup and resized 724
 cells; round 2 inserted 19, 25 and 201 hold buffers and resized 87. Each new route still
 moves the result by more than the margin in either direction (round 1: -1.625 ns).
+
+Run 46's detailed route (12 threads) counted 49,892 / 32,721 / 29,243 / 11,393 / 4,702 /
+2,902 / 1,699 / 1,407 / 923 / 742 / 515 / 278 / 237 / 187 / 187 / 157 / 144 / 281 markers
+after passes 0 to 17 in 90 minutes (run 45: 107 after pass 13, zero after pass 21). It was
+still running at the end of the working session, so run 46 has no routed database and no
+sign-off run yet.
