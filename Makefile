@@ -69,7 +69,7 @@ global_key := $(call key,$(grid_key),$(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/st
     $(FLOW_DIR)/timing.tcl $(FUNC_SDC),$(call settings_of,THREADS STUDY_AREA PLACE_PADDING_REVB PLACE_PADDING_UNITS PLACE_STRETCH_UNITS PLACE_DENSITY PLACE_ROUTABILITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER))
 stitch_key := $(call key,$(global_key),$(FLOW_DIR)/scan_stitch.py $(FLOW_DIR)/settings.py,\
     $(call settings_of,SCAN_CHAINS SCAN_CHAIN_AXI SCAN_GATE_CELL SCAN_TILE))
-repair_key := $(call key,$(stitch_key),$(FLOW_DIR)/repair.tcl $(FLOW_DIR)/rebuffer_chains.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl $(FUNC_SDC),\
+repair_key := $(call key,$(stitch_key),$(FLOW_DIR)/repair.tcl $(FLOW_DIR)/fanout_trees.tcl $(FLOW_DIR)/rebuffer_chains.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl $(FUNC_SDC),\
     $(call settings_of,THREADS SETUP_SLACK_MARGIN DONT_USE))
 detail_key := $(call key,$(repair_key),$(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/padding.tcl $(FLOW_DIR)/report_place.tcl \
     $(FLOW_DIR)/report_channels.py,\

@@ -10,6 +10,80 @@ set_thread_count $::env(THREADS)
 check_constraints 0
 estimate_parasitics -placement
 
+# USEFUL SKEW
+# Two kinds of register launch paths that cross the die and end on registers of a common
+# leaf arrival: the front ends' lead registers, whose chain through eight front ends and
+# the deskew's stall ends at the front ends' write state and holding gates (run 45's
+# sign-off run: -1.037 ns, the gates being clocked ahead of their registers), and the core
+# reset synchronizer's last stage, whose tree reaches every register. Each group is clocked
+# CLOCK_EARLY_NS ahead of its mean arrival: every register takes its clock from the net of
+# its leaf or of a buffer up to three levels above it, whichever arrives closest to that
+# target, so that the lead registers keep a common arrival among themselves (the chain also
+# runs from lead register to lead register). What they capture is local and has the time to
+# spare, and their hold is repaired below with the rest.
+set useful_skew_groups [dict create \
+    lead [lmap index {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {string cat "g_track\[$index\].u_fe/lead" {$_SDFF_PN0_}}] \
+    reset [list {u_core_reset_sync/stage_4$_DFF_P_}]]
+set block [ord::get_db_block]
+set useful_skew_insts [dict create]
+set wanted [concat {*}[dict values $useful_skew_groups]]
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {$name in $wanted} {
+        dict set useful_skew_insts $name $inst
+    }
+}
+estimate_parasitics -placement
+set useful_skew_moves {}
+dict for {group names} $useful_skew_groups {
+    set arrivals {}
+    foreach name $names {
+        if {![dict exists $useful_skew_insts $name]} {
+            error "useful skew: no register $name"
+        }
+        set inst [dict get $useful_skew_insts $name]
+        lappend arrivals [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    }
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) - $::env(CLOCK_EARLY_NS)}]
+    foreach name $names before $arrivals {
+        set inst [dict get $useful_skew_insts $name]
+        set clock_pin [$inst findITerm CLK]
+        set best_net [$clock_pin getNet]
+        set best_time $before
+        set best_level 0
+        set net $best_net
+        for {set level 1} {$level <= 3} {incr level} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match *__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+            set parent [$net getFirstOutput]
+            if {$parent eq "NULL"} {
+                break
+            }
+            set time [get_property [get_pins "[[$parent getInst] getName]/[[$parent getMTerm] getName]"] arrival_max_rise]
+            if {abs($time - $target) < abs($best_time - $target)} {
+                set best_net $net
+                set best_time $time
+                set best_level $level
+            }
+        }
+        if {$best_level > 0} {
+            $clock_pin disconnect
+            $clock_pin connect $best_net
+        }
+        lappend useful_skew_moves [list $group $name $best_level $before [format %.3f $target]]
+    }
+}
+estimate_parasitics -placement
+foreach move $useful_skew_moves {
+    lassign $move group name level before target
+    set inst [dict get $useful_skew_insts $name]
+    puts [format "useful skew (%s, target %s ns): %s up %d levels, clock arrival %.3f ns to %.3f ns at the slow corner" \
+        $group $target $name $level $before [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]]
+}
+
 puts "BEFORE REPAIR"
 report_worst_slack -max -digits 3
 report_tns -digits 3

@@ -22,8 +22,11 @@ write_abstract_lef -bloat_occupied_layers $::env(OUTPUT_DIR)/$::env(DESIGN_TOP).
 
 # TIMING ON THE ROUTED WIRES
 # Extraction alone leaves the timer on the placement estimate, so the SPEF is read back.
+# The kit's maximum rules are those that sign-off reads at the slow corner, so setup here
+# is sign-off's; hold at the fast corner reads the same wires and is a little optimistic
+# against sign-off's minimum rules.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(RCX_RULES).max.$::env(RCX_RULES_VARIANT)
 write_spef $::env(OUTPUT_DIR)/$::env(DESIGN_TOP).spef
 read_spef $::env(OUTPUT_DIR)/$::env(DESIGN_TOP).spef
 puts "TIMING ON EXTRACTED WIRES"

@@ -20,6 +20,12 @@ repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/HI
 
 # ELECTRICAL AND SETUP REPAIR
+# The synchronized resets get buffer trees of their own once repair_design has buffered
+# the rest (fanout_trees.tcl).
+repair_design
+source $::env(FLOW_DIR)/fanout_trees.tcl
+build_fanout_trees
+estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)

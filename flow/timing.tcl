@@ -1,5 +1,30 @@
 # PARASITICS AND LAYERS
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Sign-off reads the slow corner with the kit's maximum extraction rules, and the platform's
+# values above stand for the nominal ones. On run 45's routed database the maximum rules
+# gave 6% more capacitance and 17% more resistance than the flow's nominal extraction, in
+# sum over all nets, and with them the flow's timer read the sign-off run's worst setup
+# slack (-1.020 against -1.037 ns; -0.667 ns with the nominal rules; run record 16). The
+# slow corner's estimates are scaled by these sums, so that every repair aims at the
+# figure that sign-off will read.
+set slow_rc_scale {capacitance 1.06 resistance 1.17}
+if {[sta::find_scene slow] ne "NULL"} {
+    set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+    foreach line [split [read $rc_file] "\n"] {
+        if {[regexp {^set_layer_rc -layer (\S+) -capacitance (\S+) -resistance (\S+)$} [string trim $line] -> layer c r]} {
+            set_layer_rc -corner slow -layer $layer -capacitance [expr {$c * [dict get $slow_rc_scale capacitance]}] \
+                -resistance [expr {$r * [dict get $slow_rc_scale resistance]}]
+        } elseif {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)$} [string trim $line] -> via r]} {
+            set_layer_rc -corner slow -via $via -resistance [expr {$r * [dict get $slow_rc_scale resistance]}]
+        } elseif {[regexp {^set_wire_rc (-signal|-clock) -layer (\S+)$} [string trim $line] -> kind layer]} {
+            set_wire_rc -corner slow $kind -layer $layer
+        } elseif {[string trim $line] ne "" && ![string match "#*" [string trim $line]]} {
+            error "the slow corner's wire values: a line of the platform's setRC.tcl is not understood: $line"
+        }
+    }
+    close $rc_file
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE)
@@ -27,6 +52,23 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_input_delay {*}[at_mean_arrival clk] 2.0 [get_ports scan_en]
     set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
 }
+
+# The scan inputs are released as well, each against the clock of its chain as in the
+# shift SDC (chain 15 belongs to s_axi_aclk), so that their paths into the first flop of
+# each chain are repaired for hold: run 45's sign-off run read -0.444 ns in shift mode on
+# scan_in[15] into the AXI4-Lite reset synchronizer's first stage, which the function
+# mode's case analysis had hidden from the flow. The shift SDC's minimum delay is 0 ns
+# from the registers' mean arrival.
+unset_case_analysis [get_ports {scan_in[*]}]
+set core_scan_inputs [lmap index {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} {get_ports scan_in[$index]}]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_input_delay {*}[at_mean_arrival clk] -min 0.0 $core_scan_inputs
+    set_input_delay {*}[at_mean_arrival s_axi_aclk] -min 0.0 [get_ports {scan_in[15]}]
+} else {
+    set_input_delay -clock clk -min 0.0 $core_scan_inputs
+    set_input_delay -clock s_axi_aclk -min 0.0 [get_ports {scan_in[15]}]
+}
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # Stops the run on an endpoint without a constraint, an unclocked register or a loop.
 # Before stitching, scan pins that have no net yet are passed over. OpenSTA lists the

@@ -21,7 +21,15 @@ foreach net [$block getNets] {
 }
 if {$routed} {
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    # Each corner with the kit's rules that sign-off reads there.
+    extract_parasitics -ext_model_file $::env(RCX_RULES).[dict get {slow max fast min} $corner].$::env(RCX_RULES_VARIANT)
+    # The extraction reaches the timer only through a SPEF: without it the arrivals were
+    # those of a database without wires (run 45's report read a mean of 2.675 ns at the
+    # slow corner where the timer reads 5.3 ns with the extracted wires).
+    close [file tempfile spef .spef]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
     set parasitics "extracted from the routing"
 } else {
     estimate_parasitics -placement
