@@ -23,7 +23,7 @@ export B_ORIENT B_PASSAGES B_CHANNEL_HEIGHTS B_MACRO_SLOTS STUDY_AREA PLACE_PADD
 export PIN_LAYER_SIDES PIN_LAYER_ENDS PIN_DEPTH PIN_TRACK_STEP
 export TAP_CELL TAP_DISTANCE RAIL_LAYER STRAP_LAYER_VERTICAL STRAP_LAYER_HORIZONTAL
 export STRAP_WIDTH STRAP_PITCH_VERTICAL STRAP_PITCH_HORIZONTAL
-export THREADS PLACE_DENSITY PLACE_ROUTABILITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER SUPPLY_LAYER
+export THREADS PLACE_DENSITY FANOUT_TREE_NETS PLACE_ROUTABILITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER SUPPLY_LAYER
 export SETUP_SLACK_MARGIN
 
 # DESIGN
@@ -70,7 +70,7 @@ global_key := $(call key,$(grid_key),$(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/st
 stitch_key := $(call key,$(global_key),$(FLOW_DIR)/scan_stitch.py $(FLOW_DIR)/settings.py,\
     $(call settings_of,SCAN_CHAINS SCAN_CHAIN_AXI SCAN_GATE_CELL SCAN_TILE))
 repair_key := $(call key,$(stitch_key),$(FLOW_DIR)/repair.tcl $(FLOW_DIR)/fanout_trees.tcl $(FLOW_DIR)/rebuffer_chains.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl $(FUNC_SDC),\
-    $(call settings_of,THREADS SETUP_SLACK_MARGIN DONT_USE))
+    $(call settings_of,THREADS SETUP_SLACK_MARGIN DONT_USE FANOUT_TREE_NETS))
 detail_key := $(call key,$(repair_key),$(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/padding.tcl $(FLOW_DIR)/report_place.tcl \
     $(FLOW_DIR)/report_channels.py,\
     $(call settings_of,THREADS))
@@ -309,8 +309,10 @@ REVB_STAGES = revb-floorplan revb-global revb-place revb-clock-repair revb-globa
 # Revision B's growth in region 1 does not fit in C3 at revision A's density and spills
 # across row 3 into C2 (run record B4).
 REVB_PLACE_DENSITY = 0.80
+# Revision B's datapath is reset by data_reset_n, the core reset gated by a format change.
+REVB_FANOUT_TREE_NETS = core_reset_n data_reset_n axi_reset_n
 revb_flow = $(MAKE) DESIGN=$(REVB_DESIGN) BUILD=$(REVB_BUILD) FLOORPLAN_FROM=$(REVA_ODB) STUDY_AREA=reva \
-    PLACE_DENSITY=$(REVB_PLACE_DENSITY)
+    PLACE_DENSITY=$(REVB_PLACE_DENSITY) FANOUT_TREE_NETS="$(REVB_FANOUT_TREE_NETS)"
 
 ifeq ($(DESIGN) $(STUDY_AREA),$(REVB_DESIGN) revb)
 $(error STUDY_AREA=revb pads revision A's netlist for studies, and revision B's own netlist is placed without it)

@@ -45,6 +45,9 @@ ROUTE_REPAIR_TIMING = 1
 # what the new route moves (run record 15).
 ROUTE_REPAIR_ROUNDS = 2
 ROUTE_SETUP_MARGIN = 0.3
+# Each round first moves the clock of every port register that lies further than its limit
+# less this margin from its clock's mean arrival (port_clocks.tcl).
+PORT_CLOCK_MARGIN = 0.15
 
 # A route that keeps overflow or router markers fails its stage unless these are set. They
 # are set while the floorplan does not route clean, so that the final views and a whole
@@ -93,7 +96,7 @@ export CLOCK_MACRO_RADIUS CLOCK_PORT_PATTERNS CLOCK_LEAF_CELL CLOCK_PAD_CELL CLO
 export CLOCK_DELAY_STEP CLOCK_BALANCE_STAGES CLOCK_EARLY_NS HOLD_SLACK_MARGIN ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS
 export ANTENNA_DIODE ANTENNA_MARGIN DETAIL_ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS FILL_CELLS
 export ROUTE_THREADS ROUTE_ALLOW_OVERFLOW DETAIL_ROUTE_ALLOW_MARKERS ROUTE_REPAIR_TIMING ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
-export ROUTE_REPAIR_ROUNDS ROUTE_SETUP_MARGIN
+export ROUTE_REPAIR_ROUNDS ROUTE_SETUP_MARGIN PORT_CLOCK_MARGIN
 export ECO_ANTENNA_ROUNDS
 
 # STAGE KEYS
@@ -108,9 +111,9 @@ global_route_key := $(call key,$(clock_repair_key),$(FLOW_DIR)/global_route.tcl 
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER))
 antennas_key := $(call key,$(global_route_key),$(FLOW_DIR)/antennas.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl,\
     $(call settings_of,THREADS ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS ROUTE_ALLOW_OVERFLOW ANTENNA_DIODE ANTENNA_MARGIN))
-route_repair_key := $(call key,$(antennas_key),$(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/route_tables.tcl $(FLOW_DIR)/rebuffer_chains.tcl \
+route_repair_key := $(call key,$(antennas_key),$(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/port_clocks.tcl $(FLOW_DIR)/route_tables.tcl $(FLOW_DIR)/rebuffer_chains.tcl \
     $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl $(FUNC_SDC),$(call settings_of,THREADS ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS \
-    ROUTE_REPAIR_TIMING ROUTE_REPAIR_ROUNDS ROUTE_SETUP_MARGIN HOLD_SLACK_MARGIN ROUTE_ALLOW_OVERFLOW DONT_USE))
+    ROUTE_REPAIR_TIMING ROUTE_REPAIR_ROUNDS ROUTE_SETUP_MARGIN PORT_CLOCK_MARGIN CLOCK_PORT_PATTERNS CLOCK_PAD_CELL HOLD_SLACK_MARGIN ROUTE_ALLOW_OVERFLOW DONT_USE))
 detail_route_key := $(call key,$(route_repair_key),$(FLOW_DIR)/detail_route.tcl,\
     $(call settings_of,ROUTE_THREADS DETAIL_ROUTE_ITERATIONS DETAIL_ROUTE_ALLOW_MARKERS ANTENNA_ROUTE_ROUNDS ANTENNA_DIODE ANTENNA_MARGIN))
 eco_key := $(call key,$(detail_route_key),$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_round.tcl $(FLOW_DIR)/eco_extract.tcl \

@@ -10,11 +10,14 @@
 #
 # Each net is named as in the RTL, with one {cell grid_um fanout} triple a level, from the
 # loads upwards.
-set fanout_trees {
-    core_reset_n {{sky130_fd_sc_hd__buf_6 100 24} {sky130_fd_sc_hd__buf_8 400 16}
-        {sky130_fd_sc_hd__buf_16 700 8} {sky130_fd_sc_hd__buf_16 1600 4} {sky130_fd_sc_hd__buf_16 4000 4}}
-    axi_reset_n {{sky130_fd_sc_hd__buf_6 100 24} {sky130_fd_sc_hd__buf_8 4000 16}}
-}
+# FANOUT_TREE_NETS names the nets that the revision has: revision B's datapath takes its
+# reset from data_reset_n, the core reset gated by a format change.
+set die_tree {{sky130_fd_sc_hd__buf_6 100 24} {sky130_fd_sc_hd__buf_8 400 16}
+    {sky130_fd_sc_hd__buf_16 700 8} {sky130_fd_sc_hd__buf_16 1600 4} {sky130_fd_sc_hd__buf_16 4000 4}}
+set fanout_trees [dict create \
+    core_reset_n $die_tree \
+    data_reset_n $die_tree \
+    axi_reset_n {{sky130_fd_sc_hd__buf_6 100 24} {sky130_fd_sc_hd__buf_8 4000 16}}]
 
 proc ft_is_buffer {inst} {
     set master [[$inst getMaster] getName]
@@ -160,7 +163,10 @@ proc build_fanout_tree {net_name levels} {
 }
 
 proc build_fanout_trees {} {
-    dict for {net levels} $::fanout_trees {
-        build_fanout_tree $net $levels
+    foreach net $::env(FANOUT_TREE_NETS) {
+        if {![dict exists $::fanout_trees $net]} {
+            error "fanout tree: no levels for $net"
+        }
+        build_fanout_tree $net [dict get $::fanout_trees $net]
     }
 }

@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/libraries.tcl
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
 source $::env(FLOW_DIR)/rebuffer_chains.tcl
+source $::env(FLOW_DIR)/port_clocks.tcl
 set_thread_count $::env(THREADS)
 foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -45,6 +46,9 @@ proc report_route_timing {title} {
 for {set round 1} {$::env(ROUTE_REPAIR_TIMING) && $round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
     puts "REPAIR ROUND $round ON THE GLOBAL ROUTE"
     estimate_parasitics -global_routing
+    if {[balance_port_registers]} {
+        estimate_parasitics -global_routing
+    }
     repair_design
     repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
     if {[remove_rebuffer_chains 4]} {

@@ -112,6 +112,8 @@ THREADS = 4
 # The write channels sit near any lower target, and the placer then spreads their units,
 # estimators first, into the strip beside the macro rows (run record 08).
 PLACE_DENSITY = 0.76
+# Nets that get a buffer tree of their own after the first repair (fanout_trees.tcl).
+FANOUT_TREE_NETS = core_reset_n axi_reset_n
 PLACE_ROUTABILITY = 0
 # Units whose cells keep free sites beside them from detailed placement on (unit:sites).
 PLACE_PADDING_UNITS =
