@@ -11,42 +11,47 @@ check_constraints 0
 estimate_parasitics -placement
 
 # USEFUL SKEW
-# Two kinds of register launch paths that cross the die and end on registers of a common
-# leaf arrival: the front ends' lead registers, whose chain through eight front ends and
-# the deskew's stall ends at the front ends' write state and holding gates (run 45's
-# sign-off run: -1.037 ns, the gates being clocked ahead of their registers), and the core
-# reset synchronizer's last stage, whose tree reaches every register. Each group is clocked
+# Three kinds of register launch long paths that end on registers of a common leaf arrival:
+# the front ends' lead registers, whose chain through eight front ends and the deskew's
+# stall ends at the front ends' write state and holding gates (run 45's sign-off run:
+# -1.037 ns, the gates being clocked ahead of their registers); the core reset
+# synchronizer's last stage, whose tree reaches every register; and the gap estimators'
+# input registers, which feed the partial products (-0.32 ns on run 47's global route,
+# where the paths into them had 3.2 ns to spare). Each group is clocked
 # CLOCK_EARLY_NS ahead of its mean arrival: every register takes its clock from the net of
 # its leaf or of a buffer up to three levels above it, whichever arrives closest to that
 # target, so that the lead registers keep a common arrival among themselves (the chain also
 # runs from lead register to lead register). What they capture is local and has the time to
 # spare, and their hold is repaired below with the rest.
 set useful_skew_groups [dict create \
-    lead [lmap index {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {string cat "g_track\[$index\].u_fe/lead" {$_SDFF_PN0_}}] \
-    reset [list {u_core_reset_sync/stage_4$_DFF_P_}]]
+    lead {^g_track\[\d+\]\.u_fe/lead\$_SDFF_PN0_$} \
+    reset {^u_core_reset_sync/stage_4\$_DFF_P_$} \
+    estimator_input {^g_region\[\d+\]\.g_estimator\[\d+\]\.u_gap_est/input_(frequency|elapsed)\[\d+\]\$_SDFF_PN0_$}]
 set block [ord::get_db_block]
-set useful_skew_insts [dict create]
-set wanted [concat {*}[dict values $useful_skew_groups]]
+set useful_skew_members [dict create]
 foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
-    if {$name in $wanted} {
-        dict set useful_skew_insts $name $inst
+    dict for {group pattern} $useful_skew_groups {
+        if {[regexp $pattern $name]} {
+            dict lappend useful_skew_members $group [list $name $inst]
+        }
     }
 }
 estimate_parasitics -placement
 set useful_skew_moves {}
-dict for {group names} $useful_skew_groups {
+dict for {group pattern} $useful_skew_groups {
+    if {![dict exists $useful_skew_members $group]} {
+        error "useful skew: no register matches $pattern"
+    }
+    set members [dict get $useful_skew_members $group]
     set arrivals {}
-    foreach name $names {
-        if {![dict exists $useful_skew_insts $name]} {
-            error "useful skew: no register $name"
-        }
-        set inst [dict get $useful_skew_insts $name]
+    foreach member $members {
+        lassign $member name inst
         lappend arrivals [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
     }
     set target [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) - $::env(CLOCK_EARLY_NS)}]
-    foreach name $names before $arrivals {
-        set inst [dict get $useful_skew_insts $name]
+    foreach member $members before $arrivals {
+        lassign $member name inst
         set clock_pin [$inst findITerm CLK]
         set best_net [$clock_pin getNet]
         set best_time $before
@@ -73,13 +78,12 @@ dict for {group names} $useful_skew_groups {
             $clock_pin disconnect
             $clock_pin connect $best_net
         }
-        lappend useful_skew_moves [list $group $name $best_level $before [format %.3f $target]]
+        lappend useful_skew_moves [list $group $name $inst $best_level $before [format %.3f $target]]
     }
 }
 estimate_parasitics -placement
 foreach move $useful_skew_moves {
-    lassign $move group name level before target
-    set inst [dict get $useful_skew_insts $name]
+    lassign $move group name inst level before target
     puts [format "useful skew (%s, target %s ns): %s up %d levels, clock arrival %.3f ns to %.3f ns at the slow corner" \
         $group $target $name $level $before [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]]
 }
