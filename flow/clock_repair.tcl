@@ -11,13 +11,15 @@ check_constraints 0
 estimate_parasitics -placement
 
 # USEFUL SKEW
-# Three kinds of register launch long paths that end on registers of a common leaf arrival:
+# Two kinds of register launch long paths that end on registers of a common leaf arrival:
 # the front ends' lead registers, whose chain through eight front ends and the deskew's
 # stall ends at the front ends' write state and holding gates (run 45's sign-off run:
-# -1.037 ns, the gates being clocked ahead of their registers); the core reset
-# synchronizer's last stage, whose tree reaches every register; and the gap estimators'
-# input registers, which feed the partial products (-0.32 ns on run 47's global route,
-# where the paths into them had 3.2 ns to spare). Each group is clocked
+# -1.037 ns, the gates being clocked ahead of their registers), and the core reset
+# synchronizer's last stage, whose tree reaches every register. The gap estimators' input
+# registers, which feed the partial products, were tried as a third group and left out:
+# moved 1 to 3 levels up they came 0.118 ns earlier on average and some 0.2 ns later, once
+# their own leaf buffers were in, and without those buffers a state store register ended
+# 0.839 ns after the mean of clk (run record 16). Each group is clocked
 # CLOCK_EARLY_NS ahead of its mean arrival: every register takes its clock from the net of
 # its leaf or of a buffer up to three levels above it, whichever arrives closest to that
 # target, so that the lead registers keep a common arrival among themselves (the chain also
@@ -25,8 +27,7 @@ estimate_parasitics -placement
 # spare, and their hold is repaired below with the rest.
 set useful_skew_groups [dict create \
     lead {^g_track\[\d+\]\.u_fe/lead\$_SDFF_PN0_$} \
-    reset {^u_core_reset_sync/stage_4\$_DFF_P_$} \
-    estimator_input {^g_region\[\d+\]\.g_estimator\[\d+\]\.u_gap_est/input_(frequency|elapsed)\[\d+\]\$_SDFF_PN0_$}]
+    reset {^u_core_reset_sync/stage_4\$_DFF_P_$}]
 set block [ord::get_db_block]
 set useful_skew_members [dict create]
 foreach inst [$block getInsts] {
@@ -39,6 +40,7 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 set useful_skew_moves {}
+set useful_skew_nets [dict create]
 dict for {group pattern} $useful_skew_groups {
     if {![dict exists $useful_skew_members $group]} {
         error "useful skew: no register matches $pattern"
@@ -75,17 +77,56 @@ dict for {group pattern} $useful_skew_groups {
             }
         }
         if {$best_level > 0} {
-            $clock_pin disconnect
-            $clock_pin connect $best_net
+            dict lappend useful_skew_nets [list $group $best_net] $clock_pin
         }
         lappend useful_skew_moves [list $group $name $inst $best_level $before [format %.3f $target]]
     }
 }
+# A net above the leaves that takes more than CLOCK_EARLY_FANOUT of one group's moved
+# registers drives them through a leaf buffer of their own, so that the branch below it
+# keeps its delay (128 estimator registers moved straight onto such nets left a state store
+# register 0.839 ns after the mean of clk, run record 16).
+set leaf_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_CELL)]
+set useful_skew_buffers 0
+dict for {key pins} $useful_skew_nets {
+    lassign $key group net
+    if {[llength $pins] > $::env(CLOCK_EARLY_FANOUT)} {
+        set name clock_early_[incr useful_skew_buffers]
+        set buffer [odb::dbInst_create $block $leaf_master $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        set sum_x 0
+        set sum_y 0
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $output
+            lassign [$pin getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+        $buffer setPlacementStatus PLACED
+    } else {
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $net
+        }
+    }
+}
+puts "useful skew: $useful_skew_buffers leaf buffers for moved registers"
 estimate_parasitics -placement
 foreach move $useful_skew_moves {
     lassign $move group name inst level before target
     puts [format "useful skew (%s, target %s ns): %s up %d levels, clock arrival %.3f ns to %.3f ns at the slow corner" \
         $group $target $name $level $before [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]]
+}
+
+# The port registers are then held to their clock's mean as on the route (port_clocks.tcl).
+source $::env(FLOW_DIR)/port_clocks.tcl
+if {[balance_port_registers]} {
+    estimate_parasitics -placement
 }
 
 puts "BEFORE REPAIR"
