@@ -69,9 +69,10 @@ DETAIL_ROUTE_ITERATIONS = 64
 ANTENNA_ROUTE_ROUNDS = 0
 
 # ECO ON THE ROUTED DATABASE
-# Sign-off extracts with maximum RC at the slow corner and minimum RC at the fast one, about
-# 11% from the nominal rules that the ECO extracts with, so both repairs keep a margin.
-# Hold paths are short, and their margin is half the setup one. The second round repairs
+# Each round extracts with the kit's maximum rules for the slow corner and its minimum rules
+# for the fast one, as sign-off does (eco_extract.tcl), and both repairs keep a margin for
+# what the round's rerouting moves. Hold paths are short, and their margin is half the
+# setup one. The second round repairs
 # what the first round's rerouting changed, and a round that leaves any figure worse is
 # dropped. A third round is there for what the second one's rerouting changes.
 # The rounds are off for now (ECO_ROUNDS 0 takes the routed database through): a repair
@@ -81,6 +82,9 @@ ANTENNA_ROUTE_ROUNDS = 0
 ECO_ROUNDS = 0
 ECO_SETUP_MARGIN = 0.1
 ECO_HOLD_MARGIN = 0.05
+# Setup is repaired by sizing, pin swaps and cloning only, unless this is 1: a buffer on a
+# long net reopens its wires, and the router's pass over them costs as much as a new route.
+ECO_SETUP_BUFFERING = 0
 # Each round repairs antennas on its routed database, adding diodes and routing again up to
 # this many times: run 42's detailed route left 866 nets over their ratio (run record 13), and
 # the detailed route's own antenna rounds (ANTENNA_ROUTE_ROUNDS) stay off so that its
@@ -98,7 +102,7 @@ export CLOCK_DELAY_STEP CLOCK_BALANCE_STAGES CLOCK_EARLY_NS CLOCK_EARLY_FANOUT H
 export ANTENNA_DIODE ANTENNA_MARGIN DETAIL_ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS FILL_CELLS
 export ROUTE_THREADS ROUTE_ALLOW_OVERFLOW DETAIL_ROUTE_ALLOW_MARKERS ROUTE_REPAIR_TIMING ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export ROUTE_REPAIR_ROUNDS ROUTE_SETUP_MARGIN PORT_CLOCK_MARGIN
-export ECO_ANTENNA_ROUNDS
+export ECO_ANTENNA_ROUNDS ECO_SETUP_BUFFERING
 
 # STAGE KEYS
 clock_key := $(call key,$(detail_key),$(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl \
@@ -120,7 +124,7 @@ detail_route_key := $(call key,$(route_repair_key),$(FLOW_DIR)/detail_route.tcl,
 eco_key := $(call key,$(detail_route_key),$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_round.tcl $(FLOW_DIR)/eco_extract.tcl \
     $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl $(FUNC_SDC),$(call settings_of,THREADS ROUTE_THREADS ECO_ROUNDS ECO_SETUP_MARGIN \
     ECO_HOLD_MARGIN DONT_USE ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
-    DETAIL_ROUTE_ITERATIONS DETAIL_ROUTE_ALLOW_MARKERS ECO_ANTENNA_ROUNDS ANTENNA_DIODE ANTENNA_MARGIN))
+    DETAIL_ROUTE_ITERATIONS DETAIL_ROUTE_ALLOW_MARKERS ECO_ANTENNA_ROUNDS ECO_SETUP_BUFFERING ANTENNA_DIODE ANTENNA_MARGIN))
 finish_key := $(call key,$(eco_key),$(FLOW_DIR)/finish.tcl,$(call settings_of,THREADS FILL_CELLS))
 gds_key := $(call key,$(finish_key),$(FLOW_DIR)/stream_gds.py $(FLOW_DIR)/picture.py,\
     $(call settings_of,PLATFORM_DIR CELL_GDS SRAM_GDS))

@@ -58,7 +58,7 @@ set input $::env(INPUT)
 set kept 0
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set output $::env(WORK)/round_$round.odb
-    set figures [run_round $round $input $output 1]
+    set figures [run_round $round $input $output $::env(ECO_SETUP_BUFFERING)]
     if {[dict get $figures result] eq "retry"} {
         set figures [run_round $round $input $output 0]
     }

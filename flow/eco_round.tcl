@@ -26,14 +26,16 @@ proc count_markers {report} {
 
 proc routed_figures {state database} {
     set spef $::env(WORK)/$state.spef
+    set spef_fast $::env(WORK)/${state}_fast.spef
     set drc $::env(REPORTS)/eco_${state}_drc.rpt
-    if {![file exists $spef] || ![file exists $drc]} {
+    if {![file exists $spef] || ![file exists $spef_fast] || ![file exists $drc]} {
         file delete $drc
         flush stdout
-        exec env INPUT=$database OUTPUT=$spef DRC_REPORT=$drc $::env(OPENROAD) -exit -no_init \
+        exec env INPUT=$database OUTPUT=$spef OUTPUT_FAST=$spef_fast DRC_REPORT=$drc $::env(OPENROAD) -exit -no_init \
             -threads $::env(THREADS) $::env(FLOW_DIR)/eco_extract.tcl >@ stdout 2>@ stderr
     }
-    read_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef_fast
 
     set figures [dict create \
         setup_wns [sta::worst_slack -max -corner slow] \

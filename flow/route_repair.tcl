@@ -46,9 +46,6 @@ proc report_route_timing {title} {
 for {set round 1} {$::env(ROUTE_REPAIR_TIMING) && $round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
     puts "REPAIR ROUND $round ON THE GLOBAL ROUTE"
     estimate_parasitics -global_routing
-    if {[balance_port_registers]} {
-        estimate_parasitics -global_routing
-    }
     repair_design
     repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
     if {[remove_rebuffer_chains 4]} {
@@ -57,6 +54,10 @@ for {set round 1} {$::env(ROUTE_REPAIR_TIMING) && $round <= $::env(ROUTE_REPAIR_
         remove_rebuffer_chains 4
     }
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    # The port registers are balanced last, on the arrivals that the route gives their clock
+    # nets, which the repair leaves alone. A moved clock pin no longer matches the route's
+    # parasitics (EST-0104), so the new route below comes before any other estimate.
+    balance_port_registers
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement
     check_placement -verbose
