@@ -471,6 +471,26 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 0 router markers, 0 deck violations; 450 nets over an antenna ratio
      - 439,699
      - 15
+   * - 46
+     - 29f1601 (run 46's stages of 2159ddd, detailed route again)
+     - detailed route, stopped in pass 18
+     - -0.107 on the global route after the repair rounds
+     - -0.2 on the global route
+     - +0.046 on the global route
+     - 1,068 after the repair rounds
+     - 281 router markers after pass 17, as in the first attempt; not finished
+     - 439,699
+     - 16
+   * - 47
+     - b9bd081 (reset trees, useful skew for the lead registers and the reset synchronizer, slow-corner wire values scaled to the kit's maximum rules, scan inputs released for hold repair); ``make signoff``
+     - whole sign-off run: drc, lvs, routing, ir, power and the logic checks pass; antenna, slack, electrical and clocks open; own clock report fails
+     - +0.001 after the tree; -2.993 on the first route; -0.320 after the repair rounds; -0.813 extracted (flow); -0.815 at ss in sign-off
+     - -662.4 on the first route; -0.6 after the repair rounds; -13.7 extracted (flow); -14.0 in sign-off
+     - +0.050 after the tree; -0.102 after the repair rounds; -0.052 at tt and -0.042 at ff in sign-off (func and shift)
+     - 1,030 on the first route; 1,220 after the repair rounds
+     - 0 router markers after 22 passes, 0 deck violations; 423 nets over an antenna ratio
+     - 439,699
+     - 16
    * - B4
      - b539d34 (revision B in revision A's grid database, run 42's settings)
      - global route

@@ -2,16 +2,16 @@ name,figure,value
 koror_tsm,bench_cycles,11752
 koror_tsm,bench_merge_words_per_cycle,1
 koror_tsm,bench_restore_latency_cycles,4
-koror_tsm,cell_area_um2,517738
+koror_tsm,cell_area_um2,528579
 koror_tsm,core_area_um2,3.37304e+06
 koror_tsm,die_area_um2,3.53121e+06
-koror_tsm,excepted_endpoints,20160
-koror_tsm,exceptions,9
-koror_tsm,hold_slack_ns,-0.444159
+koror_tsm,excepted_endpoints,20127
+koror_tsm,exceptions,10
+koror_tsm,hold_slack_ns,-0.051711
 koror_tsm,max_delays_ns,26
 koror_tsm,period_ns,12
-koror_tsm,power_mw,127.744
-koror_tsm,setup_slack_ns,-4.58689
+koror_tsm,power_mw,129.135
+koror_tsm,setup_slack_ns,-0.815179
 koror_tsm,synth_cells,41662
-koror_tsm,timed_endpoints,40265
-koror_tsm,wire_length_um,2.6411e+06
+koror_tsm,timed_endpoints,40247
+koror_tsm,wire_length_um,2.70519e+06

@@ -73,20 +73,141 @@ Run 45's 212 failing endpoints at sign-off fell into three groups:
 - The gap estimators' partial products: 12.3 ns of ripple-carry logic in cells of size 1
   (-1.02 ns).
 
-Three changes address them (b9bd081, d54696d):
+Three changes address them (b9bd081):
 
 - ``flow/fanout_trees.tcl``: the two synchronized resets get buffer trees built by grid
   levels, like a clock tree. On run 46's placement ``core_reset_n`` had 5,950 loads and 143
   buffers; its tree has 332 + 31 + 10 + 3 + 1 buffers, and the worst reset path gained
   1.04 ns at the placement estimate. A tree for the stall and the lead pulse, tried on the
   same database, read 0.5 ns worse than ``repair_design``'s buffering and was left out.
-- Useful skew in ``clock_repair.tcl``: the 16 lead registers, the core reset synchronizer's
-  last stage and the estimators' 128 input registers take their clock from up to three
-  buffer levels above their leaf, each group aiming at 0.7 ns ahead of its own mean
-  arrival. None of them is a port register. On run 46's tree the lead registers moved from
-  4.65 to 4.81 ns to 3.88 to 4.26 ns at the slow corner, and the worst holding gate path
-  went to +0.57 ns at the placement estimate.
+- Useful skew in ``clock_repair.tcl``: the 16 lead registers and the core reset
+  synchronizer's last stage take their clock from up to three buffer levels above their
+  leaf, each group aiming at 0.7 ns ahead of its own mean arrival. None of them is a port
+  register. On run 47's tree the lead registers came 0.45 to 0.79 ns earlier and the reset
+  stage 0.42 ns, at the placement estimate.
 - The scan inputs are released from case analysis in the flow with a 0 ns minimum delay
   against their chain's clock, so that hold repair sees scan_in[15] into the AXI4-Lite
-  reset synchronizer's first stage (sign-off run 45: -0.444 ns in shift; the flow now reads
+  reset synchronizer's first stage (sign-off run 45: -0.444 ns in shift; the flow read
   -0.12 ns there before repair).
+
+Run 47
+------
+
+``make signoff SIGNOFF_RECORD=--record`` at b9bd081, 4 threads, 12 for the router, from a
+build folder that held only the synthesis, scan and floorplan stages of the same keys.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - other
+   * - placed (ideal clocks)
+     - -0.184
+     - -0.545
+     - +0.099
+     - reset trees: 5,950 loads, 155 old buffers out
+   * - after the tree and repair
+     - +0.001
+     - 0
+     - +0.050
+     - 
+   * - first global route
+     - -2.993
+     - -662.4
+     - -0.565
+     - 1,030 gcells of overflow, 536 slew and 157 capacitance violations
+   * - antenna stage
+     - -3.286
+     - -630.8
+     - -0.490
+     - 900 antenna nets, 445 after one diode iteration
+   * - route repair round 1
+     - -0.491
+     - -2.3
+     - -0.520
+     - 153 slew, 16 capacitance, 457 antenna nets
+   * - route repair round 2
+     - -0.320
+     - -0.6
+     - -0.102
+     - 1,220 gcells of overflow, 88 slew, 11 capacitance, 453 antenna nets
+   * - detailed route
+     - 
+     - 
+     - 
+     - 0 markers after 22 passes (43,788 after pass 0)
+   * - finish, maximum rules
+     - -0.813
+     - -13.7
+     - -0.332 (same wires at fast)
+     - 
+   * - sign-off
+     - -0.815
+     - -14.0
+     - -0.052 (tt), -0.042 (ff)
+     - 
+
+The sign-off run passes drc (0), lvs, routing, ir (VDD 0.243%, VSS 0.197%), power
+(129.1 mW), rtl, structure, crossings, equiv, gatesim and the rest, and leaves antenna,
+slack, electrical and clocks open:
+
+- slack: 72 endpoints against run 45's 212, TNS -14.0 ns against -70.7 ns. The worst are
+  the estimators' partial products (-0.815 ns, 11 endpoints), the lead registers into the
+  entry counts (-0.672 ns, 38) and into the holding gates (-0.428 ns, 12), and the reset
+  stage into a few front end registers (-0.438 ns). Hold in shift on scan_in[15] is gone;
+  10 and 11 endpoints miss hold by up to 0.052 ns at tt and ff inside the front ends.
+- clocks: port skew 0.895 ns (clk) and 1.244 ns (s_axi_aclk), and clock slew 1,734 ps at tt
+  on u_core_reset_sync/stage_4, which the useful skew put on the net of a level-5 buffer:
+  that net and another such net run to the leaf buffers of whole regions, and on the routed
+  wires their slew at tt is 1.5 to 1.73 ns at the leaf buffers' inputs (26 of them over the
+  1.5 ns limit, against none in run 45). The 17 moved registers are the ones over the
+  150 ps clock slew limit. Moving a register onto an upper net therefore needs a buffer of
+  its own beside the upper net's loads, or a limit on its distance from them; neither is in
+  b9bd081.
+- electrical: 326 slew and 39 capacitance violations at ss (769 and 66 in run 45), four SRAM
+  dout1 pins over 27.56 fF at tt (12), and the 16 scan_out ports, which are driven by the
+  AND gates that hold them low in function mode: buffer_ports passes over them because
+  test_mode is held by case analysis. This item failed in run 45 as well and was missed in
+  its pending row.
+- antenna: 423 nets (450).
+
+The project's own checks: four-state reset on the final netlist, scan shift through all 16
+chains and the floorplan check pass. The clock report, which now reads the extracted wires
+with the kit's rules, fails at the slow corner on the same port registers as sign-off
+(0.899 ns for clk, 1.227 ns for s_axi_aclk) and on g_slice[1]'s clk1, 0.998 ns before its
+partner registers; its skew for clk is 2.005 ns (3.995 to 6.000 ns) where the placement
+estimate gave 0.26 ns. The tree's upper levels are built and balanced on the placement
+estimate, and the routed wires spread them.
+
+Useful skew for the gap estimators (not kept)
+---------------------------------------------
+
+On run 47's repaired global route the paths into the estimators' 128 input registers had
+3.2 ns to spare and their partial products missed by 0.32 ns. The input registers were
+tried as a third useful-skew group on run 48's tree (at d54696d):
+
+- moved straight onto nets up to three levels above their leaves, a state store register
+  ended 0.839 ns after the mean of clk, and the clock report stopped the stage;
+- behind a leaf buffer of their own on the chosen net, they came 0.118 ns earlier on
+  average, some 0.2 ns later;
+- with that buffer taken from one level higher, the high nets' new wires put state store
+  registers up to 1.38 ns after the mean.
+
+The group was left out (8095c18); the clock_repair stage keeps the buffer for more than
+CLOCK_EARLY_FANOUT (4) registers of one group on one net, which no group reaches now.
+
+Port registers on the route's wires
+-----------------------------------
+
+``flow/port_clocks.tcl`` (e0c6661) holds each port register within its limit less 0.15 ns
+of its clock's mean: a late one moves to the net above its leaf buffer, an early one gets a
+pad stage of its own. On run 46's repaired route it would have moved 58 registers (57 state
+store registers up to 0.528 ns early, and u_axil_regs/irq 0.715 ns late). Called at the
+start of a route repair round, the next ``estimate_parasitics -global_routing`` stopped with
+EST-0104 (inconsistent parasitics), since the moved clock pins no longer match the route;
+since 97a0208 it runs after the round's repair, just before the round's new route. After
+useful skew it also runs on the placement estimate in clock_repair.tcl, where on run 48's
+tree it found every port register within 0.16 ns.

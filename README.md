@@ -7,7 +7,7 @@ decoder in codeword order with byte-erasure flags. It is one flat block, `koror_
 sky130hd at 12.0 ns (83.33 MHz) at ss_100C_1v60, with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 macros as the fragment buffer.
 
-![Layout of run 45 (commit 42239ab) without fill: SRAM macros in blue, cells coloured by unit, routing on met1 to met4 (flow/layout_picture.py --units --routing)](runs/pictures/layout_units.png)
+![Layout of run 47 (commit b9bd081) without fill: SRAM macros in blue, cells coloured by unit, routing on met1 to met4 (flow/layout_picture.py --units --routing)](runs/pictures/layout_units.png)
 
 This is revision A. It is **not signed off**. The RTL was frozen at commit e8d1e84 and changed
 after the first route, at 8a72924, for the track map and the chained interfaces, and since
@@ -15,23 +15,28 @@ for routing: the register block's dropout counters at cb24ba5 (proven sequential
 the block before) and the order of the read chains at 9e30c39 (record 13). The kept
 floorplan is two columns of four macros (candidate A, records 07 to 13).
 
-Run 45 (commit 42239ab) is the first routed database that the whole sign-off run has read
-since run 7. Timing is now repaired on the global route's own wires, the antenna repair has a
-stage of its own, and the detailed route ends with zero router markers. Its sign-off run
-(`make signoff ECO_ROUNDS=0`, record 15) gives SIGNOFF FAIL, but drc (0 violations), lvs,
-routing, static IR drop (0.18% on VDD), power (127.7 mW), rtl, structure, crossings, equiv
-and gatesim all pass, and so do the project's own checks on the final netlist. Open are
-antenna (450 nets), slack (setup -1.037 ns at ss on the lead chain and the estimators'
-products, hold -0.444 ns on `scan_in[15]` in shift), electrical (769 pins over their slew
-limit at ss) and port skew (0.560 ns for `clk` against 0.5). The global route keeps about
-1,000 gcells of overflow along the macros' pin edges, which the detailed router clears. The
-ECO rounds are off, because a repair that reopens long nets sends the router through a
-whole new route (records 14 and 15). Run 46 (2159ddd) repairs the route after the antenna
-stage with a 0.3 ns margin, which gives -0.107 ns on its global route, and its detailed
-route was still running when this was written. Revision B has not been detail-routed
-(record B4).
+The figures below come from run 47 (commit b9bd081, `make signoff`, record 16). Its routed
+database has zero router markers, and its sign-off run gives SIGNOFF OPEN (not signed off):
+drc (0 violations), lvs, routing, static IR drop (0.24% on VDD), power (129.1 mW), rtl,
+structure, crossings, equiv, gatesim and the other classes pass, and antenna (423 nets),
+slack (setup -0.815 ns at ss on the gap estimators' partial products and the lead chain,
+hold -0.052 ns at tt), electrical (326 slew pins at ss, 16 unbuffered scan outputs) and
+clocks (port skew 0.895 ns for `clk` against 0.5, clock slew 1,734 ps at tt on registers that
+the useful skew hangs on upper clock nets) stay open, each with its figure in
+`signoff/pending`. Of the project's own checks, four-state reset, scan shift through all 16
+chains and the floorplan check pass on the final netlist, and the clock report fails on the
+same port registers as sign-off and on one SRAM read clock (0.998 ns from its partners).
+Run 47 is the first run in which the flow's slow corner reads the kit's maximum extraction
+rules, as sign-off does: the flow's own timing after extraction read -0.813 ns where sign-off
+read -0.815 ns. Commits after b9bd081 change the route repair (port register clocks, 97a0208)
+and the ECO stage's extraction; run 48 at 97a0208 had not reached sign-off when this was
+written, and the table is run 47's. The global route keeps about 1,200 gcells of overflow
+along the macros' pin edges, which the detailed router clears. The ECO rounds are off
+(`ECO_ROUNDS` 0), because a repair on the routed database sends the router through a new
+route of the whole design (records 14 to 16). Revision B has not been detail-routed (record
+B4).
 
-![Congestion of run 46's global route after its repair rounds](runs/pictures/congestion_run46.png)
+![Congestion of run 47's global route after its repair rounds](runs/pictures/congestion_run47.png)
 
 ## Targets and results
 
@@ -48,17 +53,17 @@ route was still running when this was written. Revision B has not been detail-ro
 | west strip | at least 40 um | 67.88 um, with a centre gap of 30 um | run 41 |
 | setup at ss, func, placed | WNS no worse than -0.60 ns | -0.126 ns, TNS -0.585 ns | run 41 |
 | stall path (lead chain of a region, deskew, write grant), placed at ss | one cycle | +0.059 ns of 12.0 ns, 5.7 ns in the chain's eight hops | run 14, record 08 |
-| port registers against their mean, after the tree | 3% of the period or 500 ps | `clk` 0.560 ns (one of 1,262 registers over) and `s_axi_aclk` 0.763 ns of 0.72 at ss in sign-off (`clocks`); the skew script passes at both corners on the same database | run 45, 42239ab |
+| port registers against their mean, after the tree | 3% of the period or 500 ps | `clk` 0.895 ns (35 of 1,262 registers over) and `s_axi_aclk` 1.244 ns of 0.72 at ss in sign-off (`clocks`); the clock report reads 0.899 and 1.227 ns on the same database and fails | run 47, b9bd081 |
 | SRAM clock pins against their partners | | at most 0.150 ns at ss | run 41 |
-| setup and hold after the tree and repair | 0 or better | -0.001 ns at ss, +0.051 ns at ff, 582 hold buffers at a margin of 0.05 ns (596 in run 33, 1,381 at 0.15 ns); clock report passes at both corners, `clk` spread 0.263 ns at ss, mean insertion 4.378 ns | run 41 |
-| global route overflow | none | 1,068 gcells after run 46's repair rounds, nearly all in the gcell rows along the macros' pin edges; 890 and none over the macros on run 44's first route; 66,736 in run 7 | runs 46, 44, 7 |
-| detailed route | no violation | 0 router markers after 22 passes and 0 violations of the kit's deck in sign-off; 450 nets over an antenna ratio | run 45, 42239ab |
+| setup and hold after the tree and repair | 0 or better | +0.001 ns at ss, +0.050 ns at ff, 570 hold buffers at a margin of 0.05 ns; clock report passes at both corners on the placement estimate, `clk` spread 1.028 ns at ss with the useful skew's registers (0.263 ns without, run 41), mean insertion 4.468 ns | run 47, b9bd081 |
+| global route overflow | none | 1,220 gcells after run 47's repair rounds (1,030 on its first route), nearly all in the gcell rows along the macros' pin edges; 890 and none over the macros on run 44's first route; 66,736 in run 7 | runs 47, 44, 7 |
+| detailed route | no violation | 0 router markers after 22 passes and 0 violations of the kit's deck in sign-off; 423 nets over an antenna ratio | run 47, b9bd081 |
 | logic checks on the placed netlist (size, structure, crossings, equiv, rtl, gatesim) | pass | all pass | partial sign-off run, 54ca133 |
-| setup at ss, func, extracted, sign-off | 0 or better | -1.037 ns, 212 endpoints, TNS -70.7 ns | run 45, 42239ab |
-| hold at ff, func, extracted, sign-off | 0 or better | -0.0008 ns, one endpoint; -0.444 ns on `scan_in[15]` in shift at ss | run 45, 42239ab |
-| static IR drop | 3% per rail | VDD 0.176% (3.16 mV), VSS 0.157% (2.83 mV) | run 45, 42239ab |
-| power, workload at tt | | 127.7 mW | run 45, 42239ab |
-| whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: drc, lvs, routing, ir, power and the logic checks pass, antenna, slack, electrical and clocks open (`signoff/pending`, `runs/signoff.csv`); own checks pass | run 45, 42239ab, `make signoff ECO_ROUNDS=0` |
+| setup at ss, func, extracted, sign-off | 0 or better | -0.815 ns, 72 endpoints, TNS -14.0 ns (run 45: -1.037 ns, 212 endpoints) | run 47, b9bd081 |
+| hold at ff and tt, extracted, sign-off | 0 or better | -0.042 ns at ff and -0.052 ns at tt, 11 and 10 endpoints in the front ends, in both modes; `scan_in[15]` in shift now met | run 47, b9bd081 |
+| static IR drop | 3% per rail | VDD 0.243% (4.37 mV), VSS 0.197% (3.55 mV) | run 47, b9bd081 |
+| power, workload at tt | | 129.1 mW | run 47, b9bd081 |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: drc, lvs, routing, ir, power and the logic checks pass, antenna, slack, electrical and clocks open (`signoff/pending`, `runs/signoff.csv`); own checks: four-state reset, scan shift and floorplan pass, the clock report fails | run 47, b9bd081, `make signoff` |
 
 Placed timing uses ideal clocks and parasitics estimated from placement; timing after the
 tree uses the propagated clocks with parasitics from placement. Run numbers refer to the
@@ -99,12 +104,14 @@ This die area is the value for a `die_area_um2` goal in the limits.
   the early sign-off run, the floorplan check, the four-state reset check and the scan shift
   check in CI, with coverage and mutants; `make signoff`; `make views` for the hand-off views,
   so far built only from an earlier final database that does not route clean.
-- Open: the sign-off classes antenna, slack, electrical and clocks of revision A (run 45,
-  `signoff/pending`, record 15). The routed database has zero router markers and passes
-  drc, lvs and routing. Its antenna nets come from one diode iteration on the global route,
-  whose own incremental route stops on the overflow along the macros' pin edges. Its setup
-  miss lies on the lead chain and the estimators' products, and each new global route moves
-  the long nets by some hundred picoseconds. The ECO rounds exist (`make eco`, `ECO_ROUNDS`)
+- Open: the sign-off classes antenna, slack, electrical and clocks of revision A (run 47,
+  `signoff/pending`, record 16), and the own clock report. The routed database has zero
+  router markers and passes drc, lvs and routing. Its antenna nets come from one diode
+  iteration on the global route, whose own incremental route stops on the overflow along
+  the macros' pin edges. Its setup miss lies on the estimators' partial products and the
+  lead chain; the clock tree's upper levels, balanced on the placement estimate, spread to
+  2.0 ns of skew on the routed wires, which is what the port skew and the useful skew's
+  clock slew come from. The ECO rounds exist (`make eco`, `ECO_ROUNDS`)
   but are off, since run 43's first round rerouted nearly the whole design (record 14).
   Revision B has a specification, review, patch, bench and synthesis, and a layout through
   the global route and its repair rounds in the outline, rows, macro places and pins of
