@@ -15,7 +15,14 @@ estimate_parasitics -placement
 # mode, so they are released first.
 unset_case_analysis [get_ports {scan_in[*]}]
 buffer_ports -inputs -buffer_cell sky130_fd_sc_hd__buf_2
+# The scan outputs leave through AND gates with test_mode, which the function mode holds at
+# 0, and buffer_ports passes over a net that case analysis holds constant: run 47's
+# sign-off run found the 16 scan_out ports driven by their gates with no buffer. test_mode
+# is released while the outputs are buffered (611 buffers on run 47's stitched database
+# against 595).
+unset_case_analysis [get_ports test_mode]
 buffer_ports -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+set_case_analysis 0 [get_ports test_mode]
 repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/HI
 
