@@ -56,8 +56,12 @@ for {set round 1} {$::env(ROUTE_REPAIR_TIMING) && $round <= $::env(ROUTE_REPAIR_
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
     # The port registers are balanced last, on the arrivals that the route gives their clock
     # nets, which the repair leaves alone. A moved clock pin no longer matches the route's
-    # parasitics (EST-0104), so the new route below comes before any other estimate.
-    balance_port_registers
+    # parasitics (EST-0104), so the new route below comes before any other estimate. The
+    # last round moves none, so that hold is repaired after the last moves: on run 48's first
+    # attempt, moves in the last round left hold at -0.508 ns (TNS -27.7 ns) on its route.
+    if {$round < $::env(ROUTE_REPAIR_ROUNDS)} {
+        balance_port_registers
+    }
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement
     check_placement -verbose
