@@ -491,6 +491,16 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 0 router markers after 22 passes, 0 deck violations; 423 nets over an antenna ratio
      - 439,699
      - 16
+   * - 48
+     - 066852a (run 47 with port register clocks balanced on the route repair's global route, in round 1 only)
+     - route repair; not detail-routed
+     - +0.001 after the tree; -0.282 after round 1; -0.320 after round 2
+     - -2.1 after round 1; -0.6 after round 2
+     - +0.050 after the tree; -0.119 after round 1; -0.495 after round 2 (TNS -23.6)
+     - 1,165 after round 2
+     - not detail-routed: hold on the second route was not nearly met; 453 nets over an antenna ratio on the route
+     - 439,699
+     - 16
    * - B4
      - b539d34 (revision B in revision A's grid database, run 42's settings)
      - global route

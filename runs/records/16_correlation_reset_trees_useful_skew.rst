@@ -211,3 +211,102 @@ EST-0104 (inconsistent parasitics), since the moved clock pins no longer match t
 since 97a0208 it runs after the round's repair, just before the round's new route. After
 useful skew it also runs on the placement estimate in clock_repair.tcl, where on run 48's
 tree it found every port register within 0.16 ns.
+Balanced in the last round, the moves broke hold: run 48's first route repair (at 97a0208)
+moved registers in both rounds and read setup -0.319 ns but hold -0.508 ns (TNS -27.7 ns)
+after its second round, against -0.102 ns in run 47, since the moves came after that
+round's hold repair. Since 066852a the last round moves none. Run 48 at 066852a then read
+-0.282 ns and hold -0.119 ns after round 1 (port offsets 0.585 ns for clk and 1.105 ns for
+s_axi_aclk before its moves, 0.436 ns and 0.716 ns on the next route), and -0.320 ns with
+hold -0.495 ns (TNS -23.6 ns) after round 2, which moved nothing. The failing hold paths
+lie inside the front ends between registers of one leaf group and the registers behind
+their holding gates, whose clock arrives 1.7 ns later at the slow corner on the new route:
+the new route alone moved the gated branches. Run 48 was not detail-routed.
+
+An ECO round on run 47's routed database
+----------------------------------------
+
+With the ECO rounds now extracting each corner with the kit's rules (97a0208), one round
+(``ECO_ROUNDS=1``, setup repaired without buffering, 8 threads) was run on a copy of run
+47's routed database. Its figures before the repair matched the sign-off run's at the slow
+corner (setup -0.813 ns, TNS -13.7 ns; hold -0.022 ns at the fast corner with the minimum
+rules, sign-off -0.042 ns). The repair added 53 cells (hold buffers), resized or moved 77
+and opened the wires of 331 nets; the detailed router then reported 31,139, 16,967 and
+14,905 markers after its first three passes (about 2.5 minutes each), the course of a
+whole new route, and the round was stopped there so that run 48 could have the cores.
+Opening 331 nets costs the router as much as the design's first route (records 14 and 15
+found the same with 1,302 nets).
+
+Clock nets on the routed wires
+------------------------------
+
+Run 47's final database holds 2,581 clock nets with 237,929 um of wire. The longest are
+single clkbuf_16 stages of the tree's upper levels that drive a few loads over routes two to
+four times their half-perimeter, round the macro rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - routed wire (um)
+     - half-perimeter (um)
+     - loads
+   * - ``clknet_2_1_0_clock_gates_clk_net``
+     - 4,341
+     - 1,203
+     - 2
+   * - ``clknet_1_0_0_clock_centre_s_axi_aclk_net``
+     - 3,686
+     - 1,150
+     - 3
+   * - ``clknet_5_2_0_clock_centre_clk_net``
+     - 2,738
+     - 1,336
+     - 9
+   * - ``clknet_5_26_0_clock_centre_clk_net``
+     - 2,645
+     - 1,122
+     - 9
+   * - ``clknet_5_6_0_clock_centre_clk_net``
+     - 2,387
+     - 1,405
+     - 22
+
+The tree builder sized and balanced these stages on the placement estimate, which draws
+them straight across the macros. On the routed wires such a stage reaches its loads with
+1.5 to 1.73 ns of slew at tt (sign-off's electrical check lists 26 leaf buffer inputs over
+1.5 ns), the registers' arrivals spread over 2.0 ns at the slow corner, and each new global
+route moves whole branches by several hundred picoseconds, which is what moved hold in
+run 48's second round and the port registers in every run. The registers that the useful
+skew hangs on such nets inherit their slew. A tree with repeaters on its long stages, built
+or checked on the route's own wires, is the next step for the clocks, electrical and hold
+items.
+
+A test of repeaters on the long stages, on run 47's repaired tree (2_clock_repaired.odb), each
+variant routed again from the start and read on the global route's wires at the slow
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - worst register clock slew (ns)
+     - registers over 0.3 ns
+     - clk arrivals (ns)
+     - setup WNS (ns)
+     - hold WNS (ns)
+   * - as built (run 47)
+     - 1.949
+     - 16
+     - 4.506 to 6.285
+     - -2.993
+     - -0.565
+   * - ``repair_clock_nets -max_wire_length 400`` (98 buffers in 50 nets)
+     - 0.426
+     - 10
+     - 4.459 to 7.035
+     - -2.645
+     - -1.204
+
+The repeaters take the slew down, but added after the tree's padding they unbalance it
+(arrivals spread over 2.6 ns, hold -1.2 ns). They belong before the branch padding in
+clock_tree.tcl, so that the padding balances the repeated stages; that has not been run.
