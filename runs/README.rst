@@ -492,7 +492,7 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 439,699
      - 16
    * - 48
-     - 066852a (run 47 with port register clocks balanced on the route repair's global route, in round 1 only)
+     - 97a0208 with 2a64da0's route_repair.tcl (run 47 with port register clocks balanced on the route repair's global route, in round 1 only)
      - route repair; not detail-routed
      - +0.001 after the tree; -0.282 after round 1; -0.320 after round 2
      - -2.1 after round 1; -0.6 after round 2

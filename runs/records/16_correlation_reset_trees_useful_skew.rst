@@ -214,7 +214,7 @@ tree it found every port register within 0.16 ns.
 Balanced in the last round, the moves broke hold: run 48's first route repair (at 97a0208)
 moved registers in both rounds and read setup -0.319 ns but hold -0.508 ns (TNS -27.7 ns)
 after its second round, against -0.102 ns in run 47, since the moves came after that
-round's hold repair. Since 066852a the last round moves none. Run 48 at 066852a then read
+round's hold repair. Since 2a64da0 the last round moves none. Run 48 with that change then read
 -0.282 ns and hold -0.119 ns after round 1 (port offsets 0.585 ns for clk and 1.105 ns for
 s_axi_aclk before its moves, 0.436 ns and 0.716 ns on the next route), and -0.320 ns with
 hold -0.495 ns (TNS -23.6 ns) after round 2, which moved nothing. The failing hold paths

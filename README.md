@@ -28,9 +28,13 @@ chains and the floorplan check pass on the final netlist, and the clock report f
 same port registers as sign-off and on one SRAM read clock (0.998 ns from its partners).
 Run 47 is the first run in which the flow's slow corner reads the kit's maximum extraction
 rules, as sign-off does: the flow's own timing after extraction read -0.813 ns where sign-off
-read -0.815 ns. Commits after b9bd081 change the route repair (port register clocks, 97a0208)
-and the ECO stage's extraction; run 48 at 97a0208 had not reached sign-off when this was
-written, and the table is run 47's. The global route keeps about 1,200 gcells of overflow
+read -0.815 ns. The table is run 47's. Later commits balance the port registers' clocks in the route repair
+(97a0208, 2a64da0), extract each corner with the kit's rules in the ECO rounds, and give the
+scan outputs port buffers (ee94419); none of them has been through a whole `make signoff`.
+Run 48, which balanced the port registers on its global route, read hold -0.495 ns after
+its last repair round and was not detail-routed: the clock tree's upper stages, balanced on
+the placement estimate, run two to four times their half-perimeter on the routed wires, and
+each new route moves whole branches (record 16). The global route keeps about 1,200 gcells of overflow
 along the macros' pin edges, which the detailed router clears. The ECO rounds are off
 (`ECO_ROUNDS` 0), because a repair on the routed database sends the router through a new
 route of the whole design (records 14 to 16). Revision B has not been detail-routed (record
