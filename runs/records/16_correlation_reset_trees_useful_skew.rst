@@ -310,3 +310,16 @@ corner:
 The repeaters take the slew down, but added after the tree's padding they unbalance it
 (arrivals spread over 2.6 ns, hold -1.2 ns). They belong before the branch padding in
 clock_tree.tcl, so that the padding balances the repeated stages; that has not been run.
+
+The repeaters were then tried inside clock_tree.tcl, with ``repair_clock_nets`` before the
+leaves are grouped and the branches padded, on run 47's placement (a scratch copy of the
+stage, not committed). At a maximum wire length of 400 um it put 95 buffers on 42 nets and
+the stage then stopped where an SRAM clock pin joins its leaf (``dbITerm_connect`` with no
+net found); at 700 um it put 34 buffers on 25 nets and stopped in the branch padding
+(integer overflow). The stage's traversals assume that every stage of the tree is a clock
+buffer at a leaf or above it, which the repeaters break; that is to be mended first.
+
+For reference, run 47's tree before the clock repair stage (no useful skew), routed again
+from the start: worst register clock slew 0.229 ns at the slow corner, none over 0.3 ns,
+clk arrivals 4.489 to 5.514 ns, setup -2.891 ns and hold -0.876 ns before any repair. The
+16 registers over 0.3 ns after the clock repair stage are the useful skew's.
