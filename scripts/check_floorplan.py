@@ -511,6 +511,15 @@ for chain in range(chains):
         chain_faults.append(f"chain {chain} breaks after {length} flops")
         continue
     out_net = inst.findITerm("X").getNet()
+    # The gate reaches its port directly or through the port's buffers (ee94419).
+    while out_net is not None and not list(out_net.getBTerms()):
+        buffers = [iterm.getInst() for iterm in out_net.getITerms()
+                   if iterm.isInputSignal() and is_buffer(iterm.getInst())]
+        loads = [iterm for iterm in out_net.getITerms() if iterm.isInputSignal()]
+        if len(buffers) != 1 or len(loads) != 1:
+            break
+        outputs = [out.getNet() for out in buffers[0].getITerms() if out.isOutputSignal()]
+        out_net = outputs[0] if outputs else None
     end = placed.findBTerm(f"scan_out[{chain}]")
     if inst.findITerm("B").getNet() != test_mode:
         chain_faults.append(f"chain {chain} ends in a gate that test_mode does not hold")
