@@ -551,6 +551,16 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - not routed; 506 nets over an antenna ratio on the global route
      - 452,155
      - B4
+   * - B9
+     - 2a64da0 (reset trees with data_reset_n, useful skew, slow-corner wire values, port register clocks), revision B in revision A's grid database, 3 threads
+     - route repair, round 1 running when the session's work ended
+     - -0.015 placed; -0.166 after the tree; -4.651 on the first route; -4.446 after the antenna stage
+     - -0.770 after the tree; -11,137 on the first route; -9,600.7 after the antenna stage
+     - +0.049 after the tree; -0.198 on the first route; -0.996 after the antenna stage
+     - 1,709 on the first route
+     - not routed; 950 antenna nets on the first route, 513 after one diode iteration
+     - 452,155
+     - 16
    * - B1
      - 481e90e (revision B, ``eco/revb.patch`` on 7639d02)
      - scan replacement

@@ -323,3 +323,17 @@ For reference, run 47's tree before the clock repair stage (no useful skew), rou
 from the start: worst register clock slew 0.229 ns at the slow corner, none over 0.3 ns,
 clk arrivals 4.489 to 5.514 ns, setup -2.891 ns and hold -0.876 ns before any repair. The
 16 registers over 0.3 ns after the clock repair stage are the useful skew's.
+
+Revision B on this flow (run B9)
+--------------------------------
+
+Revision B was taken through the same stages at 2a64da0, 3 threads, in revision A's grid
+database. Its reset trees: ``core_reset_n`` 1,550 loads (80 + 8 buffers), ``data_reset_n``
+(the core reset gated by a format change, which resets revision B's datapath) 3,200 loads
+(205 + 27 + 10 + 4 + 1) and ``axi_reset_n`` 39. After the tree and its repair setup was
+-0.166 ns and hold +0.049 ns on the placement estimate; the first global route read
+-4.651 ns (TNS -11,137 ns) with 1,709 gcells of overflow, and the antenna stage -4.446 ns
+and hold -0.996 ns, with 513 antenna nets left of 950. Revision A's first route read
+-2.993 ns in run 47: revision B's denser region 1 (record B4) costs more on the route's
+wires. Its route repair was in its first round when the session's work ended; revision B is
+not detail-routed.
