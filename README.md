@@ -37,8 +37,8 @@ the placement estimate, run two to four times their half-perimeter on the routed
 each new route moves whole branches (record 16). The global route keeps about 1,200 gcells of overflow
 along the macros' pin edges, which the detailed router clears. The ECO rounds are off
 (`ECO_ROUNDS` 0), because a repair on the routed database sends the router through a new
-route of the whole design (records 14 to 16). Revision B has not been detail-routed (record
-B4).
+route of the whole design (records 14 to 16). Revision B has not been detail-routed; run B9 took it through this flow to its route
+repair (records B4 and 16).
 
 ![Congestion of run 47's global route after its repair rounds](runs/pictures/congestion_run47.png)
 
