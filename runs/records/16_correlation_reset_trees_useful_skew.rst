@@ -335,5 +335,6 @@ database. Its reset trees: ``core_reset_n`` 1,550 loads (80 + 8 buffers), ``data
 -4.651 ns (TNS -11,137 ns) with 1,709 gcells of overflow, and the antenna stage -4.446 ns
 and hold -0.996 ns, with 513 antenna nets left of 950. Revision A's first route read
 -2.993 ns in run 47: revision B's denser region 1 (record B4) costs more on the route's
-wires. Its route repair was in its first round when the session's work ended; revision B is
-not detail-routed.
+wires. Its first route repair round read -1.444 ns (TNS -245.3 ns) and hold -0.089 ns on
+its new route, with 2,174 gcells of overflow, 194 slew and 35 capacitance violations and 548
+antenna nets (run B8: -0.793 ns after its first round). Revision B is not detail-routed.
