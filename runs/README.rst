@@ -553,7 +553,7 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - B4
    * - B9
      - 2a64da0 (reset trees with data_reset_n, useful skew, slow-corner wire values, port register clocks), revision B in revision A's grid database, 3 threads
-     - route repair, round 1 of 2
+     - route repair, stopped in round 2 when the session's work ended
      - -0.015 placed; -0.166 after the tree; -4.651 on the first route; -4.446 after the antenna stage; -1.444 after round 1
      - -0.770 after the tree; -11,137 on the first route; -9,600.7 after the antenna stage; -245.3 after round 1
      - +0.049 after the tree; -0.198 on the first route; -0.996 after the antenna stage; -0.089 after round 1
