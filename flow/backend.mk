@@ -49,6 +49,12 @@ ROUTE_SETUP_MARGIN = 0.3
 # Each round first moves the clock of every port register that lies further than its limit
 # less this margin from its clock's mean arrival (port_clocks.tcl).
 PORT_CLOCK_MARGIN = 0.15
+# The route repair's repair_design keeps these margins (percent) on the slew and capacitance
+# limits: run 47's sign-off run found 326 pins over their slew limit at ss, most of them
+# diodes at the far end of long nets, and four SRAM dout1 pins over the view's 27.56 fF at
+# tt, where the route repair had left none.
+ROUTE_SLEW_MARGIN = 30
+ROUTE_CAP_MARGIN = 20
 
 # A route that keeps overflow or router markers fails its stage unless these are set. They
 # are set while the floorplan does not route clean, so that the final views and a whole
@@ -64,9 +70,11 @@ ANTENNA_MARGIN = 30
 ROUTE_THREADS = 12
 # Run 34 took run 33's route through 9 of the router's 64 passes in 2.5 hours and 47,660
 # markers fell to 1,442, most of them in the register block (run record 12). Run 42 reached
-# zero markers after 14 of 64 passes in 63 minutes (run record 13). The antenna rounds wait.
+# zero markers after 14 of 64 passes in 63 minutes (run record 13). Run 47's route, which
+# the route repair's last new route sends in without any antenna repair, left 423 nets over
+# their ratio at sign-off, so the detailed route adds diodes and routes again, up to twice.
 DETAIL_ROUTE_ITERATIONS = 64
-ANTENNA_ROUTE_ROUNDS = 0
+ANTENNA_ROUTE_ROUNDS = 2
 
 # ECO ON THE ROUTED DATABASE
 # Each round extracts with the kit's maximum rules for the slow corner and its minimum rules
@@ -86,9 +94,7 @@ ECO_HOLD_MARGIN = 0.05
 # long net reopens its wires, and the router's pass over them costs as much as a new route.
 ECO_SETUP_BUFFERING = 0
 # Each round repairs antennas on its routed database, adding diodes and routing again up to
-# this many times: run 42's detailed route left 866 nets over their ratio (run record 13), and
-# the detailed route's own antenna rounds (ANTENNA_ROUTE_ROUNDS) stay off so that its
-# database is kept.
+# this many times: run 42's detailed route left 866 nets over their ratio (run record 13).
 ECO_ANTENNA_ROUNDS = 3
 
 # FINISH
@@ -101,7 +107,7 @@ export CLOCK_MACRO_RADIUS CLOCK_PORT_PATTERNS CLOCK_LEAF_CELL CLOCK_PAD_CELL CLO
 export CLOCK_DELAY_STEP CLOCK_BALANCE_STAGES CLOCK_EARLY_NS CLOCK_EARLY_FANOUT HOLD_SLACK_MARGIN ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS
 export ANTENNA_DIODE ANTENNA_MARGIN DETAIL_ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS FILL_CELLS
 export ROUTE_THREADS ROUTE_ALLOW_OVERFLOW DETAIL_ROUTE_ALLOW_MARKERS ROUTE_REPAIR_TIMING ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
-export ROUTE_REPAIR_ROUNDS ROUTE_SETUP_MARGIN PORT_CLOCK_MARGIN
+export ROUTE_REPAIR_ROUNDS ROUTE_SETUP_MARGIN PORT_CLOCK_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN
 export ECO_ANTENNA_ROUNDS ECO_SETUP_BUFFERING
 
 # STAGE KEYS
@@ -118,7 +124,7 @@ antennas_key := $(call key,$(global_route_key),$(FLOW_DIR)/antennas.tcl $(FLOW_D
     $(call settings_of,THREADS ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS ROUTE_ALLOW_OVERFLOW ANTENNA_DIODE ANTENNA_MARGIN))
 route_repair_key := $(call key,$(antennas_key),$(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/port_clocks.tcl $(FLOW_DIR)/route_tables.tcl $(FLOW_DIR)/rebuffer_chains.tcl \
     $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl $(FUNC_SDC),$(call settings_of,THREADS ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS \
-    ROUTE_REPAIR_TIMING ROUTE_REPAIR_ROUNDS ROUTE_SETUP_MARGIN PORT_CLOCK_MARGIN CLOCK_PORT_PATTERNS CLOCK_PAD_CELL HOLD_SLACK_MARGIN ROUTE_ALLOW_OVERFLOW DONT_USE))
+    ROUTE_REPAIR_TIMING ROUTE_REPAIR_ROUNDS ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN PORT_CLOCK_MARGIN CLOCK_PORT_PATTERNS CLOCK_PAD_CELL HOLD_SLACK_MARGIN ROUTE_ALLOW_OVERFLOW DONT_USE))
 detail_route_key := $(call key,$(route_repair_key),$(FLOW_DIR)/detail_route.tcl,\
     $(call settings_of,ROUTE_THREADS DETAIL_ROUTE_ITERATIONS DETAIL_ROUTE_ALLOW_MARKERS ANTENNA_ROUTE_ROUNDS ANTENNA_DIODE ANTENNA_MARGIN))
 eco_key := $(call key,$(detail_route_key),$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_round.tcl $(FLOW_DIR)/eco_extract.tcl \

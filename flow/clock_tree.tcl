@@ -220,11 +220,76 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates taken off the tree: [llength $gates], with $group_buffers group buffers"
 
-# TRUNKS
+# TRUNKS AND SPINE
 # Each clock gets a buffer beside its south pin and a trunk of repeaters at most
-# CLOCK_TRUNK_SPACING apart up to two buffers at the die centre, one for the registers and
-# one for the gates. The trees are then built from the centre, so that no register is
-# reached from the pin over a branch of its own.
+# CLOCK_TRUNK_SPACING apart up to a buffer at the die centre. The macro rows block met1 to
+# met4, so a wire between two channels can only cross a row in the west strip or in one of
+# the two passages. A tree built over the whole die put its upper buffers into the centre
+# channel and ran their nets to leaves two macro rows away, and the global router took
+# those nets round the die's west edge on met1 and met2, beside the clock layers (two to
+# four times their half-perimeter, up to 1.9 ns of slew). The centre buffer therefore feeds
+# a spine of one buffer per channel, each beside the centre passage and fed by the one of
+# the next channel towards the centre, so that only the spine's two-pin nets cross the
+# macro rows, straight along the passage. Each channel gets two taps on its spine buffer,
+# one for its registers and one for its gates, and the trees are built from the taps. A
+# register or gate beside a macro row, in the west strip, belongs to the nearest channel.
+proc add_driver {net cell name x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Channels are the bands of the core that no macro row covers, from south to north.
+proc channels {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {[$inst isBlock]} {
+            set box [$inst getBBox]
+            lappend rows [list [$box yMin] [$box yMax]]
+        }
+    }
+    set bands {}
+    set bottom [$core yMin]
+    foreach row [lsort -integer -index 0 $rows] {
+        lassign $row low high
+        if {$low > $bottom} {
+            lappend bands [list $bottom $low]
+        }
+        set bottom [expr {max($bottom, $high)}]
+    }
+    if {[$core yMax] > $bottom} {
+        lappend bands [list $bottom [$core yMax]]
+    }
+    return $bands
+}
+
+proc channel_of {bands y} {
+    set best 0
+    set best_distance ""
+    for {set index 0} {$index < [llength $bands]} {incr index} {
+        lassign [lindex $bands $index] low high
+        set distance [expr {$y < $low ? $low - $y : ($y > $high ? $y - $high : 0)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+set bands [channels]
+set centre_band [channel_of $bands $centre_y]
+puts "channels for the clock spine: [llength $bands], the centre in channel $centre_band"
 set roots {}
 set root_buffers {}
 foreach clock [all_clocks] {
@@ -235,20 +300,58 @@ foreach clock [all_clocks] {
     set net [[$pin_buffer findITerm X] getNet]
     set centre_buffer [add_stage $net $trunk_cell clock_centre_$name $centre_x $centre_y]
     add_repeaters $net $pin_x $pin_y [$centre_buffer findITerm A] clock_trunk_$name
-    lappend roots [[[$centre_buffer findITerm X] getNet] getName]
-    lappend root_buffers $centre_buffer
-    set clock_pins {}
+    set centre_net [[$centre_buffer findITerm X] getNet]
+
+    # Sinks by channel: the registers on the centre net and this clock's gates.
+    set register_sinks [dict create]
+    foreach iterm [$centre_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            dict lappend register_sinks [channel_of $bands $y] $iterm
+        }
+    }
+    set gate_sinks [dict create]
     foreach item $gates {
         lassign $item gate gate_clock
         if {$gate_clock eq $name} {
-            lappend clock_pins [$gate findITerm CLK]
+            lassign [centre [$gate getBBox]] x y
+            dict lappend gate_sinks [channel_of $bands $y] [$gate findITerm CLK]
         }
     }
-    if {[llength $clock_pins]} {
-        set gate_root [add_stage [[$centre_buffer findITerm A] getNet] $trunk_cell clock_gates_$name $centre_x $centre_y \
-            $clock_pins]
-        lappend roots [[[$gate_root findITerm X] getNet] getName]
-        lappend root_buffers $gate_root
+    set used [concat [dict keys $register_sinks] [dict keys $gate_sinks]]
+    set lowest [tcl::mathfunc::min $centre_band {*}$used]
+    set highest [tcl::mathfunc::max $centre_band {*}$used]
+
+    # The spine: the centre net serves the centre channel, and each further channel's
+    # buffer is fed from the channel next to it towards the centre.
+    set spine [dict create $centre_band $centre_net]
+    for {set band [expr {$centre_band + 1}]} {$band <= $highest} {incr band} {
+        lassign [lindex $bands $band] low high
+        set node [add_driver [dict get $spine [expr {$band - 1}]] $trunk_cell clock_spine_${name}_$band \
+            $centre_x [expr {($low + $high) / 2}]]
+        dict set spine $band [[$node findITerm X] getNet]
+    }
+    for {set band [expr {$centre_band - 1}]} {$band >= $lowest} {incr band -1} {
+        lassign [lindex $bands $band] low high
+        set node [add_driver [dict get $spine [expr {$band + 1}]] $trunk_cell clock_spine_${name}_$band \
+            $centre_x [expr {($low + $high) / 2}]]
+        dict set spine $band [[$node findITerm X] getNet]
+    }
+
+    # The taps, at the spine buffer of their channel.
+    for {set band $lowest} {$band <= $highest} {incr band} {
+        lassign [lindex $bands $band] low high
+        set y [expr {$band == $centre_band ? $centre_y : ($low + $high) / 2}]
+        foreach {kind sinks} [list centre $register_sinks gates $gate_sinks] {
+            if {[dict exists $sinks $band]} {
+                set tap [add_stage [dict get $spine $band] $trunk_cell clock_${kind}_${name}_$band $centre_x $y \
+                    [dict get $sinks $band]]
+                lappend roots [[[$tap findITerm X] getNet] getName]
+                lappend root_buffers $tap
+                puts [format "clock %s channel %d: %d %s sinks" $name $band [llength [dict get $sinks $band]] \
+                    [expr {$kind eq "centre" ? "register" : "gate"}]]
+            }
+        }
     }
 }
 

@@ -46,7 +46,7 @@ proc report_route_timing {title} {
 for {set round 1} {$::env(ROUTE_REPAIR_TIMING) && $round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
     puts "REPAIR ROUND $round ON THE GLOBAL ROUTE"
     estimate_parasitics -global_routing
-    repair_design
+    repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
     repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
     if {[remove_rebuffer_chains 4]} {
         estimate_parasitics -global_routing
