@@ -88,6 +88,7 @@ dict for {group pattern} $useful_skew_groups {
 # register 0.839 ns after the mean of clk, run record 16).
 set leaf_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_CELL)]
 set useful_skew_buffers 0
+set useful_skew_left [dict create]
 dict for {key pins} $useful_skew_nets {
     lassign $key group net
     if {[llength $pins] > $::env(CLOCK_EARLY_FANOUT)} {
@@ -98,6 +99,7 @@ dict for {key pins} $useful_skew_nets {
         set sum_x 0
         set sum_y 0
         foreach pin $pins {
+            dict set useful_skew_left [[$pin getNet] getName] 1
             $pin disconnect
             $pin connect $output
             lassign [$pin getAvgXY] found x y
@@ -110,6 +112,7 @@ dict for {key pins} $useful_skew_nets {
         $buffer setPlacementStatus PLACED
     } else {
         foreach pin $pins {
+            dict set useful_skew_left [[$pin getNet] getName] 1
             $pin disconnect
             $pin connect $net
         }
@@ -124,7 +127,11 @@ foreach move $useful_skew_moves {
 }
 
 # The port registers are then held to their clock's mean as on the route (port_clocks.tcl).
+# A leaf that the useful skew left without registers loses its buffer first.
 source $::env(FLOW_DIR)/port_clocks.tcl
+foreach name [dict keys $useful_skew_left] {
+    remove_dangling_clock_buffers [$block findNet $name]
+}
 if {[balance_port_registers]} {
     estimate_parasitics -placement
 }

@@ -87,8 +87,10 @@ proc balance_port_registers {} {
                     continue
                 }
                 set parent [[[$driver getInst] findITerm A] getNet]
+                set leaf [$iterm getNet]
                 $iterm disconnect
                 $iterm connect $parent
+                remove_dangling_clock_buffers $leaf
                 puts [format "port clock: %s %.3f ns after the mean of %s, now on %s" [get_full_name $pin] $offset \
                     [get_name $clock] [$parent getName]]
             } else {
@@ -115,3 +117,32 @@ proc balance_port_registers {} {
     return $moves
 }
 set ::port_clock_pads 0
+
+# A clock buffer whose loads have all been moved away drives a net with a single pin, which
+# the global router leaves without a guide and the detailed router then refuses (DRT-0222:
+# run 49 stopped on three group buffers whose port registers the route repair had moved up).
+# Such a buffer is taken out, and so in turn is any buffer above it that is left without
+# loads.
+proc remove_dangling_clock_buffers {net} {
+    set removed 0
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$loads > 0 || $driver eq "NULL" || ![string match *__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set inst [$driver getInst]
+        set input [[$inst findITerm A] getNet]
+        puts "clock buffer [$inst getName] left without loads, taken out"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set net $input
+    }
+    return $removed
+}
