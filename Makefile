@@ -325,6 +325,29 @@ $(REVB_STAGES): revb-%: revb-source $(REVA_ODB)
 	INPUT=$(REVA_ODB) OUTPUT=$(REVB_BUILD)/frozen_digest.txt $(python_run) $(FLOW_DIR)/frozen_digest.py
 	$(revb_flow) $*
 
+# REVISION B SIGN-OFF
+# The whole sign-off run of revision B with its own configuration, which holds its pins, pin
+# order and outline to revision A's final database; the check of its macro places, pin list
+# and utilization against the same database and that check's fault; and the project's own
+# checks on revision B's final netlist, in folders of its own. make signoff runs all of it
+# after revision A's.
+REVB_SIGNOFF_CONFIG = signoff/koror_tsm_revb.toml
+REVB_SIGNOFF_OUT = build/signoff/koror_tsm_revb
+.PHONY: revb-signoff revb-signoff-command revb-own-checks
+
+revb-signoff: revb-final
+	$(MAKE) -k revb-signoff-command check-revb check-revb-fault revb-own-checks
+
+revb-signoff-command: revb-final
+	@mkdir -p $(REVB_BUILD)/reports
+	signoff run $(REVB_SIGNOFF_CONFIG) -D frozen_start=$(REVA_ODB) --out $(REVB_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
+	    $(SIGNOFF_RECORD) | tee $(REVB_BUILD)/reports/signoff.txt
+
+revb-own-checks: revb-final
+	$(revb_flow) -k four-state-netlist scan-shift CHECK_NETLIST=$(REVB_ODB) CHECKS_DIR=build/revb/checks
+	$(revb_flow) -k four-state-rtl CHECKS_DIR=build/revb/checks
+	$(revb_flow) clock-report-final
+
 # Revision A's own flow makes its final database when that is the one named.
 ifeq ($(REVA_ODB),$(FINAL_ODB))
 $(REVA_ODB): $(STAMPS)/finish.$(finish_key)

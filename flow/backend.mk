@@ -72,7 +72,9 @@ ROUTE_THREADS = 12
 # markers fell to 1,442, most of them in the register block (run record 12). Run 42 reached
 # zero markers after 14 of 64 passes in 63 minutes (run record 13). Run 47's route, which
 # the route repair's last new route sends in without any antenna repair, left 423 nets over
-# their ratio at sign-off, so the detailed route adds diodes and routes again, up to twice.
+# their ratio at sign-off, so the detailed route adds diodes and routes the nets that they
+# touch again, up to twice: on run 47's routed database one such round took the nets over
+# their ratio from 423 to 70, with 849 router markers left after 6 passes (run record 17).
 DETAIL_ROUTE_ITERATIONS = 64
 ANTENNA_ROUTE_ROUNDS = 2
 
@@ -125,7 +127,7 @@ antennas_key := $(call key,$(global_route_key),$(FLOW_DIR)/antennas.tcl $(FLOW_D
 route_repair_key := $(call key,$(antennas_key),$(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/port_clocks.tcl $(FLOW_DIR)/route_tables.tcl $(FLOW_DIR)/rebuffer_chains.tcl \
     $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl $(FUNC_SDC),$(call settings_of,THREADS ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS \
     ROUTE_REPAIR_TIMING ROUTE_REPAIR_ROUNDS ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN PORT_CLOCK_MARGIN CLOCK_PORT_PATTERNS CLOCK_PAD_CELL HOLD_SLACK_MARGIN ROUTE_ALLOW_OVERFLOW DONT_USE))
-detail_route_key := $(call key,$(route_repair_key),$(FLOW_DIR)/detail_route.tcl,\
+detail_route_key := $(call key,$(route_repair_key),$(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/route_changed.tcl,\
     $(call settings_of,ROUTE_THREADS DETAIL_ROUTE_ITERATIONS DETAIL_ROUTE_ALLOW_MARKERS ANTENNA_ROUTE_ROUNDS ANTENNA_DIODE ANTENNA_MARGIN))
 eco_key := $(call key,$(detail_route_key),$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_round.tcl $(FLOW_DIR)/eco_extract.tcl \
     $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl $(FUNC_SDC),$(call settings_of,THREADS ROUTE_THREADS ECO_ROUNDS ECO_SETUP_MARGIN \
@@ -257,7 +259,7 @@ SIGNOFF_RECORD =
 .PHONY: signoff signoff-command own-checks power-sources floorplan-final
 
 signoff: final
-	$(MAKE) -k power-sources signoff-command own-checks
+	$(MAKE) -k power-sources signoff-command own-checks $(if $(filter $(REVB_DESIGN),$(DESIGN)),,revb-signoff)
 
 # The committed feed points must be those of the grid just built.
 power-sources: grid
@@ -274,4 +276,8 @@ floorplan-final: final
 own-checks: final
 	$(MAKE) -k four-state-rtl four-state-fault floorplan-final check-floorplan-fault check-clock-fault
 	$(MAKE) -k four-state-netlist scan-shift scan-shift-fault CHECK_NETLIST=$(FINAL_ODB)
+	$(MAKE) clock-report-final
+
+.PHONY: clock-report-final
+clock-report-final: final
 	$(call clock_report,$(FINAL_ODB),clock_final)

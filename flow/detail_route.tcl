@@ -10,13 +10,17 @@ detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
 
 # ANTENNAS
 # Wires longer than their guides can break a ratio that global route passed. Each round
-# adds diodes and routes again.
+# adds diodes and routes the nets that the diodes and their placement touched again, and
+# only those (route_changed.tcl).
+source $::env(FLOW_DIR)/route_changed.tcl
 for {set round 1} {$round <= $::env(ANTENNA_ROUTE_ROUNDS) && [check_antennas]} {incr round} {
+    set snapshot [rc_snapshot]
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     # On detailed wires the repair takes one iteration (GRT-0121): the wires do not change
     # between iterations, so each further one adds diodes to the same nets again (7,797
     # diodes for 866 nets in five iterations on run 43's route, run record 15).
     repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+    rc_prepare_route [rc_touched_nets $snapshot]
     detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
         -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1
 }

@@ -1,0 +1,134 @@
+Clock spine, estimators on the delay script, antenna rounds (runs 49 and 50)
+==========================================================================
+
+Where the clock's wires went
+----------------------------
+
+Run 47's final database was read layer by layer (an odb script over every clock net's
+wires). Of 238 mm of clock wire, 54 mm lay on met1 and 68 mm on met2, although the clock
+nets are given met3 to met4 (``MIN_CLOCK_LAYER``). The worst were eight nets of the tree's
+fifth level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - driver (um)
+     - loads (um)
+     - routed
+   * - ``clknet_5_2_0_clock_centre_clk_net``
+     - 647, 1117
+     - 9 leaf buffers at y 34 to 45
+     - 2,737 um: met1 1,114, met2 1,311, met3 312
+   * - ``clknet_5_6_0_clock_centre_clk_net``
+     - 99, 1117
+     - 21 loads at y 39 to 603
+     - 2,386 um: met1 421, met2 1,398, met3 505
+   * - ``clknet_5_28_0_clock_centre_clk_net``
+     - 519, 1176
+     - 23 loads at y 1,609 to 1,726
+     - 2,370 um: met1 785, met2 693, met3 776
+
+The tree builder balances over the whole die, so the branch points of its upper levels
+fall on the macros, and legalization put those buffers into the centre channel (C2, y
+1,111.7 to 1,185.1 um), two macro rows away from their leaves. The macros block met1 to
+met4, so such a net can cross a row only in the west strip or in one of the two 30 um
+passages. The global router's guides already held the detours: ``clknet_5_2_0`` ran on met1
+from x 621 to x 62, down the die's west edge on met2 (x 0 to 7 um) and back along the south
+strip. The guides were the same on a new global route of run 47's ``2_clock_repaired.odb``
+(``clknet_5_2_0``: 2,249 um of met1 and met2 guides beyond one gcell) and no better with
+``-resistance_aware`` (2,657 um) or with ``-use_cugr`` (1,229 um; setup -7.265 ns). The
+router does not hold these nets to the clock layers, and the clock nets' slew and their
+delays follow the detours.
+
+The spine
+---------
+
+clock_tree.tcl now builds one tree per channel (5d309d7). The centre buffer at the die centre
+feeds a spine: one buffer in each channel beside the centre passage, each fed by the buffer
+of the next channel towards the centre, so that the only clock nets that cross a macro row
+are the spine's two-pin nets along the passage. Each channel's spine buffer feeds two taps,
+one for the channel's registers and one for its clock gates, and the tree builder builds
+from the taps. A register or gate beside a macro row, in the west strip, belongs to the
+nearest channel. On run 49's placement (74c2326), clk had 125, 1,477, 593, 1,603 and 128
+register sinks in channels C0 to C4, and 5, 186, 4, 198 and 7 gates; s_axi_aclk had 17
+registers and 2 gates in C0, C3 and C4.
+
+Both trees were taken through the repair after the tree and a new global route (10
+congestion iterations, the route stage's layer adjustments), 4 threads; figures at the
+slow corner on the global route's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - clock nets with over 100 um of met1 or met2 guides
+     - worst register clock slew (ns)
+     - clk register arrivals (ns)
+     - setup WNS / TNS (ns)
+     - hold WNS / TNS (ns)
+   * - whole-die tree, run 47's ``2_clock_repaired.odb`` (b9bd081)
+     - 321; worst 2,249 um
+     - 1.949
+     - 4.506 to 6.285
+     - -2.993 / -662.4
+     - -0.565 / -17.1
+   * - spine, run 49's ``4_placed.odb`` (5d309d7's clock stages)
+     - 363; worst 524 um, on the group net that an SRAM read clock joined
+     - 0.387
+     - 4.724 to 6.174; 1% to 99%: 5.447 to 5.845
+     - -1.634 / -111.1
+     - -0.012 / -0.029
+
+The two rows start from different placements (run 47's and run 49's, which differ in the
+scan outputs' port buffers), so they compare the trees only roughly. The clock nets with
+met1 and met2 guides are now leaf nets, whose detours are a few hundred micrometres. The
+target of the branch padding rose from 4.73 ns to 5.23 ns on the placement estimate, since
+the outer channels sit two spine stages from the centre.
+
+Estimators on the delay script
+------------------------------
+
+Run 47's worst setup path ran 11.87 ns from an estimator's ``input_frequency[0]`` through
+20 cells, most of them size 1 (``xor2_1`` at 0.95 ns of slew, six ``a21o_1`` in a carry
+chain), into ``product_0[19]``. ABC's area script had been kept for the estimators because
+their products had over 1 ns to spare at ss before wires (run record 08); with wires they
+were the worst paths of runs 45 and 47. A tighter delay target for ABC's own script changed
+nothing (13,398 um2 per estimator at both ``-D 8000`` and ``-D 6000``), so the estimators
+now take the delay script (``SYNTH_DELAY_UNITS``): 18,695 um2 per estimator against 13,135
+um2. The netlist after scan replacement has 48,162 instances and 461,940.5 um2 of cells,
+42.12% of the frozen outline's free area (run 50's scan and floorplan stages), 24,404 um2
+under the budget of 486,344 um2 (the frozen 482,344 um2 and +4,000 um2).
+
+Antennas and electrical margins
+-------------------------------
+
+Run 47's route repair routed the design again from the start in each of its rounds after the
+antenna stage, and the detailed route had no antenna round (``ANTENNA_ROUTE_ROUNDS`` 0), so
+423 nets came to sign-off over their ratio. The detailed route now adds diodes on its own
+wires and routes again, up to twice. The route repair's repair_design keeps 30% on the slew
+limits and 20% on the capacitance limits, against the diodes at the far ends of long nets
+(136 of the slew pins in run 47's sign-off run) and the four SRAM ``dout1`` pins over the
+view's 27.56 fF at tt.
+
+Routing only what changed
+-------------------------
+
+The ECO round on run 47's routed database had sent the router through a whole new route
+(run record 16): its track assignment took some 370,000 wires, although the round had
+opened 331 nets. The router routes every net that has guides. Two tests on run 47's
+``4_detail_route.odb``, 4 threads:
+
+- Five nets opened, the guides of the 48,855 others cleared: track assignment took 40
+  wires, and the router left 9 markers after its first pass and none after its second.
+- One antenna round: repair_antennas with a margin of 30% found 789 nets over their ratio
+  (check_antennas: 423), inserted 2,762 diodes and moved no cell; those 789 nets were opened
+  and the guides of the 48,071 others cleared. The router's markers after passes 0 to 5
+  were 20,323 / 4,738 / 3,968 / 1,726 / 1,153 / 849 (the whole route of run 46: 42,072 /
+  32,717 / 29,243 / 11,381 / 4,702 / 2,902), about 2 to 5 minutes a pass, and
+  check_antennas then found 70 nets over their ratio.
+
+``flow/route_changed.tcl`` holds the procedure, and the detailed route's antenna rounds use
+it (``ANTENNA_ROUTE_ROUNDS`` 2). The routed database then keeps the guides of the touched
+nets only, so the ECO rounds, which restore the global route from the guides, cannot run on
+it as they stand; they are off (``ECO_ROUNDS`` 0).
