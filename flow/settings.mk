@@ -10,13 +10,13 @@ FAST_CORNER = ff_n40C_1v95
 CLOCK_PERIOD_PS = 12000
 ABC_DRIVER = sky130_fd_sc_hd__buf_2
 ABC_LOAD_FF = 10
-# The estimators were mapped by ABC's own script, since their products kept over 1 ns at ss
-# before wires and each was 5,600 um2 smaller than with the delay script (run record 08).
-# With wires their partial products were the worst setup paths of runs 45 and 47 (-0.815 ns
-# in run 47's sign-off run, size-1 cells on a ripple carry), so they take the delay script
-# as well: 5,560 um2 more for each of the four, which the budget of +4,000 um2 over the
-# frozen netlist still holds (run record 17).
-SYNTH_DELAY_UNITS = tsm_deskew* tsm_gap_est*
+# The estimators are mapped by ABC's own script, since their products kept over 1 ns at ss
+# before wires and each is 5,560 um2 smaller than with the delay script (run records 08 and
+# 17). With wires their partial products were the worst setup paths of runs 45 and 47
+# (-0.815 ns in run 47's sign-off run), but with the delay script run 50's first global
+# route kept 2,530 gcells of overflow where the same flow had 1,023 on the smaller netlist
+# (run record 17).
+SYNTH_DELAY_UNITS = tsm_deskew*
 FRAG_ENTRIES =
 DONT_USE = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
 SYNTH_DONT_USE = sky130_fd_sc_hd__dfxbp_* sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__dfrtp_* \
