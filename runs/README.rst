@@ -501,6 +501,26 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - not detail-routed: hold on the second route was not nearly met; 453 nets over an antenna ratio on the route
      - 439,699
      - 16
+   * - 49
+     - 74c2326 (run 47's flow with port register clocks balanced in the route repair's first round and port buffers on the scan outputs); ``make signoff``
+     - route repair; the detailed route stopped with DRT-0222 on three group buffers left without loads
+     - +0.001 after the tree; -2.433 on the first route; -0.294 after round 1; -0.427 after round 2
+     - 0 after the tree; -505.5 on the first route; -1.0 after round 1; -0.7 after round 2
+     - +0.050 after the tree; -0.565 on the first route; -0.135 after round 1; -0.108 after round 2
+     - 1,023 on the first route; 1,256 after round 2
+     - not detail-routed; 466 nets over an antenna ratio on the route
+     - 439,699
+     - 17
+   * - 50
+     - 5d309d7 (clock spine, estimators on the delay script, antenna rounds in the detailed route, slew and capacitance margins in the route repair); ``make signoff``
+     - antenna stage; stopped for the overflow of the first route
+     - -0.147 after the tree; -6.858 on the first route
+     - -0.147 after the tree; -135.7 on the first route
+     - +0.048 after the tree; -1.473 on the first route
+     - 2,530 on the first route
+     - not routed
+     - 461,941
+     - 17
    * - B4
      - b539d34 (revision B in revision A's grid database, run 42's settings)
      - global route

@@ -1,5 +1,27 @@
-Clock spine, estimators on the delay script, antenna rounds (runs 49 and 50)
+Clock spine, estimators on the delay script, antenna rounds (runs 49 to 51)
 ==========================================================================
+
+Run 49: the commit after run 47, stopped in the detailed route
+--------------------------------------------------------------
+
+``make signoff`` at 74c2326 (run 47's flow with the port register balancing in the route
+repair, the scan outputs' port buffers and no port moves in the last round), 4 threads,
+the router at 10, from run 47's stages up to the global placement. Its first global route
+kept 1,023 gcells of overflow and read setup -2.433 ns (TNS -505.5 ns) and hold -0.565 ns;
+the antenna stage took the nets over their ratio from 911 to 445. The route repair read
+-0.294 ns (TNS -0.962 ns) and hold -0.135 ns after its first round, and -0.427 ns (TNS
+-0.702 ns) and hold -0.108 ns after its second, with 1,256 gcells of overflow and 466
+antenna nets. The detailed route stopped before its first pass::
+
+    [ERROR DRT-0222] Pin clock_group_655/X is not visited by any guide
+    [ERROR DRT-0222] Pin clock_group_656/X is not visited by any guide
+    [ERROR DRT-0222] Pin clock_group_657/X is not visited by any guide
+
+The first round's port register balancing had moved every register of these three group
+buffers one level up (the AXI reset synchronizer's four stages, 0.669 to 0.711 ns after
+the mean of s_axi_aclk, and ``irq``, 1.067 ns after it), and a buffer with no load drives a
+net with a single pin, which the global router leaves without a guide. Since 2848f80 such a
+buffer is taken out after the useful skew and after each port register move.
 
 Where the clock's wires went
 ----------------------------
@@ -73,7 +95,7 @@ slow corner on the global route's parasitics:
      - 4.506 to 6.285
      - -2.993 / -662.4
      - -0.565 / -17.1
-   * - spine, run 49's ``4_placed.odb`` (5d309d7's clock stages)
+   * - spine, run 49's ``4_placed.odb`` (5d309d7's clock stages); 982 gcells of overflow
      - 363; worst 524 um, on the group net that an SRAM read clock joined
      - 0.387
      - 4.724 to 6.174; 1% to 99%: 5.447 to 5.845
@@ -86,19 +108,26 @@ met1 and met2 guides are now leaf nets, whose detours are a few hundred micromet
 target of the branch padding rose from 4.73 ns to 5.23 ns on the placement estimate, since
 the outer channels sit two spine stages from the centre.
 
-Estimators on the delay script
-------------------------------
+Estimators on the delay script (run 50, not kept)
+-------------------------------------------------
 
 Run 47's worst setup path ran 11.87 ns from an estimator's ``input_frequency[0]`` through
 20 cells, most of them size 1 (``xor2_1`` at 0.95 ns of slew, six ``a21o_1`` in a carry
 chain), into ``product_0[19]``. ABC's area script had been kept for the estimators because
 their products had over 1 ns to spare at ss before wires (run record 08); with wires they
 were the worst paths of runs 45 and 47. A tighter delay target for ABC's own script changed
-nothing (13,398 um2 per estimator at both ``-D 8000`` and ``-D 6000``), so the estimators
-now take the delay script (``SYNTH_DELAY_UNITS``): 18,695 um2 per estimator against 13,135
-um2. The netlist after scan replacement has 48,162 instances and 461,940.5 um2 of cells,
-42.12% of the frozen outline's free area (run 50's scan and floorplan stages), 24,404 um2
-under the budget of 486,344 um2 (the frozen 482,344 um2 and +4,000 um2).
+nothing (13,398 um2 per estimator at both ``-D 8000`` and ``-D 6000``, scratch syntheses),
+so run 50 (5d309d7) mapped the estimators with the delay script: 18,695 um2 per estimator
+against 13,135 um2. Its netlist after scan replacement had 48,162 instances and 461,940.5
+um2 of cells, 42.12% of the frozen outline's free area (run 50's scan and floorplan
+stages), 24,404 um2 under the budget of 486,344 um2 (the frozen 482,344 um2 and +4,000
+um2). Its first global route, with the spine, kept 2,530 gcells of overflow (met2 1,557,
+714 of them along macro row 3's pin edge; met4 456; met3 257; met1 243) and read setup
+-6.858 ns (TNS -135.7 ns), hold -1.473 ns and 722 slew violations; clk's register arrivals
+spread from 6.024 to 7.264 ns between the 1% and 99% points. The spine's test above, on
+the smaller netlist, kept 982 gcells, and run 49's first route (the whole-die tree) 1,023.
+Run 50 was stopped in its antenna stage, and the estimators went back to ABC's own script
+(c9b3f0d; its message gives the spine test's overflow as 1,023, which is run 49's).
 
 Antennas and electrical margins
 -------------------------------
