@@ -20,9 +20,10 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUTE_ROUNDS) && [check_antennas]} {
     # between iterations, so each further one adds diodes to the same nets again (7,797
     # diodes for 866 nets in five iterations on run 43's route, run record 15).
     repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
-    rc_prepare_route [rc_touched_nets $snapshot]
+    set saved [rc_prepare_route [rc_touched_nets $snapshot]]
     detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
         -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1
+    rc_restore_guides $saved
 }
 check_antennas -report_file $::env(REPORTS)/detail_route_antennas.txt
 

@@ -69,8 +69,10 @@ proc rc_touched_nets {snapshot} {
     return $touched
 }
 
-# Opens the touched nets and clears the guides of all others. A touched net without a guide
-# fails the stage, since the router would leave it open.
+# Opens the touched nets and clears the guides of all others, which it returns so that
+# rc_restore_guides can put them back once the router is done: the ECO rounds restore the
+# global route from the guides. A touched net without a guide fails the stage, since the
+# router would leave it open.
 proc rc_prepare_route {touched} {
     set block [ord::get_db_block]
     set keep [dict create]
@@ -84,12 +86,40 @@ proc rc_prepare_route {touched} {
             odb::dbWire_destroy $wire
         }
     }
-    set cleared 0
+    set saved {}
     foreach net [$block getNets] {
         if {![dict exists $keep [$net getName]] && [llength [$net getGuides]]} {
+            set guides {}
+            foreach guide [$net getGuides] {
+                set box [$guide getBox]
+                set via [$guide getViaLayer]
+                lappend guides [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+            }
+            lappend saved [list [$net getName] $guides]
             $net clearGuides
-            incr cleared
         }
     }
-    puts "routing [llength $touched] touched nets again, the guides of $cleared others cleared"
+    puts "routing [llength $touched] touched nets again, the guides of [llength $saved] others cleared"
+    return $saved
+}
+
+proc rc_restore_guides {saved} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set count 0
+    foreach item $saved {
+        lassign $item name guides
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "guides saved for net $name, which no longer exists"
+        }
+        foreach guide $guides {
+            lassign $guide layer via x0 y0 x1 y1 congested
+            odb::dbGuide_create $net [$tech findLayer $layer] [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}] \
+                [odb::Rect rc_box $x0 $y0 $x1 $y1] $congested
+            incr count
+        }
+    }
+    puts "guides of [llength $saved] nets restored ($count boxes)"
 }
