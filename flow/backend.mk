@@ -70,13 +70,13 @@ ANTENNA_MARGIN = 30
 ROUTE_THREADS = 12
 # Run 34 took run 33's route through 9 of the router's 64 passes in 2.5 hours and 47,660
 # markers fell to 1,442, most of them in the register block (run record 12). Run 42 reached
-# zero markers after 14 of 64 passes in 63 minutes (run record 13). Run 47's route, which
-# the route repair's last new route sends in without any antenna repair, left 423 nets over
-# their ratio at sign-off, so the detailed route adds diodes and routes the nets that they
-# touch again, up to twice: on run 47's routed database one such round took the nets over
-# their ratio from 423 to 70, with 849 router markers left after 6 passes (run record 17).
+# zero markers after 14 of 64 passes in 63 minutes (run record 13). The antenna rounds stay
+# off: with the other nets' guides cleared (route_changed.tcl) run 51's two rounds took
+# sign-off's antenna nets to 4, but the router tore wires of 6,968 nets that it had no
+# guide for and left them open (run record 17); with every guide kept, each round is a new
+# route of the whole design.
 DETAIL_ROUTE_ITERATIONS = 64
-ANTENNA_ROUTE_ROUNDS = 2
+ANTENNA_ROUTE_ROUNDS = 0
 
 # ECO ON THE ROUTED DATABASE
 # Each round extracts with the kit's maximum rules for the slow corner and its minimum rules
