@@ -103,6 +103,20 @@ proc build_fanout_tree {net_name levels} {
     if {[llength $loads] < 2} {
         error "fanout tree: $driver_pin has [llength $loads] loads"
     }
+    # A load that drives another listed net stays on the driven net, ahead of every level:
+    # revision B's data_reset_n is the core reset gated by a format change, and with its gate
+    # on a leaf of the core reset's tree the two trees ran in series (run B10, record 17).
+    set roots {}
+    set grouped {}
+    foreach load $loads {
+        set output [[$load getInst] getFirstOutput]
+        if {$output ne "NULL" && [[$output getNet] getName] in $::env(FANOUT_TREE_NETS)
+            && [[$output getNet] getName] ne $net_name} {
+            lappend roots $load
+        } else {
+            lappend grouped $load
+        }
+    }
 
     # Old buffers out, every load on the driven net.
     foreach load $loads {
@@ -121,7 +135,7 @@ proc build_fanout_tree {net_name levels} {
 
     # New levels, from the loads upwards.
     set stem [string map {/ _ \[ _ \] _ $ _} $net_name]
-    set items $loads
+    set items $grouped
     set level 0
     set counts {}
     foreach spec $levels {
@@ -158,8 +172,9 @@ proc build_fanout_tree {net_name levels} {
         lappend counts [llength $inputs]
         set items $inputs
     }
-    puts [format "fanout tree of %s from %s: %d loads, %d old buffers out, buffers by level %s, %d on the driven net" \
-        $net_name $driver_pin [llength $loads] [llength $buffers] $counts [llength $items]]
+    puts [format "fanout tree of %s from %s: %d loads, %d old buffers out, buffers by level %s, %d on the driven net,\
+        %d of them drivers of other trees" $net_name $driver_pin [llength $loads] [llength $buffers] $counts \
+        [expr {[llength $items] + [llength $roots]}] [llength $roots]]
 }
 
 proc build_fanout_trees {} {
