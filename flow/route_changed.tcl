@@ -8,6 +8,10 @@
 # database is therefore routed as follows: the cells and nets are recorded, the change is
 # made, every net whose pins changed or whose cells changed or moved loses its wires, and
 # every other net loses its guides, so that the router takes the others' wires as they are.
+# That does not hold on a whole design: run 51's two antenna rounds opened 779 and 91 nets
+# and ended with zero router markers, but 6,968 other nets came out open, having lost wires
+# where the touched nets were routed (run record 17). The procedures are kept for that
+# study and no stage uses them while ANTENNA_ROUTE_ROUNDS is 0.
 
 proc rc_cell_state {inst} {
     return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]

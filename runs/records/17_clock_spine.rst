@@ -158,7 +158,84 @@ opened 331 nets. The router routes every net that has guides. Two tests on run 4
   check_antennas then found 70 nets over their ratio.
 
 ``flow/route_changed.tcl`` holds the procedure, and the detailed route's antenna rounds use
-it (``ANTENNA_ROUTE_ROUNDS`` 2). The cleared guides are saved and put back once the router is
+it (``ANTENNA_ROUTE_ROUNDS`` 2, in run 51; off again since 6b3935f, see run 51 below). The cleared guides are saved and put back once the router is
 done, since the ECO rounds restore the global route from them: on run 47's
 ``3_repaired_route.odb`` all 455,787 guide boxes of 48,860 nets came back unchanged (2,001
 nets compared box by box).
+
+Run 51
+------
+
+``make final`` and the revision A part of ``make signoff`` (``power-sources
+signoff-command own-checks``) at c9b3f0d, 4 threads, the router at 10, from run 49's stages
+up to the detailed placement (the same content keys). The clock stages and the first global
+route repeated the spine's test exactly (setup -1.634 ns, TNS -111.1 ns, hold -0.012 ns,
+982 gcells). The antenna stage took the nets over their ratio from 960 to 432 on the route.
+The route repair read, after its two rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - after round 1
+     - after round 2
+     - overflow after round 2
+   * - 47 (whole-die tree)
+     - -0.491 ns, TNS -2.251 ns; hold -0.520 ns
+     - -0.320 ns, TNS -0.577 ns; hold -0.102 ns
+     - 1,220
+   * - 49 (whole-die tree, 74c2326)
+     - -0.294 ns, TNS -0.962 ns; hold -0.135 ns
+     - -0.427 ns, TNS -0.702 ns; hold -0.108 ns
+     - 1,256
+   * - 51 (spine)
+     - -0.195 ns, TNS -0.848 ns; hold +0.004 ns
+     - -0.152 ns, TNS -0.404 ns; hold +0.056 ns
+     - 1,178
+
+Round 1 found every port register within its limit less ``PORT_CLOCK_MARGIN`` (clk: worst
+0.339 ns from its mean of 5.600 ns; s_axi_aclk: 0.406 ns from 6.399 ns) and moved none.
+The detailed route reached zero markers after 31 passes at 10 threads (about 80 minutes).
+Its two antenna rounds then opened 779 and 91 nets, with the guides of all others cleared
+(route_changed.tcl), and each ended with zero markers.
+
+Sign-off (SIGNOFF FAIL; ``runs/signoff.csv`` holds the run's figures):
+
+- routing, lvs and parasitics fail: 6,968 of 48,647 signal nets are open (for example
+  ``ch_state[463]``: ``hold8932/A`` does not reach its port; ``net9232`` in 24 pieces). The
+  router had routed only the touched nets, and nets without a guide lost wires where it
+  did; its marker count does not see such opens. The five-net test above had checked the
+  opened nets only.
+- antenna: 4 nets (run 47: 423), the worst ``net6990`` on met4 at ``u_axil_regs/_2266_/B``
+  (ratio 5,776.89 of 4,173.56).
+- slack: setup -0.226 ns at ss (5 endpoints, TNS -0.692 ns), on an estimator's
+  ``input_frequency[0]`` to ``product_0[19]`` (run 47: -0.815 ns, 72 endpoints); hold
+  -0.385 ns at ss, -0.374 ns at tt and -0.294 ns at ff, in the register block
+  (``write_data`` to ``irq_status`` and ``rotation``, 33 to 165 endpoints). These figures
+  are taken on a database with open nets.
+- clocks: port skew of clk 0.518 ns against 0.5 (10 of 1,262 port registers; run 47:
+  0.895 ns); s_axi_aclk's port skew and the clock slew pass (run 47: 1.244 ns and 1,734 ps).
+- electrical: no pin over its limits, so the pending row fails as stale.
+- drc, ir, power, the logic checks, crossings, equiv, gatesim, rtl, mutants, coverage and
+  bench pass.
+
+The own clock report failed at the slow corner on one item; the four-state reset and scan
+shift checks ran on the same open database. Run 52 below routes run 51's repaired route
+again without the antenna rounds.
+
+Revision B with the spine (run B10)
+-----------------------------------
+
+Revision B was taken through the same flow in revision A's grid database (``make
+revb-route-repair REVA_ODB=build/flow/floorplan/3_grid.odb``, 3 threads). At c9b3f0d its
+first global route kept 1,539 gcells of overflow and read setup -5.524 ns (TNS -9,780 ns)
+and hold -0.285 ns (run B9 at 2a64da0: -4.651 ns, TNS -11,137 ns, 1,709 gcells). Its worst
+path ran from the core reset synchronizer through the core reset's tree to the gate of
+``data_reset_n`` (the core reset gated by a format change), which hung on one of that
+tree's leaves (``fanout_core_reset_n_1_80``), and then through the data reset's own tree:
+the gate's output reached 13.068 ns at ss on the route. Most of the 9,780 ns lay on the
+merge's ``buffer_words`` (125 endpoints) and the slices' ``capture`` registers (124).
+Since 982643e a load that drives another listed net stays on the driven net ahead of
+every level of the tree; on revision B's placement after repair the gate's output then
+came at 3.826 ns instead of 5.293 ns, and the worst endpoint behind it read +0.465 ns
+instead of +0.009 ns (placement estimate). The run was taken again from 982643e.

@@ -159,6 +159,7 @@ those of the runs named.
 | `make revb-synth` | synthesis and scan replacement of revision B under `build/revb/flow` |
 | `make revb-patch` | writes the patch again from an edited copy |
 | `make check-revb` | outline, macro places and pins against revision A's final database, and the 48% area limit |
+| `make revb-signoff` | revision B's final database, then its whole sign-off run (`signoff/koror_tsm_revb.toml`, into `build/signoff/koror_tsm_revb`), `check-revb` and its fault, and the four-state reset, scan shift and clock report on its final netlist |
 | `make revb-floorplan`, `revb-global`, `revb-place`, `revb-clock-repair`, `revb-global-route`, `revb-route`, `revb-eco`, `revb-final` | revision B's flow under `build/revb/flow` to that stage, with the outline, rows, macro places and pins of `REVA_ODB` (revision A's final database unless another is named), keyed on their digest (`flow/frozen_digest.py`) |
 
 ## Repository
@@ -193,7 +194,7 @@ module (`$PYTHON_EXE`) and the sky130A kit in `$PDK_ROOT`.
 | `make four-state-rtl`, `make scan-shift CHECK_NETLIST=...` | the own checks of `scripts/` |
 | `make picture` | the placement picture above |
 | `make clock`, `make global-route`, `make route`, `make gds` | the back-end stages to the GDS |
-| `make signoff` | the GDS, then the whole sign-off run and the project's own checks on the final database |
+| `make signoff` | the GDS, then the whole sign-off run and the project's own checks on the final database, then the same for revision B (`make revb-signoff`) |
 | `make views`, `make revb-views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) from a revision's final database |
 | `make clock-report` | skew and insertion delay after the tree |
 
