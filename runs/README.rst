@@ -521,6 +521,16 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - not routed
      - 461,941
      - 17
+   * - 51
+     - c9b3f0d (clock spine, estimators on ABC's own script, two antenna rounds of the detailed route with the other nets' guides cleared, slew and capacitance margins in the route repair); ``make final`` and the revision A part of ``make signoff``
+     - whole sign-off run: routing, lvs, parasitics fail on 6,968 open nets, electrical passes (stale pending row), antenna 4 nets, slack and clocks open; drc, ir, power and the logic checks pass
+     - -0.039 after the tree; -1.634 on the first route; -0.152 after the repair rounds; -0.224 extracted (flow); -0.226 at ss in sign-off
+     - -0.093 after the tree; -111.1 on the first route; -0.4 after the repair rounds; -0.7 in sign-off
+     - +0.049 after the tree; -0.012 on the first route; +0.056 after the repair rounds; -0.385 at ss, -0.374 at tt, -0.294 at ff in sign-off, on the open nets' database
+     - 982 on the first route; 1,178 after the repair rounds
+     - 0 router markers after 31 passes and both antenna rounds; 6,968 nets open
+     - 439,699
+     - 17
    * - B4
      - b539d34 (revision B in revision A's grid database, run 42's settings)
      - global route
