@@ -621,3 +621,13 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - not routed
      - 453,892
      - B3
+   * - B10
+     - c9b3f0d, then with 6cdcf37's fanout trees (revision B in revision A's grid database, with the clock spine)
+     - route repair, round 1; not detail-routed
+     - -0.194 after the tree; -6.440 on the first route; -3.093 after round 1 (at c9b3f0d: -5.524 on the first route)
+     - -0.597 after the tree; -10,753 on the first route; -7,017 after round 1
+     - +0.051 after the tree; -0.329 on the first route; -0.024 after round 1
+     - 1,581 on the first route; 2,164 after round 1
+     - not routed; 495 nets over an antenna ratio on the route
+     - 452,155
+     - 17

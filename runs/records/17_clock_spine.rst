@@ -238,4 +238,14 @@ merge's ``buffer_words`` (125 endpoints) and the slices' ``capture`` registers (
 Since 982643e a load that drives another listed net stays on the driven net ahead of
 every level of the tree; on revision B's placement after repair the gate's output then
 came at 3.826 ns instead of 5.293 ns, and the worst endpoint behind it read +0.465 ns
-instead of +0.009 ns (placement estimate). The run was taken again from 982643e.
+instead of +0.009 ns (placement estimate).
+
+The run was taken again with that change (the stages up to the route repair are those of
+6cdcf37). Its first global route kept 1,581 gcells of overflow and read setup -6.440 ns
+(TNS -10,753 ns) and hold -0.329 ns: the paths through the data reset into the merge's
+``buffer_words`` improved from -3.209 to -1.266 ns, but the worst path still ran through
+both trees and then a placement buffer (``buf_2``) that drove 0.389 pF into
+``g_track[12].u_fe/event_lag_out`` (2.557 ns). The first round of the route repair read
+-3.093 ns (TNS -7,017 ns) and hold -0.024 ns, with 2,164 gcells of overflow and 495 antenna
+nets on its route. The run was stopped in its second round to give the cores to run 52,
+and revision B is still not detail-routed.
