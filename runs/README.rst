@@ -531,6 +531,16 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 0 router markers after 31 passes and both antenna rounds; 6,968 nets open
      - 439,699
      - 17
+   * - 52
+     - 6b3935f (run 51's stages up to the route repair, detailed route without antenna rounds); ``make final`` and the revision A part of ``make signoff``, ``ROUTE_THREADS=14``
+     - whole sign-off run: 25 classes pass, among them drc, lvs, routing, parasitics, ir, power and the logic checks; clocks passes and fails only on its stale pending row; antenna, slack and electrical open; own checks pass
+     - -0.152 after the repair rounds; -0.388 extracted (flow); -0.389 at ss in sign-off
+     - -0.4 after the repair rounds; -1.756 extracted (flow); -1.807 in sign-off
+     - +0.056 after the repair rounds; -0.030 extracted (flow); +0.019 worst in sign-off, met at every corner in both modes
+     - 1,178 after the repair rounds (run 51's route)
+     - 0 router markers after 33 passes, 0 deck violations; 395 nets over an antenna ratio
+     - 439,699
+     - 17
    * - B4
      - b539d34 (revision B in revision A's grid database, run 42's settings)
      - global route

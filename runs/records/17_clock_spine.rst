@@ -223,6 +223,41 @@ The own clock report failed at the slow corner on one item; the four-state reset
 shift checks ran on the same open database. Run 52 below routes run 51's repaired route
 again without the antenna rounds.
 
+Run 52
+------
+
+``make final`` and the revision A part of ``make signoff`` at 6b3935f (``ANTENNA_ROUTE_ROUNDS``
+0), 4 threads and the router at 14, from run 51's repaired route (the same content keys up
+to the route repair). The router's markers after each pass were those of run 51 at 10
+threads, pass for pass (49,520 / 32,993 / 30,412 / 10,744 / 4,530 / ...), and reached zero
+after 33 passes in about 85 minutes. The flow's timing after extraction read setup -0.388
+ns (TNS -1.756 ns) and hold -0.030 ns.
+
+Sign-off: SIGNOFF FAIL, 25 classes passed; ``runs/signoff.csv`` holds its figures.
+
+- drc (0), lvs, routing, parasitics, ir, power (126.7 mW), crossings, equiv, gatesim, rtl,
+  mutants, coverage, bench and the rest pass.
+- clocks: every item passes (port skew 0.239 ns, clock slew 148 ps; run 47: 0.895 ns and
+  1,734 ps); the class fails only on its pending row, which no longer has anything to
+  hold and is removed.
+- slack: setup -0.389 ns at ss in func, 13 endpoints, TNS -1.807 ns, worst on a gap
+  estimator's ``input_frequency[0]`` to ``product_0[19]`` (run 47: -0.815 ns, 72 endpoints,
+  TNS -14.0 ns). Hold is met at every corner in both modes (worst +0.019 ns; run 47:
+  -0.052 ns at tt).
+- electrical: one pin over its slew limit (``g_track[1].u_fe/_0968_/A``, 1.583 ns of 1.5) and
+  one over its capacitance limit (``_1812_/Y`` of an estimator, 45.48 of 44.87 fF), at ss
+  (run 47: 326 and 39, with four SRAM ``dout1`` pins over at tt).
+- antenna: 395 nets (run 47: 423), the worst ``bound_lower[3]`` on met2 at ``place5599/A``
+  (1,286.4 of 400).
+
+The own checks pass on the final netlist: four-state reset, scan shift through all 16
+chains (and its fault), the floorplan check (and its fault) and the clock report at both
+corners (``ch_`` registers within 0.240 ns of their mean at ss, ``s_axi_`` within 0.153 ns).
+
+What is left: the estimators' partial products (0.389 ns), which the delay script cannot
+take without doubling the first route's overflow (run 50), and the 395 antenna nets, which
+no repair stage reaches without a new route of the whole design.
+
 Revision B with the spine (run B10)
 -----------------------------------
 

@@ -7,7 +7,7 @@ decoder in codeword order with byte-erasure flags. It is one flat block, `koror_
 sky130hd at 12.0 ns (83.33 MHz) at ss_100C_1v60, with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 macros as the fragment buffer.
 
-![Layout of run 47 (commit b9bd081) without fill: SRAM macros in blue, cells coloured by unit, routing on met1 to met4 (flow/layout_picture.py --units --routing)](runs/pictures/layout_units.png)
+![Layout of run 52 (commit 6b3935f) without fill: SRAM macros in blue, cells coloured by unit, routing on met1 to met4 (flow/layout_picture.py --units --routing)](runs/pictures/layout_units.png)
 
 This is revision A. It is **not signed off**. The RTL was frozen at commit e8d1e84 and changed
 after the first route, at 8a72924, for the track map and the chained interfaces, and since
@@ -15,32 +15,31 @@ for routing: the register block's dropout counters at cb24ba5 (proven sequential
 the block before) and the order of the read chains at 9e30c39 (record 13). The kept
 floorplan is two columns of four macros (candidate A, records 07 to 13).
 
-The figures below come from run 47 (commit b9bd081, `make signoff`, record 16). Its routed
-database has zero router markers, and its sign-off run gives SIGNOFF OPEN (not signed off):
-drc (0 violations), lvs, routing, static IR drop (0.24% on VDD), power (129.1 mW), rtl,
-structure, crossings, equiv, gatesim and the other classes pass, and antenna (423 nets),
-slack (setup -0.815 ns at ss on the gap estimators' partial products and the lead chain,
-hold -0.052 ns at tt), electrical (326 slew pins at ss, 16 unbuffered scan outputs) and
-clocks (port skew 0.895 ns for `clk` against 0.5, clock slew 1,734 ps at tt on registers that
-the useful skew hangs on upper clock nets) stay open, each with its figure in
-`signoff/pending`. Of the project's own checks, four-state reset, scan shift through all 16
-chains and the floorplan check pass on the final netlist, and the clock report fails on the
-same port registers as sign-off and on one SRAM read clock (0.998 ns from its partners).
-Run 47 is the first run in which the flow's slow corner reads the kit's maximum extraction
-rules, as sign-off does: the flow's own timing after extraction read -0.813 ns where sign-off
-read -0.815 ns. The table is run 47's. Later commits balance the port registers' clocks in the route repair
-(97a0208, 2a64da0), extract each corner with the kit's rules in the ECO rounds, and give the
-scan outputs port buffers (ee94419); none of them has been through a whole `make signoff`.
-Run 48, which balanced the port registers on its global route, read hold -0.495 ns after
-its last repair round and was not detail-routed: the clock tree's upper stages, balanced on
-the placement estimate, run two to four times their half-perimeter on the routed wires, and
-each new route moves whole branches (record 16). The global route keeps about 1,200 gcells of overflow
-along the macros' pin edges, which the detailed router clears. The ECO rounds are off
-(`ECO_ROUNDS` 0), because a repair on the routed database sends the router through a new
-route of the whole design (records 14 to 16). Revision B has not been detail-routed; run B9 took it through this flow to its route
-repair (records B4 and 16).
+The figures below come from run 52 (commit 6b3935f, `make final` and the revision A part of
+`make signoff` with `ROUTE_THREADS=14`, record 17). Its sign-off run gives SIGNOFF FAIL (not
+signed off): 25 classes pass, among them drc (0 violations), lvs, routing, parasitics, static
+IR drop (VDD and VSS well under 3%), power (126.7 mW) and the logic checks. The clocks class
+passes every item (port skew 0.239 ns, clock slew 148 ps) and fails only on its pending row,
+which had nothing left to hold and is removed since. Open, each with its figure in
+`signoff/pending`: antenna (395 nets), slack (setup -0.389 ns at ss on one gap estimator's
+partial products, 13 endpoints; hold met at every corner) and electrical (one slew pin and
+one capacitance pin at ss). The project's own checks pass on the final netlist: four-state
+reset, scan shift through all 16 chains, the floorplan check and the clock report.
 
-![Congestion of run 47's global route after its repair rounds](runs/pictures/congestion_run47.png)
+Since run 47 the clock tree is built per channel from a spine through the centre passage
+(5d309d7): the whole-die tree had put its upper buffers into the centre channel, and the
+router took their nets round the die's west edge on met1 and met2 (record 17). Clock buffers
+left without loads are taken out (2848f80), which had stopped run 49 in the detailed route.
+The estimators stay on ABC's own script: the delay script took the worst path off them but
+doubled the first route's overflow (run 50). The detailed route's antenna rounds are off:
+with every guide kept each round is a new route of the whole design, and with the other
+nets' guides cleared run 51 left 6,968 nets open. Commits after 6b3935f change revision B's
+nested reset trees (6cdcf37, no change for revision A's trees), the records and this README;
+none of them has been through a whole `make signoff`. Revision B has not been
+detail-routed; run B10 took it with the spine to its first route repair round (record 17).
+The ECO rounds are off (`ECO_ROUNDS` 0).
+
+![Congestion of run 51's global route after its repair rounds, which run 52 routed](runs/pictures/congestion_run52.png)
 
 ## Targets and results
 
@@ -57,17 +56,17 @@ repair (records B4 and 16).
 | west strip | at least 40 um | 67.88 um, with a centre gap of 30 um | run 41 |
 | setup at ss, func, placed | WNS no worse than -0.60 ns | -0.126 ns, TNS -0.585 ns | run 41 |
 | stall path (lead chain of a region, deskew, write grant), placed at ss | one cycle | +0.059 ns of 12.0 ns, 5.7 ns in the chain's eight hops | run 14, record 08 |
-| port registers against their mean, after the tree | 3% of the period or 500 ps | `clk` 0.895 ns (35 of 1,262 registers over) and `s_axi_aclk` 1.244 ns of 0.72 at ss in sign-off (`clocks`); the clock report reads 0.899 and 1.227 ns on the same database and fails | run 47, b9bd081 |
+| port registers against their mean, after the tree | 3% of the period or 500 ps | 0.239 ns at ss in sign-off (`clocks`, 1,262 `clk` registers); the clock report reads `ch_` within 0.240 ns and `s_axi_` within 0.153 ns of their means at ss (run 47: 0.895 and 1.244 ns) | run 52, 6b3935f |
 | SRAM clock pins against their partners | | at most 0.150 ns at ss | run 41 |
-| setup and hold after the tree and repair | 0 or better | +0.001 ns at ss, +0.050 ns at ff, 570 hold buffers at a margin of 0.05 ns; clock report passes at both corners on the placement estimate, `clk` spread 1.028 ns at ss with the useful skew's registers (0.263 ns without, run 41), mean insertion 4.468 ns | run 47, b9bd081 |
-| global route overflow | none | 1,220 gcells after run 47's repair rounds (1,030 on its first route), nearly all in the gcell rows along the macros' pin edges; 890 and none over the macros on run 44's first route; 66,736 in run 7 | runs 47, 44, 7 |
-| detailed route | no violation | 0 router markers after 22 passes and 0 violations of the kit's deck in sign-off; 423 nets over an antenna ratio | run 47, b9bd081 |
+| setup and hold after the tree and repair | 0 or better | -0.039 ns at ss, +0.049 ns at ff on the placement estimate; on the global route -1.634 ns and -0.012 ns before the repair rounds, -0.152 ns and +0.056 ns after them (run 47: -0.320 and -0.102 ns) | run 51, c9b3f0d |
+| global route overflow | none | 1,178 gcells after run 51's repair rounds (982 on its first route), nearly all in the gcell rows along the macros' pin edges; 66,736 in run 7 | runs 51, 7 |
+| detailed route | no violation | 0 router markers after 33 passes and 0 violations of the kit's deck in sign-off; 395 nets over an antenna ratio | run 52, 6b3935f |
 | logic checks on the placed netlist (size, structure, crossings, equiv, rtl, gatesim) | pass | all pass | partial sign-off run, 54ca133 |
-| setup at ss, func, extracted, sign-off | 0 or better | -0.815 ns, 72 endpoints, TNS -14.0 ns (run 45: -1.037 ns, 212 endpoints) | run 47, b9bd081 |
-| hold at ff and tt, extracted, sign-off | 0 or better | -0.042 ns at ff and -0.052 ns at tt, 11 and 10 endpoints in the front ends, in both modes; `scan_in[15]` in shift now met | run 47, b9bd081 |
-| static IR drop | 3% per rail | VDD 0.243% (4.37 mV), VSS 0.197% (3.55 mV) | run 47, b9bd081 |
-| power, workload at tt | | 129.1 mW | run 47, b9bd081 |
-| whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: drc, lvs, routing, ir, power and the logic checks pass, antenna, slack, electrical and clocks open (`signoff/pending`, `runs/signoff.csv`); own checks: four-state reset, scan shift and floorplan pass, the clock report fails | run 47, b9bd081, `make signoff` |
+| setup at ss, func, extracted, sign-off | 0 or better | -0.389 ns, 13 endpoints, TNS -1.807 ns, on a gap estimator's partial products (run 47: -0.815 ns, 72 endpoints); the flow's own extracted timing read -0.388 ns | run 52, 6b3935f |
+| hold at ff and tt, extracted, sign-off | 0 or better | met at ss, tt and ff in both modes, worst +0.019 ns (run 47: -0.052 ns at tt) | run 52, 6b3935f |
+| static IR drop | 3% per rail | worst rail 0.161% (2.89 mV) | run 52, 6b3935f |
+| power, workload at tt | | 126.7 mW | run 52, 6b3935f |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 25 classes pass (drc, lvs, routing, parasitics, ir, power, the logic checks and the rest); clocks passes every item and fails on its stale pending row, since removed; antenna, slack and electrical open (`signoff/pending`, `runs/signoff.csv`); own checks: four-state reset, scan shift, floorplan and clock report pass | run 52, 6b3935f, `make final` and the revision A part of `make signoff` |
 
 Placed timing uses ideal clocks and parasitics estimated from placement; timing after the
 tree uses the propagated clocks with parasitics from placement. Run numbers refer to the
@@ -104,23 +103,25 @@ This die area is the value for a `die_area_um2` goal in the limits.
 - Closed: specification, interface description, integration notes and the review table;
   the reference model and generated cases; the full RTL; the self-checking bench with
   12 runs; constraints for the `func` and `shift` modes; the flow from RTL to GDS with scan
-  stitching into 16 chains, the clock tree built from the die centre and the power grid;
+  stitching into 16 chains, the clock tree built from the die centre along a spine of one
+  buffer per channel, and the power grid;
   the early sign-off run, the floorplan check, the four-state reset check and the scan shift
   check in CI, with coverage and mutants; `make signoff`; `make views` for the hand-off views,
   so far built only from an earlier final database that does not route clean.
-- Open: the sign-off classes antenna, slack, electrical and clocks of revision A (run 47,
-  `signoff/pending`, record 16), and the own clock report. The routed database has zero
-  router markers and passes drc, lvs and routing. Its antenna nets come from one diode
-  iteration on the global route, whose own incremental route stops on the overflow along
-  the macros' pin edges. Its setup miss lies on the estimators' partial products and the
-  lead chain; the clock tree's upper levels, balanced on the placement estimate, spread to
-  2.0 ns of skew on the routed wires, which is what the port skew and the useful skew's
-  clock slew come from. The ECO rounds exist (`make eco`, `ECO_ROUNDS`)
-  but are off, since run 43's first round rerouted nearly the whole design (record 14).
+- Open: the sign-off classes antenna, slack and electrical of revision A (run 52,
+  `signoff/pending`, record 17). The routed database has zero router markers and passes
+  drc, lvs, routing and parasitics, and the clocks class passes every item. Its antenna nets
+  come from one diode iteration on the global route, whose own incremental route stops on
+  the overflow along the macros' pin edges, and a repair on the routed wires either routes
+  the whole design again or, with the other nets' guides cleared, opens other nets (run 51).
+  Its setup miss lies on one estimator's partial products, which the delay script fixes only
+  at twice the overflow (run 50). The ECO rounds exist (`make eco`, `ECO_ROUNDS`) but are
+  off, since a round on the routed database routes the whole design again (records 14 to 16).
   Revision B has a specification, review, patch, bench and synthesis, and a layout through
-  the global route and its repair rounds in the outline, rows, macro places and pins of
+  the global route and its first repair round in the outline, rows, macro places and pins of
   revision A's grid database, which stands in for revision A's final database until that is
-  signed off (runs B4 to B7). It has not been detail-routed.
+  signed off (runs B4 to B10). It has not been detail-routed. `make signoff` now runs
+  revision B's sign-off after revision A's (`make revb-signoff`); it has not yet been run.
 - The clock tree was rebuilt around the clock gates (record 11: `clk` spread at ss from 1.595
   to 0.281 ns on run 19's placement, run 32, and 0.230 ns on the kept placement, run 33).
 
