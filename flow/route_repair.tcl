@@ -77,3 +77,41 @@ for {set round 1} {$::env(ROUTE_REPAIR_TIMING) && $round <= $::env(ROUTE_REPAIR_
 if {!$::env(ROUTE_REPAIR_TIMING)} {
     file copy -force $::env(INPUT) $::env(OUTPUT)
 }
+
+# ANTENNAS ON THE LAST ROUTE
+# Each round's new route undoes most of the antenna stage's work: on run 51's route after
+# its second round 432 nets broke their ratio again. Diodes go in on this last route, with
+# every placed cell locked so that only the diodes are legalized, and the repair routes
+# only the diodes' nets incrementally, accepting the overflow along the macros' pin edges.
+# Unlocked, the repair's legalizer moved cells across the design and the incremental
+# route sent their nets round the congestion (a 10 um net of 228 fF, setup -7.0 ns); with
+# the cells locked, studies on run 51's repaired route took the nets from 432 to 47 in one
+# iteration (setup -0.143 ns from -0.152 ns) and to 8 in three (setup -0.137 ns, 2 slew
+# and 3 capacitance pins, which the ECO round repairs on the routed wires). The diodes are legalized once more with the tie cells'
+# padding, which the repair's own legalizer did not keep (DPL-0033).
+if {$::env(ROUTE_REPAIR_TIMING) && $::env(ROUTE_ANTENNA_ITERATIONS) > 0} {
+    puts "ANTENNAS ON THE LAST ROUTE"
+    puts "antenna nets before the repair: [check_antennas]"
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set present [llength [$block getInsts]]
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ROUTE_ANTENNA_ITERATIONS) \
+        -ratio_margin $::env(ANTENNA_MARGIN) -diode_only -allow_congestion
+    puts "[expr {[llength [$block getInsts]] - $present}] diodes added"
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    puts "antenna nets on the route: [check_antennas -report_file $::env(REPORTS)/route_repair_antennas.txt]"
+    report_route_timing "TIMING AFTER THE ANTENNA REPAIR"
+    report_design_area
+    write_db $::env(OUTPUT)
+}
