@@ -541,6 +541,36 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 0 router markers after 33 passes, 0 deck violations; 395 nets over an antenna ratio
      - 439,699
      - 17
+   * - 53
+     - 6130b46 on branch r53 (run 52's content with the ECO round's changes); ``make final ROUTE_THREADS=14`` from run 52's routed database
+     - ECO round 1, detail-routed, dropped; the final views are run 52's route
+     - -0.388 before the round; -0.241 after it (the round's extraction)
+     - -1.756 before; -0.677 after
+     - -0.004 at ff before; +0.036 after
+     - run 52's route
+     - 0 router markers after 44 passes; 395 antenna nets before, 130 after; 47 slew pins after, from 1
+     - 439,699 before the round
+     - 18
+   * - 54
+     - 9f4a447 up to the route repair, then a4a839a (the same content keys); ``make route-repair`` and ``make final ROUTE_THREADS=14``
+     - detailed route (running when this row was written)
+     - -1.634 on the first route; -0.152 after the repair rounds; -0.139 after the antenna repair on the last route
+     - -111.1 on the first route; -0.404 after the repair rounds; -0.363 after the antenna repair
+     - -0.012 on the first route; +0.056 after the repair rounds; +0.053 after the antenna repair
+     - 982 on the first route, 1,178 after the repair rounds (run 51's figures, repeated)
+     - 432 antenna nets on the last route before its repair, 22 after it (4,020 diodes)
+     - 439,699
+     - 18
+   * - 56
+     - ffc64dc on branch r53 (a4a839a's ECO round on run 52's content); ``make final ROUTE_THREADS=14`` from run 52's routed database
+     - ECO round 1 in its detailed route (running when this row was written)
+     - -0.388 before the round
+     - -1.756 before
+     - -0.004 at ff before
+     - run 52's route
+     - 395 antenna nets before (2,686 diodes added); repair: 172 slew and 5 capacitance pins within the margins, 119 cells resized, 33 buffers, 30 hold buffers; 1,261 nets opened
+     - 439,699 before the round
+     - 18
    * - B4
      - b539d34 (revision B in revision A's grid database, run 42's settings)
      - global route

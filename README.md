@@ -37,7 +37,8 @@ nets' guides cleared run 51 left 6,968 nets open. Commits after 6b3935f change r
 nested reset trees (6cdcf37, no change for revision A's trees), the records and this README;
 none of them has been through a whole `make signoff`. Revision B has not been
 detail-routed; run B10 took it with the spine to its first route repair round (record 17).
-The ECO rounds are off (`ECO_ROUNDS` 0).
+Since then the route repair adds antenna diodes on its last route (9f4a447) and the ECO
+round is on (`ECO_ROUNDS` 1, a4a839a); neither has been through a sign-off run (record 18).
 
 ![Congestion of run 51's global route after its repair rounds, which run 52 routed](runs/pictures/congestion_run52.png)
 
@@ -111,12 +112,16 @@ This die area is the value for a `die_area_um2` goal in the limits.
 - Open: the sign-off classes antenna, slack and electrical of revision A (run 52,
   `signoff/pending`, record 17). The routed database has zero router markers and passes
   drc, lvs, routing and parasitics, and the clocks class passes every item. Its antenna nets
-  come from one diode iteration on the global route, whose own incremental route stops on
-  the overflow along the macros' pin edges, and a repair on the routed wires either routes
-  the whole design again or, with the other nets' guides cleared, opens other nets (run 51).
-  Its setup miss lies on one estimator's partial products, which the delay script fixes only
-  at twice the overflow (run 50). The ECO rounds exist (`make eco`, `ECO_ROUNDS`) but are
-  off, since a round on the routed database routes the whole design again (records 14 to 16).
+  come from one diode iteration on the global route, which each repair round's new route
+  undid. Since 9f4a447 the route repair ends with three diode iterations on its last route,
+  with every placed cell locked: on run 54's route that took the nets from 432 to 22 at
+  setup -0.139 ns (record 18). Its setup miss lies behind one estimator's `a21oi_1` that
+  drives 45.5 fF, which is also the capacitance pin. The ECO round (`ECO_ROUNDS` 1) now does
+  its sizing, slew, capacitance and hold repair and its antenna diodes ahead of one new route
+  of the whole design: on run 52's route (run 53) it took setup to -0.241 ns and antenna nets
+  to 130, but left 47 slew pins and was dropped; run 56 repeats it with slew and capacitance
+  margins. Run 54 (the current flow from the repair stage) and run 56 were still routing
+  when these figures were written, and neither has a sign-off run.
   Revision B has a specification, review, patch, bench and synthesis, and a layout through
   the global route and its first repair round in the outline, rows, macro places and pins of
   revision A's grid database, which stands in for revision A's final database until that is
