@@ -82,22 +82,22 @@ ANTENNA_ROUTE_ROUNDS = 0
 # Each round extracts with the kit's maximum rules for the slow corner and its minimum rules
 # for the fast one, as sign-off does (eco_extract.tcl), and both repairs keep a margin for
 # what the round's rerouting moves. Hold paths are short, and their margin is half the
-# setup one. The second round repairs
-# what the first round's rerouting changed, and a round that leaves any figure worse is
-# dropped. A third round is there for what the second one's rerouting changes.
-# The rounds are off for now (ECO_ROUNDS 0 takes the routed database through): a repair
-# that opens the wires of long nets across the design sends the router through a route
-# that costs as much as the first one (run records 14 and 15), and runs 45 and 46 were
-# signed off on their routed databases as they stand.
-ECO_ROUNDS = 0
+# setup one. A round that leaves any figure worse is dropped, and a later round repairs
+# what the one before it rerouted.
+# Every detailed route of a round is a new route of the whole design from the guides (run
+# records 14 to 16), about as long as the first one. One round therefore does all of its
+# work ahead of a single route: sizing, slew and capacitance repair, hold buffers and the
+# antenna diodes, judged on the routed wires. Run 52's routed database missed setup by
+# 0.389 ns on one estimator, behind an a21oi_1 that drove 45.5 fF at a slew of 1.50 ns,
+# with one other slew pin and 395 antenna nets (run record 17).
+ECO_ROUNDS = 1
 ECO_SETUP_MARGIN = 0.1
 ECO_HOLD_MARGIN = 0.05
 # Setup is repaired by sizing, pin swaps and cloning only, unless this is 1: a buffer on a
-# long net reopens its wires, and the router's pass over them costs as much as a new route.
+# long net reopens its wires.
 ECO_SETUP_BUFFERING = 0
-# Each round repairs antennas on its routed database, adding diodes and routing again up to
-# this many times: run 42's detailed route left 866 nets over their ratio (run record 13).
-ECO_ANTENNA_ROUNDS = 3
+# Rounds of antenna repair and route after a round's route, each a whole route again.
+ECO_ANTENNA_ROUNDS = 0
 
 # FINISH
 FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1

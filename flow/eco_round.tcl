@@ -86,16 +86,32 @@ set drc_report $::env(REPORTS)/eco_route_drc_$round.rpt
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # ANTENNAS
-# Diodes are added where a net breaks its ratio, and the router connects them. Rerouted
-# long nets can break a ratio again, so the repair and the route repeat, up to
-# ECO_ANTENNA_ROUNDS times. The rounds run on the database without fill.
-proc repair_routed_antennas {drc_report} {
-    for {set antenna_round 1} {$antenna_round <= $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr antenna_round} {
+# Each of the round's detailed routes is a new route of the whole design from the guides
+# (run record 16: 31,139 markers after the first pass for 331 opened nets), so the diodes
+# go in before the round's route, judged on the routed wires with a margin on the ratio,
+# and the one route connects them with the repair's cells. The repair's own incremental
+# global route accepts the overflow along the macros' pin edges (-allow_congestion); without
+# it that route stopped with GRT-0232 (run record 15). ECO_ANTENNA_ROUNDS further rounds of
+# repair and route follow the round's route, each a whole route again. The rounds run on
+# the database without fill.
+proc repair_antennas_before_route {} {
+    set found [check_antennas]
+    puts "round $::round: $found antenna nets before the route"
+    if {$found > 0} {
         set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
         # On detailed wires the repair takes one iteration (GRT-0121): the wires do not change
         # between iterations, so each further one adds diodes to the same nets again (7,797
         # diodes for 866 nets in five iterations on run 43's route, run record 15).
-        repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+        repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN) -allow_congestion
+        check_placement -verbose
+    }
+}
+
+proc route_round {drc_report} {
+    repair_antennas_before_route
+    detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
+    for {set antenna_round 1} {$antenna_round <= $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr antenna_round} {
+        repair_antennas_before_route
         detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
     }
 }
@@ -114,7 +130,16 @@ proc finish_round {drc_report} {
 # With timing, slew and capacitance within their margins, the round repairs antennas only.
 if {$timing_met} {
     puts "round $round: timing within its margins, [dict get $before antennas] antenna nets to repair"
-    repair_routed_antennas $drc_report
+    # The antenna repair routes its diodes' nets on the global route that the guides hold.
+    foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    if {![grt::have_routes]} {
+        error "the routed database holds no global route"
+    }
+    global_route -start_incremental
+    global_route -end_incremental
+    route_round $drc_report
     finish_round $drc_report
     exit
 }
@@ -186,7 +211,7 @@ if {$added == 0 && $resized == 0 && $removed == 0 && [dict size $changed_nets] =
         exit
     }
     puts "round $round: the repair changed nothing, [dict get $before antennas] antenna nets to repair"
-    repair_routed_antennas $drc_report
+    route_round $drc_report
     finish_round $drc_report
     exit
 }
@@ -251,6 +276,5 @@ puts "round $round: $added cells added, $resized resized or moved, $removed remo
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/eco_congestion_$round.rpt
 
 # DETAILED ROUTE
-detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
-repair_routed_antennas $drc_report
+route_round $drc_report
 finish_round $drc_report
