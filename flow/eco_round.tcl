@@ -138,7 +138,7 @@ if {$timing_met} {
         error "the routed database holds no global route"
     }
     global_route -start_incremental
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     route_round $drc_report
     finish_round $drc_report
     exit
@@ -204,7 +204,7 @@ foreach net [$block getNets] {
     }
 }
 if {$added == 0 && $resized == 0 && $removed == 0 && [dict size $changed_nets] == 0} {
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     if {[dict get $before antennas] == 0} {
         puts "round $round: the repair changed nothing, database passed through"
         write_figures $before $before passed
@@ -273,7 +273,9 @@ foreach net [$block getNets] {
 }
 puts "round $round: $added cells added, $resized resized or moved, $removed removed, $fillers fill cells taken out,\
     $rerouted nets to route"
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/eco_congestion_$round.rpt
+# The route accepts the overflow along the macros' pin edges, as the first route does
+# (global_route.tcl); without -allow_congestion it stopped with GRT-0116.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS)/eco_congestion_$round.rpt
 
 # DETAILED ROUTE
 route_round $drc_report
