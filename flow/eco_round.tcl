@@ -102,7 +102,26 @@ proc repair_antennas_before_route {} {
         # On detailed wires the repair takes one iteration (GRT-0121): the wires do not change
         # between iterations, so each further one adds diodes to the same nets again (7,797
         # diodes for 866 nets in five iterations on run 43's route, run record 15).
+        set present {}
+        foreach inst [$::block getInsts] {
+            dict set present [$inst getName] 1
+        }
         repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN) -allow_congestion
+        # The repair's own legalization placed diodes inside the tie cells' padding (DPL-0033
+        # in run 53's second attempt), so the diodes alone are legalized again with it.
+        set locked {}
+        foreach inst [$::block getInsts] {
+            if {[dict exists $present [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        puts "round $::round: [expr {[llength [$::block getInsts]] - [dict size $present]}] diodes added"
+        set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
         check_placement -verbose
     }
 }
