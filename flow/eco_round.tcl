@@ -126,11 +126,32 @@ proc repair_antennas_before_route {} {
     }
 }
 
+# With the old wires in place, the router stopped in its second pass with DRT-1231 (a pin
+# of a cell that the round had not touched without an access point; run 53's third
+# attempt). Since it routes every net from its guide anyway, every signal wire is taken out
+# and the guides are kept.
+proc destroy_signal_wires {} {
+    set destroyed 0
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "round $::round: wires of $destroyed signal nets taken out, their guides kept"
+}
+
 proc route_round {drc_report} {
     repair_antennas_before_route
+    destroy_signal_wires
     detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
     for {set antenna_round 1} {$antenna_round <= $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr antenna_round} {
         repair_antennas_before_route
+        destroy_signal_wires
         detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
     }
 }
