@@ -71,8 +71,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     }
     set worse [worse [dict get $figures before] [dict get $figures after]]
     if {[llength $worse]} {
-        puts "round $round left [join $worse {, }] worse than it found them, and its database is dropped"
-        file delete $output
+        puts "round $round left [join $worse {, }] worse than it found them, and its database is dropped\
+            (kept as [file rootname $output]_dropped.odb)"
+        file rename -force $output [file rootname $output]_dropped.odb
         break
     }
     set after [dict get $figures after]

@@ -37,6 +37,7 @@ proc routed_figures {state database} {
     read_spef -corner slow $spef
     read_spef -corner fast $spef_fast
 
+    report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS)/eco_${state}_electrical.rpt
     set figures [dict create \
         setup_wns [sta::worst_slack -max -corner slow] \
         setup_tns [sta::total_negative_slack -max -corner slow] \
@@ -146,7 +147,6 @@ proc destroy_signal_wires {} {
 }
 
 proc route_round {drc_report} {
-    repair_antennas_before_route
     destroy_signal_wires
     detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
     for {set antenna_round 1} {$antenna_round <= $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr antenna_round} {
@@ -167,21 +167,10 @@ proc finish_round {drc_report} {
     write_figures $::before $after routed
 }
 
-# With timing, slew and capacitance within their margins, the round repairs antennas only.
+# With timing, slew and capacitance within their margins and antenna nets left, the round
+# runs the same steps: the repairs then find nothing, and the diodes' load is timed.
 if {$timing_met} {
     puts "round $round: timing within its margins, [dict get $before antennas] antenna nets to repair"
-    # The antenna repair routes its diodes' nets on the global route that the guides hold.
-    foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    if {![grt::have_routes]} {
-        error "the routed database holds no global route"
-    }
-    global_route -start_incremental
-    global_route -end_incremental -allow_congestion
-    route_round $drc_report
-    finish_round $drc_report
-    exit
 }
 
 set cells {}
@@ -203,8 +192,13 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 if {![grt::have_routes]} {
     error "the routed database holds no global route"
 }
+# The diodes go in ahead of the resizer, so that it sees their load. The round's route is
+# a new route of every net, so slew and capacitance are repaired with margins, as on the
+# global route: run 53's round, repaired without them, left 47 slew pins where it had found
+# one, and was dropped (setup -0.388 to -0.241 ns, antenna nets 395 to 130).
+repair_antennas_before_route
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
 # Buffering on the routed database follows the global route restored from the guides. For
 # nets that the incremental router had written it stopped with RSZ-0074 (a route that
