@@ -553,7 +553,7 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 18
    * - 54
      - 9f4a447 up to the route repair, then a4a839a (the same content keys); ``make route-repair`` and ``make final ROUTE_THREADS=14``
-     - detailed route (running when this row was written)
+     - detailed route, 2 met1 shorts left after 52 passes, not ended when this row was written
      - -1.634 on the first route; -0.152 after the repair rounds; -0.139 after the antenna repair on the last route
      - -111.1 on the first route; -0.404 after the repair rounds; -0.363 after the antenna repair
      - -0.012 on the first route; +0.056 after the repair rounds; +0.053 after the antenna repair

@@ -141,8 +141,11 @@ and took them to 22 in three iterations with 4,020 diodes (2,682, 894 and 444; t
 one thread had needed 3,176 for 8 nets, so the incremental route depends on the thread
 count). The route then read setup -0.139 ns (TNS -0.363 ns) and hold +0.053 ns.
 
-The detailed route ran at 14 threads, beside run 53's and run 56's rounds; it had 131
-markers after 19 passes when this record was written, and run 54 has no sign-off run yet.
+The detailed route ran at 14 threads, beside run 53's and run 56's rounds. Its markers fell
+from 43,867 after the first pass to 131 after 19 and to 2 (two shorts on met1) after 33, and
+stayed at 2 through pass 52; from pass 53 the router works on the stubborn tiles alone, one
+pass took over 16 minutes on one thread, and the route had not ended when this record was
+last written. Run 54 has no sign-off run.
 
 Run 56: the ECO round with margins on run 52's route
 -----------------------------------------------------
