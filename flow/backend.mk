@@ -78,7 +78,11 @@ ROUTE_THREADS = 12
 # sign-off's antenna nets to 4, but the router tore wires of 6,968 nets that it had no
 # guide for and left them open (run record 17); with every guide kept, each round is a new
 # route of the whole design.
-DETAIL_ROUTE_ITERATIONS = 64
+# Every route that reached zero markers did so by pass 44 (run 53). Run 54's route kept two
+# met1 shorts from pass 33 to pass 52, and from pass 53 the router took over 16 minutes a
+# pass on its stubborn tiles alone, so the route stops after pass 52 and the ECO round
+# routes the remaining markers again (run record 18).
+DETAIL_ROUTE_ITERATIONS = 52
 ANTENNA_ROUTE_ROUNDS = 0
 
 # ECO ON THE ROUTED DATABASE
@@ -104,6 +108,11 @@ ECO_CAP_MARGIN = $(ROUTE_CAP_MARGIN)
 ECO_SETUP_BUFFERING = 0
 # Rounds of antenna repair and route after a round's route, each a whole route again.
 ECO_ANTENNA_ROUNDS = 0
+# Markers that the round's route leaves are routed again with their surroundings
+# (eco_round.tcl), up to this many times, while no more than ECO_MARKER_LIMIT are left.
+ECO_MARKER_ROUTES = 2
+ECO_MARKER_RADIUS = 5
+ECO_MARKER_LIMIT = 50
 
 # FINISH
 FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
@@ -116,7 +125,7 @@ export CLOCK_DELAY_STEP CLOCK_BALANCE_STAGES CLOCK_EARLY_NS CLOCK_EARLY_FANOUT H
 export ANTENNA_DIODE ANTENNA_MARGIN DETAIL_ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS FILL_CELLS
 export ROUTE_THREADS ROUTE_ALLOW_OVERFLOW DETAIL_ROUTE_ALLOW_MARKERS ROUTE_REPAIR_TIMING ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export ROUTE_REPAIR_ROUNDS ROUTE_ANTENNA_ITERATIONS ROUTE_SETUP_MARGIN PORT_CLOCK_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN
-export ECO_ANTENNA_ROUNDS ECO_SETUP_BUFFERING ECO_SLEW_MARGIN ECO_CAP_MARGIN
+export ECO_ANTENNA_ROUNDS ECO_SETUP_BUFFERING ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_MARKER_ROUTES ECO_MARKER_RADIUS ECO_MARKER_LIMIT
 
 # STAGE KEYS
 clock_key := $(call key,$(detail_key),$(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl \
@@ -138,7 +147,8 @@ detail_route_key := $(call key,$(route_repair_key),$(FLOW_DIR)/detail_route.tcl 
 eco_key := $(call key,$(detail_route_key),$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_round.tcl $(FLOW_DIR)/eco_extract.tcl \
     $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl $(FUNC_SDC),$(call settings_of,THREADS ROUTE_THREADS ECO_ROUNDS ECO_SETUP_MARGIN \
     ECO_HOLD_MARGIN DONT_USE ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
-    DETAIL_ROUTE_ITERATIONS DETAIL_ROUTE_ALLOW_MARKERS ECO_ANTENNA_ROUNDS ECO_SETUP_BUFFERING ECO_SLEW_MARGIN ECO_CAP_MARGIN ANTENNA_DIODE ANTENNA_MARGIN))
+    DETAIL_ROUTE_ITERATIONS DETAIL_ROUTE_ALLOW_MARKERS ECO_ANTENNA_ROUNDS ECO_SETUP_BUFFERING ECO_SLEW_MARGIN ECO_CAP_MARGIN \
+    ECO_MARKER_ROUTES ECO_MARKER_RADIUS ECO_MARKER_LIMIT ANTENNA_DIODE ANTENNA_MARGIN))
 finish_key := $(call key,$(eco_key),$(FLOW_DIR)/finish.tcl,$(call settings_of,THREADS FILL_CELLS))
 gds_key := $(call key,$(finish_key),$(FLOW_DIR)/stream_gds.py $(FLOW_DIR)/picture.py,\
     $(call settings_of,PLATFORM_DIR CELL_GDS SRAM_GDS))

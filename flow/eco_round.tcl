@@ -146,6 +146,91 @@ proc destroy_signal_wires {} {
     puts "round $::round: wires of $destroyed signal nets taken out, their guides kept"
 }
 
+# MARKERS LEFT
+# A route can keep a few markers that its later passes do not clear: run 54's route kept two
+# met1 shorts between the inputs of one nand2 beside a met4 strap's via stack from pass 33 to
+# pass 52. The nets of each marker, and every net on a cell within ECO_MARKER_RADIUS um of
+# it, lose their wires and are routed again from their guides, with every other wire in
+# place, so that the router starts that spot afresh.
+proc read_markers {drc_report} {
+    set markers {}
+    set channel [open $drc_report]
+    set nets {}
+    foreach line [split [read $channel] "\n"] {
+        set line [string trim $line]
+        if {[string match "violation type:*" $line]} {
+            set nets {}
+        } elseif {[string match "srcs:*" $line]} {
+            foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
+                if {[string match "net:*" $source]} {
+                    lappend nets [string range $source 4 end]
+                }
+            }
+        } elseif {[regexp {^bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\) on Layer (\S+)} $line \
+            -> x0 y0 x1 y1 layer]} {
+            lappend markers [list $nets $x0 $y0 $x1 $y1 $layer]
+        }
+    }
+    close $channel
+    if {[llength $markers] != [count_markers $drc_report]} {
+        error "$drc_report: [count_markers $drc_report] markers, but [llength $markers] with a box"
+    }
+    return $markers
+}
+
+proc repair_markers {drc_report} {
+    set dbu [$::block getDbUnitsPerMicron]
+    set radius [expr {$::env(ECO_MARKER_RADIUS) * $dbu}]
+    for {set attempt 1} {$attempt <= $::env(ECO_MARKER_ROUTES)} {incr attempt} {
+        set markers [read_markers $drc_report]
+        if {![llength $markers]} {
+            return
+        }
+        if {[llength $markers] > $::env(ECO_MARKER_LIMIT)} {
+            puts "round $::round: [llength $markers] markers left, more than ECO_MARKER_LIMIT, not routed again"
+            return
+        }
+        set nets {}
+        foreach marker $markers {
+            lassign $marker names x0 y0 x1 y1 layer
+            puts "round $::round: marker on $layer at ($x0 $y0) ($x1 $y1), nets $names"
+            foreach name $names {
+                dict set nets $name 1
+            }
+            set left [expr {$x0 * $dbu - $radius}]
+            set right [expr {$x1 * $dbu + $radius}]
+            set bottom [expr {$y0 * $dbu - $radius}]
+            set top [expr {$y1 * $dbu + $radius}]
+            foreach inst [$::block getInsts] {
+                set box [$inst getBBox]
+                if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} {
+                    continue
+                }
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                        dict set nets [$net getName] 1
+                    }
+                }
+            }
+        }
+        set destroyed 0
+        foreach name [dict keys $nets] {
+            set net [$::block findNet $name]
+            if {$net eq "NULL"} {
+                error "marker net $name is not in the design"
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr destroyed
+            }
+        }
+        puts "round $::round: marker route $attempt, wires of $destroyed nets taken out around [llength $markers] markers"
+        detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
+    }
+}
+
 proc route_round {drc_report} {
     destroy_signal_wires
     detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
@@ -154,6 +239,7 @@ proc route_round {drc_report} {
         destroy_signal_wires
         detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
     }
+    repair_markers $drc_report
 }
 
 proc finish_round {drc_report} {
