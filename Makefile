@@ -309,7 +309,8 @@ REVB_STAGES = revb-floorplan revb-global revb-place revb-clock-repair revb-globa
 # Revision B's growth in region 1 does not fit in C3 at revision A's density and spills
 # across row 3 into C2 (run record B4).
 REVB_PLACE_DENSITY = 0.80
-# Revision B's datapath is reset by data_reset_n, the core reset gated by a format change.
+# Revision B's data path is reset by data_reset_n, the data reset register (the core reset
+# gated by a format change, one cycle ahead).
 REVB_FANOUT_TREE_NETS = core_reset_n data_reset_n axi_reset_n
 revb_flow = $(MAKE) DESIGN=$(REVB_DESIGN) BUILD=$(REVB_BUILD) FLOORPLAN_FROM=$(REVA_ODB) STUDY_AREA=reva \
     PLACE_DENSITY=$(REVB_PLACE_DENSITY) FANOUT_TREE_NETS="$(REVB_FANOUT_TREE_NETS)"

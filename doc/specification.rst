@@ -780,6 +780,17 @@ Resets
 - AXI4-Lite reset alone: ``FORMAT`` keeps its value and the data path is not disturbed. A
   ``FORMAT`` write in flight is dropped, or done with its restart if it had reached the core.
 
+The data path takes its reset from a register of its own, the data reset register. At every
+edge it is loaded with the core reset of the next cycle and the restart that the registers
+decode in the current cycle. In function mode it therefore holds exactly the core reset gated
+by the restart, and its fan-out tree starts at a flop and not on a leaf of the core reset's
+tree. The core synchronizer sends only its second stage to the register block, which copies
+the third stage from it for the data reset register and the AXI4-Lite look-ahead.
+
+Both flops are scan flops, and ``test_mode`` bypasses neither. In test mode the data path
+therefore takes ``rst_n`` on the second edge after it is sampled, and the look-ahead rises
+one edge after ``rst_n``, while every other core flop takes ``rst_n`` directly.
+
 Registers in the legacy format
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -809,7 +820,7 @@ Revision B adds these wires between units:
      - registers (C4) to the state stores 0 to 7, every front end, the deskew and the merge
    * - data-path restart
      - 1
-     - registers to the reset of the data-path units, beside the core reset
+     - registers to the data reset register, whose output resets the data-path units
    * - window bounds, bit 10
      - 2
      - deskew (C2) to the front ends
