@@ -671,3 +671,13 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - not routed; 495 nets over an antenna ratio on the route
      - 452,155
      - 17
+   * - B11
+     - c62fa40 (revision B with ``data_reset_n`` from a register, in revision A's grid database), 4 threads
+     - route repair, both rounds and the antenna repair on the last route; not detail-routed
+     - -0.115 placed; -0.251 after the tree; -3.829 on the first route; -0.799 after round 1; -0.973 after round 2; -0.956 after the antenna repair
+     - -0.300 placed; -0.839 after the tree; -485.1 on the first route; -10.5 after round 1; -10.1 after round 2; -10.5 after the antenna repair
+     - +0.100 placed; +0.048 after the tree; -0.001 on the first route; +0.037 after round 1; +0.047 after round 2 and the antenna repair
+     - 1,341 on the first route; 1,919 after round 1; 1,923 after round 2
+     - not routed; 993 antenna nets on the first route, 25 after the last antenna repair; 111 slew and 7 capacitance pins on the last route
+     - 452,388
+     - B5
