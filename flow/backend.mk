@@ -45,8 +45,9 @@ ROUTE_REPAIR_TIMING = 1
 # rounds that each end with a new route from the start. Setup is repaired with a margin for
 # what the new route moves (run record 15).
 ROUTE_REPAIR_ROUNDS = 2
-# Iterations of the antenna repair on the last round's route (route_repair.tcl); 0 leaves
-# it out.
+# Iterations of the antenna repair on the last round's route (route_antennas.tcl), first
+# with jumpers, then with diodes; 0 leaves a step out.
+ROUTE_ANTENNA_JUMPERS = 1
 ROUTE_ANTENNA_ITERATIONS = 3
 ROUTE_SETUP_MARGIN = 0.3
 # Each round first moves the clock of every port register that lies further than its limit
@@ -124,7 +125,7 @@ export CLOCK_MACRO_RADIUS CLOCK_PORT_PATTERNS CLOCK_LEAF_CELL CLOCK_PAD_CELL CLO
 export CLOCK_DELAY_STEP CLOCK_BALANCE_STAGES CLOCK_EARLY_NS CLOCK_EARLY_FANOUT HOLD_SLACK_MARGIN ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS
 export ANTENNA_DIODE ANTENNA_MARGIN DETAIL_ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS FILL_CELLS
 export ROUTE_THREADS ROUTE_ALLOW_OVERFLOW DETAIL_ROUTE_ALLOW_MARKERS ROUTE_REPAIR_TIMING ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
-export ROUTE_REPAIR_ROUNDS ROUTE_ANTENNA_ITERATIONS ROUTE_SETUP_MARGIN PORT_CLOCK_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN
+export ROUTE_REPAIR_ROUNDS ROUTE_ANTENNA_JUMPERS ROUTE_ANTENNA_ITERATIONS ROUTE_SETUP_MARGIN PORT_CLOCK_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN
 export ECO_ANTENNA_ROUNDS ECO_SETUP_BUFFERING ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_MARKER_ROUTES ECO_MARKER_RADIUS ECO_MARKER_LIMIT
 
 # STAGE KEYS
@@ -139,9 +140,9 @@ global_route_key := $(call key,$(clock_repair_key),$(FLOW_DIR)/global_route.tcl 
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER))
 antennas_key := $(call key,$(global_route_key),$(FLOW_DIR)/antennas.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl,\
     $(call settings_of,THREADS ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS ROUTE_ALLOW_OVERFLOW ANTENNA_DIODE ANTENNA_MARGIN))
-route_repair_key := $(call key,$(antennas_key),$(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/port_clocks.tcl $(FLOW_DIR)/route_tables.tcl $(FLOW_DIR)/rebuffer_chains.tcl \
+route_repair_key := $(call key,$(antennas_key),$(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/route_antennas.tcl $(FLOW_DIR)/port_clocks.tcl $(FLOW_DIR)/route_tables.tcl $(FLOW_DIR)/rebuffer_chains.tcl \
     $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl $(FUNC_SDC),$(call settings_of,THREADS ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS \
-    ROUTE_REPAIR_TIMING ROUTE_REPAIR_ROUNDS ROUTE_ANTENNA_ITERATIONS ANTENNA_DIODE ANTENNA_MARGIN ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN PORT_CLOCK_MARGIN CLOCK_PORT_PATTERNS CLOCK_PAD_CELL HOLD_SLACK_MARGIN ROUTE_ALLOW_OVERFLOW DONT_USE))
+    ROUTE_REPAIR_TIMING ROUTE_REPAIR_ROUNDS ROUTE_ANTENNA_JUMPERS ROUTE_ANTENNA_ITERATIONS ANTENNA_DIODE ANTENNA_MARGIN ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN PORT_CLOCK_MARGIN CLOCK_PORT_PATTERNS CLOCK_PAD_CELL HOLD_SLACK_MARGIN ROUTE_ALLOW_OVERFLOW DONT_USE))
 detail_route_key := $(call key,$(route_repair_key),$(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/route_changed.tcl,\
     $(call settings_of,ROUTE_THREADS DETAIL_ROUTE_ITERATIONS DETAIL_ROUTE_ALLOW_MARKERS ANTENNA_ROUTE_ROUNDS ANTENNA_DIODE ANTENNA_MARGIN))
 eco_key := $(call key,$(detail_route_key),$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_round.tcl $(FLOW_DIR)/eco_extract.tcl \
@@ -229,6 +230,8 @@ $(STAMPS)/route_repair.$(route_repair_key): $(STAMPS)/antennas.$(antennas_key)
 	rm -f $(STAMPS)/route_repair.*
 	INPUT=$(ANTENNAS_ODB) OUTPUT=$(ROUTE_REPAIR_ODB) REPORTS=$(REPORTS) \
 	    $(openroad_run) $(FLOW_DIR)/route_repair.tcl | tee $(LOGS)/route_repair.log
+	for step in jumpers diodes; do INPUT=$(ROUTE_REPAIR_ODB) OUTPUT=$(ROUTE_REPAIR_ODB) REPORTS=$(REPORTS) STEP=$$step \
+	    $(openroad_run) $(FLOW_DIR)/route_antennas.tcl | tee $(LOGS)/route_$$step.log || exit 1; done
 	$(PYTHON) $(FLOW_DIR)/picture.py congestion --map $(REPORTS)/congestion_map.tsv --plan $(BUILD)/floorplan/plan.json --out $(PICTURES)/congestion.png
 	touch $@
 
