@@ -553,7 +553,7 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 18
    * - 54
      - 9f4a447 up to the route repair, then a4a839a (the same content keys); ``make route-repair`` and ``make final ROUTE_THREADS=14``
-     - detailed route, 2 met1 shorts left after 52 passes, not ended when this row was written
+     - detailed route, 2 met1 shorts left after 52 passes; the run ended with the session before the route did, and its database was lost
      - -1.634 on the first route; -0.152 after the repair rounds; -0.139 after the antenna repair on the last route
      - -111.1 on the first route; -0.404 after the repair rounds; -0.363 after the antenna repair
      - -0.012 on the first route; +0.056 after the repair rounds; +0.053 after the antenna repair
@@ -563,7 +563,7 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 18
    * - 56
      - ffc64dc on branch r53 (a4a839a's ECO round on run 52's content); ``make final ROUTE_THREADS=14`` from run 52's routed database
-     - ECO round 1 in its detailed route (running when this row was written)
+     - ECO round 1 in its detailed route (252 markers after 12 passes); the run ended with the session, and its database was lost
      - -0.388 before the round
      - -1.756 before
      - -0.004 at ff before
@@ -571,6 +571,26 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 395 antenna nets before (2,686 diodes added); repair: 172 slew and 5 capacitance pins within the margins, 119 cells resized, 33 buffers, 30 hold buffers; 1,261 nets opened
      - 439,699 before the round
      - 18
+   * - 57
+     - 1418bc7 (run 54's content, the router stopped after pass 52); ``make route-repair`` and ``make detail-route`` from an empty build, 4 threads, router at 12
+     - detailed route, stopped after pass 28 with 2 met1 shorts left (131 markers from pass 15 to 17, nearly all in the west end of C3 above row 3)
+     - -1.634 on the first route; -0.152 after the repair rounds; -0.139 after the antenna repair on the last route
+     - -111.1 on the first route; -0.404 after the repair rounds; -0.363 after the antenna repair
+     - -0.012 on the first route; +0.056 after the repair rounds; +0.053 after the antenna repair
+     - 982 on the first route, 1,178 after the repair rounds (run 54's figures, repeated)
+     - 22 antenna nets on the last route after 4,020 diodes; router markers 51,889 after pass 0, 2 from pass 27
+     - 439,699
+     - 19
+   * - 58
+     - 341eaab (jumpers, then diodes, on the last route); ``make route-repair``, and the detailed route on the same database
+     - detailed route (running when this row was written)
+     - -0.152 after the repair rounds; -0.136 after the antenna repair on the last route
+     - -0.404 after the repair rounds; -0.355 after the antenna repair
+     - +0.056 after the repair rounds; +0.052 after the antenna repair
+     - 1,178 after the repair rounds (run 57's route)
+     - 302 antenna nets after 309 jumpers, 3 after 2,508 diodes; router markers 66,540 after pass 0
+     - 439,699
+     - 19
    * - B4
      - b539d34 (revision B in revision A's grid database, run 42's settings)
      - global route
