@@ -37,8 +37,9 @@ nets' guides cleared run 51 left 6,968 nets open. Commits after 6b3935f change r
 nested reset trees (6cdcf37, no change for revision A's trees), the records and this README;
 none of them has been through a whole `make signoff`. Revision B has not been
 detail-routed; run B10 took it with the spine to its first route repair round (record 17).
-Since then the route repair adds antenna diodes on its last route (9f4a447) and the ECO
-round is on (`ECO_ROUNDS` 1, a4a839a); neither has been through a sign-off run (record 18).
+Since then the route repair adds antenna diodes on its last route (9f4a447, with jumpers
+first since 341eaab) and the ECO round is on (`ECO_ROUNDS` 1, a4a839a); neither has been
+through a sign-off run (records 18 and 19).
 
 ![Congestion of run 51's global route after its repair rounds, which run 52 routed](runs/pictures/congestion_run52.png)
 
@@ -113,19 +114,21 @@ This die area is the value for a `die_area_um2` goal in the limits.
   `signoff/pending`, record 17). The routed database has zero router markers and passes
   drc, lvs, routing and parasitics, and the clocks class passes every item. Its antenna nets
   come from one diode iteration on the global route, which each repair round's new route
-  undid. Since 9f4a447 the route repair ends with three diode iterations on its last route,
-  with every placed cell locked: on run 54's route that took the nets from 432 to 22 at
-  setup -0.139 ns (record 18). Its setup miss lies behind one estimator's `a21oi_1` that
-  drives 45.5 fF, which is also the capacitance pin. The ECO round (`ECO_ROUNDS` 1) now does
-  its sizing, slew, capacitance and hold repair and its antenna diodes ahead of one new route
-  of the whole design: on run 52's route (run 53) it took setup to -0.241 ns and antenna nets
-  to 130, but left 47 slew pins and was dropped; run 56 repeats it with slew and capacitance
-  margins. Run 54 (the current flow from the repair stage) and run 56 were still routing
-  when these figures were written, and neither has a sign-off run.
+  undid, and its setup miss lies behind one estimator's `a21oi_1` that drives 45.5 fF, which
+  is also the capacitance pin. No run since run 52 has reached a sign-off run. Runs 54 and
+  56 ended with the session before their routes did. Run 57 rebuilt revision A from an empty
+  build and repeated run 54 exactly through the route repair; with 4,020 diodes on the last
+  route its detailed route stalled in the west end of C3 above row 3 and kept two met1
+  shorts from pass 27 (record 19). Since 341eaab the route repair puts jumpers on its last
+  route before the diodes, which leaves 3 antenna nets with 2,508 diodes at setup -0.136 ns
+  (run 58). Its detailed route had not ended when these figures were written, and the ECO
+  round (`ECO_ROUNDS` 1, record 18) has not yet run on it.
   Revision B has a specification, review, patch, bench and synthesis, and a layout through
-  the global route and its first repair round in the outline, rows, macro places and pins of
-  revision A's grid database, which stands in for revision A's final database until that is
-  signed off (runs B4 to B10). It has not been detail-routed. `make signoff` now runs
+  the route repair in the outline, rows, macro places and pins of revision A's grid database,
+  which stands in for revision A's final database until that is signed off (runs B4 to B11).
+  Since run B11 its data path takes its reset from a register of its own (record B5): the
+  first route reads -3.829 ns instead of -6.440 ns, and the route repair ends at -0.956 ns on
+  the gap estimators' partial products. It has not been detail-routed. `make signoff` runs
   revision B's sign-off after revision A's (`make revb-signoff`); it has not yet been run.
 - The clock tree was rebuilt around the clock gates (record 11: `clk` spread at ss from 1.595
   to 0.281 ns on run 19's placement, run 32, and 0.230 ns on the kept placement, run 33).
@@ -146,17 +149,15 @@ a copy under `build/revb/src`.
 | `restore_latency_cycles`, current and legacy format | at most 4 | 4 and 4 | `make revb-function`, c05808d |
 | coverage, lines and branches | 90% and 90% | 100% and 99.7% | `make revb-function`, c05808d |
 | mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; the three survivors are listed in revision B's testbench note | `make revb-function`, c05808d |
-| cell area after scan replacement | 526,429 um2 (48%) | 453,892 um2 (41.4%), 43,275 cells, with the estimators mapped for area; 476,762 um2 (43.5%) with the delay script | `make revb-synth` at 9cd6f6e; run B1, 481e90e |
+| cell area after scan replacement | 526,429 um2 (48%) | 452,388 um2 (41.25%), 43,031 cells, with the data reset register (453,892 um2 and 43,275 cells at 9cd6f6e; 476,762 um2 with the delay script, run B1) | `make revb-synth`, e8df8a6 |
 | outline, macro places and pins | revision A's | as in revision A's grid database, at the grid and after detailed placement (`make check-revb`) | run B2, 555f35c |
-| setup at ss, func, placed | WNS no worse than -0.60 ns | -0.073 ns, TNS -0.352 ns (run B2 at 555f35c: -0.377 ns) | run B3, 01fc6c0 |
-| setup and hold after the tree and repair | 0 or better | -0.098 ns at ss, +0.048 ns at ff, 647 hold buffers; `clk` spread 0.286 ns at ss, `s_axi_` registers 0.150 ns of 0.72 | run B3, 01fc6c0 |
-| global route overflow | none | 5,941 gcells, row 3's west strip at 251 of 248 tracks (record B3) | run B3, 01fc6c0 |
+| setup at ss, func, placed | WNS no worse than -0.60 ns | -0.115 ns, TNS -0.300 ns (run B3 at 01fc6c0: -0.073 ns) | run B11, c62fa40 |
+| setup and hold after the tree and repair | 0 or better | -0.251 ns at ss and +0.048 ns at ff after the tree; -3.829 ns and -0.001 ns on the first route; -0.956 ns (TNS -10.5 ns) and +0.047 ns after the route repair, on the gap estimators' partial products | run B11, c62fa40 |
+| global route overflow | none | 1,341 gcells on the first route, 1,923 after the route repair (run B3: 5,941) | run B11, c62fa40 |
 
-Runs B2 and B3 were laid in revision A's floorplan with a 22 um centre gap and a 75.88 um
-strip; revision A's floorplan now has a 30 um gap and a 67.88 um strip (record 13), so their
-digest no longer matches, and revision B is to be laid again on the new grid. Its patch was
-written again on the rewritten counters and the reordered read chains; the figures above are
-those of the runs named.
+Runs B2 and B3 were laid in an earlier floorplan of revision A, with a 22 um centre gap and
+a 75.88 um strip. Runs B10 and B11 were laid in the current one (30 um gap, 67.88 um strip,
+record 13), in revision A's grid database. The figures above are those of the runs named.
 
 | command | does |
 |---|---|
