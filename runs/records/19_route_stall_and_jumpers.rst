@@ -124,3 +124,61 @@ Run 58: jumpers, then diodes
 ns. Its database gave the same DEF and the same guides as the study's, so the detailed
 route that had started on the study's database at the same settings and thread count is
 this stage's route.
+
+Its router's markers after each pass, as far as the route had gone when this record was
+written:
+
+::
+
+    66,540 46,859 42,461 16,081 5,962 3,447 2,573 2,090 1,631 1,297 732 467 371 345 318
+
+That is no faster than run 57's route (960 after pass 9, 131 after pass 15), and the passes
+from 4 on took 4 to 13 minutes. After pass 8 its markers lay elsewhere: the most crowded
+20 um squares were at the macro corners (x 80 um, y 680 um below row 2; x 80 um, y 1,600 um
+above row 3; x 760 um, y 1,160 um at the centre gap), where the jumpers' new met3 and met4
+segments meet the overflow along the pin edges.
+
+Channel density
+---------------
+
+Cell area in 20 um squares of run 57's repaired route is 70 to 110% across the whole of C1
+and C3 and highest at their west ends, while C2 west of the centre holds almost nothing. A
+study gave the west 120 um of C1 and C3 a partial blockage at a density of 0.6
+(``build/s_chan``, run 57's stages up to the grid with the two blockages added):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 57
+     - with the blockages
+   * - placed setup WNS / TNS (ns)
+     - -0.184 / -0.545
+     - -0.112 / -0.443
+   * - cell area at the channels' west ends, placed
+     - 70 to 100%
+     - 40 to 60%
+   * - first route, overflow (gcells)
+     - 982
+     - 2,109 (572 on met2 over row 3's macros)
+   * - first route, setup WNS / TNS (ns)
+     - -1.634 / -111.1
+     - -3.813 / -1,280.0
+   * - first route, hold WNS (ns)
+     - -0.012
+     - -0.594
+   * - wire length (um)
+     - 3,470,099
+     - 3,674,443
+
+The cells pushed out of the channel ends went over row 3's macros' pin edges and into the
+strip and gap beside row 3, so the route was worse on every figure, and the study was
+stopped in its antenna stage. The blockages are not kept.
+
+What is left
+------------
+
+- Run 58's detailed route, its ECO round and a sign-off run.
+- The channels' density: C1 and C3 hold most of the logic at 70% or more from placement,
+  and any repair's cells go there. A change to the floorplan's channel heights or to what C2
+  holds, judged at the global route, is the next step; it has not been tried.
