@@ -135,8 +135,8 @@ written:
 That is no faster than run 57's route (960 after pass 9, 131 after pass 15), and the passes
 from 4 on took 4 to 13 minutes. After pass 8 its markers lay elsewhere: the most crowded
 20 um squares were at the macro corners (x 80 um, y 680 um below row 2; x 80 um, y 1,600 um
-above row 3; x 760 um, y 1,160 um at the centre gap), where the jumpers' new met3 and met4
-segments meet the overflow along the pin edges.
+above row 3; x 760 um, y 1,160 um at the centre gap), beside the overflow along the pin
+edges. Whether the jumpers' segments brought them there has not been checked.
 
 Channel density
 ---------------
