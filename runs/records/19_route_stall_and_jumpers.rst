@@ -131,12 +131,15 @@ written:
 ::
 
     66,540 46,859 42,461 16,081 5,962 3,447 2,573 2,090 1,631 1,297 732 467 371 345 318
+    230 211 660
 
 That is no faster than run 57's route (960 after pass 9, 131 after pass 15), and the passes
-from 4 on took 4 to 13 minutes. After pass 8 its markers lay elsewhere: the most crowded
-20 um squares were at the macro corners (x 80 um, y 680 um below row 2; x 80 um, y 1,600 um
-above row 3; x 760 um, y 1,160 um at the centre gap), beside the overflow along the pin
-edges. Whether the jumpers' segments brought them there has not been checked.
+from 4 on took 4 to 13 minutes. Its markers lay elsewhere. After pass 16, 151 of the 211
+were in four 20 um squares at macro corners where the west strip and the centre gap open
+into the channels: x 80 um, y 680 um (56, at row 2's south-west corner), x 80 um, y 1,600 um
+(53, row 3's north-west corner), x 760 um, y 1,600 um (29) and x 760 um, y 1,180 um (13,
+both at the centre gap). Four of the 211 had a diode within 3 um. Whether the jumpers'
+segments brought them there has not been checked.
 
 Channel density
 ---------------
