@@ -46,9 +46,14 @@ ROUTE_REPAIR_TIMING = 1
 # what the new route moves (run record 15).
 ROUTE_REPAIR_ROUNDS = 2
 # Iterations of the antenna repair on the last round's route (route_antennas.tcl), first
-# with jumpers, then with diodes; 0 leaves a step out.
-ROUTE_ANTENNA_JUMPERS = 1
-ROUTE_ANTENNA_ITERATIONS = 3
+# with jumpers, then with diodes; 0 leaves a step out. Both are out: with 4,020 diodes
+# (run 57) or 309 jumpers and 2,508 diodes (run 58) on that route, the detailed route's
+# passes took 4 to 13 minutes from pass 10 on and still held 2 and 226 markers after passes
+# 28 and 18, where the same route without them reached zero markers after 33 passes in
+# about 85 minutes (run 52; run record 19). The antenna nets are repaired on the routed
+# wires by the ECO round instead.
+ROUTE_ANTENNA_JUMPERS = 0
+ROUTE_ANTENNA_ITERATIONS = 0
 ROUTE_SETUP_MARGIN = 0.3
 # Each round first moves the clock of every port register that lies further than its limit
 # less this margin from its clock's mean arrival (port_clocks.tcl).
