@@ -130,7 +130,7 @@ proc repair_antennas_before_route {} {
 # With the old wires in place, the router stopped in its second pass with DRT-1231 (a pin
 # of a cell that the round had not touched without an access point; run 53's third
 # attempt). Since it routes every net from its guide anyway, every signal wire is taken out
-# and the guides are kept.
+# and the guides are kept, unless ECO_ROUTE_KEEP_WIRES is 1 (route_round below).
 proc destroy_signal_wires {} {
     set destroyed 0
     foreach net [$::block getNets] {
@@ -227,13 +227,64 @@ proc repair_markers {drc_report} {
             }
         }
         puts "round $::round: marker route $attempt, wires of $destroyed nets taken out around [llength $markers] markers"
-        detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
+        route_kept $drc_report
     }
 }
 
+# A route with the other wires in place can stop with DRT-1231 on a pin that the round had
+# not touched (run 53's third attempt). The nets of every cell named in the message then
+# lose their wires too, and the route is run again, up to ECO_ROUTE_RETRIES times.
+proc route_kept {drc_report} {
+    for {set attempt 0} {1} {incr attempt} {
+        if {![catch {detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1} \
+            message]} {
+            return
+        }
+        if {![string match "*DRT-1231*" $message] || $attempt >= $::env(ECO_ROUTE_RETRIES)} {
+            error $message $::errorInfo
+        }
+        set destroyed 0
+        foreach token [regexp -all -inline {[^\s,;:()']+} $message] {
+            set named {}
+            set net [$::block findNet $token]
+            if {$net ne "NULL"} {
+                lappend named $net
+            }
+            set slash [string last / $token]
+            if {$slash > 0} {
+                set inst [$::block findInst [string range $token 0 [expr {$slash - 1}]]]
+                if {$inst ne "NULL"} {
+                    foreach iterm [$inst getITerms] {
+                        if {[$iterm getNet] ne "NULL"} {
+                            lappend named [$iterm getNet]
+                        }
+                    }
+                }
+            }
+            foreach net $named {
+                if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr destroyed
+                }
+            }
+        }
+        if {$destroyed == 0} {
+            error "DRT-1231 named no routed net of a cell in the design: $message"
+        }
+        puts "round $::round: route stopped with DRT-1231, wires of $destroyed more nets taken out, route [expr {$attempt + 2}]"
+    }
+}
+
+# With ECO_ROUTE_KEEP_WIRES 1 the round's route keeps every wire of the nets whose pins and
+# cells did not change, so that only the changed nets are routed; with 0 every signal wire
+# is taken out and the guides are kept.
 proc route_round {drc_report} {
-    destroy_signal_wires
-    detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
+    if {$::env(ECO_ROUTE_KEEP_WIRES)} {
+        route_kept $drc_report
+    } else {
+        destroy_signal_wires
+        detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
+    }
     for {set antenna_round 1} {$antenna_round <= $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr antenna_round} {
         repair_antennas_before_route
         destroy_signal_wires
