@@ -122,8 +122,10 @@ ECO_MARKER_LIMIT = 50
 # With 1, the round's route keeps the wires of every net whose pins and cells it did not
 # change (eco_round.tcl), and a route that stops with DRT-1231 is run again up to
 # ECO_ROUTE_RETRIES times with the named cells' nets taken out too. With 0 every signal
-# wire is taken out first, which costs a whole route (run record 18).
-ECO_ROUTE_KEEP_WIRES = 0
+# wire is taken out first, which costs a whole route (run record 18). With the wires of 300
+# nets taken out and nothing else changed, the router's first two passes left 95 markers in
+# 3.5 minutes (run record 15).
+ECO_ROUTE_KEEP_WIRES = 1
 ECO_ROUTE_RETRIES = 3
 
 # FINISH
