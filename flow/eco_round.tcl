@@ -287,8 +287,12 @@ proc route_round {drc_report} {
     }
     for {set antenna_round 1} {$antenna_round <= $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr antenna_round} {
         repair_antennas_before_route
-        destroy_signal_wires
-        detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
+        if {$::env(ECO_ROUTE_KEEP_WIRES)} {
+            route_kept $drc_report
+        } else {
+            destroy_signal_wires
+            detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
+        }
     }
     repair_markers $drc_report
 }

@@ -583,12 +583,12 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 19
    * - 58
      - 341eaab (jumpers, then diodes, on the last route); ``make route-repair``, and the detailed route on the same database
-     - detailed route (running when this row was written)
+     - detailed route, ended with the session after pass 18 (226 markers); its database was not written
      - -0.152 after the repair rounds; -0.136 after the antenna repair on the last route
      - -0.404 after the repair rounds; -0.355 after the antenna repair
      - +0.056 after the repair rounds; +0.052 after the antenna repair
      - 1,178 after the repair rounds (run 57's route)
-     - 302 antenna nets after 309 jumpers, 3 after 2,508 diodes; router markers 66,540 after pass 0, 211 after pass 16 (most at four macro corners), 660 after pass 17
+     - 302 antenna nets after 309 jumpers, 3 after 2,508 diodes; router markers 66,540 after pass 0, 211 after pass 16 (most at four macro corners), 660 after pass 17, 226 after pass 18
      - 439,699
      - 19
    * - B4
