@@ -78,7 +78,7 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set timing_met [expr {[dict get $before setup_wns] >= $setup_margin && [dict get $before hold_wns] >= $hold_margin
     && [dict get $before slew] == 0 && [dict get $before capacitance] == 0}]
-if {$timing_met && [dict get $before antennas] == 0} {
+if {$timing_met && ([dict get $before antennas] == 0 || !$::env(ECO_ANTENNA_REPAIR))} {
     puts "round $round: nothing to fix beyond the margins, database passed through"
     write_figures $before $before passed
     exit
@@ -98,6 +98,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 proc repair_antennas_before_route {} {
     set found [check_antennas]
     puts "round $::round: $found antenna nets before the route"
+    if {!$::env(ECO_ANTENNA_REPAIR)} {
+        puts "round $::round: antenna repair off (ECO_ANTENNA_REPAIR 0), $found antenna nets left as they are"
+        return
+    }
     if {$found > 0} {
         set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
         # On detailed wires the repair takes one iteration (GRT-0121): the wires do not change
@@ -380,7 +384,7 @@ foreach net [$block getNets] {
 }
 if {$added == 0 && $resized == 0 && $removed == 0 && [dict size $changed_nets] == 0} {
     global_route -end_incremental -allow_congestion
-    if {[dict get $before antennas] == 0} {
+    if {[dict get $before antennas] == 0 || !$::env(ECO_ANTENNA_REPAIR)} {
         puts "round $round: the repair changed nothing, database passed through"
         write_figures $before $before passed
         exit
