@@ -106,9 +106,14 @@ ANTENNA_ROUTE_ROUNDS = 0
 ECO_ROUNDS = 1
 ECO_SETUP_MARGIN = 0.1
 ECO_HOLD_MARGIN = 0.05
-# Slew and capacitance margins of the round's repair (percent), those of the route repair.
-ECO_SLEW_MARGIN = $(ROUTE_SLEW_MARGIN)
-ECO_CAP_MARGIN = $(ROUTE_CAP_MARGIN)
+# Slew and capacitance margins of the round's repair (percent). The margins stood for the
+# whole new route that the round made before it kept the other nets' wires. With the route
+# repair's margins (30% and 20%) on run 52's routed database the repair found 172 slew pins
+# where sign-off had found one, and put 33 buffers into 60 nets, among them clkbuf_1 cells
+# on the long read_row nets across row 3, whose nets then read slews of up to 19 ns after
+# the route (run 59, run record 20). Only the pins over their limits are repaired.
+ECO_SLEW_MARGIN = 0
+ECO_CAP_MARGIN = 0
 # Setup is repaired by sizing, pin swaps and cloning only, unless this is 1: a buffer on a
 # long net reopens its wires.
 ECO_SETUP_BUFFERING = 0
