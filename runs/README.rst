@@ -591,6 +591,16 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 302 antenna nets after 309 jumpers, 3 after 2,508 diodes; router markers 66,540 after pass 0, 211 after pass 16 (most at four macro corners), 660 after pass 17, 226 after pass 18
      - 439,699
      - 19
+   * - 59
+     - 1f46253 to 922c895 (no antenna repair on the last route; ECO round keeping the other nets' wires, without diodes and margins); ``make detail-route`` and ``make final`` from run 58's stages up to the antenna stage, 4 threads, router at 12; then ``make -k power-sources signoff-command own-checks SIGNOFF_RECORD=--record`` at 922c895
+     - whole sign-off run: SIGNOFF OPEN, 26 classes pass (drc, lvs, routing, clocks, parasitics, ir, power, the logic checks and the rest); antenna, slack and electrical open with run 52's figures, repeated exactly; own checks pass. Three ECO rounds were tried and none kept
+     - -0.152 after the repair rounds; -0.388 extracted (flow); -0.389 at ss in sign-off; the ECO round without margins read -0.277 after its route and was dropped
+     - -0.404 after the repair rounds; -1.756 extracted (flow); -1.807 in sign-off
+     - +0.056 after the repair rounds; -0.004 extracted (flow); +0.019 worst in sign-off
+     - 1,178 after the repair rounds (run 57's route)
+     - 0 router markers after 33 passes (run 52's route, pass for pass), 0 deck violations; 395 nets over an antenna ratio
+     - 439,699
+     - 20
    * - B4
      - b539d34 (revision B in revision A's grid database, run 42's settings)
      - global route

@@ -7,7 +7,7 @@ decoder in codeword order with byte-erasure flags. It is one flat block, `koror_
 sky130hd at 12.0 ns (83.33 MHz) at ss_100C_1v60, with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 macros as the fragment buffer.
 
-![Layout of run 52 (commit 6b3935f) without fill: SRAM macros in blue, cells coloured by unit, routing on met1 to met4 (flow/layout_picture.py --units --routing)](runs/pictures/layout_units.png)
+![Layout of run 59 (commit 922c895; the same database as run 52's, 6b3935f) without fill: SRAM macros in blue, cells coloured by unit, routing on met1 to met4 (flow/layout_picture.py --units --routing)](runs/pictures/layout_units.png)
 
 This is revision A. It is **not signed off**. The RTL was frozen at commit e8d1e84 and changed
 after the first route, at 8a72924, for the track map and the chained interfaces, and since
@@ -15,12 +15,14 @@ for routing: the register block's dropout counters at cb24ba5 (proven sequential
 the block before) and the order of the read chains at 9e30c39 (record 13). The kept
 floorplan is two columns of four macros (candidate A, records 07 to 13).
 
-The figures below come from run 52 (commit 6b3935f, `make final` and the revision A part of
-`make signoff` with `ROUTE_THREADS=14`, record 17). Its sign-off run gives SIGNOFF FAIL (not
-signed off): 25 classes pass, among them drc (0 violations), lvs, routing, parasitics, static
+The figures below come from run 59 (commit 922c895, `make detail-route`, `make final` and
+`make -k power-sources signoff-command own-checks SIGNOFF_RECORD=--record`, from an empty build
+through runs 57 and 58, record 20), which rebuilt run 52's database (commit 6b3935f, record 17)
+exactly and repeated its sign-off figures. Its sign-off run gives SIGNOFF OPEN (not signed
+off): 26 classes pass, among them drc (0 violations), lvs, routing, parasitics, static
 IR drop (VDD and VSS well under 3%), power (126.7 mW) and the logic checks. The clocks class
-passes every item (port skew 0.239 ns, clock slew 148 ps) and fails only on its pending row,
-which had nothing left to hold and is removed since. Open, each with its figure in
+passes every item (port skew 0.239 ns, clock slew 148 ps; in run 52 it failed only on a stale
+pending row, removed since). Open, each with its figure in
 `signoff/pending`: antenna (395 nets), slack (setup -0.389 ns at ss on one gap estimator's
 partial products, 13 endpoints; hold met at every corner) and electrical (one slew pin and
 one capacitance pin at ss). The project's own checks pass on the final netlist: four-state
@@ -37,9 +39,11 @@ nets' guides cleared run 51 left 6,968 nets open. Commits after 6b3935f change r
 nested reset trees (6cdcf37, no change for revision A's trees), the records and this README;
 none of them has been through a whole `make signoff`. Revision B has not been
 detail-routed; run B10 took it with the spine to its first route repair round (record 17).
-Since then the route repair adds antenna diodes on its last route (9f4a447, with jumpers
-first since 341eaab) and the ECO round is on (`ECO_ROUNDS` 1, a4a839a); neither has been
-through a sign-off run (records 18 and 19).
+The route repair's antenna diodes on its last route (9f4a447, with jumpers first since
+341eaab) stalled the detailed route (runs 57 and 58, record 19) and are off since 1f46253. The
+ECO round (`ECO_ROUNDS` 1) keeps the wires of the nets it does not change (d2e7b9d) and adds no
+diodes (21ba638); in run 59 each of its three attempts was dropped, so the final database is
+the routed one (record 20).
 
 ![Congestion of run 51's global route after its repair rounds, which run 52 routed](runs/pictures/congestion_run52.png)
 
@@ -58,17 +62,17 @@ through a sign-off run (records 18 and 19).
 | west strip | at least 40 um | 67.88 um, with a centre gap of 30 um | run 41 |
 | setup at ss, func, placed | WNS no worse than -0.60 ns | -0.126 ns, TNS -0.585 ns | run 41 |
 | stall path (lead chain of a region, deskew, write grant), placed at ss | one cycle | +0.059 ns of 12.0 ns, 5.7 ns in the chain's eight hops | run 14, record 08 |
-| port registers against their mean, after the tree | 3% of the period or 500 ps | 0.239 ns at ss in sign-off (`clocks`, 1,262 `clk` registers); the clock report reads `ch_` within 0.240 ns and `s_axi_` within 0.153 ns of their means at ss (run 47: 0.895 and 1.244 ns) | run 52, 6b3935f |
+| port registers against their mean, after the tree | 3% of the period or 500 ps | 0.239 ns at ss in sign-off (`clocks`, 1,262 `clk` registers); the clock report reads `ch_` within 0.240 ns and `s_axi_` within 0.153 ns of their means at ss (run 47: 0.895 and 1.244 ns) | runs 52 (6b3935f) and 59 (922c895) |
 | SRAM clock pins against their partners | | at most 0.150 ns at ss | run 41 |
 | setup and hold after the tree and repair | 0 or better | -0.039 ns at ss, +0.049 ns at ff on the placement estimate; on the global route -1.634 ns and -0.012 ns before the repair rounds, -0.152 ns and +0.056 ns after them (run 47: -0.320 and -0.102 ns) | run 51, c9b3f0d |
 | global route overflow | none | 1,178 gcells after run 51's repair rounds (982 on its first route), nearly all in the gcell rows along the macros' pin edges; 66,736 in run 7 | runs 51, 7 |
-| detailed route | no violation | 0 router markers after 33 passes and 0 violations of the kit's deck in sign-off; 395 nets over an antenna ratio | run 52, 6b3935f |
+| detailed route | no violation | 0 router markers after 33 passes and 0 violations of the kit's deck in sign-off; 395 nets over an antenna ratio | runs 52 (6b3935f) and 59 (922c895) |
 | logic checks on the placed netlist (size, structure, crossings, equiv, rtl, gatesim) | pass | all pass | partial sign-off run, 54ca133 |
-| setup at ss, func, extracted, sign-off | 0 or better | -0.389 ns, 13 endpoints, TNS -1.807 ns, on a gap estimator's partial products (run 47: -0.815 ns, 72 endpoints); the flow's own extracted timing read -0.388 ns | run 52, 6b3935f |
-| hold at ff and tt, extracted, sign-off | 0 or better | met at ss, tt and ff in both modes, worst +0.019 ns (run 47: -0.052 ns at tt) | run 52, 6b3935f |
-| static IR drop | 3% per rail | worst rail 0.161% (2.89 mV) | run 52, 6b3935f |
-| power, workload at tt | | 126.7 mW | run 52, 6b3935f |
-| whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 25 classes pass (drc, lvs, routing, parasitics, ir, power, the logic checks and the rest); clocks passes every item and fails on its stale pending row, since removed; antenna, slack and electrical open (`signoff/pending`, `runs/signoff.csv`); own checks: four-state reset, scan shift, floorplan and clock report pass | run 52, 6b3935f, `make final` and the revision A part of `make signoff` |
+| setup at ss, func, extracted, sign-off | 0 or better | -0.389 ns, 13 endpoints, TNS -1.807 ns, on a gap estimator's partial products (run 47: -0.815 ns, 72 endpoints); the flow's own extracted timing read -0.388 ns | runs 52 (6b3935f) and 59 (922c895) |
+| hold at ff and tt, extracted, sign-off | 0 or better | met at ss, tt and ff in both modes, worst +0.019 ns (run 47: -0.052 ns at tt) | runs 52 (6b3935f) and 59 (922c895) |
+| static IR drop | 3% per rail | worst rail 0.161% (2.89 mV) | runs 52 (6b3935f) and 59 (922c895) |
+| power, workload at tt | | 126.7 mW | runs 52 (6b3935f) and 59 (922c895) |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 26 classes pass (drc, lvs, routing, clocks, parasitics, ir, power, the logic checks and the rest); antenna, slack and electrical open (`signoff/pending`, `runs/signoff.csv`); own checks: four-state reset, scan shift, floorplan and clock report pass | run 59, 922c895, `make final` and `make -k power-sources signoff-command own-checks` (run 52, 6b3935f: the same figures) |
 
 Placed timing uses ideal clocks and parasitics estimated from placement; timing after the
 tree uses the propagated clocks with parasitics from placement. Run numbers refer to the
@@ -115,14 +119,16 @@ This die area is the value for a `die_area_um2` goal in the limits.
   drc, lvs, routing and parasitics, and the clocks class passes every item. Its antenna nets
   come from one diode iteration on the global route, which each repair round's new route
   undid, and its setup miss lies behind one estimator's `a21oi_1` that drives 45.5 fF, which
-  is also the capacitance pin. No run since run 52 has reached a sign-off run. Runs 54 and
-  56 ended with the session before their routes did. Run 57 rebuilt revision A from an empty
-  build and repeated run 54 exactly through the route repair; with 4,020 diodes on the last
-  route its detailed route stalled in the west end of C3 above row 3 and kept two met1
-  shorts from pass 27 (record 19). Since 341eaab the route repair puts jumpers on its last
-  route before the diodes, which leaves 3 antenna nets with 2,508 diodes at setup -0.136 ns
-  (run 58). Its detailed route had not ended when these figures were written, and the ECO
-  round (`ECO_ROUNDS` 1, record 18) has not yet run on it.
+  is also the capacitance pin. Run 59 (922c895) repeated run 52's sign-off figures
+  from an empty build. Every way tried of adding diodes after the route repair stalled the
+  detailed router in the crowded channel ends: on the last global route (4,020 diodes, run
+  57; jumpers and 2,508 diodes, run 58; record 19) and on the routed wires (2,686 diodes, run
+  59's first ECO attempt, 438 markers after pass 10). The ECO round without diodes routed its
+  79 changed nets clean in 27 minutes and took setup from -0.388 to -0.277 ns and hold from
+  -0.004 to +0.047 ns, but left 401 antenna nets for 395 and was dropped (record 20). The
+  setup miss is one estimator's partial products in the west end of C3, about 11 ns of
+  logic at ss, and the antenna class needs room for diodes where the channels are fullest;
+  a lower placement density alone made the first route overflow three times as much.
   Revision B has a specification, review, patch, bench and synthesis, and a layout through
   the route repair in the outline, rows, macro places and pins of revision A's grid database,
   which stands in for revision A's final database until that is signed off (runs B4 to B11).
