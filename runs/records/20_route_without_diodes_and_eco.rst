@@ -144,15 +144,60 @@ floorplan check and the clock report at ss and ff, and each of their faults is s
 Of the 395 antenna nets, the worst layer of 259 is met3, of 65 met2, of 43 met4 and of 28
 met1, and 234 are more than twice over their ratio (read from sign-off's antenna report).
 
+Study: the ECO round with diodes at no ratio margin
+---------------------------------------------------
+
+``flow/eco.tcl`` at 922c895 run outside make on run 59's routed database, with
+``ECO_ANTENNA_REPAIR`` 1 and ``ANTENNA_MARGIN`` 0 (30), into a scratch folder, router at 12
+threads. The round added 1,309 diodes (2,686 at the margin of 30), resized or moved 13 cells
+and opened 487 nets. The router's markers::
+
+    10,255 2,223 1,857 926 740 566 473 450 343 316 243 174 105 49 49 49 3 3 3 2 2 0
+
+Zero markers after 22 passes in about 40 minutes, the later passes 2 to 3 minutes with one
+thread working alone. So half the diodes let the route end where 2,686 had stalled it. The
+round's extraction then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (run 52's route)
+     - after the round
+   * - setup WNS / TNS at ss (ns)
+     - -0.388 / -1.756
+     - -2.497 / -23.347
+   * - hold WNS at ff (ns)
+     - -0.004
+     - +0.052
+   * - slew / capacitance pins
+     - 1 / 0
+     - 46 / 3
+   * - antenna nets
+     - 395
+     - 66
+
+so ``eco.tcl`` dropped it. The worst slew, 3.31 ns, is on the net of
+``g_region[1].g_estimator[0].u_gap_est/_1812_/Y``, the ``a21oi_1`` that already held run
+52's capacitance pin, now with diodes on it; 33 of the 49 slew and capacitance lines in the
+round's report are diode pins. The resizer ran after the diodes went in, but the nets that
+got them had lost their extracted parasitics and were sized on wire-load estimates
+(``EST-0027``), so it did not see their routed load. The study is not kept in the flow; it
+shows that the antenna class can be taken from 395 to 66 nets with a route that ends, and
+that the diodes' nets need sizing on their routed wires (a second repair after the route, or
+an estimate from the guides) before such a round can be kept.
+
 What is left
 ------------
 
 - Antenna: every repair that adds diodes to the design after run 52's route repair (on the
   last global route, runs 57 and 58; on the routed wires, run 59's first ECO attempt) has
   stalled the detailed router in the crowded channel ends, and a round without diodes
-  leaves the antenna nets as they are or a few more. Diodes need room where the channels
-  are fullest, which a floorplan change must give; a lower placement density alone does not
-  (the study above).
+  leaves the antenna nets as they are or a few more. At no ratio margin the round's 1,309
+  diodes routed clean and left 66 nets, but their weak drivers broke slew and setup (the
+  study above). Diodes need room where the channels are fullest, and their nets need sizing
+  on routed wires; a lower placement density alone does not give the room (the study
+  above).
 - Setup: the estimator in the west end of C3 (``g_region[1].g_estimator[0]``) misses by
   0.28 to 0.39 ns whichever route it gets; its partial products are 11 ns of logic at ss.
 - Electrical: one slew pin, ``g_track[1].u_fe/_0968_/A``, 1.584 ns of 1.5, which the round
