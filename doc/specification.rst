@@ -70,7 +70,8 @@ samples them at E4, so the restore takes exactly 4 cycles, the limit. No logic m
 this path. ``ch_restore_state`` holds its value until the next restore.
 
 The saved 16-bit frequency is sent from the state store to the front end on a one-bit serial
-link, least significant bit first, in the 16 cycles after the dropout is captured.
+link, least significant bit first, in the 16 cycles after the dropout is captured. Every
+dropout sends it again.
 
 Positions across a dropout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -82,8 +83,8 @@ The timer saturates at 65,535.
 At the following ``ch_resync`` the front end asks one of its region's gap estimators for the
 number of bytes lost:
 
-- elapsed = the number of cycles between the edges at which ``ch_dropout`` and ``ch_resync``
-  were driven, saturated at 65,535;
+- elapsed = the number of cycles between the edges at which the dropout's first
+  ``ch_dropout`` and ``ch_resync`` were driven, saturated at 65,535;
 - lost bytes = (elapsed x frequency + 32,768) >> 16, with the frequency saved at the dropout.
 
 The next fragment starts at the position of the dropout plus the lost bytes, modulo 1,024.
@@ -93,7 +94,8 @@ channel that breaks the byte-rate rule. It is dropped, and its position is still
 the bytes after it keep their offsets.
 
 A ``ch_resync`` with no dropout before it changes no position. A ``ch_dropout`` during a
-dropout restarts the timer.
+dropout saves the new state, and the estimate uses that state's frequency, but the position
+stays at the first dropout and the timer keeps counting from it.
 
 Gap estimators
 ~~~~~~~~~~~~~~
@@ -145,7 +147,9 @@ A fragment is a run of bytes written without a break. The table records what is 
 - a write whose first byte follows the end of the bank's last entry, with no break since that
   write, extends that entry;
 - any other write opens the next entry at its first byte;
-- a break is a dropout, a resync, a dropped byte or word, and a lag-out or lead-out;
+- a break is a dropout, a resync, a dropped byte or word, and a lag-out or lead-out, and it
+  lies between the bytes that arrived before it and those that arrive at or after it, also
+  while earlier bytes still wait in the early queue;
 - a write into the other half opens an entry in that half's bank, so a fragment that is open
   at a data-set end is closed there and continues in the other bank.
 
@@ -195,11 +199,14 @@ one cycle. The lead and completion chains have no register, because a register a
 let the writes of the following cycles pass. Synthesis keeps every module boundary, so each
 chain stays one gate per front end.
 
-A stall that lasts 16 cycles ends with a lead-out. Every track that leads in that cycle is led
-out: its open fragment is marked erased, its writes are blocked, and its lead no longer counts
-towards the stall. It stays led out until its next position lies within the window again. A
-healthy track receives at most 3 bytes during a 16-cycle stall, which its packer holds, so one
-track that runs ahead of the window erases only its own bytes.
+The deskew unit counts stall cycles until two cycles in a row pass without a stall, which
+lets both tracks of every macro write their waiting words. The 16th stall cycle counted ends
+with a lead-out, and so does every further stall cycle before the count restarts. Every track
+that leads in such a cycle is led out: its open fragment is marked erased, its writes are
+blocked, and its lead no longer counts towards the stall. It stays led out until its next
+position lies within the window again. A healthy track receives at most 3 bytes during 16
+stall cycles, which its packer holds, so tracks that run ahead of the window erase only their
+own bytes, however their stalls follow one another.
 
 A track that lags is lagged out: its open fragment is marked erased and its writes are
 blocked. A frozen bank is final, so a fragment that lies in a frozen bank is never marked. In normal operation the flag follows the comparison. During a dropout and until the
@@ -229,6 +236,11 @@ A half stays frozen from its completion until its drain ends. A front end does n
 a frozen half. Its word waits in the holding register, and bytes that arrive meanwhile are
 dropped once the packer must hand on a word. Writing resumes with the first word after the
 half is cleared, which starts a new fragment.
+
+A track that is lagged out when its half completes has lost the rest of that data set. Until
+its position and its words have left the half, its words for that half are discarded, also
+after the half is cleared, and those bytes stay erased in the completed set. They do not count
+as dropped. Only words of the next data set wait for a frozen half.
 
 With m_ready high, set N drains within about 2,060 cycles of its completion. The first byte
 of set N+2 reaches that half no sooner than (512 - 2w) x 6 cycles after the completion, or
@@ -720,7 +732,7 @@ compare and a 2:1 select between it and the captured ``ch_resync`` are the only 
 between the input register and the read stage. The same match is the front end's resync.
 
 The gap estimate is that of the current format. Elapsed is the number of cycles between the
-edges at which ``ch_dropout`` and the pattern's last byte were driven, and the next fragment
+edges at which the dropout's first ``ch_dropout`` and the pattern's last byte were driven, and the next fragment
 starts at the position of the dropout plus the lost bytes, modulo 2,048.
 
 Deskew in the legacy format

@@ -127,18 +127,30 @@ module tsm_deskew (
 
   // STALL AND LEAD-OUT
 
-  // The stall is the plain OR of the lead chains, so the next SRAM write is blocked in this cycle
-  logic [3:0] stall_count;   // earlier consecutive stall cycles
+  // The stall is the plain OR of the lead chains, so the next SRAM write is blocked in this
+  // cycle. The count restarts only after two free cycles in a row, which both tracks of a
+  // macro need to empty their holding registers, so a stall that follows another one cycle
+  // later is led out at once.
+  logic [3:0] stall_count;   // stall cycles since the last two free cycles, saturating
+  logic       free_before;   // no stall in the cycle before
 
   assign stall = lead_any != 2'b00;
   assign lead_out_pulse = stall && stall_count == 4'd15;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      stall_count <= '0;
-    end else if (stall) begin
-      stall_count <= stall_count + 4'd1;
+      free_before <= 1'b1;
     end else begin
+      free_before <= !stall;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stall_count <= '0;
+    end else if (stall && stall_count != 4'd15) begin
+      stall_count <= stall_count + 4'd1;
+    end else if (!stall && free_before) begin
       stall_count <= '0;
     end
   end

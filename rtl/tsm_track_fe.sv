@@ -113,10 +113,11 @@ module tsm_track_fe #(
     .gated_clk   (timer_clock)
   );
 
+  // A second dropout before the resync keeps the count of the first
   always_ff @(posedge timer_clock) begin
     if (!reset_n) begin
       gap_elapsed <= '0;
-    end else if (lane_dropout) begin
+    end else if (lane_dropout && !in_dropout) begin
       gap_elapsed <= 16'd1;
     end else begin
       gap_elapsed <= gap_elapsed + 16'd1;
@@ -125,11 +126,22 @@ module tsm_track_fe #(
 
   // SERIAL FREQUENCY
 
-  // Bit i arrives while the timer reads i + 1
-  logic shift_enable;
-  logic frequency_clock;
+  // Every dropout sends the saved frequency again, bit 0 in the cycle after the dropout
+  logic [4:0] serial_left;       // bits still to come
+  logic       shift_enable;
+  logic       frequency_clock;
 
-  assign shift_enable = in_dropout && (gap_elapsed[15:4] == '0 || gap_elapsed == 16'd16);
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      serial_left <= '0;
+    end else if (lane_dropout) begin
+      serial_left <= 5'd16;
+    end else if (serial_left != '0) begin
+      serial_left <= serial_left - 5'd1;
+    end
+  end
+
+  assign shift_enable = in_dropout && serial_left != '0;
 
   tsm_clock_gate u_frequency_gate (
     .clk         (clk),
@@ -180,9 +192,13 @@ module tsm_track_fe #(
   // EARLY QUEUE
 
   // Slot 0 is the head. A byte that finds both slots full is dropped and counted, and the
-  // mark on the tail slot adds the count to the position when that slot leaves.
+  // mark on the tail slot adds the count to the position when that slot leaves. A resync
+  // while bytes wait is a break after them, so it travels with the next byte to arrive.
   logic [1:0]  queue_valid;
   logic [1:0]  queue_mark;
+  logic [1:0]  queue_break;
+  logic        resync_pending;   // resync since the last accepted byte
+  logic        resync_mark;
   logic [7:0]  queue_head;
   logic [7:0]  queue_tail;
   logic [3:0]  skipped;
@@ -208,6 +224,17 @@ module tsm_track_fe #(
   assign enqueue_tail = enqueue && (pop ? queue_valid[1] : queue_valid[0] && !queue_valid[1]);
   assign overflow = enqueue && !pop && queue_valid[1];
   assign queue_lost = lane_dropout && queue_valid[0];
+  assign resync_mark = lane_resync || resync_pending;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      resync_pending <= 1'b0;
+    end else if (byte_accepted || lane_dropout) begin
+      resync_pending <= 1'b0;
+    end else if (lane_resync) begin
+      resync_pending <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -245,18 +272,23 @@ module tsm_track_fe #(
   always_ff @(posedge queue_clock[0]) begin
     if (!reset_n) begin
       queue_head <= '0;
+      queue_break[0] <= 1'b0;
     end else if (enqueue_head) begin
       queue_head <= lane_byte;
+      queue_break[0] <= resync_mark;
     end else begin
       queue_head <= queue_tail;
+      queue_break[0] <= queue_break[1];
     end
   end
 
   always_ff @(posedge queue_clock[1]) begin
     if (!reset_n) begin
       queue_tail <= '0;
+      queue_break[1] <= 1'b0;
     end else begin
       queue_tail <= lane_byte;
+      queue_break[1] <= resync_mark;
     end
   end
 
@@ -318,6 +350,8 @@ module tsm_track_fe #(
   logic       lead_found;
   logic       lead;
   logic       holding_checked;
+  logic [1:0] late;              // words of this half belong to a completed data set
+  logic       holding_late;
 
   // The bounds cross the die from the deskew unit, so each front end takes its own copy and
   // the compares start at a local register.
@@ -370,7 +404,7 @@ module tsm_track_fe #(
       lead <= 1'b0;
       holding_checked <= 1'b0;
     end else begin
-      lead <= holding_valid && !write_grant && !out_next && lead_found;
+      lead <= holding_valid && !holding_late && !write_grant && !out_next && lead_found;
       holding_checked <= holding_valid && !write_grant && !out_next;
     end
   end
@@ -397,7 +431,7 @@ module tsm_track_fe #(
 
   assign packer_valid = packer_mask != '0;
   assign packer_full = packer_mask[3];
-  assign break_now = break_pending || lane_resync;
+  assign break_now = break_pending || (pop ? queue_break[0] : resync_mark);
   assign byte_pack = byte_taken && !lagged && !led_out;
   assign same_word = packer_valid && !packer_full && !break_now
                      && position[9:2] == {packer_half, packer_row};
@@ -407,8 +441,8 @@ module tsm_track_fe #(
   assign must_hand = packer_valid && ((byte_pack && !same_word) || lane_dropout || lane_resync);
   assign hand_ready = must_hand || packer_full;
 
-  // The holding register counts as free in the cycle in which its word is written
-  assign holding_free = !holding_valid || write_grant;
+  // The holding register counts as free in the cycle in which its word is written or discarded
+  assign holding_free = !holding_valid || write_grant || holding_late;
   assign holding_load = hand_ready && holding_free;
   assign drop_word = must_hand && !holding_free;
 
@@ -488,7 +522,7 @@ module tsm_track_fe #(
       break_pending <= 1'b1;
     end else if (byte_pack) begin
       break_pending <= 1'b0;
-    end else if (lane_resync || drop_word) begin
+    end else if (drop_word) begin
       break_pending <= 1'b1;
     end
   end
@@ -534,7 +568,7 @@ module tsm_track_fe #(
       holding_valid <= 1'b0;
     end else if (holding_load) begin
       holding_valid <= 1'b1;
-    end else if (write_grant) begin
+    end else if (write_grant || holding_late) begin
       holding_valid <= 1'b0;
     end
   end
@@ -549,7 +583,7 @@ module tsm_track_fe #(
   end
 
   assign half_blocked = frozen[holding_half] || frozen_previous[holding_half];
-  assign write_request = holding_valid && holding_checked && !half_blocked && !lag_now;
+  assign write_request = holding_valid && holding_checked && !half_blocked && !late[holding_half] && !lag_now;
   assign write_half = holding_half;
   assign write_row = holding_row;
 
@@ -649,7 +683,9 @@ module tsm_track_fe #(
   logic                   mark_bank;
   logic [COUNT_WIDTH-1:0] mark_index;
 
-  assign fragment_open = fragment_live && !break_pending
+  assign fragment_open = fragment_live && !break_pending && !resync_pending
+                         && !(queue_valid[0] && queue_break[0])
+                         && !(queue_valid[1] && queue_break[1])
                          && !(packer_valid && !packer_continues)
                          && !(holding_valid && !holding_continues);
 
@@ -742,6 +778,25 @@ module tsm_track_fe #(
   end
 
   assign passed = lagged || past[oldest_half];
+
+  // LATE HALF
+
+  // A track that completes a half only by being lagged out has lost the rest of that data
+  // set. Its words of the half are discarded, not held for the drain, until its position and
+  // words have left the half, and this holds on after the half is cleared.
+  for (genvar h = 0; h < 2; h++) begin : g_late
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        late[h] <= 1'b0;
+      end else if (frozen[h] && !frozen_previous[h] && !past[h]) begin
+        late[h] <= 1'b1;
+      end else if (past[h]) begin
+        late[h] <= 1'b0;
+      end
+    end
+  end
+
+  assign holding_late = holding_valid && late[holding_half];
   assign passed_all_out = passed_all_in && passed;
   assign lead_any_out = lead_any_in || lead;
 
