@@ -51,7 +51,7 @@ ROUTE_REPAIR_ROUNDS = 2
 # passes took 4 to 13 minutes from pass 10 on and still held 2 and 226 markers after passes
 # 28 and 18, where the same route without them reached zero markers after 33 passes in
 # about 85 minutes (run 52; run record 19). Diodes on the routed wires stalled the ECO
-# round's route as well (ECO_ANTENNA_REPAIR below), so the antenna nets stay open.
+# round's route as well at a 30% margin (ECO_DIODE_ROUNDS below).
 ROUTE_ANTENNA_JUMPERS = 0
 ROUTE_ANTENNA_ITERATIONS = 0
 ROUTE_SETUP_MARGIN = 0.3
@@ -95,15 +95,15 @@ ANTENNA_ROUTE_ROUNDS = 0
 # Each round extracts with the kit's maximum rules for the slow corner and its minimum rules
 # for the fast one, as sign-off does (eco_extract.tcl), and both repairs keep a margin for
 # what the round's rerouting moves. Hold paths are short, and their margin is half the
-# setup one. A round that leaves any figure worse is dropped, and a later round repairs
-# what the one before it rerouted.
+# setup one. Each round starts from the one before it, and the result is the last round that
+# leaves no figure worse than the routed database, or that database itself.
 # Every detailed route of a round is a new route of the whole design from the guides (run
 # records 14 to 16), about as long as the first one. One round therefore does all of its
 # work ahead of a single route: sizing, slew and capacitance repair, hold buffers and the
 # antenna diodes, judged on the routed wires. Run 52's routed database missed setup by
 # 0.389 ns on one estimator, behind an a21oi_1 that drove 45.5 fF at a slew of 1.50 ns,
 # with one other slew pin and 395 antenna nets (run record 17).
-ECO_ROUNDS = 1
+ECO_ROUNDS = 2
 ECO_SETUP_MARGIN = 0.1
 ECO_HOLD_MARGIN = 0.05
 # Slew and capacitance margins of the round's repair (percent). The margins stood for the
@@ -132,12 +132,14 @@ ECO_MARKER_LIMIT = 50
 # 3.5 minutes (run record 15).
 ECO_ROUTE_KEEP_WIRES = 1
 ECO_ROUTE_RETRIES = 3
-# Antenna diodes in the round (1) or none (0). On run 52's routed database the round's 2,686
-# diodes for 395 nets left the router at 438 markers after pass 10, its passes growing from 2
-# to 8 minutes with one thread working alone at their ends (run 59, run record 20), as the
-# routes with diodes on the last global route did (runs 57 and 58). The round repairs
-# timing, slew and capacitance only, and the antenna nets stay open.
-ECO_ANTENNA_REPAIR = 0
+# Rounds that add antenna diodes, and their margin on the ratio (percent). On run 52's
+# routed database the round's 2,686 diodes for 395 nets at a 30% margin left the router at
+# 438 markers after pass 10 (run 59), where 1,309 diodes at no margin routed clean after 22
+# passes and left 66 nets, but their nets were sized on wire-load estimates and read setup
+# -2.497 ns with 46 slew pins (run record 20). The second round repairs them on their
+# routed wires.
+ECO_DIODE_ROUNDS = 1
+ECO_ANTENNA_MARGIN = 0
 
 # FINISH
 FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
@@ -151,7 +153,7 @@ export ANTENNA_DIODE ANTENNA_MARGIN DETAIL_ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS
 export ROUTE_THREADS ROUTE_ALLOW_OVERFLOW DETAIL_ROUTE_ALLOW_MARKERS ROUTE_REPAIR_TIMING ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export ROUTE_REPAIR_ROUNDS ROUTE_ANTENNA_JUMPERS ROUTE_ANTENNA_ITERATIONS ROUTE_SETUP_MARGIN PORT_CLOCK_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN
 export ECO_ANTENNA_ROUNDS ECO_SETUP_BUFFERING ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_MARKER_ROUTES ECO_MARKER_RADIUS ECO_MARKER_LIMIT
-export ECO_ROUTE_KEEP_WIRES ECO_ROUTE_RETRIES ECO_ANTENNA_REPAIR
+export ECO_ROUTE_KEEP_WIRES ECO_ROUTE_RETRIES ECO_DIODE_ROUNDS ECO_ANTENNA_MARGIN
 
 # STAGE KEYS
 clock_key := $(call key,$(detail_key),$(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl \
@@ -174,7 +176,7 @@ eco_key := $(call key,$(detail_route_key),$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_ro
     $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl $(FUNC_SDC),$(call settings_of,THREADS ROUTE_THREADS ECO_ROUNDS ECO_SETUP_MARGIN \
     ECO_HOLD_MARGIN DONT_USE ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
     DETAIL_ROUTE_ITERATIONS DETAIL_ROUTE_ALLOW_MARKERS ECO_ANTENNA_ROUNDS ECO_SETUP_BUFFERING ECO_SLEW_MARGIN ECO_CAP_MARGIN \
-    ECO_MARKER_ROUTES ECO_MARKER_RADIUS ECO_MARKER_LIMIT ECO_ROUTE_KEEP_WIRES ECO_ROUTE_RETRIES ECO_ANTENNA_REPAIR ANTENNA_DIODE ANTENNA_MARGIN))
+    ECO_MARKER_ROUTES ECO_MARKER_RADIUS ECO_MARKER_LIMIT ECO_ROUTE_KEEP_WIRES ECO_ROUTE_RETRIES ECO_DIODE_ROUNDS ECO_ANTENNA_MARGIN ANTENNA_DIODE))
 finish_key := $(call key,$(eco_key),$(FLOW_DIR)/finish.tcl,$(call settings_of,THREADS FILL_CELLS))
 gds_key := $(call key,$(finish_key),$(FLOW_DIR)/stream_gds.py $(FLOW_DIR)/picture.py,\
     $(call settings_of,PLATFORM_DIR CELL_GDS SRAM_GDS))

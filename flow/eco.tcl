@@ -54,7 +54,14 @@ if {$::env(ECO_ROUNDS) < 0} {
 }
 file delete -force $::env(WORK)
 file mkdir $::env(WORK) $::env(REPORTS)
+
+# ROUNDS
+# Each round starts from the one before it, also from a round that left a figure worse: a
+# round that adds diodes is sized on wire-load estimates for the diodes' nets (EST-0027), and
+# only the next round sees their routed wires. The result is the last round that leaves no
+# figure worse than the routed database had, or that database itself.
 set input $::env(INPUT)
+set chosen $input
 set kept 0
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set output $::env(WORK)/round_$round.odb
@@ -69,28 +76,20 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     if {[dict get $figures result] eq "passed"} {
         break
     }
-    set worse [worse [dict get $figures before] [dict get $figures after]]
+    set worse [worse $before [dict get $figures after]]
     if {[llength $worse]} {
-        puts "round $round left [join $worse {, }] worse than it found them, and its database is dropped\
-            (kept as [file rootname $output]_dropped.odb)"
-        file rename -force $output [file rootname $output]_dropped.odb
-        break
-    }
-    set after [dict get $figures after]
-    if {$input ne $::env(INPUT)} {
-        file delete $input
+        puts "round $round leaves [join $worse {, }] worse than the routed database, and is not a result"
+    } else {
+        set chosen $output
+        set after [dict get $figures after]
+        set kept $round
     }
     set input $output
-    incr kept
 }
 
 # RESULT
-if {$input eq $::env(INPUT)} {
-    file copy -force $input $::env(OUTPUT)
-} else {
-    file rename -force $input $::env(OUTPUT)
-}
-puts "ECO SUMMARY (rounds kept: $kept)"
+file copy -force $chosen $::env(OUTPUT)
+puts "ECO SUMMARY (result: [expr {$kept ? "round $kept" : "the routed database"}])"
 puts [format "%-30s %10s %10s" figure before after]
 dict for {key entry} $labels {
     lassign $entry label format

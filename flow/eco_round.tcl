@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/timing.tcl
 set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
 set round $::env(ROUND)
+set diode_round [expr {$round in $::env(ECO_DIODE_ROUNDS)}]
 
 # ROUTED FIGURES
 # Extraction rewrites the routed wires of the session that runs it, and the router then
@@ -78,7 +79,7 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set timing_met [expr {[dict get $before setup_wns] >= $setup_margin && [dict get $before hold_wns] >= $hold_margin
     && [dict get $before slew] == 0 && [dict get $before capacitance] == 0}]
-if {$timing_met && ([dict get $before antennas] == 0 || !$::env(ECO_ANTENNA_REPAIR))} {
+if {$timing_met && ([dict get $before antennas] == 0 || !$diode_round)} {
     puts "round $round: nothing to fix beyond the margins, database passed through"
     write_figures $before $before passed
     exit
@@ -89,7 +90,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # ANTENNAS
 # Each of the round's detailed routes is a new route of the whole design from the guides
 # (run record 16: 31,139 markers after the first pass for 331 opened nets), so the diodes
-# go in before the round's route, judged on the routed wires with a margin on the ratio,
+# go in before the round's route, judged on the routed wires with ECO_ANTENNA_MARGIN on the ratio,
 # and the one route connects them with the repair's cells. The repair's own incremental
 # global route accepts the overflow along the macros' pin edges (-allow_congestion); without
 # it that route stopped with GRT-0232 (run record 15). ECO_ANTENNA_ROUNDS further rounds of
@@ -98,8 +99,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 proc repair_antennas_before_route {} {
     set found [check_antennas]
     puts "round $::round: $found antenna nets before the route"
-    if {!$::env(ECO_ANTENNA_REPAIR)} {
-        puts "round $::round: antenna repair off (ECO_ANTENNA_REPAIR 0), $found antenna nets left as they are"
+    if {!$::diode_round} {
+        puts "round $::round: no diodes in this round (ECO_DIODE_ROUNDS), $found antenna nets left as they are"
         return
     }
     if {$found > 0} {
@@ -111,7 +112,7 @@ proc repair_antennas_before_route {} {
         foreach inst [$::block getInsts] {
             dict set present [$inst getName] 1
         }
-        repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN) -allow_congestion
+        repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ECO_ANTENNA_MARGIN) -allow_congestion
         # The repair's own legalization placed diodes inside the tie cells' padding (DPL-0033
         # in run 53's second attempt), so the diodes alone are legalized again with it.
         set locked {}
@@ -384,7 +385,7 @@ foreach net [$block getNets] {
 }
 if {$added == 0 && $resized == 0 && $removed == 0 && [dict size $changed_nets] == 0} {
     global_route -end_incremental -allow_congestion
-    if {[dict get $before antennas] == 0 || !$::env(ECO_ANTENNA_REPAIR)} {
+    if {[dict get $before antennas] == 0 || !$diode_round} {
         puts "round $round: the repair changed nothing, database passed through"
         write_figures $before $before passed
         exit
