@@ -182,10 +182,12 @@ and ``s_axi_wready`` rise together for one cycle. The response follows once the 
 the write, and no new write is accepted until it is given. A read is accepted with
 ``s_axi_arready``, and ``s_axi_rvalid`` follows in the next cycle with the value sampled from the
 core registers. Byte strobes select the bytes written. An address with no register reads 0,
-ignores writes and answers OKAY.
+ignores writes and answers OKAY. A write to a read-only register is ignored and answered OKAY.
 
 Registers
 ---------
+
+Bits that the map does not list read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1

@@ -172,8 +172,9 @@ Between pulses the reference advances at the byte rate measured over the previou
 it advances 512 bytes in L cycles, where L is the number of cycles between the last two
 pulses, limited to 3,072 to 65,535. For the first interval L is 3,072, the nominal rate of
 one byte every 6 cycles. A distributed-difference counter adds 512 each cycle and advances the
-reference by one byte when the sum reaches L, keeping the remainder. The reference byte
-saturates at 1,023 if a pulse is late.
+reference by one byte when the sum reaches L, keeping the remainder. With ``ds_sync``
+sampled at edge s, the reference is byte 0 from edge s + 1 and byte n from edge
+s + 2 + ceil(n L / 512). The reference byte saturates at 1,023 if a pulse is late.
 
 A tape that runs slower than nominal by more than the window over the first interval makes
 all tracks lag out in the first data set after reset. From the second data set on the
@@ -183,10 +184,12 @@ Window check and stall
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The window register w (0 to 63) gives the bounds ref - w and ref + w. The deskew unit
-broadcasts both bounds from registers, and each front end compares with them:
+broadcasts both bounds from registers. A front end compares with the bounds of the reference
+two edges earlier:
 
-- lead: the holding register is occupied and its first byte lies beyond ref + w;
-- lag: the track's next position lies below ref - w.
+- lead: the holding register is occupied and the signed distance of its first byte from
+  ref + w is positive;
+- lag: the signed distance of the track's next position from ref - w is negative.
 
 Each front end ORs its registered lead into a lead chain that passes the eight front ends of
 its region. The deskew unit ORs the two chains into the stall, which goes to every slice's
@@ -208,7 +211,8 @@ the distance wraps.
 
 The window is limited to 63 bytes so that skew alone never makes a track wait for a frozen
 half (see Drain interlock). Working copies of the window are taken at each ``ds_sync``, so a
-write takes effect from the next data set.
+write takes effect from the next data set. The copy applies to every track from that pulse,
+including a track that is still writing the data set before it.
 
 Completion
 ~~~~~~~~~~
@@ -220,14 +224,17 @@ this half in its packer or holding register. Each front end ANDs its own result 
 combinational chain through the front ends of its region, and the deskew unit takes the two
 chain ends. At completion the half is frozen and handed to the merge. The condition on the
 reference keeps a stopped tape, on which every track lags out, from completing one half after
-another.
+another. A half that is cleared while the reference lies in it does not complete until the
+reference has left it again.
 
 Drain interlock
 ---------------
 
 A half stays frozen from its completion until its drain ends. A front end does not write into
 a frozen half. Its word waits in the holding register, and bytes that arrive meanwhile are
-dropped once the packer must hand on a word. Writing resumes with the first word after the
+dropped once the packer must hand on a word. A waiting word that falls more than 512 - w
+bytes behind the reference has a positive signed distance from ref + w, so it leads and is
+led out like any other. Writing resumes with the first word after the
 half is cleared, which starts a new fragment.
 
 With m_ready high, set N drains within about 2,060 cycles of its completion. The first byte
@@ -281,7 +288,9 @@ and the skid buffer, sized for the whole loop from issue to output, keeps one wo
 while ``m_ready`` stays high.
 
 The drain of a half ends once its last read has been issued and its last erasure lookup is
-done. The half is then cleared and may be written again.
+done. The half is then cleared and may be written again. While ``m_ready`` stays high and the
+next data set is already complete, its drain issues its first read 6 cycles after the last
+read of the drain before it, so the two data sets leave with 5 idle cycles between them.
 
 Registers
 ---------
@@ -728,12 +737,14 @@ Deskew in the legacy format
 
 The reference advances 1,024 bytes in L cycles, where L is the number of cycles between the
 last two ``ds_sync`` pulses, limited to 6,144 to 65,535, and is 6,144 for the first interval.
+With ``ds_sync`` sampled at edge s, the reference is byte n from edge s + 2 + ceil(n L / 1,024).
 The reference byte saturates at 2,047. The window keeps its range of 0 to 63 bytes, and the
 bounds broadcast to the front ends grow to 11 bits each. A half is complete when the reference
 has left it and every front end 0 to 7 is lagged out or has passed it. With ``m_ready`` high
 the drain of set N ends about 2,060 cycles after its completion, and the first byte of set
 N + 2 reaches that half no sooner than (1,024 - 2w) x 6 cycles after it, 5,388 cycles at
-w = 63.
+w = 63. A word that waits for a frozen half leads once it falls more than 1,024 - w bytes
+behind the reference.
 
 Merge order in the legacy format
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
