@@ -241,8 +241,8 @@ A half stays frozen from its completion until its drain ends. A front end does n
 a frozen half. Its word waits in the holding register, and bytes that arrive meanwhile are
 dropped once the packer must hand on a word. A waiting word that falls more than 512 - w
 bytes behind the reference has a positive signed distance from ref + w, so it leads and is
-led out like any other. Writing resumes with the first word after the
-half is cleared, which starts a new fragment.
+led out like any other. Writing resumes with the first word after the half is cleared,
+which starts a new fragment.
 
 A track that is lagged out when its half completes has lost the rest of that data set. Until
 its position and its words have left the half, its words for that half are discarded, also
