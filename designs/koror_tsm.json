@@ -32,13 +32,13 @@
     "plusargs": [
       "+test=workload",
       "+test=r1_tail_head",
-      "+test=r2_backpressure",
+      "+test=r2_backpressure,late_track",
       "+test=r3_ready",
       "+test=resets",
       "+test=r12_rotation",
-      "+test=overflow",
-      "+test=deskew",
-      "+test=resync_all",
+      "+test=overflow,queued_resync",
+      "+test=deskew,successive_stalls",
+      "+test=resync_all,repeated_dropout",
       "+test=erasure_neighbours",
       "+test=slow_tape",
       "+test=registers"

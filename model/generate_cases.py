@@ -731,8 +731,112 @@ def registers(model):
     return finish(stimulus, model, 1, 8000)
 
 
+def repeated_dropout(model):
+    stimulus = Stimulus("repeated_dropout", 14)
+    first_sync = 200
+    nominal_streams(stimulus, first_sync, 20000, [0] * tsm.TRACKS, [0] * tsm.TRACKS)
+    stimulus.syncs(first_sync, tsm.NOMINAL_INTERVAL, 3)
+    # Track 4 drops out 3 cycles before its byte 200 and again 60 cycles later. The estimate
+    # counts the 120 cycles from the first dropout, 20 bytes, so byte 220 lands at offset 220.
+    dropout = first_sync + 6 * 200 - 3
+    stimulus.dropout(4, dropout, 120)
+    stimulus.repeat_dropout(4, dropout + 60)
+    scenario, result = finish(stimulus, model, 1, 8000)
+    starts = [entry.start for entry in model.banks[(0, 4, 0)]]
+    if starts[:2] != [0, 220]:
+        raise tsm.ScenarioError(f"repeated_dropout: track 4 fragments start at {starts}")
+    return scenario, result
+
+
+def late_track(model):
+    stimulus = Stimulus("late_track", 15)
+    first_sync = 200
+    skews = [0] * tsm.TRACKS
+    skews[3] = -24
+    nominal_streams(stimulus, first_sync, 20000, skews, [0] * tsm.TRACKS)
+    stimulus.syncs(first_sync, tsm.NOMINAL_INTERVAL, 5)
+    # Track 3 runs 24 bytes behind and drops out at its byte 488 as the reference enters half
+    # 1, so half 0 completes with track 3 lagged out. After 108 cycles it comes back at byte
+    # 506 inside the window, and its words of set 0 are discarded while set 0 drains.
+    stimulus.dropout(3, first_sync + tsm.NOMINAL_INTERVAL, 108)
+    # bytes 504 to 507 of set 2 are lost, so no word of set 0 may show there
+    stimulus.dropout(3, first_sync + 6 * (2 * tsm.SET_BYTES + 503 + 24) + 3, 24)
+    stimulus.read(first_sync + 2 * tsm.NOMINAL_INTERVAL + 1000, tsm.REG_IRQ_STATUS, mask=tsm.IRQ_BYTES_DROPPED,
+                  expect=0, label="no bytes dropped")
+    scenario, result = finish(stimulus, model, 3, 14000)
+    late = sorted({(track, bank) for _, track, bank, _ in model.late_words})
+    if late != [(3, 0)]:
+        raise tsm.ScenarioError(f"late_track: late words of (track, set) {late}")
+    return scenario, result
+
+
+def successive_stalls(model):
+    stimulus = Stimulus("successive_stalls", 16)
+    first_sync = 200
+    nominal_streams(stimulus, first_sync, 20000, [0] * tsm.TRACKS, [0] * tsm.TRACKS)
+    stimulus.syncs(first_sync, tsm.NOMINAL_INTERVAL, 3)
+    stimulus.write(41, tsm.REG_WINDOW, 16, label="window before the first set")
+    # Track 2 comes back 40 bytes ahead and hands its first word together with the words of
+    # the other tracks, so it stalls them for 16 cycles and is led out.
+    stimulus.dropout(2, first_sync + 6 * 300 + 3, 120, frequency=32768)
+    # Track 9 must hand its first word beyond the bound in the last cycle of that stall, 17
+    # cycles after the other tracks, so that its stall starts after one free cycle. Words of
+    # bytes in the common phase are handed 24 cycles apart, so track 9 comes back 1 cycle ahead
+    # of that phase, and 41 bytes ahead, with its first row starting at byte 323.
+    stimulus.tracks[9].streams = []
+    stimulus.stream(9, first_sync, 6, first_sync + 6 * 301)
+    stimulus.dropout(9, first_sync + 6 * 301 + 5, 120, frequency=33860)
+    stimulus.stream(9, first_sync + 6 * 323 - 1, 6, 20000)
+    # both fall back into the window after dropouts in which no bytes are counted
+    stimulus.dropout(2, first_sync + 6 * 400 + 3, 240, frequency=0)
+    stimulus.dropout(9, first_sync + 6 * 400 + 2, 246, frequency=0)
+    return finish(stimulus, model, 1, 8000)
+
+
+def queued_resync(model):
+    stimulus = Stimulus("queued_resync", 17)
+    first_sync = 50
+    nominal_streams(stimulus, first_sync, 20000, [0] * tsm.TRACKS, [0] * tsm.TRACKS)
+    stimulus.syncs(first_sync, tsm.NOMINAL_INTERVAL, 3)
+    entries = model.frag_entries
+    # Tracks 0 and 5 fill all but the last entry of their bank with FRAG_ENTRIES dropouts. The
+    # last resync brings a byte that waits for the estimate, and a resync without a dropout
+    # follows 2 cycles later, so that byte alone takes the last entry and the bytes after it
+    # find the bank full. The next byte comes 4 cycles after that resync on track 0 and 5
+    # cycles after it on track 5, since a sooner one would follow the waiting byte by fewer
+    # than 6 cycles.
+    for track, start, delay in ((0, 0, 4), (5, 1200, 5)):
+        base = first_sync + start
+        stimulus.tracks[track].streams = []
+        stimulus.stream(track, first_sync, 6, base + 54)
+        for index in range(entries):
+            dropout = base + 60 + 100 * index
+            stimulus.dropout(track, dropout, 30)
+            if index < entries - 1:
+                stimulus.stream(track, dropout + 30, 6, dropout + 84)
+        resync = base + 90 + 100 * (entries - 1)
+        stimulus.stream(track, resync, 6, resync)
+        stimulus.lone_resync(track, resync + 2)
+        stimulus.stream(track, resync + 2 + delay, 6, 20000)
+    stimulus.read(first_sync + 400 + 100 * entries, tsm.REG_IRQ_STATUS, mask=tsm.IRQ_TABLE_FULL, label="table full of track 0")
+    stimulus.write(first_sync + 1100, tsm.REG_IRQ_STATUS, tsm.IRQ_TABLE_FULL, label="clear table full")
+    stimulus.read(first_sync + 1160, tsm.REG_IRQ_STATUS, mask=tsm.IRQ_TABLE_FULL, label="table full cleared")
+    stimulus.read(first_sync + 1600 + 100 * entries, tsm.REG_IRQ_STATUS, mask=tsm.IRQ_TABLE_FULL, label="table full of track 5")
+    scenario, result = finish(stimulus, model, 1, 8000)
+    resolve_reads(scenario, result)
+    expected = [tsm.IRQ_TABLE_FULL, 0, tsm.IRQ_TABLE_FULL]
+    if [op.expect for op in scenario.axi_ops if op.op == tsm.OP_READ] != expected:
+        raise tsm.ScenarioError("queued_resync: table_full not raised by the byte after the queued one")
+    for track in (0, 5):
+        last = model.banks[(0, track, 0)][-1]
+        if len(model.banks[(0, track, 0)]) != entries + 1 or last.start != last.end:
+            raise tsm.ScenarioError(f"queued_resync: track {track} ends its bank with {last}")
+    return scenario, result
+
+
 RUNS = [workload, tail_head, backpressure, ready_drops, resets, rotation_window, table_overflow, deskew,
-        resync_all, erasure_neighbours, slow_tape, registers]
+        resync_all, erasure_neighbours, slow_tape, registers, repeated_dropout, late_track, successive_stalls,
+        queued_resync]
 
 
 # FILES

@@ -142,6 +142,7 @@ class TrackState:
         self.estimate_cycle = None
         self.estimate_position = 0
         self.queue = []
+        self.queue_breaks = set()
         self.dropped = []
         self.lagged = False
         self.led_out = False
@@ -234,6 +235,7 @@ class TsmModel:
         self.drains = []
         self.completions = []
         self.erasure_marks = []
+        self.late_words = []
         self.snapshots = {}
         self.stream = deque()
         self.accepted = []
@@ -450,11 +452,15 @@ class TsmModel:
             track.run_open = False
             track.in_dropout = True
             track.dropout_position = track.position
-        track.dropout_cycle = self.cycle
+            track.dropout_cycle = self.cycle
         track.saved_state = state & MASK32
 
     def resync(self, index, track):
         self.restores.append((self.cycle + RESTORE_CYCLES, index, track.saved_state))
+        # While bytes wait for an estimate, the break lies after them
+        if not track.in_dropout and track.estimate_cycle is not None:
+            track.queue_breaks.add(len(track.queue))
+            return
         if track.packer:
             self.hand_off(index, track)
         track.run_open = False
@@ -467,6 +473,7 @@ class TsmModel:
         track.estimate_cycle = self.cycle + ESTIMATE_CYCLES
         track.estimate_position = track.dropout_position + lost
         track.queue = []
+        track.queue_breaks = set()
         track.dropped = []
 
     def step_estimates(self):
@@ -481,12 +488,22 @@ class TsmModel:
                     self.lag_in(index, track)
                 queued = track.queue
                 track.queue = []
-                for value, was_lagged in queued:
+                for count, (value, was_lagged) in enumerate(queued):
+                    if count in track.queue_breaks:
+                        self.queue_break(index, track)
                     key = self.place(index, track, value)
                     if was_lagged and key is not None:
                         self.uncertain.add(key)
+                if len(queued) in track.queue_breaks:
+                    self.queue_break(index, track)
+                track.queue_breaks = set()
                 if track.dropped:
                     self.drop_early_bytes(index, track)
+
+    def queue_break(self, index, track):
+        if track.packer:
+            self.hand_off(index, track)
+        track.run_open = False
 
     # Early bytes beyond the queue of two are dropped and their positions counted. The
     # estimate may return before some of them, so they are uncertain.
@@ -552,6 +569,11 @@ class TsmModel:
                 raise ScenarioError(f"track {index} leads by {distance} at cycle {self.cycle}, near the bound")
         bank = first // SET_BYTES
         half = bank % 2
+        # A track lagged out at its set's completion has lost the rest of that set
+        if bank < self.oldest_incomplete:
+            self.late_words.append((self.epoch, index, bank, self.cycle))
+            track.run_open = False
+            return
         state = self.half_state(half, bank)
         if state == "blocked":
             if self.exact:
@@ -575,8 +597,6 @@ class TsmModel:
             return "blocked"
         if clear is not None and self.cycle < clear + (100 if self.exact else 40):
             return "uncertain"
-        if bank < self.oldest_incomplete:
-            return "blocked"
         return "free"
 
     def write(self, index, track, bank, first, last, keys):

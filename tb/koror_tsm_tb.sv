@@ -127,6 +127,7 @@ module koror_tsm_tb;
   logic [31:0]  params [0:31];
 
   string test_name;
+  string test_list;
   real   period_ns;
   int    end_cycle;
   int    event_count;
@@ -168,6 +169,12 @@ module koror_tsm_tb;
   int   set_first_edge;
   real  words_per_cycle;
   bit   words_per_cycle_seen;
+  real  deadline;
+  int   total_cycles;
+  int   case_count;
+  bit   figure_seen;
+  real  figure_words;
+  int   figure_latency;
 
   int   restore_index;
   int   restore_latency;
@@ -244,10 +251,15 @@ module koror_tsm_tb;
     end
   endtask
 
+  // Each case sets its own deadline, its length and 200 cycles from its start
   task automatic run_watchdog();
-    #((end_cycle + 200) * period_ns);
-    $display("BENCH FAIL %s: watchdog at %0t", test_name, $time);
-    $finish;
+    forever begin
+      #(64 * period_ns);
+      if ($realtime > deadline) begin
+        $display("BENCH FAIL %s: watchdog at %0t", test_name, $time);
+        $finish;
+      end
+    end
   endtask
 
   // LOADING
@@ -762,46 +774,89 @@ module koror_tsm_tb;
   endtask
 
   // RESULT
-  task automatic report();
+  task automatic report_case();
     if (word_index < required_words)
       fail($sformatf("only %0d of %0d words sent by cycle %0d", word_index, required_words, end_cycle));
     if (op_index < operation_count)
       fail($sformatf("only %0d of %0d AXI operations done", op_index, operation_count));
-    $display("NOTE %0d words checked, uncertain bytes sent erased %0d and good %0d", word_index, uncertain_erased,
-             uncertain_good);
-    $display("FIGURE cycles %0d", end_cycle);
-    if (workload && words_per_cycle_seen)
-      $display("FIGURE merge_words_per_cycle %0.4f", words_per_cycle);
-    if (restore_latency > 0)
-      $display("FIGURE restore_latency_cycles %0d", restore_latency);
+    $display("NOTE %s: %0d words checked, uncertain bytes sent erased %0d and good %0d", test_name, word_index,
+             uncertain_erased, uncertain_good);
+    if (workload && words_per_cycle_seen && (!figure_seen || words_per_cycle < figure_words)) begin
+      figure_words = words_per_cycle;
+      figure_seen = 1'b1;
+    end
+    if (restore_latency > figure_latency)
+      figure_latency = restore_latency;
+    total_cycles += end_cycle;
+  endtask
+
+  task automatic report();
+    $display("FIGURE cycles %0d", total_cycles);
+    if (figure_seen)
+      $display("FIGURE merge_words_per_cycle %0.4f", figure_words);
+    if (figure_latency > 0)
+      $display("FIGURE restore_latency_cycles %0d", figure_latency);
     if (errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $display("BENCH FAIL %s: %0d errors", test_list, errors);
     $finish;
   endtask
 
+  // +test= names one case or several, separated by commas, run one after another
   initial begin
     bit loaded;
+    int from;
     loaded = 1'b0;
+    errors = 0;
+    total_cycles = 0;
+    case_count = 0;
+    figure_seen = 1'b0;
+    figure_latency = 0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 12.0;
     if (!$value$plusargs("errors_shown=%d", errors_shown))
       errors_shown = 25;
-    if ($value$plusargs("test=%s", test_name))
-      load_case(loaded);
-    else
+    if (!$value$plusargs("test=%s", test_list)) begin
       $display("BENCH FAIL no +test=NAME given");
-    if (!loaded)
       $finish;
-    else
-      run_case();
+    end
+
+    clk = 1'b0;
+    s_axi_aclk = 1'b0;
+    deadline = 1.0e9;
+    fork
+      run_clocks();
+      run_watchdog();
+    join_none
+
+    from = 0;
+    for (int index = 0; index <= test_list.len(); index++) begin
+      if (index == test_list.len() || test_list[index] == ",") begin
+        test_name = test_list.substr(from, index - 1);
+        from = index + 1;
+        load_case(loaded);
+        if (!loaded)
+          $finish;
+        run_case();
+        report_case();
+        case_count++;
+      end
+    end
+    report();
   end
 
   task automatic run_case();
 
-    clk = 1'b0;
-    s_axi_aclk = 1'b0;
+    // A later case starts after an even clk edge, so that s_axi_aclk rises at its edge 1
+    if (case_count > 0) begin
+      do
+        @(posedge clk);
+      while (s_axi_aclk);
+      #1.0;
+    end
+    deadline = $realtime + (end_cycle + 200) * period_ns;
+
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
     test_mode = 1'b0;
@@ -819,7 +874,6 @@ module koror_tsm_tb;
     s_axi_rready = 1'b1;
     noise = 32'h1F2E3D4C;
     ready_mode = 1;
-    errors = 0;
     event_index = 0;
     core_low = -1;
     core_high = -1;
@@ -863,13 +917,11 @@ module koror_tsm_tb;
       restored_known[track] = 1'b0;
     end
 
-    fork
-      run_clocks();
-      run_watchdog();
-    join_none
-
     drive(0);
-    #(period_ns / 2.0 - 1.0);
+    if (case_count == 0)
+      #(period_ns / 2.0 - 1.0);
+    else
+      #(period_ns - 2.0);
     sample(1);
     for (int cycle = 1; cycle <= end_cycle; cycle++) begin
       @(posedge clk);
@@ -878,7 +930,6 @@ module koror_tsm_tb;
       #(period_ns - 2.0);
       sample(cycle + 1);
     end
-    report();
   endtask
 
 endmodule
