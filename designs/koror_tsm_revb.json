@@ -32,15 +32,15 @@
     "plusargs": [
       "+test=workload",
       "+test=r1_tail_head",
-      "+test=r2_backpressure",
+      "+test=r2_backpressure,late_track,legacy_late_track",
       "+test=r3_ready,legacy_axi_reset",
       "+test=resets,legacy_core_reset",
       "+test=r12_rotation,legacy_resync",
-      "+test=overflow,deskew",
-      "+test=resync_all",
+      "+test=overflow,queued_resync,deskew,successive_stalls",
+      "+test=resync_all,repeated_dropout,legacy_repeated_dropout",
       "+test=erasure_neighbours,legacy_format",
       "+test=slow_tape",
-      "+test=registers",
+      "+test=registers,legacy_successive_stalls",
       "+test=legacy_workload"
     ]
   },
