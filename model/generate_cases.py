@@ -751,21 +751,29 @@ def repeated_dropout(model):
 def late_track(model):
     stimulus = Stimulus("late_track", 15)
     first_sync = 200
+    set_cycles = tsm.NOMINAL_INTERVAL
     skews = [0] * tsm.TRACKS
     skews[3] = -24
     nominal_streams(stimulus, first_sync, 20000, skews, [0] * tsm.TRACKS)
-    stimulus.syncs(first_sync, tsm.NOMINAL_INTERVAL, 5)
+    stimulus.syncs(first_sync, set_cycles, 5)
     # Track 3 runs 24 bytes behind and drops out at its byte 488 as the reference enters half
     # 1, so half 0 completes with track 3 lagged out. After 108 cycles it comes back at byte
     # 506 inside the window, and its words of set 0 are discarded while set 0 drains.
-    stimulus.dropout(3, first_sync + tsm.NOMINAL_INTERVAL, 108)
-    # bytes 504 to 507 of set 2 are lost, so no word of set 0 may show there
+    stimulus.dropout(3, first_sync + set_cycles, 108)
+    # Track 4 misses 24 byte slots in set 1 and so runs 24 bytes behind, like track 3. Both do
+    # the same at the end of set 1, so half 1 completes with both lagged out.
+    stimulus.quiet(4, first_sync + set_cycles + 1200, first_sync + set_cycles + 1344)
+    for track in (3, 4):
+        stimulus.dropout(track, first_sync + 2 * set_cycles, 108)
+    # bytes 504 to 507 of sets 2 and 3 are lost, so no late word may show there
     stimulus.dropout(3, first_sync + 6 * (2 * tsm.SET_BYTES + 503 + 24) + 3, 24)
-    stimulus.read(first_sync + 2 * tsm.NOMINAL_INTERVAL + 1000, tsm.REG_IRQ_STATUS, mask=tsm.IRQ_BYTES_DROPPED,
+    for track in (3, 4):
+        stimulus.dropout(track, first_sync + 6 * (3 * tsm.SET_BYTES + 503 + 24) + 3, 24)
+    stimulus.read(first_sync + 2 * set_cycles + 1000, tsm.REG_IRQ_STATUS, mask=tsm.IRQ_BYTES_DROPPED,
                   expect=0, label="no bytes dropped")
-    scenario, result = finish(stimulus, model, 3, 14000)
+    scenario, result = finish(stimulus, model, 4, 17000)
     late = sorted({(track, bank) for _, track, bank, _ in model.late_words})
-    if late != [(3, 0)]:
+    if late != [(3, 0), (3, 1), (4, 1)]:
         raise tsm.ScenarioError(f"late_track: late words of (track, set) {late}")
     return scenario, result
 
