@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through it, a
 later by reading the plan against the requirements. Each finding that held is listed below
 with the case that breaks the plan, its severity, the fix that the specification carries, and
 the test or run that covers it. A row is marked covered only when that test or run exists and
-passes. Run names refer to the testbench's ``+test=`` runs and to the records in runs/.
+passes. Bench runs are named by their first case, as the testbench's ``+test=`` lists give them,
+and other runs by the records in runs/.
 
 Plan review
 -----------
