@@ -114,8 +114,12 @@ STRAP_PITCH_HORIZONTAL = 27.2
 # PLACEMENT
 THREADS = 4
 # The write channels sit near any lower target, and the placer then spreads their units,
-# estimators first, into the strip beside the macro rows (run record 08).
-PLACE_DENSITY = 0.76
+# estimators first, into the strip beside the macro rows (run record 08). At 0.76 the RTL of
+# b2b4b90 put 41% of region 1's estimator 0 into the strip beside row 3, whose vertical
+# tracks then overflowed, and its study route overflowed 933 gcells; at 0.80 the strip took
+# 26% and no overflow, and the study route 757 gcells, as the RTL before the mends did at
+# 0.76 (765; run record 21).
+PLACE_DENSITY = 0.80
 # Nets that get a buffer tree of their own after the first repair (fanout_trees.tcl).
 FANOUT_TREE_NETS = core_reset_n axi_reset_n
 PLACE_ROUTABILITY = 0
