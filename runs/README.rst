@@ -601,6 +601,16 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 0 router markers after 33 passes (run 52's route, pass for pass), 0 deck violations; 395 nets over an antenna ratio
      - 439,699
      - 20
+   * - 60
+     - b2b4b90 (the four data-path mends), ``make route`` from an empty build, 4 threads, the router at 12
+     - detailed route, stopped after 7 passes
+     - -0.085 placed; -0.228 after the tree; -2.604 on the first route; -1.859 after round 1; -3.076 after round 2
+     - -0.210 placed; -0.480 after the tree; -88.8 on the first route; -25.4 after round 2
+     - +0.100 placed; +0.051 after the tree; -0.838 on the first route; -0.200 after round 2
+     - 1,448 on the first route; 1,942 after round 1; 2,247 after round 2
+     - 16,172 router markers after 7 passes (run 52: 1,241); 523 antenna nets on the last route
+     - 447,402
+     - 21
    * - B4
      - b539d34 (revision B in revision A's grid database, run 42's settings)
      - global route
@@ -711,3 +721,13 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - not routed; 993 antenna nets on the first route, 25 after the last antenna repair; 111 slew and 7 capacitance pins on the last route
      - 452,388
      - B5
+   * - B12
+     - b2b4b90 and af8888c (revision B with the four mends, in run 60's grid database), 4 threads, the router at 12
+     - detailed route, stopped after 2 passes
+     - -0.105 placed; -0.236 after the tree; -3.094 on the first route; -1.327 after round 1; -1.045 after round 2
+     - -0.388 placed; -0.604 after the tree; -617.8 on the first route; -71.6 after round 2
+     - +0.107 placed; +0.050 after the tree; -0.017 on the first route; +0.052 after round 2
+     - 1,314 on the first route; 1,941 after round 1; 2,055 after round 2
+     - 58,893 router markers after 2 passes; 506 antenna nets on the last route
+     - 459,108
+     - 21

@@ -12,10 +12,19 @@ macros as the fragment buffer.
 This is revision A. It is **not signed off**. The RTL was frozen at commit e8d1e84 and changed
 after the first route, at 8a72924, for the track map and the chained interfaces, and since
 for routing: the register block's dropout counters at cb24ba5 (proven sequentially equal to
-the block before) and the order of the read chains at 9e30c39 (record 13). The kept
-floorplan is two columns of four macros (candidate A, records 07 to 13).
+the block before) and the order of the read chains at 9e30c39 (record 13). At b2b4b90 the
+front end and the deskew unit were mended for four data-path faults, each with a bench case
+that fails before the mend and passes after it (record 21). The kept floorplan is two
+columns of four macros (candidate A, records 07 to 13).
 
-The figures below come from run 59 (commit 922c895, `make detail-route`, `make final` and
+**The layout figures below are of the RTL before b2b4b90.** The mended RTL has been placed,
+clocked, globally routed and repaired (run 60), but its route repair ended at setup
+-3.076 ns and 2,247 gcells of overflow, and its detailed route still held 16,172 markers
+after 7 passes when it was stopped; revision B's (run B12) held 58,893 after 2 (record 21).
+No database of the mended RTL has reached sign-off, so `make signoff` at this commit does not
+yet give the figures below.
+
+The layout figures come from run 59 (commit 922c895, `make detail-route`, `make final` and
 `make -k power-sources signoff-command own-checks SIGNOFF_RECORD=--record`, from an empty build
 through runs 57 and 58, record 20), which rebuilt run 52's database (commit 6b3935f, record 17)
 exactly and repeated its sign-off figures. Its sign-off run gives SIGNOFF OPEN (not signed
@@ -41,9 +50,10 @@ none of them has been through a whole `make signoff`. Revision B has not been
 detail-routed; run B10 took it with the spine to its first route repair round (record 17).
 The route repair's antenna diodes on its last route (9f4a447, with jumpers first since
 341eaab) stalled the detailed route (runs 57 and 58, record 19) and are off since 1f46253. The
-ECO round (`ECO_ROUNDS` 1) keeps the wires of the nets it does not change (d2e7b9d) and adds no
-diodes (21ba638); in run 59 each of its three attempts was dropped, so the final database is
-the routed one (record 20).
+ECO round keeps the wires of the nets it does not change (d2e7b9d); in run 59 each of its three
+attempts was dropped, so that final database is the routed one (record 20). Since 6b67a81 the
+ECO has two rounds, diodes at no ratio margin in the first and a repair on their routed wires
+in the second; it has not yet run on a routed database.
 
 ![Congestion of run 51's global route after its repair rounds, which run 52 routed](runs/pictures/congestion_run52.png)
 
@@ -53,10 +63,10 @@ the routed one (record 20).
 |---|---|---|---|
 | merge throughput, `merge_words_per_cycle` | at least 1.0 | 1.0 | bench workload run, dd26e8b |
 | restore latency, `restore_latency_cycles` | at most 4 | 4 in every run | bench, dd26e8b |
-| bench runs | all pass | 12 of 12 | `signoff --only bench`, 9e30c39 |
-| coverage, lines and branches | 90% and 90% | 100% and 99.7% | `signoff --only coverage`, 9e30c39 |
-| mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the two survivors are listed in the testbench note | `signoff --only mutants`, 9e30c39 |
-| cells at synthesis | about 36,000, ceiling 72,000 | 41,670 at `FRAG_ENTRIES` = 2, estimators mapped for area (41,794 before the register block's counters were rewritten; 48,286 with the delay script; 51,226 before the track map) | runs 37 to 41, RTL of 9e30c39 |
+| bench runs | all pass | 12 of 12 runs, 16 cases | `signoff --only lock,design,bench,coverage`, 0ecb633 |
+| coverage, lines and branches | 90% and 90% | 99.7% and 99.3% | the same run |
+| mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the two survivors are listed in the testbench note | `signoff --only mutants`, fb22ede |
+| cells at synthesis | about 36,000, ceiling 72,000 | 42,620 at `FRAG_ENTRIES` = 2 after the mends, 447,402 um2 after scan replacement (41,670 at 9e30c39; 48,286 with the delay script; 51,226 before the track map) | run 60, b2b4b90 |
 | utilization, plan's definition | 44% at the outline's freeze | 40.09% in the frozen outline (439,699 um2 of 1,096,727 um2) | run 41 |
 | outline | 3:2, taller than wide | 1,534.32 x 2,301.48 um die, 3,531,207 um2 | run 7, RTL freeze |
 | west strip | at least 40 um | 67.88 um, with a centre gap of 30 um | run 41 |
@@ -114,8 +124,16 @@ This die area is the value for a `die_area_um2` goal in the limits.
   the early sign-off run, the floorplan check, the four-state reset check and the scan shift
   check in CI, with coverage and mutants; `make signoff`; `make views` for the hand-off views,
   so far built only from an earlier final database that does not route clean.
-- Open: the sign-off classes antenna, slack and electrical of revision A (run 52,
-  `signoff/pending`, record 17). The routed database has zero router markers and passes
+- Open: a layout of the mended RTL (b2b4b90). Run 60 took it through the route repair, which
+  ended at setup -3.076 ns on `g_region[0].g_estimator[0]`'s partial products and 2,247
+  gcells of overflow (run 57: -0.152 ns and 1,178), and its detailed route was stopped after
+  7 passes at 16,172 markers (run 52: 1,241 after 7); revision B's route (run B12) was
+  stopped after 2 passes. The gap estimators spill into the west strips (41% of region 1's
+  estimator 0 in run 60's placement), which fills the strip beside row 3 and stretches their
+  partial products (record 21).
+- Open: the sign-off items antenna nets, setup in func at ss and four slew and capacitance
+  items of revision A's last signed database (run 59, before the mends; `signoff/pending`,
+  which names each failing item, records 17 and 20). That database has zero router markers and passes
   drc, lvs, routing and parasitics, and the clocks class passes every item. Its antenna nets
   come from one diode iteration on the global route, which each repair round's new route
   undid, and its setup miss lies behind one estimator's `a21oi_1` that drives 45.5 fF, which
@@ -150,11 +168,11 @@ a copy under `build/revb/src`.
 
 | target | limit | revision B | run, commit |
 |---|---|---|---|
-| bench runs, revision A's 12 cases and 5 legacy cases | all pass | 12 of 12 runs | `make revb-function`, c05808d |
-| `merge_words_per_cycle`, current and legacy format | at least 1.0 | 1.0 and 1.0 | `make revb-function`, c05808d |
-| `restore_latency_cycles`, current and legacy format | at most 4 | 4 and 4 | `make revb-function`, c05808d |
-| coverage, lines and branches | 90% and 90% | 100% and 99.7% | `make revb-function`, c05808d |
-| mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; the three survivors are listed in revision B's testbench note | `make revb-function`, c05808d |
+| bench runs, revision A's 16 cases and 8 legacy cases | all pass | 12 of 12 runs | `make revb-function`, 92b6be7 |
+| `merge_words_per_cycle`, current and legacy format | at least 1.0 | 1.0 and 1.0 | `make revb-function`, 92b6be7 |
+| `restore_latency_cycles`, current and legacy format | at most 4 | 4 and 4 | `make revb-function`, 92b6be7 |
+| coverage, lines and branches | 90% and 90% | 99.7% and 99.4% | `make revb-function`, 92b6be7 |
+| mutants, all and control | 26 of 30, 14 of 20 | 29 of 30 (one more proved equivalent), 19 of 20; the two survivors are listed in revision B's testbench note | `make revb-function`, 92b6be7 |
 | cell area after scan replacement | 526,429 um2 (48%) | 452,388 um2 (41.25%), 43,031 cells, with the data reset register (453,892 um2 and 43,275 cells at 9cd6f6e; 476,762 um2 with the delay script, run B1) | `make revb-synth`, e8df8a6 |
 | outline, macro places and pins | revision A's | as in revision A's grid database, at the grid and after detailed placement (`make check-revb`) | run B2, 555f35c |
 | setup at ss, func, placed | WNS no worse than -0.60 ns | -0.115 ns, TNS -0.300 ns (run B3 at 01fc6c0: -0.073 ns) | run B11, c62fa40 |
