@@ -611,6 +611,16 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 16,172 router markers after 7 passes (run 52: 1,241); 523 antenna nets on the last route
      - 447,402
      - 21
+   * - 61
+     - dbf3d7c (density 0.80), ``make final`` from the density study's placement, 4 threads, the router at 12
+     - detailed route, stopped after 2 passes when the machine was shut down
+     - -0.373 after the tree; -2.142 on the first route; -1.105 after round 1; -1.276 after round 2
+     - -13.35 after round 2
+     - +0.045 after the tree; -0.017 on the first route; +0.045 after round 2
+     - 1,108 on the first route; 1,628 after round 1; 1,674 after round 2
+     - 66,424 and 48,610 router markers after passes 0 and 1 (run 52: 49,520 and 32,993); 941 antenna nets on the first route, 509 on the last
+     - 447,402
+     - 21
    * - B4
      - b539d34 (revision B in revision A's grid database, run 42's settings)
      - global route

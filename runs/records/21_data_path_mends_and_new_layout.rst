@@ -152,6 +152,36 @@ strips instead, and doubled the overflow. At 0.80 the channels hold the estimato
 strip keeps no overflow, and the study route matches the RTL before the mends, so dbf3d7c
 sets ``PLACE_DENSITY`` to 0.80 (revision B already places at 0.80).
 
+Run 61: density 0.80 through the route repair
+---------------------------------------------
+
+``make final`` at dbf3d7c, from the 0.80 study's placement, 4 threads and the router at 12.
+The first route was better than run 60's, but the repair rounds again added overflow and
+gave back part of the setup they gained:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run 60 (0.76)
+     - run 61 (0.80)
+   * - first route: overflow, setup / hold (ns)
+     - 1,448, -2.604 / -0.838
+     - 1,108, -2.142 / -0.017
+   * - after repair round 1: overflow, setup (ns)
+     - 1,942, -1.859
+     - 1,628, -1.105
+   * - after repair round 2: overflow, setup / hold (ns)
+     - 2,247, -3.076 / -0.200
+     - 1,674, -1.276 / +0.045
+   * - detailed route markers after passes 0 and 1
+     - 65,822, 49,036
+     - 66,424, 48,610
+
+The antenna stage took the first route's 941 nets over their ratio to 509. The detailed
+route had finished two passes, as slowly as run 60's, when the machine was shut down, and
+the build was lost with it.
+
 Not run
 -------
 
