@@ -312,8 +312,10 @@ REVB_PLACE_DENSITY = 0.80
 # Revision B's data path is reset by data_reset_n, the data reset register (the core reset
 # gated by a format change, one cycle ahead).
 REVB_FANOUT_TREE_NETS = core_reset_n data_reset_n axi_reset_n
+# Revision B's router and ECO rounds run beside revision A's (ROUTE_THREADS in flow/backend.mk).
+REVB_ROUTE_THREADS = 7
 revb_flow = $(MAKE) DESIGN=$(REVB_DESIGN) BUILD=$(REVB_BUILD) FLOORPLAN_FROM=$(REVA_ODB) STUDY_AREA=reva \
-    PLACE_DENSITY=$(REVB_PLACE_DENSITY) FANOUT_TREE_NETS="$(REVB_FANOUT_TREE_NETS)"
+    PLACE_DENSITY=$(REVB_PLACE_DENSITY) FANOUT_TREE_NETS="$(REVB_FANOUT_TREE_NETS)" ROUTE_THREADS=$(REVB_ROUTE_THREADS)
 
 ifeq ($(DESIGN) $(STUDY_AREA),$(REVB_DESIGN) revb)
 $(error STUDY_AREA=revb pads revision A's netlist for studies, and revision B's own netlist is placed without it)

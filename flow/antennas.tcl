@@ -21,8 +21,17 @@ if {![grt::have_routes]} {
 # (run record 15). The diodes then stay placed and the whole design is routed again from the
 # start, with one iteration of the repair.
 puts "antenna nets on the global route before the repair: [check_antennas]"
+if {$::env(ANTENNA_GLOBAL_ITERATIONS) < 0} {
+    error "ANTENNA_GLOBAL_ITERATIONS must be 0 or more"
+}
+if {$::env(ANTENNA_GLOBAL_ITERATIONS) == 0} {
+    puts "ANTENNA_GLOBAL_ITERATIONS 0: no diodes on the first route"
+    check_antennas -report_file $::env(REPORTS)/global_route_antennas.txt
+    write_db $::env(OUTPUT)
+    exit
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-if {[catch {repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)} message]} {
+if {[catch {repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_GLOBAL_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)} message]} {
     if {!$::env(ROUTE_ALLOW_OVERFLOW) || ![string match "*GRT-0232*" $message]} {
         error $message $::errorInfo
     }

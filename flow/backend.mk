@@ -72,11 +72,20 @@ ROUTE_ALLOW_OVERFLOW = 1
 DETAIL_ROUTE_ALLOW_MARKERS = 1
 ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
 ANTENNA_MARGIN = 30
+# Iterations of the diode repair on the first route (antennas.tcl); 0 leaves it out. One
+# iteration put 5,413 diodes into run 62's first route at the margin above, and the new route
+# that followed overflowed 1,426 gcells for 1,108 and read setup -2.851 ns for -2.142 ns,
+# and each repair round's new route undid much of what they mended (runs 52 and 59 signed
+# off 395 antenna nets). The ECO's diode round repairs the antennas on the routed wires
+# instead (ECO_DIODE_ROUNDS).
+ANTENNA_GLOBAL_ITERATIONS = 0
 
 # DETAILED ROUTE
 # The router alone runs at a thread count of its own, since it takes most of the flow's time
-# and repeats exactly at any fixed count.
-ROUTE_THREADS = 12
+# and repeats exactly at any fixed count. Revision A routes at 8 and revision B at 7
+# (REVB_ROUTE_THREADS), so that both routes and their ECO rounds share the 15 cores side by
+# side.
+ROUTE_THREADS = 8
 # Run 34 took run 33's route through 9 of the router's 64 passes in 2.5 hours and 47,660
 # markers fell to 1,442, most of them in the register block (run record 12). Run 42 reached
 # zero markers after 14 of 64 passes in 63 minutes (run record 13). The antenna rounds stay
@@ -149,7 +158,7 @@ SRAM_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 export CLOCK_TRUNK_CELL CLOCK_BUFFERS CLOCK_TRUNK_SPACING CLOCK_GATE_CELL CLOCK_GROUP_FANOUT CLOCK_GROUP_SPAN
 export CLOCK_MACRO_RADIUS CLOCK_PORT_PATTERNS CLOCK_LEAF_CELL CLOCK_PAD_CELL CLOCK_PAD_STEP CLOCK_PAD_QUANTILE CLOCK_DELAY_CELL
 export CLOCK_DELAY_STEP CLOCK_BALANCE_STAGES CLOCK_EARLY_NS CLOCK_EARLY_FANOUT HOLD_SLACK_MARGIN ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS
-export ANTENNA_DIODE ANTENNA_MARGIN DETAIL_ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS FILL_CELLS
+export ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_GLOBAL_ITERATIONS DETAIL_ROUTE_ITERATIONS ANTENNA_ROUTE_ROUNDS FILL_CELLS
 export ROUTE_THREADS ROUTE_ALLOW_OVERFLOW DETAIL_ROUTE_ALLOW_MARKERS ROUTE_REPAIR_TIMING ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export ROUTE_REPAIR_ROUNDS ROUTE_ANTENNA_JUMPERS ROUTE_ANTENNA_ITERATIONS ROUTE_SETUP_MARGIN PORT_CLOCK_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN
 export ECO_ANTENNA_ROUNDS ECO_SETUP_BUFFERING ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_MARKER_ROUTES ECO_MARKER_RADIUS ECO_MARKER_LIMIT
@@ -166,7 +175,7 @@ global_route_key := $(call key,$(clock_repair_key),$(FLOW_DIR)/global_route.tcl 
     $(call settings_of,THREADS ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS ROUTE_ALLOW_OVERFLOW \
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER))
 antennas_key := $(call key,$(global_route_key),$(FLOW_DIR)/antennas.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl,\
-    $(call settings_of,THREADS ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS ROUTE_ALLOW_OVERFLOW ANTENNA_DIODE ANTENNA_MARGIN))
+    $(call settings_of,THREADS ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS ROUTE_ALLOW_OVERFLOW ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_GLOBAL_ITERATIONS))
 route_repair_key := $(call key,$(antennas_key),$(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/route_antennas.tcl $(FLOW_DIR)/port_clocks.tcl $(FLOW_DIR)/route_tables.tcl $(FLOW_DIR)/rebuffer_chains.tcl \
     $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl $(FUNC_SDC),$(call settings_of,THREADS ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS \
     ROUTE_REPAIR_TIMING ROUTE_REPAIR_ROUNDS ROUTE_ANTENNA_JUMPERS ROUTE_ANTENNA_ITERATIONS ANTENNA_DIODE ANTENNA_MARGIN ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN PORT_CLOCK_MARGIN CLOCK_PORT_PATTERNS CLOCK_PAD_CELL HOLD_SLACK_MARGIN ROUTE_ALLOW_OVERFLOW DONT_USE))
