@@ -621,6 +621,16 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 66,424 and 48,610 router markers after passes 0 and 1 (run 52: 49,520 and 32,993); 941 antenna nets on the first route, 509 on the last
      - 447,402
      - 21
+   * - 62
+     - ccc78ed, ``make final`` from an empty build on a new machine, 4 threads
+     - route repair, both rounds (stopped as the detailed route began); then the antenna stage and route repair without diodes on a copy of its build
+     - -0.260 placed; -0.373 after the tree; -2.142 on the first route; -2.851 after the first route's 5,413 diodes; -1.105 after round 1; -1.276 after round 2 (run 61 repeated exactly). Without the diodes: -1.302 after round 1; -1.007 after round 2
+     - -13.35 after round 2; without the diodes -4.835
+     - +0.105 placed; +0.045 after the tree and after round 2; without the diodes +0.047
+     - 1,108 on the first route; 1,426 after the diodes; 1,628 after round 1; 1,674 after round 2. Without the diodes: 1,321 after round 1; 1,427 after round 2
+     - not routed; 506 antenna nets on the last route, 882 without the diodes
+     - 447,402
+     - 21
    * - B4
      - b539d34 (revision B in revision A's grid database, run 42's settings)
      - global route

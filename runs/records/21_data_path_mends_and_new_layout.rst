@@ -182,6 +182,48 @@ The antenna stage took the first route's 941 nets over their ratio to 509. The d
 route had finished two passes, as slowly as run 60's, when the machine was shut down, and
 the build was lost with it.
 
+Run 62: run 61 again from an empty build, and the diodes on the first route
+---------------------------------------------------------------------------
+
+``make final`` at ccc78ed from an empty build on a new machine, 4 threads. Every stage up to
+the route repair repeated run 61 exactly: placed setup -0.260 ns and hold +0.105 ns, -0.373
+and +0.045 ns after the tree, the first route at 1,108 gcells and -2.142 ns, and the repair
+rounds at 1,628 and 1,674 gcells, -1.105 and -1.276 ns (TNS -6.746 and -13.35 ns), with 31
+slew and 7 capacitance pins left. It was stopped as its detailed route began.
+
+Its antenna stage shows where the first route's gain went. The one diode iteration on the
+first route found 941 nets and inserted 5,413 diodes (44,359 cells to 49,772), the
+incremental route stopped with GRT-0232, and the new route from the start overflowed 1,426
+gcells and read setup -2.851 ns (TNS -348.0 ns) for 1,108 and -2.142 ns. The repair rounds
+started from there, and their new routes left 506 antenna nets. The same stage with no
+diodes (``ANTENNA_GLOBAL_ITERATIONS`` 0), run on a copy of run 62's build from the first
+route, 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - run 62 (one diode iteration)
+     - no diodes on the first route
+   * - repair round 1: overflow, setup WNS / TNS (ns)
+     - 1,628, -1.105 / -6.746
+     - 1,321, -1.302 / -6.131
+   * - repair round 2: overflow, setup WNS / TNS, hold (ns)
+     - 1,674, -1.276 / -13.35, +0.045
+     - 1,427, -1.007 / -4.835, +0.047
+   * - slew and capacitance pins, antenna nets on the last route
+     - 31 and 7, 506
+     - 5 and 2, 882
+   * - design area with the macros (um2)
+     - 2,828,786
+     - 2,815,807
+
+The diodes on the first route therefore cost 247 gcells of overflow and 0.27 ns of setup
+at the end of the repair, and mended about 380 of the 880 antenna nets that the last route
+holds without them. The antennas are left to the ECO's diode round on the routed wires,
+where run 59's test at no margin routed 1,309 diodes clean (record 20), and the study's
+databases are run 63's route repair.
+
 Not run
 -------
 
