@@ -112,11 +112,7 @@ ANTENNA_ROUTE_ROUNDS = 0
 # antenna diodes, judged on the routed wires. Run 52's routed database missed setup by
 # 0.389 ns on one estimator, behind an a21oi_1 that drove 45.5 fF at a slew of 1.50 ns,
 # with one other slew pin and 395 antenna nets (run record 17).
-# The rounds are off in runs 63 and B13, whose routed databases are signed off as they are:
-# their detailed routes took about three hours side by side, and the two rounds below
-# (diodes at no ratio margin in the first, a repair on their routed wires in the second)
-# have not yet run on a routed database. ECO_ROUNDS = 2 runs them.
-ECO_ROUNDS = 0
+ECO_ROUNDS = 2
 ECO_SETUP_MARGIN = 0.1
 ECO_HOLD_MARGIN = 0.05
 # Slew and capacitance margins of the round's repair (percent). The margins stood for the
