@@ -631,6 +631,16 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - not routed; 506 antenna nets on the last route, 882 without the diodes
      - 447,402
      - 21
+   * - 63
+     - e3d8e52 (no diodes on the first route), ``make final`` from run 62's build and its study's route repair, 4 threads, the router at 8
+     - detailed route, about pass 17 of 52 when the work stopped
+     - -1.302 after round 1; -1.007 after round 2
+     - -4.835 after round 2
+     - +0.047 after round 2
+     - 1,321 after round 1; 1,427 after round 2
+     - 58,685 router markers after pass 0, 3,977 after pass 8, 759 after pass 16 (435 of them in the west ends of C1 and C3); 882 antenna nets on the last route
+     - 447,402
+     - 21
    * - B4
      - b539d34 (revision B in revision A's grid database, run 42's settings)
      - global route
@@ -749,5 +759,15 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - +0.107 placed; +0.050 after the tree; -0.017 on the first route; +0.052 after round 2
      - 1,314 on the first route; 1,941 after round 1; 2,055 after round 2
      - 58,893 router markers after 2 passes; 506 antenna nets on the last route
+     - 459,108
+     - 21
+   * - B13
+     - e3d8e52 (revision B with the four mends, no diodes on the first route, in run 62's grid database), 4 threads, the router at 7
+     - detailed route, stopped after pass 9
+     - -0.105 placed; -0.236 after the tree; -3.094 on the first route; -0.635 after round 1; -0.730 after round 2
+     - -0.388 placed; -617.8 on the first route; -24.3 after round 1; -9.618 after round 2
+     - +0.107 placed; +0.050 after the tree; -0.017 on the first route; +0.024 after round 2
+     - 1,314 on the first route; 1,386 after round 1; 1,577 after round 2
+     - 61,903 router markers after pass 0, 5,605 after pass 9; 909 antenna nets on the last route
      - 459,108
      - 21

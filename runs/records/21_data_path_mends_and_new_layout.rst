@@ -224,11 +224,98 @@ holds without them. The antennas are left to the ECO's diode round on the routed
 where run 59's test at no margin routed 1,309 diodes clean (record 20), and the study's
 databases are run 63's route repair.
 
+Runs 63 and B13: the detailed routes without the first route's diodes
+---------------------------------------------------------------------
+
+Run 63 is run 62's build from the study's route repair on (e3d8e52: no diodes on the first
+route, the router at 8 threads), ``make final``. Run B13 is revision B at e3d8e52 in run 62's
+grid database, its router at 7 threads beside run 63's, from its placement on. Revision B's
+route repair also gained from leaving the diodes out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run B12 (one diode iteration)
+     - run B13 (no diodes)
+   * - after the tree: setup / hold (ns)
+     - -0.236 / +0.050
+     - -0.236 / +0.050
+   * - first route: overflow, setup (ns)
+     - 1,314, -3.094
+     - 1,314, -3.094
+   * - after repair round 2: overflow, setup WNS / TNS, hold (ns)
+     - 2,055, -1.045 / -71.6, +0.052
+     - 1,577, -0.730 / -9.618, +0.024
+   * - slew and capacitance pins, antenna nets on the last route
+     - not read
+     - 14 and 2, 909
+
+Router markers after each pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - passes 0 to 7
+     - passes 8 to 15
+   * - run 52 (RTL before the mends)
+     - 49,520 32,993 30,412 10,744 4,530 2,340 1,241, not read
+     - zero markers after pass 33
+   * - run 61
+     - 66,424 48,610, then lost
+     -
+   * - run 63
+     - 58,685 39,363 36,683 18,190 10,568 7,062 5,356 4,461
+     - 3,977 3,122 1,720 1,222 988 898 863 828
+   * - run B13
+     - 61,903 44,431 41,587 21,260 13,174 9,721 7,954 7,332
+     - 6,538 5,605, then stopped
+
+Run 63's passes took 10 to 17 minutes each, and from pass 8 on the router kept two to three
+of its eight threads busy. Its report after pass 8 (3,977 markers) places 1,904 of them in
+the west ends of the write channels, within 100 um of the core's west edge: 980 in C1 (y 493
+to 646 um), 683 of them on nets of ``g_region[0].g_estimator[0]``, and 924 in C3 (y 1,712 to
+1,827 um), 681 of them on nets of ``g_region[1].g_estimator[0]``; most of the others name the
+state stores of tracks 8 to 10 and 5 to 7 beside them. Nearly all are met1 and met2 shorts
+and spacing faults. After pass 16 (759 markers) 435 of them still lie there, 203 in C1 and
+232 in C3. On the placed database the cells within 300 um of the west edge fill 60% to 95%
+of each 25 um square, and after the repair rounds 80% to 110%, where C1 and C3 hold 57% and
+65% on average: the placer packs the estimator 0 of each region and its state stores against
+the channel pins at the west edge up to the density target, and the repair buffers fill the
+rest. The estimators' spill into the strips at 0.76 and this packing at 0.80 are two sides
+of one cause, too many cells that want the channels' west ends.
+
+Run 63's route was still at pass 17 of 52, with about 750 markers, when the work stopped; run
+B13's was stopped after pass 9, so that the studies below had the cores. Neither reached the
+end of its route, so neither was signed off.
+
+Studies: the channels' west ends
+--------------------------------
+
+Both on run 62's grid database, 4 threads, judged by ``make study``.
+
+- A fence. The state stores (3,248 cells, 47,004 um2) were put in an exclusive region over
+  the west strips, so that no other cell could take them, first as the four strips, then
+  as one box along the west edge from row 1 to row 4. In both forms the global placer took
+  the region as the same 65.88 x 2,193.84 um box, counted 103,059 um2 of its 144,530 um2 as
+  fixed, and stopped with GPL-0301 (113% utilization); where that fixed area lies was not
+  read. With the strips' partial blockages kept, it ran on at a density of -2.89 and its
+  wire length grew without end, and it was stopped. The fence was left out of the flow.
+- The placer's routability mode (``PLACE_ROUTABILITY`` 1), at 0.80 and at 0.76. It inflated
+  the cells by 16.7% and 8.6%, and the study routes overflowed 1,499 and 1,496 gcells, twice
+  the 757 of the same placement without it; at 0.76 region 1's estimator 0 lay 39% in the
+  strips beside rows 3 and 4, and the vertical tracks past row 3's strip were 108% full.
+  Placed setup was -0.079 ns at 0.76 (-0.260 ns without the mode at 0.80). The mode stays
+  off, as run 17 found on an earlier floorplan (record 08).
+
 Not run
 -------
 
 - No database of the mended RTL reached the detailed route's end, the ECO or sign-off, so the
   README's layout figures stay those of run 59 and ``signoff/pending`` lists run 59's items.
+  At run 63's rate a route of this placement takes longer than a working session, and the
+  next layout needs fewer cells in the channels' west ends first.
 - The ECO's two rounds (6b67a81) have not run on a routed database.
 - In the mended front end, the branch that sets ``break_pending`` on ``drop_word`` without a
   packed byte is reached only in the cycle of a resync, where ``resync_pending`` already
