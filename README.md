@@ -18,11 +18,15 @@ that fails before the mend and passes after it (record 21). The kept floorplan i
 columns of four macros (candidate A, records 07 to 13).
 
 **The layout figures below are of the RTL before b2b4b90.** The mended RTL has been placed,
-clocked, globally routed and repaired (run 60), but its route repair ended at setup
--3.076 ns and 2,247 gcells of overflow, and its detailed route still held 16,172 markers
-after 7 passes when it was stopped; revision B's (run B12) held 58,893 after 2 (record 21).
-No database of the mended RTL has reached sign-off, so `make signoff` at this commit does not
-yet give the figures below.
+clocked, globally routed and repaired, since e3d8e52 without diodes on the first route (run
+63): the route repair ends at setup -1.007 ns (TNS -4.835 ns) and 1,427 gcells of overflow
+(run 60, with the diodes and at density 0.76: -3.076 ns and 2,247). Its detailed route fell
+from 58,685 markers after the first pass to 759 after pass 16, over about three hours, and was
+not finished: most of what stays lies in the write channels' west ends, where each region's
+first gap estimator and its state stores are packed to 80-110% of the area. Revision B's
+route (run B13) was stopped after pass 9 at 5,605 markers (record 21). No database of the
+mended RTL has reached sign-off, so `make signoff` at this commit does not yet give the
+figures below.
 
 The layout figures come from run 59 (commit 922c895, `make detail-route`, `make final` and
 `make -k power-sources signoff-command own-checks SIGNOFF_RECORD=--record`, from an empty build
@@ -46,14 +50,17 @@ doubled the first route's overflow (run 50). The detailed route's antenna rounds
 with every guide kept each round is a new route of the whole design, and with the other
 nets' guides cleared run 51 left 6,968 nets open. Commits after 6b3935f change revision B's
 nested reset trees (6cdcf37, no change for revision A's trees), the records and this README;
-none of them has been through a whole `make signoff`. Revision B has not been
-detail-routed; run B10 took it with the spine to its first route repair round (record 17).
+none of them has been through a whole `make signoff`. Revision B's detailed route has not
+been finished; run B10 took it with the spine to its first route repair round (record 17).
 The route repair's antenna diodes on its last route (9f4a447, with jumpers first since
 341eaab) stalled the detailed route (runs 57 and 58, record 19) and are off since 1f46253. The
 ECO round keeps the wires of the nets it does not change (d2e7b9d); in run 59 each of its three
 attempts was dropped, so that final database is the routed one (record 20). Since 6b67a81 the
 ECO has two rounds, diodes at no ratio margin in the first and a repair on their routed wires
-in the second; it has not yet run on a routed database.
+in the second; it has not yet run on a routed database. Since e3d8e52 the first route gets no
+diodes either (`ANTENNA_GLOBAL_ITERATIONS` 0): its 5,413 diodes had cost 247 gcells of
+overflow and 0.27 ns of setup after the repair rounds (run 62), and the ECO's diode round on
+the routed wires takes their place.
 
 ![Congestion of run 51's global route after its repair rounds, which run 52 routed](runs/pictures/congestion_run52.png)
 
@@ -124,13 +131,16 @@ This die area is the value for a `die_area_um2` goal in the limits.
   the early sign-off run, the floorplan check, the four-state reset check and the scan shift
   check in CI, with coverage and mutants; `make signoff`; `make views` for the hand-off views,
   so far built only from an earlier final database that does not route clean.
-- Open: a layout of the mended RTL (b2b4b90). Run 60 took it through the route repair, which
-  ended at setup -3.076 ns on `g_region[0].g_estimator[0]`'s partial products and 2,247
-  gcells of overflow (run 57: -0.152 ns and 1,178), and its detailed route was stopped after
-  7 passes at 16,172 markers (run 52: 1,241 after 7); revision B's route (run B12) was
-  stopped after 2 passes. The gap estimators spill into the west strips (41% of region 1's
-  estimator 0 in run 60's placement), which fills the strip beside row 3 and stretches their
-  partial products (record 21).
+- Open: a layout of the mended RTL (b2b4b90). Run 63 took it through the route repair
+  (setup -1.007 ns, 1,427 gcells of overflow) and 16 of the detailed route's 52 passes, at 8
+  threads beside revision B's route, to 759 markers, and its route was not finished (run 52,
+  before the mends: zero after 33 passes).
+  The remaining markers lie mostly in the west ends of C1 and C3, on nets of each region's
+  estimator 0 and the state stores beside it. At density 0.76 those estimators spilled into
+  the west strips and filled the strip beside row 3 (run 60); a fence that kept the strips
+  for the state stores stopped the global placer, and the placer's routability mode doubled the study
+  route's overflow (record 21). Fewer cells in the channels' west ends is the next layout's
+  first task.
 - Open: the sign-off items antenna nets, setup in func at ss and four slew and capacitance
   items of revision A's last signed database (run 59, before the mends; `signoff/pending`,
   which names each failing item, records 17 and 20). That database has zero router markers and passes
@@ -149,10 +159,11 @@ This die area is the value for a `die_area_um2` goal in the limits.
   a lower placement density alone made the first route overflow three times as much.
   Revision B has a specification, review, patch, bench and synthesis, and a layout through
   the route repair in the outline, rows, macro places and pins of revision A's grid database,
-  which stands in for revision A's final database until that is signed off (runs B4 to B11).
+  which stands in for revision A's final database until that is signed off (runs B4 to B13).
   Since run B11 its data path takes its reset from a register of its own (record B5): the
-  first route reads -3.829 ns instead of -6.440 ns, and the route repair ends at -0.956 ns on
-  the gap estimators' partial products. It has not been detail-routed. `make signoff` runs
+  first route reads -3.829 ns instead of -6.440 ns. With the four mends and no diodes on the
+  first route the route repair ends at -0.730 ns (run B13), and its detailed route was
+  stopped after pass 9 at 5,605 markers. `make signoff` runs
   revision B's sign-off after revision A's (`make revb-signoff`); it has not yet been run.
 - The clock tree was rebuilt around the clock gates (record 11: `clk` spread at ss from 1.595
   to 0.281 ns on run 19's placement, run 32, and 0.230 ns on the kept placement, run 33).
@@ -173,14 +184,15 @@ a copy under `build/revb/src`.
 | `restore_latency_cycles`, current and legacy format | at most 4 | 4 and 4 | `make revb-function`, 92b6be7 |
 | coverage, lines and branches | 90% and 90% | 99.7% and 99.4% | `make revb-function`, 92b6be7 |
 | mutants, all and control | 26 of 30, 14 of 20 | 29 of 30 (one more proved equivalent), 19 of 20; the two survivors are listed in revision B's testbench note | `make revb-function`, 92b6be7 |
-| cell area after scan replacement | 526,429 um2 (48%) | 452,388 um2 (41.25%), 43,031 cells, with the data reset register (453,892 um2 and 43,275 cells at 9cd6f6e; 476,762 um2 with the delay script, run B1) | `make revb-synth`, e8df8a6 |
+| cell area after scan replacement | 526,429 um2 (48%) | 459,108 um2 (41.86%), 43,841 cells, with the four mends (452,388 um2 before them; 476,762 um2 with the delay script, run B1) | run B13, e3d8e52 |
 | outline, macro places and pins | revision A's | as in revision A's grid database, at the grid and after detailed placement (`make check-revb`) | run B2, 555f35c |
 | setup at ss, func, placed | WNS no worse than -0.60 ns | -0.115 ns, TNS -0.300 ns (run B3 at 01fc6c0: -0.073 ns) | run B11, c62fa40 |
-| setup and hold after the tree and repair | 0 or better | -0.251 ns at ss and +0.048 ns at ff after the tree; -3.829 ns and -0.001 ns on the first route; -0.956 ns (TNS -10.5 ns) and +0.047 ns after the route repair, on the gap estimators' partial products | run B11, c62fa40 |
-| global route overflow | none | 1,341 gcells on the first route, 1,923 after the route repair (run B3: 5,941) | run B11, c62fa40 |
+| setup and hold after the tree and repair | 0 or better | -0.236 ns at ss and +0.050 ns at ff after the tree; -3.094 ns and -0.017 ns on the first route; -0.730 ns (TNS -9.618 ns) and +0.024 ns after the route repair (run B11 before the mends: -0.956 ns and +0.047 ns) | run B13, e3d8e52 |
+| global route overflow | none | 1,314 gcells on the first route, 1,577 after the route repair (run B11: 1,341 and 1,923; run B3: 5,941) | run B13, e3d8e52 |
+| detailed route | no violation | not finished: 5,605 markers after pass 9, when it was stopped | run B13, e3d8e52 |
 
 Runs B2 and B3 were laid in an earlier floorplan of revision A, with a 22 um centre gap and
-a 75.88 um strip. Runs B10 and B11 were laid in the current one (30 um gap, 67.88 um strip,
+a 75.88 um strip. Runs B10, B11 and B13 were laid in the current one (30 um gap, 67.88 um strip,
 record 13), in revision A's grid database. The figures above are those of the runs named.
 
 | command | does |
