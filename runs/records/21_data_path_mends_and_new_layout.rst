@@ -308,6 +308,38 @@ Both on run 62's grid database, 4 threads, judged by ``make study``.
   strips beside rows 3 and 4, and the vertical tracks past row 3's strip were 108% full.
   Placed setup was -0.079 ns at 0.76 (-0.260 ns without the mode at 0.80). The mode stays
   off, as run 17 found on an earlier floorplan (record 08).
+- Partial blockages over the west ends of C1 and C3, added to a copy of run 62's grid
+  database by hand (not through ``floorplan.py``) before ``make study``: at most 60% of the
+  area over the first 130 um east of the core's edge, or at most 50% over the first 230 um.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - study
+       - overflow (gcells)
+       - placed setup (ns)
+       - estimator 0 in the strips, regions 0 and 1
+       - cells in the first 130 um of C1 and C3
+     * - none (``PLACE_DENSITY`` 0.80, the study above)
+       - 757
+       - -0.260 (run 62)
+       - not read, 26%
+       - 60% to 95% of each 25 um square
+     * - 60% over 130 um
+       - 872, none over a macro
+       - -0.050
+       - 14%, 38%
+       - 40% to 70%; 70% to 107% from 130 to 300 um
+     * - 50% over 230 um
+       - 3,736
+       - -0.083
+       - 17%, 34% (and 17% of region 1's in C2)
+       - not read
+
+  The 60% cap halves the packing where run 63's markers lie, moves it 130 um east, and
+  sends the estimators into the strips again; whether the router gains from it is a question
+  for a detailed route, which was not run. The 50% cap pushes too much out. Neither is in the
+  flow.
 
 Not run
 -------
