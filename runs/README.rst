@@ -633,12 +633,12 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 21
    * - 63
      - e3d8e52 (no diodes on the first route), ``make final`` from run 62's build and its study's route repair, 4 threads, the router at 8
-     - detailed route, about pass 17 of 52 when the work stopped
+     - detailed route, pass 18 of 52 when the work stopped
      - -1.302 after round 1; -1.007 after round 2
      - -4.835 after round 2
      - +0.047 after round 2
      - 1,321 after round 1; 1,427 after round 2
-     - 58,685 router markers after pass 0, 3,977 after pass 8, 759 after pass 16 (435 of them in the west ends of C1 and C3); 882 antenna nets on the last route
+     - 58,685 router markers after pass 0, 3,977 after pass 8, 759 after pass 16 (435 of them in the west ends of C1 and C3), 1,636 after pass 17; 882 antenna nets on the last route
      - 447,402
      - 21
    * - B4

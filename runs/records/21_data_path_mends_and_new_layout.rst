@@ -286,7 +286,8 @@ the channel pins at the west edge up to the density target, and the repair buffe
 rest. The estimators' spill into the strips at 0.76 and this packing at 0.80 are two sides
 of one cause, too many cells that want the channels' west ends.
 
-Run 63's route was still at pass 17 of 52, with about 750 markers, when the work stopped; run
+Run 63's route held 1,636 markers after pass 17 (759 after pass 16) and was still running when
+the work stopped; run
 B13's was stopped after pass 9, so that the studies below had the cores. Neither reached the
 end of its route, so neither was signed off.
 
