@@ -95,9 +95,14 @@ ROUTE_THREADS = 8
 # route of the whole design.
 # Every route that reached zero markers did so by pass 44 (run 53). Run 54's route kept two
 # met1 shorts from pass 33 to pass 52, and from pass 53 the router took over 16 minutes a
-# pass on its stubborn tiles alone, so the route stops after pass 52 and the ECO round
-# routes the remaining markers again (run record 18).
-DETAIL_ROUTE_ITERATIONS = 52
+# pass on its stubborn tiles alone, so the route stopped after pass 52 and the ECO round
+# routed the remaining markers again (run record 18).
+# The mended RTL's route (run 63) took three hours to pass 16, 10 to 17 minutes a pass with
+# two to three threads busy in the write channels' west ends, and held 759 markers after
+# pass 16 and 1,636 after pass 17. The route now stops after pass 16, so that a routed
+# database of both revisions exists and is signed off within a working session; the markers
+# it leaves are listed in the sign-off run (run record 22).
+DETAIL_ROUTE_ITERATIONS = 16
 ANTENNA_ROUTE_ROUNDS = 0
 
 # ECO ON THE ROUTED DATABASE
@@ -112,7 +117,11 @@ ANTENNA_ROUTE_ROUNDS = 0
 # antenna diodes, judged on the routed wires. Run 52's routed database missed setup by
 # 0.389 ns on one estimator, behind an a21oi_1 that drove 45.5 fF at a slew of 1.50 ns,
 # with one other slew pin and 395 antenna nets (run record 17).
-ECO_ROUNDS = 2
+# The rounds are off while the route leaves markers: each round's route works through every
+# marker left as well as its own changes, at the route's late pace of 10 to 17 minutes a
+# pass, and its diodes stalled the router where the channels are fullest (run record 20).
+# With 0 the routed database goes to the final views unchanged (run record 22).
+ECO_ROUNDS = 0
 ECO_SETUP_MARGIN = 0.1
 ECO_HOLD_MARGIN = 0.05
 # Slew and capacitance margins of the round's repair (percent). The margins stood for the
