@@ -314,8 +314,15 @@ REVB_PLACE_DENSITY = 0.80
 REVB_FANOUT_TREE_NETS = core_reset_n data_reset_n axi_reset_n
 # Revision B's router and ECO rounds run beside revision A's (ROUTE_THREADS in flow/backend.mk).
 REVB_ROUTE_THREADS = 7
+# Revision B's detailed route stops after pass 3. Run B14 took 3 hours 36 minutes to pass 11
+# (3,900 markers), from pass 11 on over 40 minutes a pass with one thread working alone, and
+# would not have reached pass 16 within a working session; revision B's sign-off run has to
+# exist for its outline, pins and the classes that do not depend on a clean route, and its
+# route's markers are listed (run record 22).
+REVB_ROUTE_ITERATIONS = 3
 revb_flow = $(MAKE) DESIGN=$(REVB_DESIGN) BUILD=$(REVB_BUILD) FLOORPLAN_FROM=$(REVA_ODB) STUDY_AREA=reva \
-    PLACE_DENSITY=$(REVB_PLACE_DENSITY) FANOUT_TREE_NETS="$(REVB_FANOUT_TREE_NETS)" ROUTE_THREADS=$(REVB_ROUTE_THREADS)
+    PLACE_DENSITY=$(REVB_PLACE_DENSITY) FANOUT_TREE_NETS="$(REVB_FANOUT_TREE_NETS)" ROUTE_THREADS=$(REVB_ROUTE_THREADS) \
+    DETAIL_ROUTE_ITERATIONS=$(REVB_ROUTE_ITERATIONS)
 
 ifeq ($(DESIGN) $(STUDY_AREA),$(REVB_DESIGN) revb)
 $(error STUDY_AREA=revb pads revision A's netlist for studies, and revision B's own netlist is placed without it)
