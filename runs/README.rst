@@ -641,6 +641,26 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 58,685 router markers after pass 0, 3,977 after pass 8, 759 after pass 16 (435 of them in the west ends of C1 and C3), 1,636 after pass 17; 882 antenna nets on the last route
      - 447,402
      - 21
+   * - 64
+     - 352e9e0 with ``DETAIL_ROUTE_ITERATIONS=16 ECO_ROUNDS=0`` (committed at 4868a6a), ``make final`` from run 63's route repair, the router at 8; sign-off at c66991c and 19e3fc4
+     - sign-off run (SIGNOFF FAIL: routing, drc, lvs and clocks failed, antenna, slack and electrical open; SIGNOFF OPEN with the pending rows of 19e3fc4)
+     - -1.007 after round 2; -1.339 extracted at ss in sign-off
+     - -4.835 after round 2; -10.1 in sign-off (20 endpoints)
+     - +0.047 after round 2; +0.040 at ff in sign-off
+     - 1,427 after round 2
+     - 759 router markers after pass 16 (run 63 repeated); in sign-off 704 routing faults, 205 violations of the kit's deck, 58 shorted nets in lvs, 817 antenna nets
+     - 447,402
+     - 22
+   * - 65
+     - b51e10c (60% cap over the first 130 um of C1 and C3, ``runs/studies/channel_end_cap.patch``), ``make final`` from run 62's netlist, 4 threads, the router at 8
+     - detailed route, stopped in pass 14
+     - -0.102 placed; -1.557 on the first route; -1.651 after round 2
+     - not read
+     - +0.005 after round 2
+     - 1,350 on the first route; 1,650 after round 2
+     - 52,798 router markers after pass 0, 2,929 after pass 8, 1,148 after pass 13 (run 64: 58,685, 3,977 and 898)
+     - 447,402
+     - 22
    * - B4
      - b539d34 (revision B in revision A's grid database, run 42's settings)
      - global route
@@ -771,3 +791,13 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 61,903 router markers after pass 0, 5,605 after pass 9; 909 antenna nets on the last route
      - 459,108
      - 21
+   * - B14
+     - 352e9e0 with ``DETAIL_ROUTE_ITERATIONS=16 ECO_ROUNDS=0`` (revision B, run B13's route repair), ``make revb-final``, the router at 7
+     - detailed route, stopped in pass 12
+     - -0.730 after round 2 (run B13)
+     - -9.618 after round 2
+     - +0.024 after round 2
+     - 1,577 after round 2
+     - 61,903 router markers after pass 0 (run B13 repeated to pass 9), 4,601 after pass 10, 3,900 after pass 11
+     - 459,108
+     - 22

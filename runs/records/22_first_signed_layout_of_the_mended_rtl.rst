@@ -30,6 +30,13 @@ flow files of 4868a6a) on run 64's final database, about 15 minutes for the sign
     SIGNOFF FAIL koror_tsm (not signed off): 22 passed; failed: routing, drc, lvs, clocks;
     open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
+19e3fc4 writes a pending row for each failing item, and ``make signoff-command
+SIGNOFF_RECORD=--record`` at 19e3fc4 on the same database then read every figure again
+unchanged, with::
+
+    SIGNOFF OPEN koror_tsm (not signed off): 22 passed; open: routing, antenna, drc, lvs,
+    slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
 .. list-table::
    :header-rows: 1
 
@@ -157,4 +164,30 @@ the next 100 um to 73% to 83%; the channel totals stayed within 2% of run 62's (
      - 52,798 36,327 33,368 15,000 7,532 5,127 3,847 3,164
    * - after passes 8 to 16
      - 3,977 3,122 1,720 1,222 988 898 863 828 759
-     - 2,929 2,491 1,730 1,198 1,156, then see below
+     - 2,929 2,491 1,730 1,198 1,156 1,148, stopped in pass 14
+
+The cap gave a quarter fewer markers over passes 0 to 9, but the passes took as long as run
+63's (pass 8 ended 87 minutes into the route, run 63's after 84), and from pass 11 on the
+markers fell more slowly than run 63's: 1,148 after pass 13 against 898. The route was
+stopped in pass 14 to free the cores for revision B's route. Its repair rounds
+ended worse than run 63's (-1.651 ns and 1,650 gcells against -1.007 ns and 1,427). The cap
+is not kept; the patch stays in ``runs/studies/`` with the studies' scripts.
+
+Run B14: revision B's route through pass 11
+-------------------------------------------
+
+``make revb-final REVA_ODB=build/flow/floorplan/3_grid.odb DETAIL_ROUTE_ITERATIONS=16
+ECO_ROUNDS=0`` at 352e9e0, from run B13's route repair database, the router at 7 threads
+beside run 64. It repeated run B13's passes 0 to 9 and went on:
+
+::
+
+    61,903 44,431 41,587 21,260 13,174 9,721 7,954 7,332 6,538 5,605 4,601 3,900
+
+Pass 10 took 31 minutes and pass 11 44 minutes, most of each with one thread working
+alone, and pass 11 ended 3 hours 36 minutes into the route. At that pace pass 16 would have
+ended some 3.5 hours later, too late for a sign-off run within the working session, and the
+route was stopped in pass 12. Revision B routes more slowly than revision A (3,122 markers after pass
+9 in run 64 against 5,605), with the same crowded channel ends and its own growth in the
+state stores and front ends of tracks 0 to 7.
+

@@ -7,7 +7,7 @@ decoder in codeword order with byte-erasure flags. It is one flat block, `koror_
 sky130hd at 12.0 ns (83.33 MHz) at ss_100C_1v60, with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 macros as the fragment buffer.
 
-![Layout of run 59 (commit 922c895; the same database as run 52's, 6b3935f) without fill: SRAM macros in blue, cells coloured by unit, routing on met1 to met4 (flow/layout_picture.py --units --routing)](runs/pictures/layout_units.png)
+![Layout of run 64 (routed at 352e9e0, signed off at c66991c) without fill: SRAM macros in blue, cells coloured by unit, routing on met1 to met4 (flow/layout_picture.py --units --routing)](runs/pictures/layout_units.png)
 
 This is revision A. It is **not signed off**. The RTL was frozen at commit e8d1e84 and changed
 after the first route, at 8a72924, for the track map and the chained interfaces, and since
@@ -17,29 +17,32 @@ front end and the deskew unit were mended for four data-path faults, each with a
 that fails before the mend and passes after it (record 21). The kept floorplan is two
 columns of four macros (candidate A, records 07 to 13).
 
-**The layout figures below are of the RTL before b2b4b90.** The mended RTL has been placed,
-clocked, globally routed and repaired, since e3d8e52 without diodes on the first route (run
-63): the route repair ends at setup -1.007 ns (TNS -4.835 ns) and 1,427 gcells of overflow
-(run 60, with the diodes and at density 0.76: -3.076 ns and 2,247). Its detailed route fell
-from 58,685 markers after the first pass to 759 after pass 16, over about three hours, and was
-not finished: most of what stays lies in the write channels' west ends, where each region's
-first gap estimator and its state stores are packed to 80-110% of the area. Revision B's
-route (run B13) was stopped after pass 9 at 5,605 markers (record 21). No database of the
-mended RTL has reached sign-off, so `make signoff` at this commit does not yet give the
-figures below.
+The layout figures below come from run 64 (`make final` from an empty build through runs 62
+and 63, then `make -k power-sources signoff-command own-checks SIGNOFF_RECORD=--record`;
+records 21 and 22), the first signed-off database of the mended RTL. Its detailed route
+**stops after pass 16 with 759 router markers** (`DETAIL_ROUTE_ITERATIONS` 16 since 4868a6a):
+the mended RTL's route needs 10 to 17 minutes a pass from pass 8 on and had taken three hours
+to get there, most of what stays lies where the write channels are fullest (within 120 um of
+the core's west edge in C1 and C3, and in C1 beside the centre gap), and the ECO rounds are off
+(`ECO_ROUNDS` 0), so the routed database goes to the final views unchanged. Its sign-off run
+gives SIGNOFF OPEN (not signed off): 22 classes pass, among them the logic checks (equiv, rtl,
+gatesim), parasitics, corners, static IR drop (0.167%) and power (127.7 mW); open are routing
+(704 faults, 180 shorts), drc (205 violations of the kit's deck), lvs (58 shorted nets, two
+wires touching a macro's inner met1), clocks (3 clock pins over 150 ps at tt), antenna (817
+nets), slack (setup -1.339 ns at ss on a gap estimator's partial products, 20 endpoints; hold
++0.040 ns) and electrical (12 slew and 5 capacitance pins at ss). `signoff/pending` names each
+failing item of run 64 with its figure (without those rows the same run reads SIGNOFF FAIL),
+so that a later run shows which of them it clears. The project's own checks pass on the final netlist:
+four-state reset, scan shift through all 16 chains, the floorplan check and the clock report.
 
-The layout figures come from run 59 (commit 922c895, `make detail-route`, `make final` and
-`make -k power-sources signoff-command own-checks SIGNOFF_RECORD=--record`, from an empty build
-through runs 57 and 58, record 20), which rebuilt run 52's database (commit 6b3935f, record 17)
-exactly and repeated its sign-off figures. Its sign-off run gives SIGNOFF OPEN (not signed
-off): 26 classes pass, among them drc (0 violations), lvs, routing, parasitics, static
-IR drop (VDD and VSS well under 3%), power (126.7 mW) and the logic checks. The clocks class
-passes every item (port skew 0.239 ns, clock slew 148 ps; in run 52 it failed only on a stale
-pending row, removed since). Open, each with its figure in
-`signoff/pending`: antenna (395 nets), slack (setup -0.389 ns at ss on one gap estimator's
-partial products, 13 endpoints; hold met at every corner) and electrical (one slew pin and
-one capacitance pin at ss). The project's own checks pass on the final netlist: four-state
-reset, scan shift through all 16 chains, the floorplan check and the clock report.
+The RTL before the mends had a clean route: run 52 (6b3935f) reached zero markers after 33
+passes in about 80 minutes, and run 59 (922c895) repeated it from an empty build and signed
+it off with drc, lvs, routing and clocks passing, 395 antenna nets, setup -0.389 ns and one
+slew and one capacitance pin (record 20). The mends add about 7,700 um2, mostly to the front
+ends in the channels' west ends, and the router then leaves 759 markers after pass 16
+(record 21). A density cap over the channels' west ends (record 22) pushed the cells into
+C2 and over the macros' wires, or, at 60% over the first 130 um, gave a route that ran no
+faster (run 65).
 
 Since run 47 the clock tree is built per channel from a spine through the centre passage
 (5d309d7): the whole-die tree had put its upper buffers into the centre channel, and the
@@ -48,21 +51,17 @@ left without loads are taken out (2848f80), which had stopped run 49 in the deta
 The estimators stay on ABC's own script: the delay script took the worst path off them but
 doubled the first route's overflow (run 50). The detailed route's antenna rounds are off:
 with every guide kept each round is a new route of the whole design, and with the other
-nets' guides cleared run 51 left 6,968 nets open. Commits after 6b3935f change revision B's
-nested reset trees (6cdcf37, no change for revision A's trees), the records and this README;
-none of them has been through a whole `make signoff`. Revision B's detailed route has not
-been finished; run B10 took it with the spine to its first route repair round (record 17).
-The route repair's antenna diodes on its last route (9f4a447, with jumpers first since
-341eaab) stalled the detailed route (runs 57 and 58, record 19) and are off since 1f46253. The
-ECO round keeps the wires of the nets it does not change (d2e7b9d); in run 59 each of its three
-attempts was dropped, so that final database is the routed one (record 20). Since 6b67a81 the
-ECO has two rounds, diodes at no ratio margin in the first and a repair on their routed wires
-in the second; it has not yet run on a routed database. Since e3d8e52 the first route gets no
-diodes either (`ANTENNA_GLOBAL_ITERATIONS` 0): its 5,413 diodes had cost 247 gcells of
-overflow and 0.27 ns of setup after the repair rounds (run 62), and the ECO's diode round on
-the routed wires takes their place.
+nets' guides cleared run 51 left 6,968 nets open. The route repair's antenna diodes on its
+last route (9f4a447, with jumpers first since 341eaab) stalled the detailed route (runs 57
+and 58, record 19) and are off since 1f46253; since e3d8e52 the first route gets no diodes
+either (`ANTENNA_GLOBAL_ITERATIONS` 0): its 5,413 diodes had cost 247 gcells of overflow and
+0.27 ns of setup after the repair rounds (run 62). The ECO round keeps the wires of the nets
+it does not change (d2e7b9d); in run 59 each of its three attempts was dropped (record 20).
+The ECO's two rounds of 6b67a81 (diodes at no ratio margin in the first, a repair on their
+routed wires in the second) have never run on a routed database; 4868a6a turns them off
+while the route leaves markers, since each round's route works through every marker left.
 
-![Congestion of run 51's global route after its repair rounds, which run 52 routed](runs/pictures/congestion_run52.png)
+![Congestion of run 63's global route after its repair rounds (flow/picture.py congestion), which run 64 routed](runs/pictures/congestion_run64.png)
 
 ## Targets and results
 
@@ -79,17 +78,17 @@ the routed wires takes their place.
 | west strip | at least 40 um | 67.88 um, with a centre gap of 30 um | run 41 |
 | setup at ss, func, placed | WNS no worse than -0.60 ns | -0.126 ns, TNS -0.585 ns | run 41 |
 | stall path (lead chain of a region, deskew, write grant), placed at ss | one cycle | +0.059 ns of 12.0 ns, 5.7 ns in the chain's eight hops | run 14, record 08 |
-| port registers against their mean, after the tree | 3% of the period or 500 ps | 0.239 ns at ss in sign-off (`clocks`, 1,262 `clk` registers); the clock report reads `ch_` within 0.240 ns and `s_axi_` within 0.153 ns of their means at ss (run 47: 0.895 and 1.244 ns) | runs 52 (6b3935f) and 59 (922c895) |
+| port registers against their mean, after the tree | 3% of the period or 500 ps | 0.305 ns at ss in sign-off (`clocks`; run 59, before the mends: 0.239 ns) | run 64 |
 | SRAM clock pins against their partners | | at most 0.150 ns at ss | run 41 |
-| setup and hold after the tree and repair | 0 or better | -0.039 ns at ss, +0.049 ns at ff on the placement estimate; on the global route -1.634 ns and -0.012 ns before the repair rounds, -0.152 ns and +0.056 ns after them (run 47: -0.320 and -0.102 ns) | run 51, c9b3f0d |
-| global route overflow | none | 1,178 gcells after run 51's repair rounds (982 on its first route), nearly all in the gcell rows along the macros' pin edges; 66,736 in run 7 | runs 51, 7 |
-| detailed route | no violation | 0 router markers after 33 passes and 0 violations of the kit's deck in sign-off; 395 nets over an antenna ratio | runs 52 (6b3935f) and 59 (922c895) |
+| setup and hold after the tree and repair | 0 or better | -0.373 ns at ss and +0.045 ns at ff after the tree (run 62); on the global route -2.142 ns before the repair rounds, -1.007 ns (TNS -4.835 ns) and +0.047 ns after them | run 63, e3d8e52 |
+| global route overflow | none | 1,427 gcells after run 63's repair rounds (1,108 on its first route), nearly half of them in the gcells over the macro rows, on met2 and met4, and the centre gaps' met4; 66,736 in run 7 | runs 63, 7 |
+| detailed route | no violation | stopped after pass 16 with 759 router markers; in sign-off 704 routing faults (180 shorts), 205 violations of the kit's deck, 58 shorted nets in lvs, 817 nets over an antenna ratio (run 52, before the mends: 0 markers after 33 passes, 0 deck violations, 395 antenna nets) | run 64, 352e9e0 and 4868a6a |
 | logic checks on the placed netlist (size, structure, crossings, equiv, rtl, gatesim) | pass | all pass | partial sign-off run, 54ca133 |
-| setup at ss, func, extracted, sign-off | 0 or better | -0.389 ns, 13 endpoints, TNS -1.807 ns, on a gap estimator's partial products (run 47: -0.815 ns, 72 endpoints); the flow's own extracted timing read -0.388 ns | runs 52 (6b3935f) and 59 (922c895) |
-| hold at ff and tt, extracted, sign-off | 0 or better | met at ss, tt and ff in both modes, worst +0.019 ns (run 47: -0.052 ns at tt) | runs 52 (6b3935f) and 59 (922c895) |
-| static IR drop | 3% per rail | worst rail 0.161% (2.89 mV) | runs 52 (6b3935f) and 59 (922c895) |
-| power, workload at tt | | 126.7 mW | runs 52 (6b3935f) and 59 (922c895) |
-| whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 26 classes pass (drc, lvs, routing, clocks, parasitics, ir, power, the logic checks and the rest); antenna, slack and electrical open (`signoff/pending`, `runs/signoff.csv`); own checks: four-state reset, scan shift, floorplan and clock report pass | run 59, 922c895, `make final` and `make -k power-sources signoff-command own-checks` (run 52, 6b3935f: the same figures) |
+| setup at ss, func, extracted, sign-off | 0 or better | -1.339 ns, 20 endpoints, TNS -10.1 ns, on a gap estimator's partial products (run 59, before the mends: -0.389 ns, 13 endpoints) | run 64 |
+| hold at ff and tt, extracted, sign-off | 0 or better | met at ss, tt and ff in both modes, worst +0.040 ns at ff | run 64 |
+| static IR drop | 3% per rail | worst rail 0.167% (3.0 mV) | run 64 |
+| power, workload at tt | | 127.7 mW | run 64 |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 22 classes pass (the logic checks, parasitics, corners, ir, power and the rest); routing, drc, lvs, clocks, antenna, slack and electrical are open, each failing item named in `signoff/pending` (run 59, before the mends: SIGNOFF OPEN with 26 classes passing); own checks: four-state reset, scan shift, floorplan and clock report pass | run 64, `make final` at 352e9e0, `make -k power-sources signoff-command own-checks` at c66991c, `make signoff-command` at 19e3fc4 |
 
 Placed timing uses ideal clocks and parasitics estimated from placement; timing after the
 tree uses the propagated clocks with parasitics from placement. Run numbers refer to the
@@ -131,40 +130,37 @@ This die area is the value for a `die_area_um2` goal in the limits.
   the early sign-off run, the floorplan check, the four-state reset check and the scan shift
   check in CI, with coverage and mutants; `make signoff`; `make views` for the hand-off views,
   so far built only from an earlier final database that does not route clean.
-- Open: a layout of the mended RTL (b2b4b90). Run 63 took it through the route repair
-  (setup -1.007 ns, 1,427 gcells of overflow) and 16 of the detailed route's 52 passes, at 8
-  threads beside revision B's route, to 759 markers, and its route was not finished (run 52,
-  before the mends: zero after 33 passes).
-  The remaining markers lie mostly in the west ends of C1 and C3, on nets of each region's
-  estimator 0 and the state stores beside it. At density 0.76 those estimators spilled into
-  the west strips and filled the strip beside row 3 (run 60); a fence that kept the strips
-  for the state stores stopped the global placer, and the placer's routability mode doubled the study
-  route's overflow (record 21). Fewer cells in the channels' west ends is the next layout's
-  first task.
-- Open: the sign-off items antenna nets, setup in func at ss and four slew and capacitance
-  items of revision A's last signed database (run 59, before the mends; `signoff/pending`,
-  which names each failing item, records 17 and 20). That database has zero router markers and passes
-  drc, lvs, routing and parasitics, and the clocks class passes every item. Its antenna nets
-  come from one diode iteration on the global route, which each repair round's new route
-  undid, and its setup miss lies behind one estimator's `a21oi_1` that drives 45.5 fF, which
-  is also the capacitance pin. Run 59 (922c895) repeated run 52's sign-off figures
-  from an empty build. Every way tried of adding diodes after the route repair stalled the
-  detailed router in the crowded channel ends: on the last global route (4,020 diodes, run
-  57; jumpers and 2,508 diodes, run 58; record 19) and on the routed wires (2,686 diodes, run
-  59's first ECO attempt, 438 markers after pass 10). The ECO round without diodes routed its
-  79 changed nets clean in 27 minutes and took setup from -0.388 to -0.277 ns and hold from
-  -0.004 to +0.047 ns, but left 401 antenna nets for 395 and was dropped (record 20). The
-  setup miss is one estimator's partial products in the west end of C3, about 11 ns of
-  logic at ss, and the antenna class needs room for diodes where the channels are fullest;
-  a lower placement density alone made the first route overflow three times as much.
-  Revision B has a specification, review, patch, bench and synthesis, and a layout through
-  the route repair in the outline, rows, macro places and pins of revision A's grid database,
-  which stands in for revision A's final database until that is signed off (runs B4 to B13).
-  Since run B11 its data path takes its reset from a register of its own (record B5): the
-  first route reads -3.829 ns instead of -6.440 ns. With the four mends and no diodes on the
-  first route the route repair ends at -0.730 ns (run B13), and its detailed route was
-  stopped after pass 9 at 5,605 markers. `make signoff` runs
-  revision B's sign-off after revision A's (`make revb-signoff`); it has not yet been run.
+- Open: a clean route of the mended RTL (b2b4b90). Run 64 is signed off with its detailed
+  route stopped after pass 16 at 759 markers (`DETAIL_ROUTE_ITERATIONS` 16, three hours of
+  routing), and the ECO rounds off; every failing item is in `signoff/pending` (record 22).
+  The markers lie where the write channels are fullest: within 120 um of the core's west
+  edge in C1 and C3, on nets of each region's estimator 0 and the state stores beside it,
+  and in C1 beside the centre gap, on `g_track[1].u_fe`. The placer fills C1 and C3 to its
+  0.80 target from the channel pins east and leaves C1's east third empty, and the repair
+  rounds take the west ends to 80-110% of their area. Tried without a faster route: density
+  0.76 (the estimators spilled into the west strips, run 60), a fence for the state stores
+  (the global placer stopped), the placer's routability mode (twice the study overflow;
+  record 21), and a density cap over the channels' west ends (record 22): over 300 um or the
+  whole channel it moved cells into C2 and wires over the macros (study overflow 3,491 and
+  27,659 against 757); at 60% over 130 um (run 65) the route's markers fell by a quarter
+  over its first passes, but it ran no faster after pass 10. A route of the mended RTL that
+  ends clean needs fewer cells in those places, from the RTL or the floorplan, which is
+  the next layout's first task.
+- Open: the setup miss, one gap estimator's partial products, about 12 to 13 ns of logic at
+  ss against the 12.0 ns clock, behind the same crowded west ends; it needs an RTL
+  rebalance of the estimator with its effect on the estimate latency, and that change has
+  not been made. The antenna nets (817) wait for the ECO's diode round, which is off while
+  the route leaves markers: every diode repair tried after the route repair stalled the
+  detailed router in the crowded channel ends (records 19 and 20).
+- Open: revision B's layout. Revision B has a specification, review, patch, bench and
+  synthesis, and a layout in the outline, rows, macro places and pins of revision A's grid
+  database, which run 64's final database keeps (its frozen digest is the same). Since run
+  B11 its data path takes its reset from a register of its own (record B5). With the four
+  mends and no diodes on the first route its route repair ends at -0.730 ns (run B13). Its
+  detailed route is slower than revision A's: run B14 took 3.6 hours to pass 11 (3,900
+  markers) and over 40 minutes a pass after it, so since 03370f7 revision B's route stops
+  after pass 3 (`REVB_ROUTE_ITERATIONS`), and run B15 takes that route to the final views for
+  revision B's first sign-off run (record 22), which was running when this text was written.
 - The clock tree was rebuilt around the clock gates (record 11: `clk` spread at ss from 1.595
   to 0.281 ns on run 19's placement, run 32, and 0.230 ns on the kept placement, run 33).
 
@@ -187,9 +183,9 @@ a copy under `build/revb/src`.
 | cell area after scan replacement | 526,429 um2 (48%) | 459,108 um2 (41.86%), 43,841 cells, with the four mends (452,388 um2 before them; 476,762 um2 with the delay script, run B1) | run B13, e3d8e52 |
 | outline, macro places and pins | revision A's | as in revision A's grid database, at the grid and after detailed placement (`make check-revb`) | run B2, 555f35c |
 | setup at ss, func, placed | WNS no worse than -0.60 ns | -0.115 ns, TNS -0.300 ns (run B3 at 01fc6c0: -0.073 ns) | run B11, c62fa40 |
-| setup and hold after the tree and repair | 0 or better | -0.236 ns at ss and +0.050 ns at ff after the tree; -3.094 ns and -0.017 ns on the first route; -0.730 ns (TNS -9.618 ns) and +0.024 ns after the route repair (run B11 before the mends: -0.956 ns and +0.047 ns) | run B13, e3d8e52 |
-| global route overflow | none | 1,314 gcells on the first route, 1,577 after the route repair (run B11: 1,341 and 1,923; run B3: 5,941) | run B13, e3d8e52 |
-| detailed route | no violation | not finished: 5,605 markers after pass 9, when it was stopped | run B13, e3d8e52 |
+| setup and hold after the tree and repair | 0 or better | -0.373 ns at ss and +0.045 ns at ff after the tree (run 62); on the global route -2.142 ns before the repair rounds, -1.007 ns (TNS -4.835 ns) and +0.047 ns after them | run 63, e3d8e52 |
+| global route overflow | none | 1,427 gcells after run 63's repair rounds (1,108 on its first route), nearly half of them in the gcells over the macro rows, on met2 and met4, and the centre gaps' met4; 66,736 in run 7 | runs 63, 7 |
+| detailed route | no violation | stopped after pass 16 with 759 router markers; in sign-off 704 routing faults (180 shorts), 205 violations of the kit's deck, 58 shorted nets in lvs, 817 nets over an antenna ratio (run 52, before the mends: 0 markers after 33 passes, 0 deck violations, 395 antenna nets) | run 64, 352e9e0 and 4868a6a |
 
 Runs B2 and B3 were laid in an earlier floorplan of revision A, with a 22 um centre gap and
 a 75.88 um strip. Runs B10, B11 and B13 were laid in the current one (30 um gap, 67.88 um strip,
