@@ -183,12 +183,12 @@ a copy under `build/revb/src`.
 | cell area after scan replacement | 526,429 um2 (48%) | 459,108 um2 (41.86%), 43,841 cells, with the four mends (452,388 um2 before them; 476,762 um2 with the delay script, run B1) | run B13, e3d8e52 |
 | outline, macro places and pins | revision A's | as in revision A's grid database, at the grid and after detailed placement (`make check-revb`) | run B2, 555f35c |
 | setup at ss, func, placed | WNS no worse than -0.60 ns | -0.115 ns, TNS -0.300 ns (run B3 at 01fc6c0: -0.073 ns) | run B11, c62fa40 |
-| setup and hold after the tree and repair | 0 or better | -0.373 ns at ss and +0.045 ns at ff after the tree (run 62); on the global route -2.142 ns before the repair rounds, -1.007 ns (TNS -4.835 ns) and +0.047 ns after them | run 63, e3d8e52 |
-| global route overflow | none | 1,427 gcells after run 63's repair rounds (1,108 on its first route), nearly half of them in the gcells over the macro rows, on met2 and met4, and the centre gaps' met4; 66,736 in run 7 | runs 63, 7 |
-| detailed route | no violation | stopped after pass 16 with 759 router markers; in sign-off 704 routing faults (180 shorts), 205 violations of the kit's deck, 58 shorted nets in lvs, 817 nets over an antenna ratio (run 52, before the mends: 0 markers after 33 passes, 0 deck violations, 395 antenna nets) | run 64, 352e9e0 and 4868a6a |
+| setup and hold after the tree and repair | 0 or better | -0.236 ns at ss and +0.050 ns at ff after the tree; -3.094 ns and -0.017 ns on the first route; -0.730 ns (TNS -9.618 ns) and +0.024 ns after the route repair (run B11 before the mends: -0.956 ns and +0.047 ns) | run B13, e3d8e52 |
+| global route overflow | none | 1,314 gcells on the first route, 1,577 after the route repair (run B11: 1,341 and 1,923; run B3: 5,941) | run B13, e3d8e52 |
+| detailed route | no violation | stopped after pass 3 (run B15, since 03370f7); run B14 reached 3,900 markers after pass 11 in 3.6 hours and was stopped; run B13 stopped after pass 9 at 5,605 | runs B15, B14 and B13 |
 
 Runs B2 and B3 were laid in an earlier floorplan of revision A, with a 22 um centre gap and
-a 75.88 um strip. Runs B10, B11 and B13 were laid in the current one (30 um gap, 67.88 um strip,
+a 75.88 um strip. Runs B10, B11 and B13 to B15 were laid in the current one (30 um gap, 67.88 um strip,
 record 13), in revision A's grid database. The figures above are those of the runs named.
 
 | command | does |
