@@ -801,3 +801,14 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 61,903 router markers after pass 0 (run B13 repeated to pass 9), 4,601 after pass 10, 3,900 after pass 11
      - 459,108
      - 22
+   * - B15
+     - 03370f7 (``REVB_ROUTE_ITERATIONS`` 3), ``make revb-final`` from run B13's route repair, the router at 7; sign-off at afd4f06
+     - sign-off run (SIGNOFF FAIL: routing, antenna, drc, lvs, slack, clocks and electrical failed; frozen passes)
+     - -0.730 after round 2 (run B13); -1.427 extracted at ss in sign-off
+     - -9.618 after round 2
+     - +0.024 after round 2; -0.013 at ff in sign-off (7 endpoints)
+     - 1,577 after round 2
+     - 21,260 router markers after pass 3; in sign-off 15,346 routing faults, 4,969 violations of the kit's deck, 705 shorted nets in lvs, 854 antenna nets
+     - 459,108
+     - 22
+

@@ -191,3 +191,40 @@ route was stopped in pass 12. Revision B routes more slowly than revision A (3,1
 9 in run 64 against 5,605), with the same crowded channel ends and its own growth in the
 state stores and front ends of tracks 0 to 7.
 
+Run B15: revision B's route stopped after pass 3, and its first sign-off run
+---------------------------------------------------------------------------
+
+03370f7 sets ``REVB_ROUTE_ITERATIONS`` to 3, and ``make revb-final`` at 03370f7 took run
+B13's route repair database (the same content keys) through passes 0 to 3 (61,903 44,431
+41,587 21,260 markers, as in runs B13 and B14) in about an hour, and on to the final views.
+``make -k revb-signoff-command check-revb check-revb-fault revb-own-checks
+SIGNOFF_RECORD=--record`` at afd4f06, against run 64's final database, about 17 minutes for
+the sign-off command:
+
+::
+
+    SIGNOFF FAIL koror_tsm_revb (not signed off): 23 passed; failed: routing, antenna, drc,
+    lvs, slack, clocks, electrical; not applicable: rebuilt, levels, faults, record
+
+The frozen class (outline, pins and pin order against run 64's final database) passes, and so
+do the logic checks, parasitics, corners, ir (0.169%) and power (128.7 mW). The route's
+markers make the rest: 15,346 routing faults and 5,064 shorts between nets, 4,969 violations
+of the kit's deck, 705 shorted nets in lvs and five wires touching a macro's inner met2;
+854 antenna nets; setup -1.427 ns (210 endpoints) on region 1's estimator 0 and hold -0.013
+ns at ff on 7 channel-input paths (``ch_state[131]`` into ``g_track[4].u_state_store``); 4
+clock pins over 150 ps at tt (worst ``u_core_reset_sync/stage_4``, 334.8 ps; the cause was not
+read); 20 slew and 3 capacitance pins at ss. ``make check-revb`` passes (macro places, pin list
+and the 48% limit against run 64's final database) and its fault case fails as it should;
+the four-state reset check passes on revision B's final netlist. The pending rows of
+revision B that ``signoff/pending`` now holds were written after this run from its report, and
+no sign-off run has read them yet.
+
+Not run
+-------
+
+- A detailed route of either revision that ends with zero markers; the ECO rounds on a
+  routed database.
+- Runs B14 and 65 were stopped before their last pass; no database of them was written.
+- Revision A's sign-off with the pending rows was run once more (``SIGNOFF OPEN``); revision
+  B's was not.
+

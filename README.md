@@ -160,7 +160,13 @@ This die area is the value for a `die_area_um2` goal in the limits.
   detailed route is slower than revision A's: run B14 took 3.6 hours to pass 11 (3,900
   markers) and over 40 minutes a pass after it, so since 03370f7 revision B's route stops
   after pass 3 (`REVB_ROUTE_ITERATIONS`), and run B15 takes that route to the final views for
-  revision B's first sign-off run (record 22), which was running when this text was written.
+  revision B's first sign-off run (record 22): SIGNOFF FAIL, with the frozen class (outline,
+  pins and pin order against run 64's final database), the logic checks, ir and power
+  passing, and the route's 21,260 markers making routing, drc and lvs fail (15,346 routing
+  faults, 4,969 deck violations, 705 shorted nets); setup -1.427 ns, hold -0.013 ns at ff on 7
+  channel-input paths, 854 antenna nets, 4 clock and 23 slew or capacitance pins. `make
+  check-revb` passes. Its pending rows were written after that run and have not been read by
+  a sign-off run.
 - The clock tree was rebuilt around the clock gates (record 11: `clk` spread at ss from 1.595
   to 0.281 ns on run 19's placement, run 32, and 0.230 ns on the kept placement, run 33).
 
@@ -186,6 +192,7 @@ a copy under `build/revb/src`.
 | setup and hold after the tree and repair | 0 or better | -0.236 ns at ss and +0.050 ns at ff after the tree; -3.094 ns and -0.017 ns on the first route; -0.730 ns (TNS -9.618 ns) and +0.024 ns after the route repair (run B11 before the mends: -0.956 ns and +0.047 ns) | run B13, e3d8e52 |
 | global route overflow | none | 1,314 gcells on the first route, 1,577 after the route repair (run B11: 1,341 and 1,923; run B3: 5,941) | run B13, e3d8e52 |
 | detailed route | no violation | stopped after pass 3 (run B15, since 03370f7); run B14 reached 3,900 markers after pass 11 in 3.6 hours and was stopped; run B13 stopped after pass 9 at 5,605 | runs B15, B14 and B13 |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 23 classes pass, frozen among them; routing, drc, lvs, antenna, slack (setup -1.427 ns, hold -0.013 ns), clocks and electrical fail on the route stopped after pass 3; `make check-revb` passes | run B15, afd4f06 |
 
 Runs B2 and B3 were laid in an earlier floorplan of revision A, with a 22 um centre gap and
 a 75.88 um strip. Runs B10, B11 and B13 to B15 were laid in the current one (30 um gap, 67.88 um strip,
