@@ -215,7 +215,8 @@ ns at ff on 7 channel-input paths (``ch_state[131]`` into ``g_track[4].u_state_s
 clock pins over 150 ps at tt (worst ``u_core_reset_sync/stage_4``, 334.8 ps; the cause was not
 read); 20 slew and 3 capacitance pins at ss. ``make check-revb`` passes (macro places, pin list
 and the 48% limit against run 64's final database) and its fault case fails as it should;
-the four-state reset check passes on revision B's final netlist. The pending rows of
+the four-state reset check, scan shift through all 16 chains and the clock report at both
+corners pass on revision B's final netlist. The pending rows of
 revision B that ``signoff/pending`` now holds were written after this run from its report, and
 no sign-off run has read them yet.
 

@@ -165,7 +165,8 @@ This die area is the value for a `die_area_um2` goal in the limits.
   passing, and the route's 21,260 markers making routing, drc and lvs fail (15,346 routing
   faults, 4,969 deck violations, 705 shorted nets); setup -1.427 ns, hold -0.013 ns at ff on 7
   channel-input paths, 854 antenna nets, 4 clock and 23 slew or capacitance pins. `make
-  check-revb` passes. Its pending rows were written after that run and have not been read by
+  check-revb` passes, and so do the four-state reset, scan shift and clock report on its final
+  netlist. Its pending rows were written after that run and have not been read by
   a sign-off run.
 - The clock tree was rebuilt around the clock gates (record 11: `clk` spread at ss from 1.595
   to 0.281 ns on run 19's placement, run 32, and 0.230 ns on the kept placement, run 33).
