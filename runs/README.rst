@@ -802,8 +802,8 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 459,108
      - 22
    * - B15
-     - 03370f7 (``REVB_ROUTE_ITERATIONS`` 3), ``make revb-final`` from run B13's route repair, the router at 7; sign-off at afd4f06
-     - sign-off run (SIGNOFF FAIL: routing, antenna, drc, lvs, slack, clocks and electrical failed; frozen passes)
+     - 03370f7 (``REVB_ROUTE_ITERATIONS`` 3), ``make revb-final`` from run B13's route repair, the router at 7; sign-off at afd4f06 and 64cf0e2
+     - sign-off run (SIGNOFF FAIL: routing, antenna, drc, lvs, slack, clocks and electrical failed; frozen passes; SIGNOFF OPEN with the pending rows of 64cf0e2)
      - -0.730 after round 2 (run B13); -1.427 extracted at ss in sign-off
      - -9.618 after round 2
      - +0.024 after round 2; -0.013 at ff in sign-off (7 endpoints)

@@ -216,9 +216,12 @@ clock pins over 150 ps at tt (worst ``u_core_reset_sync/stage_4``, 334.8 ps; the
 read); 20 slew and 3 capacitance pins at ss. ``make check-revb`` passes (macro places, pin list
 and the 48% limit against run 64's final database) and its fault case fails as it should;
 the four-state reset check, scan shift through all 16 chains and the clock report at both
-corners pass on revision B's final netlist. The pending rows of
-revision B that ``signoff/pending`` now holds were written after this run from its report, and
-no sign-off run has read them yet.
+corners pass on revision B's final netlist. 64cf0e2 writes a pending row
+for each failing item of revision B, and ``make revb-signoff-command SIGNOFF_RECORD=--record``
+at 64cf0e2 then read the same figures with::
+
+    SIGNOFF OPEN koror_tsm_revb (not signed off): 23 passed; open: routing, antenna, drc,
+    lvs, slack, clocks, electrical; not applicable: rebuilt, levels, faults, record
 
 Not run
 -------
@@ -226,6 +229,4 @@ Not run
 - A detailed route of either revision that ends with zero markers; the ECO rounds on a
   routed database.
 - Runs B14 and 65 were stopped before their last pass; no database of them was written.
-- Revision A's sign-off with the pending rows was run once more (``SIGNOFF OPEN``); revision
-  B's was not.
 

@@ -136,7 +136,7 @@ This die area is the value for a `die_area_um2` goal in the limits.
   The markers lie where the write channels are fullest: within 120 um of the core's west
   edge in C1 and C3, on nets of each region's estimator 0 and the state stores beside it,
   and in C1 beside the centre gap, on `g_track[1].u_fe`. The placer fills C1 and C3 to its
-  0.80 target from the channel pins east and leaves C1's east third empty, and the repair
+  0.80 target from the channel pins east and leaves C1's east 400 um empty, and the repair
   rounds take the west ends to 80-110% of their area. Tried without a faster route: density
   0.76 (the estimators spilled into the west strips, run 60), a fence for the state stores
   (the global placer stopped), the placer's routability mode (twice the study overflow;
@@ -166,8 +166,8 @@ This die area is the value for a `die_area_um2` goal in the limits.
   faults, 4,969 deck violations, 705 shorted nets); setup -1.427 ns, hold -0.013 ns at ff on 7
   channel-input paths, 854 antenna nets, 4 clock and 23 slew or capacitance pins. `make
   check-revb` passes, and so do the four-state reset, scan shift and clock report on its final
-  netlist. Its pending rows were written after that run and have not been read by
-  a sign-off run.
+  netlist. With a pending row for each failing item, `make revb-signoff-command` at
+  64cf0e2 reads the same figures with SIGNOFF OPEN.
 - The clock tree was rebuilt around the clock gates (record 11: `clk` spread at ss from 1.595
   to 0.281 ns on run 19's placement, run 32, and 0.230 ns on the kept placement, run 33).
 
@@ -193,7 +193,7 @@ a copy under `build/revb/src`.
 | setup and hold after the tree and repair | 0 or better | -0.236 ns at ss and +0.050 ns at ff after the tree; -3.094 ns and -0.017 ns on the first route; -0.730 ns (TNS -9.618 ns) and +0.024 ns after the route repair (run B11 before the mends: -0.956 ns and +0.047 ns) | run B13, e3d8e52 |
 | global route overflow | none | 1,314 gcells on the first route, 1,577 after the route repair (run B11: 1,341 and 1,923; run B3: 5,941) | run B13, e3d8e52 |
 | detailed route | no violation | stopped after pass 3 (run B15, since 03370f7); run B14 reached 3,900 markers after pass 11 in 3.6 hours and was stopped; run B13 stopped after pass 9 at 5,605 | runs B15, B14 and B13 |
-| whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 23 classes pass, frozen among them; routing, drc, lvs, antenna, slack (setup -1.427 ns, hold -0.013 ns), clocks and electrical fail on the route stopped after pass 3; `make check-revb` passes | run B15, afd4f06 |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN with the pending rows of 64cf0e2 (SIGNOFF FAIL before them): 23 classes pass, frozen among them; routing, drc, lvs, antenna, slack (setup -1.427 ns, hold -0.013 ns), clocks and electrical fail on the route stopped after pass 3; `make check-revb` passes | run B15, afd4f06 and 64cf0e2 |
 
 Runs B2 and B3 were laid in an earlier floorplan of revision A, with a 22 um centre gap and
 a 75.88 um strip. Runs B10, B11 and B13 to B15 were laid in the current one (30 um gap, 67.88 um strip,
