@@ -100,7 +100,7 @@ ROUTE_THREADS = 8
 # The mended RTL's route (run 63) took three hours to pass 16, 10 to 17 minutes a pass with
 # two to three threads busy in the write channels' west ends, and held 759 markers after
 # pass 16 and 1,636 after pass 17. The route now stops after pass 16, so that a routed
-# database of both revisions exists and is signed off within a working session; the markers
+# database of both revisions exists and goes through a sign-off run within a working session; the markers
 # it leaves are listed in the sign-off run (run record 22).
 DETAIL_ROUTE_ITERATIONS = 16
 ANTENNA_ROUTE_ROUNDS = 0

@@ -1,8 +1,8 @@
-Record 22: the mended RTL's first signed-off layout, with the route stopped after pass 16
-=========================================================================================
+Record 22: the mended RTL's first sign-off runs, with the routes stopped early
+==============================================================================
 
 The mended RTL's detailed route took longer than a working session (record 21), so no
-database of it had been signed off. Run 64 takes run 63's route repair through passes 0 to 16
+database of it had been through a sign-off run. Run 64 takes run 63's route repair through passes 0 to 16
 of the detailed route and on to the final views and a whole sign-off run; run B14 does the
 same for revision B. The studies and run 65 try a density cap over the write channels' west
 ends, where most of the router's markers lie. Every figure below names the run that made it.

@@ -7,7 +7,7 @@ decoder in codeword order with byte-erasure flags. It is one flat block, `koror_
 sky130hd at 12.0 ns (83.33 MHz) at ss_100C_1v60, with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 macros as the fragment buffer.
 
-![Layout of run 64 (routed at 352e9e0, signed off at c66991c) without fill: SRAM macros in blue, cells coloured by unit, routing on met1 to met4 (flow/layout_picture.py --units --routing)](runs/pictures/layout_units.png)
+![Layout of run 64 (routed at 352e9e0, through a whole sign-off run at c66991c) without fill: SRAM macros in blue, cells coloured by unit, routing on met1 to met4 (flow/layout_picture.py --units --routing)](runs/pictures/layout_units.png)
 
 This is revision A. It is **not signed off**. The RTL was frozen at commit e8d1e84 and changed
 after the first route, at 8a72924, for the track map and the chained interfaces, and since
@@ -19,7 +19,7 @@ columns of four macros (candidate A, records 07 to 13).
 
 The layout figures below come from run 64 (`make final` from an empty build through runs 62
 and 63, then `make -k power-sources signoff-command own-checks SIGNOFF_RECORD=--record`;
-records 21 and 22), the first signed-off database of the mended RTL. Its detailed route
+records 21 and 22), the first database of the mended RTL to go through a whole sign-off run. Its detailed route
 **stops after pass 16 with 759 router markers** (`DETAIL_ROUTE_ITERATIONS` 16 since 4868a6a):
 the mended RTL's route needs 10 to 17 minutes a pass from pass 8 on and had taken three hours
 to get there, most of what stays lies where the write channels are fullest (within 120 um of
@@ -130,8 +130,8 @@ This die area is the value for a `die_area_um2` goal in the limits.
   the early sign-off run, the floorplan check, the four-state reset check and the scan shift
   check in CI, with coverage and mutants; `make signoff`; `make views` for the hand-off views,
   so far built only from an earlier final database that does not route clean.
-- Open: a clean route of the mended RTL (b2b4b90). Run 64 is signed off with its detailed
-  route stopped after pass 16 at 759 markers (`DETAIL_ROUTE_ITERATIONS` 16, three hours of
+- Open: a clean route of the mended RTL (b2b4b90). Run 64 went through a whole sign-off run (SIGNOFF
+  OPEN) with its detailed route stopped after pass 16 at 759 markers (`DETAIL_ROUTE_ITERATIONS` 16, three hours of
   routing), and the ECO rounds off; every failing item is in `signoff/pending` (record 22).
   The markers lie where the write channels are fullest: within 120 um of the core's west
   edge in C1 and C3, on nets of each region's estimator 0 and the state stores beside it,
