@@ -32,13 +32,13 @@
     "plusargs": [
       "+test=workload",
       "+test=r1_tail_head",
-      "+test=r2_backpressure,late_track",
+      "+test=r2_backpressure,late_track,late_return",
       "+test=r3_ready",
       "+test=resets",
       "+test=r12_rotation",
-      "+test=overflow,queued_resync",
+      "+test=overflow,queued_resync,emptying_resync",
       "+test=deskew,successive_stalls",
-      "+test=resync_all,repeated_dropout",
+      "+test=resync_all,repeated_dropout,saturated_timer",
       "+test=erasure_neighbours",
       "+test=slow_tape",
       "+test=registers"

@@ -78,7 +78,8 @@ Positions across a dropout
 
 A track in normal operation places each byte at its position and advances the position by
 one. On a dropout the position stops, the open fragment is closed and a timer counts cycles.
-The timer saturates at 65,535.
+The timer saturates at 65,535, and a ``ch_dropout`` during the dropout neither restarts it
+nor takes it past 65,535.
 
 At the following ``ch_resync`` the front end asks one of its region's gap estimators for the
 number of bytes lost:
@@ -118,8 +119,9 @@ Packing and writing
 ~~~~~~~~~~~~~~~~~~~
 
 The packer gathers the bytes of one word row. It hands the word and its byte mask to the
-holding register when lane 3 is filled, when the next byte lies in another row or half, and at
-a break. A filled word waits in the packer while the holding register is occupied. If the
+holding register when lane 3 is filled, at a dropout, and when the next byte lies in another
+row or half or follows a break. A resync hands no word on: its break travels with the next
+byte, also while earlier bytes still wait in the early queue. A filled word waits in the packer while the holding register is occupied. If the
 holding register is still occupied when the next byte or a break forces the hand-off, the
 packer's word is dropped. The
 holding register writes its word through the slice's arbiter into SRAM port 0, with
@@ -244,10 +246,14 @@ bytes behind the reference has a positive signed distance from ref + w, so it le
 led out like any other. Writing resumes with the first word after the half is cleared,
 which starts a new fragment.
 
-A track that is lagged out when its half completes has lost the rest of that data set. Until
-its position and its words have left the half, its words for that half are discarded, also
-after the half is cleared, and those bytes stay erased in the completed set. They do not count
-as dropped. Only words of the next data set wait for a frozen half.
+A track that is lagged out when its half completes has lost the rest of that data set. Its
+words for that half are discarded, also after the half is cleared, until its position and its
+words have left the half or the window's upper bound lies in that half again, and those bytes
+stay erased in the completed set. They do not count as dropped. Once the upper bound lies in
+the half again, a word there inside the window belongs to a later data set, and it is written
+like any other, so a dropout that takes the position from a half of one data set to the same
+half of a later one loses only the rest of the completed set. Only words of the next data set
+wait for a frozen half.
 
 With m_ready high, set N drains within about 2,060 cycles of its completion. The first byte
 of set N+2 reaches that half no sooner than (512 - 2w) x 6 cycles after the completion, or

@@ -16,7 +16,7 @@ MAX_STIMULUS_EVENTS = 4096
 MAX_WORDS = 16384
 MAX_RESTORES = 2048
 MAX_OPS = 512
-MAX_CYCLES = 32768
+MAX_CYCLES = 131072
 MAX_TIMED_SETS = 12
 
 
@@ -842,9 +842,93 @@ def queued_resync(model):
     return scenario, result
 
 
+def late_return(model):
+    stimulus = Stimulus("late_return", 18)
+    first_sync = 200
+    set_cycles = tsm.NOMINAL_INTERVAL
+    skews = [0] * tsm.TRACKS
+    skews[3] = -24
+    nominal_streams(stimulus, first_sync, 20000, skews, [0] * tsm.TRACKS)
+    stimulus.syncs(first_sync, set_cycles, 4)
+    # Track 3 runs 24 bytes behind and drops out at its byte 488 as the reference enters half
+    # 1, so set 0 completes with track 3 lagged out, and set 1 completes while its position
+    # still stands in half 0. The resync 3,672 cycles after the dropout counts 612 bytes lost,
+    # so the position comes back to half 0 at byte 76 of set 2, 24 bytes behind the reference.
+    # Only the rest of set 0 is lost; set 2 keeps every byte from 76 on.
+    stimulus.dropout(3, first_sync + set_cycles, 3672)
+    stimulus.read(first_sync + 3 * set_cycles - 200, tsm.REG_IRQ_STATUS, mask=tsm.IRQ_BYTES_DROPPED,
+                  expect=0, label="no bytes dropped")
+    scenario, result = finish(stimulus, model, 3, 14000)
+    if model.late_words:
+        raise tsm.ScenarioError(f"late_return: late words {model.late_words}")
+    entries = model.banks.get((0, 3, 2), [])
+    if [(entry.start, entry.end) for entry in entries] != [(76, 511)]:
+        raise tsm.ScenarioError(f"late_return: track 3 records {entries} in set 2")
+    return scenario, result
+
+
+def saturated_timer(model):
+    stimulus = Stimulus("saturated_timer", 19)
+    # Tracks 2 and 11 deliver bytes 0 to 7 and drop out. A second dropout comes 65,535 cycles
+    # (track 2) and 69,900 cycles (track 11) after the first, with frequency 3 and 8, and the
+    # resync 70,000 cycles after the first. The timer has saturated at 65,535 by then, so 3
+    # and 8 bytes are lost, and the next fragments start at bytes 11 and 16.
+    resync = 70100
+    first_sync = resync - 6 * 11
+    nominal_streams(stimulus, first_sync, 90000, [0] * tsm.TRACKS, [0] * tsm.TRACKS)
+    for track, lost, second, frequency in ((2, 3, 65535, 3), (11, 8, 69900, 8)):
+        first = resync + 6 * (lost + 8 - 11) - 70000
+        stimulus.tracks[track].streams = []
+        stimulus.stream(track, first - 48, 6, first - 6)
+        stimulus.dropout(track, first, 70000, frequency={2: 8, 11: 5}[track])
+        stimulus.repeat_dropout(track, first + second, frequency=frequency)
+        stimulus.stream(track, first + 70000, 6, 90000)
+    stimulus.syncs(first_sync, tsm.NOMINAL_INTERVAL, 2)
+    scenario, result = finish(stimulus, model, 1, first_sync + 8000)
+    for track, start in ((2, 11), (11, 16)):
+        starts = [entry.start for entry in model.banks[(0, track, 0)]]
+        if starts[:2] != [0, start]:
+            raise tsm.ScenarioError(f"saturated_timer: track {track} fragments start at {starts}")
+    return scenario, result
+
+
+def emptying_resync(model):
+    stimulus = Stimulus("emptying_resync", 20)
+    first_sync = 50
+    nominal_streams(stimulus, first_sync, 20000, [0] * tsm.TRACKS, [0] * tsm.TRACKS)
+    stimulus.syncs(first_sync, tsm.NOMINAL_INTERVAL, 3)
+    entries = model.frag_entries
+    # Tracks 0 and 5 fill all but the last two entries of their bank with FRAG_ENTRIES - 2
+    # dropouts. At the next dropout's resync (24 cycles, 4 bytes lost, on track 0; 30 cycles,
+    # 5 bytes lost, on track 5) a byte comes and waits for the estimate, and the next one
+    # waits too. A resync without a dropout follows 7 cycles (track 0) or 8 cycles (track 5)
+    # after the resync, in a cycle in which the two queued bytes are placed, and the next
+    # byte comes 5 or 4 cycles after it. The queued bytes are one fragment, written once, and
+    # the bytes after the second resync take the bank's last entry, all of them good.
+    for track, start, length, lone in ((0, 0, 24, 7), (5, 1200, 30, 8)):
+        base = first_sync + start
+        for index in range(entries - 1):
+            dropout = base + 60 + 100 * index
+            if index < entries - 2:
+                stimulus.dropout(track, dropout, 30)
+            else:
+                stimulus.dropout(track, dropout, length)
+                stimulus.lone_resync(track, dropout + length + lone)
+    stimulus.read(first_sync + 400 + 100 * entries, tsm.REG_IRQ_STATUS, mask=tsm.IRQ_TABLE_FULL | tsm.IRQ_BYTES_DROPPED,
+                  expect=0, label="neither table full nor bytes dropped after track 0")
+    stimulus.read(first_sync + 1600 + 100 * entries, tsm.REG_IRQ_STATUS, mask=tsm.IRQ_TABLE_FULL | tsm.IRQ_BYTES_DROPPED,
+                  expect=0, label="neither table full nor bytes dropped after track 5")
+    scenario, result = finish(stimulus, model, 1, 8000)
+    for track, queued in ((0, 2), (5, 2)):
+        bank = model.banks[(0, track, 0)]
+        if len(bank) != entries + 1 or bank[-2].end - bank[-2].start != queued - 1:
+            raise tsm.ScenarioError(f"emptying_resync: track {track} bank {bank}")
+    return scenario, result
+
+
 RUNS = [workload, tail_head, backpressure, ready_drops, resets, rotation_window, table_overflow, deskew,
         resync_all, erasure_neighbours, slow_tape, registers, repeated_dropout, late_track, successive_stalls,
-        queued_resync]
+        queued_resync, late_return, saturated_timer, emptying_resync]
 
 
 # FILES

@@ -150,6 +150,7 @@ class TrackState:
         self.run_bank = None
         self.run_entry = None
         self.packer = []
+        self.resync_break = False      # a resync's break waits for the next byte
         self.last_write_cycle = -1000
         self.last_write_keys = []
         self.last_write_new_bank = False
@@ -450,6 +451,7 @@ class TsmModel:
             if track.packer:
                 self.hand_off(index, track)
             track.run_open = False
+            track.resync_break = False
             track.in_dropout = True
             track.dropout_position = track.position
             track.dropout_cycle = self.cycle
@@ -461,11 +463,16 @@ class TsmModel:
         if not track.in_dropout and track.estimate_cycle is not None:
             track.queue_breaks.add(len(track.queue))
             return
-        if track.packer:
-            self.hand_off(index, track)
-        track.run_open = False
+        # A resync alone hands no word on: the packer's word waits for the next byte, which
+        # carries the break. The word still belongs to the fragment before the break, and a
+        # lag-out or lead-out meanwhile marks nothing.
         if not track.in_dropout:
+            if track.packer:
+                track.resync_break = True
+            else:
+                track.run_open = False
             return
+        track.run_open = False
         elapsed = min(self.cycle - track.dropout_cycle, 65535)
         frequency = track.saved_state & 0xFFFF
         lost = (elapsed * frequency + 32768) >> 16
@@ -534,6 +541,11 @@ class TsmModel:
         self.place(index, track, value)
 
     def place(self, index, track, value):
+        if track.resync_break:
+            track.resync_break = False
+            if track.packer:
+                self.hand_off(index, track)
+            track.run_open = False
         position = track.position
         track.position += 1
         key = (self.epoch, index, position // SET_BYTES, position % SET_BYTES)
@@ -673,7 +685,9 @@ class TsmModel:
 
     # A frozen bank is final, so the open fragment is marked only while its bank is not frozen.
     def mark_erased(self, index, track):
-        if track.run_open and track.run_entry is not None:
+        if track.resync_break:
+            track.resync_break = False
+        elif track.run_open and track.run_entry is not None:
             bank = track.run_bank
             frozen = self.frozen[bank % 2] == bank
             for epoch, set_index, cycle in self.completions:

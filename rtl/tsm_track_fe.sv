@@ -103,8 +103,10 @@ module tsm_track_fe #(
     end
   end
 
-  // The timer holds the elapsed count from the resync cycle until the next dropout
-  assign timer_enable = lane_dropout || (in_dropout && !lane_resync && gap_elapsed != 16'hFFFF);
+  // The timer holds the elapsed count from the resync cycle until the next dropout, and it
+  // saturates, also at a dropout inside a dropout
+  assign timer_enable = (lane_dropout && !in_dropout)
+                        || (in_dropout && (lane_dropout || !lane_resync) && gap_elapsed != 16'hFFFF);
 
   tsm_clock_gate u_timer_gate (
     .clk         (clk),
@@ -437,8 +439,9 @@ module tsm_track_fe #(
                      && position[9:2] == {packer_half, packer_row};
   assign start_word = byte_pack && !same_word;
 
-  // The packer must hand on its word for a byte of another word and at a dropout or resync
-  assign must_hand = packer_valid && ((byte_pack && !same_word) || lane_dropout || lane_resync);
+  // The packer must hand on its word for a byte of another word and at a dropout. A resync's
+  // break travels with the next byte, which then hands the word on.
+  assign must_hand = packer_valid && ((byte_pack && !same_word) || lane_dropout);
   assign hand_ready = must_hand || packer_full;
 
   // The holding register counts as free in the cycle in which its word is written or discarded
@@ -782,15 +785,16 @@ module tsm_track_fe #(
   // LATE HALF
 
   // A track that completes a half only by being lagged out has lost the rest of that data
-  // set. Its words of the half are discarded, not held for the drain, until its position and
-  // words have left the half, and this holds on after the half is cleared.
+  // set. Its words of the half are discarded, not held for the drain, also after the half is
+  // cleared, until its position and words have left the half or the upper bound enters the
+  // half again: a word inside the window there then belongs to a later data set.
   for (genvar h = 0; h < 2; h++) begin : g_late
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         late[h] <= 1'b0;
       end else if (frozen[h] && !frozen_previous[h] && !past[h]) begin
         late[h] <= 1'b1;
-      end else if (past[h]) begin
+      end else if (past[h] || (window_on_copy && upper_copy[9] == 1'(h))) begin
         late[h] <= 1'b0;
       end
     end

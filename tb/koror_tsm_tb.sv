@@ -2,7 +2,7 @@ module koror_tsm_tb;
 
   localparam int TRACKS = 16;
   localparam int SET_WORDS = 2048;
-  localparam int MAX_CYCLES = 32768;
+  localparam int MAX_CYCLES = 131072;
   localparam int MAX_EVENTS = 4096;
   localparam int MAX_WORDS = 16384;
   localparam int MAX_RESTORES = 2048;
