@@ -31,15 +31,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=r1_tail_head",
+      "+test=r1_tail_head,saturated_timer",
       "+test=r2_backpressure,late_track,legacy_late_track",
-      "+test=r3_ready,legacy_axi_reset",
+      "+test=r3_ready,legacy_axi_reset,legacy_saturated_timer",
       "+test=resets,legacy_core_reset",
       "+test=r12_rotation,legacy_resync",
-      "+test=overflow,queued_resync,deskew,successive_stalls",
+      "+test=overflow,queued_resync,deskew,successive_stalls,emptying_resync",
       "+test=resync_all,repeated_dropout,legacy_repeated_dropout",
       "+test=erasure_neighbours,legacy_format",
-      "+test=slow_tape",
+      "+test=slow_tape,late_return,legacy_late_return",
       "+test=registers,legacy_successive_stalls",
       "+test=legacy_workload"
     ]
