@@ -151,6 +151,8 @@ class TrackState:
         self.run_entry = None
         self.packer = []
         self.resync_break = False      # a resync's break waits for the next byte
+        self.waiting = None            # the word that waits for a frozen half
+        self.waiting_dropped = False   # a word dropped behind it
         self.last_write_cycle = -1000
         self.last_write_keys = []
         self.last_write_new_bank = False
@@ -590,8 +592,15 @@ class TsmModel:
         if state == "blocked":
             if self.exact:
                 raise ScenarioError(f"track {index} writes into frozen half {half} at cycle {self.cycle}")
+            # The first word waits in the holding register and is written once the half is
+            # cleared; the words behind it are dropped.
+            if track.waiting is None:
+                track.waiting = (bank, first, last, keys)
+                track.waiting_dropped = False
+                return
             self.uncertain.update(keys)
             self.irq_status |= IRQ_BYTES_DROPPED
+            track.waiting_dropped = True
             track.run_open = False
             return
         if state == "uncertain":
@@ -664,6 +673,7 @@ class TsmModel:
                 self.mark_recent(track)
 
     def lag_in(self, index, track):
+        self.drop_waiting(track)
         track.lagged = True
         self.irq_status |= IRQ_LAG_OUT
         if self.cycle - track.last_write_cycle <= 12:
@@ -678,6 +688,7 @@ class TsmModel:
         self.mark_recent(track)
 
     def lead_out(self, index, track):
+        self.drop_waiting(track)
         track.led_out = True
         self.irq_status |= IRQ_LEAD_OUT
         self.mark_erased(index, track)
@@ -736,6 +747,7 @@ class TsmModel:
         if pending is not None and pending.clear <= self.cycle:
             self.frozen[pending.half] = None
             self.clear_times[pending.half] = self.cycle
+            self.write_waiting(pending.half)
             self.drained_sets += 1
             self.irq_status |= IRQ_DRAIN_DONE
             self.pending_clear = None
@@ -753,6 +765,28 @@ class TsmModel:
                 drain.clear = self.cycle + CLEAR_DELAY
                 self.pending_clear = drain
                 self.drain = None
+
+    # A waiting word is written after the clear and starts a new fragment. One that fell so far
+    # behind the reference that it may have been led out is uncertain.
+    def write_waiting(self, half):
+        for index, track in enumerate(self.tracks):
+            if track.waiting is None or track.waiting[0] % 2 != half:
+                continue
+            bank, first, last, keys = track.waiting
+            track.waiting = None
+            if self.reference() - first > SET_BYTES - self.window - 24:
+                self.uncertain.update(keys)
+                track.run_open = False
+                continue
+            track.run_open = False
+            self.write(index, track, bank, first, last, keys)
+            if track.waiting_dropped:
+                track.run_open = False
+
+    def drop_waiting(self, track):
+        if track.waiting is not None:
+            self.uncertain.update(track.waiting[3])
+            track.waiting = None
 
     def step_stream(self):
         valid = bool(self.stream) and self.stream[0][0] <= self.cycle
