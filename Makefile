@@ -307,19 +307,23 @@ REVB_BUILD = build/revb/flow
 REVB_STAGES = revb-floorplan revb-global revb-place revb-clock-repair revb-global-route revb-antennas revb-route-repair \
     revb-route revb-eco revb-final
 # Revision B's growth in region 1 does not fit in C3 at revision A's density and spills
-# across row 3 into C2 (run record B4).
-REVB_PLACE_DENSITY = 0.80
+# across row 3 into C2 (run record B4). With the front end's seven mends it spilled again at
+# 0.80: region 1's estimator 0 lay 30% in row 3's west strip and the study route overflowed
+# 1,727 gcells, 217 of them over the macros on met2; at 0.84 the estimator lies 94% in C3
+# and the study route overflows 1,029 gcells, 7 over the macros (run record 23).
+REVB_PLACE_DENSITY = 0.84
 # Revision B's data path is reset by data_reset_n, the data reset register (the core reset
 # gated by a format change, one cycle ahead).
 REVB_FANOUT_TREE_NETS = core_reset_n data_reset_n axi_reset_n
 # Revision B's router and ECO rounds run beside revision A's (ROUTE_THREADS in flow/backend.mk).
 REVB_ROUTE_THREADS = 7
-# Revision B's detailed route stops after pass 3. Run B14 took 3 hours 36 minutes to pass 11
+# Revision B's detailed route stops after pass 6. Run B14 took 3 hours 36 minutes to pass 11
 # (3,900 markers), from pass 11 on over 40 minutes a pass with one thread working alone, and
 # would not have reached pass 16 within a working session; revision B's sign-off run has to
 # exist for its outline, pins and the classes that do not depend on a clean route, and its
-# route's markers are listed (run record 22).
-REVB_ROUTE_ITERATIONS = 3
+# route's markers are listed. Run B15 stopped after pass 3 (21,260 markers, run record 22);
+# run B13's pass 5 had left 9,721, about 80 minutes into its route.
+REVB_ROUTE_ITERATIONS = 6
 revb_flow = $(MAKE) DESIGN=$(REVB_DESIGN) BUILD=$(REVB_BUILD) FLOORPLAN_FROM=$(REVA_ODB) STUDY_AREA=reva \
     PLACE_DENSITY=$(REVB_PLACE_DENSITY) FANOUT_TREE_NETS="$(REVB_FANOUT_TREE_NETS)" ROUTE_THREADS=$(REVB_ROUTE_THREADS) \
     DETAIL_ROUTE_ITERATIONS=$(REVB_ROUTE_ITERATIONS)
