@@ -122,14 +122,18 @@ module tsm_track_fe_rules (
   // PROPERTIES
   always @* begin
     if (reset_seen && reset_n) begin
+      // Each property is proved in a task of its own (track_fe.sby).
+`ifdef CHECK_QUEUE
       // No byte waits in the early queue at a dropout once the estimate is applied, so the
       // dropout term of the queue's pop never decides.
       assert (!(u_fe.queue_valid[0] && !u_fe.waiting && !u_fe.settling && lane_dropout));
-
+`endif
+`ifdef CHECK_RECORD
       // A granted write that continues an unrecorded fragment finds its bank full, so its
       // record index selects no entry.
       if (write_grant && u_fe.stay_unrecorded)
         assert (u_fe.bank_full);
+`endif
     end
   end
 
