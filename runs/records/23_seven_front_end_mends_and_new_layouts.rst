@@ -1,0 +1,280 @@
+Record 23: three more front-end mends, and new layouts of both revisions with all seven
+=========================================================================================
+
+Three more faults of ``tsm_track_fe`` were found at the ports with input that the channel
+rules allow. Each is mended at its cause in both revisions and has a bench case that fails
+before the mend and passes after it. With the four mends of record 21 the RTL then went
+through a new layout of revision A (run 66) and of revision B (runs B16 and B17), and
+through sign-off runs. Every figure below names the run or commit that made it.
+
+The faults and the mends
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - cause
+     - mend (5e57783)
+   * - a track lagged out at a half's completion, whose dropout estimate took it from half h
+       of one data set to half h of the data set after next, discarded all its words of the
+       new set (436 bytes of set 2 sent erased)
+     - ``late[h]`` was cleared only when the position and the words had left the half, which
+       such a jump never does
+     - ``late[h]`` is also cleared once the window's upper bound lies in half h again: a word
+       there inside the window then belongs to a later data set
+   * - a second ``ch_dropout`` 65,535 cycles or more after the first started the gap timer
+       again from 0, so the next fragment landed short (byte 8 for byte 11)
+     - the timer was enabled at every ``lane_dropout`` and counted ``gap_elapsed + 1`` without
+       the saturation test
+     - a dropout enables the timer only outside a dropout; inside one the saturating count
+       goes on
+   * - a ``ch_resync`` without dropout in the cycles in which the early queue is emptied
+       wrote a word twice (a second table entry, then ``table_full``) or dropped one
+       (``bytes_dropped``)
+     - ``must_hand`` forced the packer's hand-off at every ``lane_resync``, also while queued
+       bytes were placed, although the break of a resync already travels with the next byte
+     - a resync alone hands no word on; the next byte, which carries the break, does
+
+Revision B carries the same mends in ``eco/revb.patch`` (76bf7d8), its late flag reading bit
+10 of the upper bound in the legacy format. The specification's "Positions across a
+dropout", "Packing and writing" and "Drain interlock" state the corrected rules.
+
+Bench
+-----
+
+Three cases, ``late_return``, ``saturated_timer`` (75,309 cycles; the bench's arrays now hold
+131,072 cycles) and ``emptying_resync``, join existing runs, which stay at twelve. The model
+follows the new rules: a resync alone defers the hand-off to the next byte, and the 16 earlier
+cases came out byte for byte the same. On the RTL before the mends each new case fails, and
+on the RTL with one mend taken back only its own case fails (Verilator builds of the bench,
+``+test=`` each case)::
+
+    before the mends:    late_return      ERROR edge 9892: word 4419 lane 1 flagged erased, expected 3e
+                         saturated_timer  ERROR edge 73199: word 34 lane 0 sent good as ff, expected erased (byte 00)
+                         emptying_resync  ERROR edge 657: read of 10 gave 00000002 under mask 00000012, expected 00000000
+    without the late mend:   late_return fails, the other two pass
+    without the timer mend:  saturated_timer fails, the other two pass
+    without the hand mend:   emptying_resync fails, the other two pass
+
+Revision B has the same three cases and two legacy ones, ``legacy_late_return`` (a 6,744-cycle
+dropout from byte 1,000 of set 0 back into half 0 of set 2) and ``legacy_saturated_timer``;
+all five fail on revision B before the mends and pass after. A legacy resync only ends a
+dropout, so ``emptying_resync`` has no legacy counterpart.
+
+The mutants check at 76bf7d8 left ``!frozen_previous[h]`` inverted in track 11's late flag
+alive: the flag then also rises for a track whose next data set reaches a half that is still
+frozen. The model had marked every word handed into a frozen half uncertain; the holding
+register keeps the first such word and writes it after the clear, and since d19d672 the model
+checks that word. ``r2_backpressure`` then catches the mutant at track 11's first byte of set
+2. At 2521b92 the check catches 29 of 30 mutants over all modules and 19 of 20 in control
+logic in revision A, and 28 of 30 and 19 of 20 in revision B; every survivor is listed with
+its reason in the testbench note.
+
+The front end's proof (``tb/formal/track_fe.sby``) now runs each property as a task of its
+own. On the mended RTL the queue property is proved in seconds and the record property in 1
+hour 52 minutes of ``abc pdr`` (about a minute before the mends); k-induction with ``smtbmc
+yices`` to depth 40 left the record property undecided. Both fail on their bad inputs (queue
+at step 107, record at step 23).
+
+Run 66: revision A
+------------------
+
+``make final`` at 5e57783 from an empty stage set (the build's stamps were of run 64), 4
+threads and the router at 8, every setting of run 64 (``DETAIL_ROUTE_ITERATIONS`` 16,
+``ECO_ROUNDS`` 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run 66
+     - runs 62 to 64 (the four mends alone)
+   * - scan netlist
+     - 42,612 cells, 447,597 um2
+     - 42,620 cells, 447,402 um2
+   * - placed: setup WNS / TNS, hold (ns)
+     - -0.109 / -0.205, +0.101
+     - -0.260, +0.105
+   * - after the tree and its repair: setup / hold (ns)
+     - -0.473 / +0.050
+     - -0.373 / +0.045
+   * - first route: overflow, setup WNS / TNS (ns)
+     - 1,074, -1.276 / -62.8
+     - 1,108, -2.142
+   * - after repair rounds 1 and 2: overflow
+     - 1,125 and 1,204
+     - 1,321 and 1,427
+   * - after round 2: setup WNS / TNS, hold (ns), slew and capacitance pins
+     - -0.104 / -0.190, +0.064, 4 and 3
+     - -1.007 / -4.835, +0.047, 5 and 2
+   * - detailed route markers, passes 0 to 16
+     - 55,113 38,468 36,571 16,094 7,136 3,866 2,437 1,861 1,597 1,370 713 430 321 299 263
+       247 204, in 1 hour 58 minutes
+     - 58,685 39,363 36,683 18,190 10,568 7,062 5,356 4,461 3,977 3,122 1,720 1,222 988 898
+       863 828 759, in about 3 hours 10 minutes
+
+The repair rounds took setup from -1.276 to -0.104 ns where run 63's had stopped at -1.007,
+and the route left a quarter of run 64's markers. The congestion after the repair rounds is
+``runs/pictures/congestion_run66.png``.
+
+``make -k power-sources signoff-command own-checks SIGNOFF_RECORD=--record`` with the
+pending rows of run 64, on run 66's final database, about 17 minutes for the sign-off
+command::
+
+    SIGNOFF FAIL koror_tsm (not signed off): 22 passed; failed: routing, drc, lvs; open:
+    antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+routing, drc and lvs failed on new items and on rows of run 64 that no longer fail. A pending
+row for each failing item of run 66 replaced run 64's, and ``make signoff-command
+SIGNOFF_RECORD=--record`` on the same database read every figure again (below), with::
+
+    SIGNOFF OPEN koror_tsm (not signed off): 22 passed; open: routing, antenna, drc, lvs,
+    slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - run 66
+     - run 64
+   * - routing
+     - 193 faults (106 met1 and 19 met2 shorts, 67 spacing faults, 1 mcon spacing), 48 shorts
+       between nets; 119 faults lie within 100 um of the core's west edge (63 in C1, 56 in
+       C3) and 65 in C1 at x 700 to 850 um, beside the centre gap
+     - 704 faults, 180 shorts
+   * - drc (the kit's deck)
+     - 61 (42 m1.2, 16 m2.2, 2 m1.1, 1 ct.2)
+     - 205
+   * - lvs
+     - 25 shorted nets
+     - 58 shorted nets and two wires touching a macro's inner met1
+   * - antenna
+     - 816 nets over their ratio
+     - 817
+   * - setup at ss, func
+     - -0.737 ns, 14 endpoints, TNS -3.29 ns: ``u_core_reset_sync/stage_4`` to
+       ``g_track[8].u_fe/break_pending``, 8.1 ns through the core reset's fanout tree to C1's
+       west end and 4.5 ns of the front end's logic; then ``g_region[1].g_estimator[0]``'s
+       partial products at -0.531 ns
+     - -1.339 ns, 20 endpoints, on ``g_region[0].g_estimator[0]``'s partial products
+   * - electrical at ss
+     - 9 slew pins (worst ``g_slice[2].u_slice/_404_/B1``, 2.164 ns), 2 capacitance pins
+     - 12 and 5
+   * - clocks
+     - 20 clock pins over 150 ps at tt (worst ``g_track[0].u_fe/lead``, 207 ps); the cause
+       was not read
+     - 3 pins, 248 ps
+   * - hold, worst corner
+     - +0.041 ns at ff
+     - +0.040 ns at ff
+   * - static IR drop, power
+     - 0.157% (2.8 mV), 127.4 mW
+     - 0.167%, 127.7 mW
+
+The other 22 classes pass, among them equiv, rtl, gatesim, bench, coverage, mutants,
+parasitics, corners, sdc and exceptions. The project's own checks on the final netlist pass:
+four-state reset, scan shift through all 16 chains, the floorplan check and the clock report
+at both corners (``clk`` skew 1.182 ns at ss and 0.424 ns at ff with the lead registers'
+useful skew, the port registers within 0.270 ns of their mean), and each fault case fails as
+it should.
+
+Run 67, a copy of run 66's build from its route repair with ``DETAIL_ROUTE_ITERATIONS`` 32,
+repeated run 66's passes exactly to pass 8 (1,597 markers) beside the other runs and was
+stopped at 19:02, since its passes beyond 16 would not have ended in time for a sign-off run
+within the working session.
+
+Study: stretching each region's estimator 0 east
+------------------------------------------------
+
+``make study`` of 5e57783's netlist, 4 threads, with ``PLACE_STRETCH_UNITS`` adding
+``g_region[0].g_estimator[0].u_gap_est:2.0`` and ``g_region[1].g_estimator[0].u_gap_est:2.0``
+to the register block's entry, the mechanism that spread the register block into C3's empty
+east end (record 13). The stretch moved 1,609 and 1,292 of the estimators' cells, from x = 57
+and 54 um to at most 417 and 424 um, and detailed placement legalized them among the cells
+already there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - study
+     - overflow
+     - placed setup WNS / TNS (ns)
+   * - none (the same netlist)
+     - 816
+     - -0.109 / -0.205
+   * - both estimators 0 stretched by 2.0
+     - 2,289 (C1 holds 163, 165, 231 and 70 gcells on met1 to met4)
+     - -2.036 / -19.9
+
+The channels' west ends are full from the edge to about x = 1,100 um, so the stretched cells
+displace others rather than find room, and both wires and timing get worse. It is not kept.
+
+Runs B16 and B17: revision B
+----------------------------
+
+Run B16 is ``make revb-final`` at 76bf7d8 in run 66's grid database, every setting of run B15
+(density 0.80). Its placement spilled region 1 across row 3 again, as run B4's had (record
+B4): ``g_region[1].g_estimator[0]`` lay 30% in row 3's west strip, and the route overflowed
+over the macros of rows 2 and 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run B16 (0.80)
+     - run B17 (0.84)
+     - run B13 (the four mends, 0.80)
+   * - placed: setup WNS / TNS (ns)
+     - -0.390 / -1.835
+     - -0.175 / -1.700
+     - not read
+   * - after the tree and its repair: setup / hold (ns)
+     - -0.475 / +0.042
+     - -0.615 / +0.044
+     - -0.236 / +0.050
+   * - first route: overflow, setup WNS (ns)
+     - 2,790, -8.177
+     - 1,668, -2.168
+     - 1,314, -3.094
+   * - after repair rounds 1 and 2: overflow
+     - 4,368 and 5,506
+     - 1,968 and 3,840
+     - not read and 1,577
+   * - after round 2: setup WNS / TNS, hold (ns)
+     - -1.887 / -46.9, -0.022
+     - -3.403 / -51.1, +0.010
+     - -0.730 / -9.618, +0.024
+
+B16's route was stopped during pass 0. Study routes of B16's netlist at three densities (``make
+study`` in revision B's frozen outline, 4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - density
+     - overflow, of which met2 over a macro
+     - region 1's estimator 0 in C3
+     - row 3's west strip: nets, fullest gcell row
+     - placed setup WNS / TNS (ns)
+   * - 0.80
+     - 1,727, 217
+     - 65%
+     - 171, 236 / 225
+     - -0.390 / -1.835
+   * - 0.82
+     - 1,031, 36
+     - 77%
+     - 136, 229 / 225
+     - -0.104 / -0.317
+   * - 0.84
+     - 1,029, 7
+     - 94%
+     - 110, 209 / 225
+     - -0.175 / -1.700
+
+2bdd3c1 sets revision B's density to 0.84 and its route to pass 6, and run B17 is ``make
+revb-final`` at 2bdd3c1. Its first route was better than B16's, but its second repair round
+doubled the overflow (1,968 to 3,840 gcells, most of the new gcells in C1 and C3, where the
+round's buffers went) and took setup from -1.790 to -3.403 ns. The route then started from
+106,820 markers after pass 0 (B13: 61,903).
