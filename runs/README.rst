@@ -661,6 +661,26 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 52,798 router markers after pass 0, 2,929 after pass 8, 1,148 after pass 13 (run 64: 58,685, 3,977 and 898)
      - 447,402
      - 22
+   * - 66
+     - 5e57783 (the three front-end mends of record 23 on the four of record 21), ``make final`` from an empty stage set, 4 threads, the router at 8; sign-off at 45c7416's pending rows
+     - sign-off run (SIGNOFF FAIL with run 64's pending rows: routing, drc and lvs failed; SIGNOFF OPEN with run 66's rows)
+     - -0.109 placed; -1.276 on the first route; -0.104 after round 2; -0.737 extracted at ss in sign-off
+     - -0.205 placed; -62.8 on the first route; -0.190 after round 2; -3.29 in sign-off (14 endpoints)
+     - +0.064 after round 2; +0.041 at ff in sign-off
+     - 1,074 on the first route; 1,204 after round 2
+     - 55,113 router markers after pass 0, 1,597 after pass 8, 204 after pass 16; in sign-off 193 routing faults (48 shorts), 61 violations of the kit's deck, 25 shorted nets in lvs, 816 antenna nets
+     - 447,597
+     - 23
+   * - 67
+     - 5e57783 with ``DETAIL_ROUTE_ITERATIONS=32``, a copy of run 66's build from its route repair, the router at 8
+     - detailed route, stopped in pass 9
+     - as run 66
+     - as run 66
+     - as run 66
+     - as run 66
+     - run 66's markers exactly to pass 8 (1,597)
+     - 447,597
+     - 23
    * - B4
      - b539d34 (revision B in revision A's grid database, run 42's settings)
      - global route
@@ -811,4 +831,14 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 21,260 router markers after pass 3; in sign-off 15,346 routing faults, 4,969 violations of the kit's deck, 705 shorted nets in lvs, 854 antenna nets
      - 459,108
      - 22
+   * - B16
+     - 76bf7d8 (revision B with the seven mends, ``REVB_PLACE_DENSITY`` 0.80) in run 66's grid database, ``make revb-final``, 4 threads
+     - detailed route, stopped during pass 0
+     - -0.390 placed; -8.177 on the first route; -1.887 after round 2
+     - -1.835 placed; -444.2 on the first route; -46.9 after round 2
+     - -0.504 on the first route; -0.022 after round 2
+     - 2,790 on the first route; 4,368 after round 1; 5,506 after round 2
+     - not routed
+     - 459,223
+     - 23
 

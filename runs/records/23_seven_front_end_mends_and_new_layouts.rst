@@ -154,8 +154,9 @@ SIGNOFF_RECORD=--record`` on the same database read every figure again (below), 
      - 817
    * - setup at ss, func
      - -0.737 ns, 14 endpoints, TNS -3.29 ns: ``u_core_reset_sync/stage_4`` to
-       ``g_track[8].u_fe/break_pending``, 8.1 ns through the core reset's fanout tree to C1's
-       west end and 4.5 ns of the front end's logic; then ``g_region[1].g_estimator[0]``'s
+       ``g_track[8].u_fe/break_pending``, 7.1 ns from the synchronizer through the core
+       reset's fanout tree into C1 and 4.5 ns of the front end's logic; then
+       ``g_region[1].g_estimator[0]``'s
        partial products at -0.531 ns
      - -1.339 ns, 20 endpoints, on ``g_region[0].g_estimator[0]``'s partial products
    * - electrical at ss

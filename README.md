@@ -7,42 +7,46 @@ decoder in codeword order with byte-erasure flags. It is one flat block, `koror_
 sky130hd at 12.0 ns (83.33 MHz) at ss_100C_1v60, with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 macros as the fragment buffer.
 
-![Layout of run 64 (routed at 352e9e0, through a whole sign-off run at c66991c) without fill: SRAM macros in blue, cells coloured by unit, routing on met1 to met4 (flow/layout_picture.py --units --routing)](runs/pictures/layout_units.png)
+![Layout of run 66 (routed at 5e57783, through a whole sign-off run at 45c7416) without fill: SRAM macros in blue, cells coloured by unit, routing on met1 to met4 (flow/layout_picture.py --units --routing)](runs/pictures/layout_units.png)
 
 This is revision A. It is **not signed off**. The RTL was frozen at commit e8d1e84 and changed
 after the first route, at 8a72924, for the track map and the chained interfaces, and since
 for routing: the register block's dropout counters at cb24ba5 (proven sequentially equal to
-the block before) and the order of the read chains at 9e30c39 (record 13). At b2b4b90 the
-front end and the deskew unit were mended for four data-path faults, each with a bench case
-that fails before the mend and passes after it (record 21). The kept floorplan is two
-columns of four macros (candidate A, records 07 to 13).
+the block before) and the order of the read chains at 9e30c39 (record 13). The front end and
+the deskew unit were then mended for seven data-path faults, four at b2b4b90 (record 21) and
+three more in the front end at 5e57783 (record 23), each with a bench case that fails before
+its mend and passes after it. The kept floorplan is two columns of four macros (candidate A,
+records 07 to 13).
 
-The layout figures below come from run 64 (`make final` from an empty build through runs 62
-and 63, then `make -k power-sources signoff-command own-checks SIGNOFF_RECORD=--record`;
-records 21 and 22), the first database of the mended RTL to go through a whole sign-off run. Its detailed route
-**stops after pass 16 with 759 router markers** (`DETAIL_ROUTE_ITERATIONS` 16 since 4868a6a):
-the mended RTL's route needs 10 to 17 minutes a pass from pass 8 on and had taken three hours
-to get there, most of what stays lies where the write channels are fullest (within 120 um of
-the core's west edge in C1 and C3, and in C1 beside the centre gap), and the ECO rounds are off
-(`ECO_ROUNDS` 0), so the routed database goes to the final views unchanged. Its sign-off run
-gives SIGNOFF OPEN (not signed off): 22 classes pass, among them the logic checks (equiv, rtl,
-gatesim), parasitics, corners, static IR drop (0.167%) and power (127.7 mW); open are routing
-(704 faults, 180 shorts), drc (205 violations of the kit's deck), lvs (58 shorted nets, two
-wires touching a macro's inner met1), clocks (3 clock pins over 150 ps at tt), antenna (817
-nets), slack (setup -1.339 ns at ss on a gap estimator's partial products, 20 endpoints; hold
-+0.040 ns) and electrical (12 slew and 5 capacitance pins at ss). `signoff/pending` names each
-failing item of run 64 with its figure (without those rows the same run reads SIGNOFF FAIL),
-so that a later run shows which of them it clears. The project's own checks pass on the final netlist:
-four-state reset, scan shift through all 16 chains, the floorplan check and the clock report.
+The layout figures below come from run 66 (`make final` at 5e57783, then `make -k
+power-sources signoff-command own-checks SIGNOFF_RECORD=--record` and, with its pending rows,
+`make signoff-command SIGNOFF_RECORD=--record` at 45c7416; record 23), the first database
+with all seven mends. Its detailed route **stops after pass 16 with 204 router markers**
+(`DETAIL_ROUTE_ITERATIONS` 16 since 4868a6a, 1 hour 58 minutes of routing), and the ECO
+rounds are off (`ECO_ROUNDS` 0), so the routed database goes to the final views unchanged.
+Of sign-off's 193 routing faults, 119 lie within 100 um of the core's west edge in C1 and C3
+and 65 in C1 beside the centre gap. The sign-off run gives SIGNOFF OPEN (not signed off): 22
+classes pass, among them the logic checks (equiv, rtl, gatesim), parasitics, corners, static
+IR drop (0.157%) and power (127.4 mW); open are routing (193 faults, 48 shorts), drc (61
+violations of the kit's deck), lvs (25 shorted nets), antenna (816 nets), slack (setup -0.737
+ns at ss, 14 endpoints, on the core reset's fanout tree to a front end in C1, then -0.531 ns
+on an estimator's partial products; hold +0.041 ns), clocks (20 clock pins over 150 ps at tt,
+cause not read) and electrical (9 slew and 2 capacitance pins at ss). `signoff/pending` names
+each failing item of run 66 with its figure (with run 64's rows the same run reads SIGNOFF
+FAIL), so that a later run shows which of them it clears. The project's own checks pass on the
+final netlist: four-state reset, scan shift through all 16 chains, the floorplan check and the
+clock report.
 
 The RTL before the mends had a clean route: run 52 (6b3935f) reached zero markers after 33
 passes in about 80 minutes, and run 59 (922c895) repeated it from an empty build and signed
 it off with drc, lvs, routing and clocks passing, 395 antenna nets, setup -0.389 ns and one
-slew and one capacitance pin (record 20). The mends add about 7,700 um2, mostly to the front
-ends in the channels' west ends, and the router then leaves 759 markers after pass 16
-(record 21). A density cap over the channels' west ends (record 22) pushed the cells into
-C2 and over the macros' wires, or, at 60% over the first 130 um, gave a route that ran no
-faster (run 65).
+slew and one capacitance pin (record 20). With the first four mends the router left 759
+markers after pass 16 (run 64, record 22); run 66's placement and repair rounds came out
+better (setup -0.104 ns and 1,204 gcells of overflow after the repair rounds, against -1.007
+ns and 1,427), and its route left 204. Run 67, the same route to pass 32, could not have ended
+within the working session and was stopped after pass 8. A density cap over the channels'
+west ends (record 22) and stretching each region's estimator 0 east (record 23: study
+overflow 2,289 against 816) both made the channels worse.
 
 Since run 47 the clock tree is built per channel from a spine through the centre passage
 (5d309d7): the whole-die tree had put its upper buffers into the centre channel, and the
@@ -61,7 +65,10 @@ The ECO's two rounds of 6b67a81 (diodes at no ratio margin in the first, a repai
 routed wires in the second) have never run on a routed database; 4868a6a turns them off
 while the route leaves markers, since each round's route works through every marker left.
 
-![Congestion of run 63's global route after its repair rounds (flow/picture.py congestion), which run 64 routed](runs/pictures/congestion_run64.png)
+`runs/studies/channel_end_cap.patch` (the density cap of run 65) applies to 352e9e0 and is
+outside the build and CI.
+
+![Congestion of run 66's global route after its repair rounds (flow/picture.py congestion), which run 66 routed](runs/pictures/congestion_run66.png)
 
 ## Targets and results
 
@@ -69,26 +76,26 @@ while the route leaves markers, since each round's route works through every mar
 |---|---|---|---|
 | merge throughput, `merge_words_per_cycle` | at least 1.0 | 1.0 | bench workload run, dd26e8b |
 | restore latency, `restore_latency_cycles` | at most 4 | 4 in every run | bench, dd26e8b |
-| bench runs | all pass | 12 of 12 runs, 16 cases | `signoff --only lock,design,bench,coverage`, 0ecb633 |
-| coverage, lines and branches | 90% and 90% | 99.7% and 99.3% | the same run |
-| mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the two survivors are listed in the testbench note | `signoff --only mutants`, fb22ede |
-| cells at synthesis | about 36,000, ceiling 72,000 | 42,620 at `FRAG_ENTRIES` = 2 after the mends, 447,402 um2 after scan replacement (41,670 at 9e30c39; 48,286 with the delay script; 51,226 before the track map) | run 60, b2b4b90 |
+| bench runs | all pass | 12 of 12 runs, 19 cases | `signoff --only lock,design,bench,coverage,mutants`, 2521b92 |
+| coverage, lines and branches | 90% and 90% | 99.7% and 99.7% (749 of 751 lines, 301 of 302 branches) | `signoff --only coverage`, 45c7416 |
+| mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; both survivors are equivalent under the channel rules and listed in the testbench note | `signoff --only mutants`, 2521b92 |
+| cells at synthesis | about 36,000, ceiling 72,000 | 42,604 at `FRAG_ENTRIES` = 2 with the seven mends (sign-off's count), 447,597 um2 after scan replacement (41,670 at 9e30c39; 48,286 with the delay script; 51,226 before the track map) | run 66, 5e57783 |
 | utilization, plan's definition | 44% at the outline's freeze | 40.09% in the frozen outline (439,699 um2 of 1,096,727 um2) | run 41 |
 | outline | 3:2, taller than wide | 1,534.32 x 2,301.48 um die, 3,531,207 um2 | run 7, RTL freeze |
 | west strip | at least 40 um | 67.88 um, with a centre gap of 30 um | run 41 |
 | setup at ss, func, placed | WNS no worse than -0.60 ns | -0.126 ns, TNS -0.585 ns | run 41 |
 | stall path (lead chain of a region, deskew, write grant), placed at ss | one cycle | +0.059 ns of 12.0 ns, 5.7 ns in the chain's eight hops | run 14, record 08 |
-| port registers against their mean, after the tree | 3% of the period or 500 ps | 0.305 ns at ss in sign-off (`clocks`; run 59, before the mends: 0.239 ns) | run 64 |
+| port registers against their mean, after the tree | 3% of the period or 500 ps | 0.267 ns at ss in sign-off (`clocks`; run 59, before the mends: 0.239 ns) | run 66 |
 | SRAM clock pins against their partners | | at most 0.150 ns at ss | run 41 |
-| setup and hold after the tree and repair | 0 or better | -0.373 ns at ss and +0.045 ns at ff after the tree (run 62); on the global route -2.142 ns before the repair rounds, -1.007 ns (TNS -4.835 ns) and +0.047 ns after them | run 63, e3d8e52 |
-| global route overflow | none | 1,427 gcells after run 63's repair rounds (1,108 on its first route), nearly half of them in the gcells over the macro rows, on met2 and met4, and the centre gaps' met4; 66,736 in run 7 | runs 63, 7 |
-| detailed route | no violation | stopped after pass 16 with 759 router markers; in sign-off 704 routing faults (180 shorts), 205 violations of the kit's deck, 58 shorted nets in lvs, 817 nets over an antenna ratio (run 52, before the mends: 0 markers after 33 passes, 0 deck violations, 395 antenna nets) | run 64, 352e9e0 and 4868a6a |
+| setup and hold after the tree and repair | 0 or better | -0.473 ns at ss and +0.050 ns at ff after the tree; on the global route -1.276 ns before the repair rounds, -0.104 ns (TNS -0.190 ns) and +0.064 ns after them | run 66, 5e57783 |
+| global route overflow | none | 1,204 gcells after run 66's repair rounds (1,074 on its first route, most of its met2 overflow over the macro rows); 66,736 in run 7 | runs 66, 7 |
+| detailed route | no violation | stopped after pass 16 with 204 router markers; in sign-off 193 routing faults (48 shorts), 61 violations of the kit's deck, 25 shorted nets in lvs, 816 nets over an antenna ratio (run 52, before the mends: 0 markers after 33 passes, 0 deck violations, 395 antenna nets) | run 66, 5e57783 |
 | logic checks on the placed netlist (size, structure, crossings, equiv, rtl, gatesim) | pass | all pass | partial sign-off run, 54ca133 |
-| setup at ss, func, extracted, sign-off | 0 or better | -1.339 ns, 20 endpoints, TNS -10.1 ns, on a gap estimator's partial products (run 59, before the mends: -0.389 ns, 13 endpoints) | run 64 |
-| hold at ff and tt, extracted, sign-off | 0 or better | met at ss, tt and ff in both modes, worst +0.040 ns at ff | run 64 |
-| static IR drop | 3% per rail | worst rail 0.167% (3.0 mV) | run 64 |
-| power, workload at tt | | 127.7 mW | run 64 |
-| whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 22 classes pass (the logic checks, parasitics, corners, ir, power and the rest); routing, drc, lvs, clocks, antenna, slack and electrical are open, each failing item named in `signoff/pending` (run 59, before the mends: SIGNOFF OPEN with 26 classes passing); own checks: four-state reset, scan shift, floorplan and clock report pass | run 64, `make final` at 352e9e0, `make -k power-sources signoff-command own-checks` at c66991c, `make signoff-command` at 19e3fc4 |
+| setup at ss, func, extracted, sign-off | 0 or better | -0.737 ns, 14 endpoints, TNS -3.29 ns, on the core reset's fanout tree to `g_track[8].u_fe`, then a gap estimator's partial products at -0.531 ns (run 59, before the mends: -0.389 ns, 13 endpoints) | run 66 |
+| hold at ff and tt, extracted, sign-off | 0 or better | met at ss, tt and ff in both modes, worst +0.041 ns at ff | run 66 |
+| static IR drop | 3% per rail | worst rail 0.157% (2.8 mV) | run 66 |
+| power, workload at tt | | 127.4 mW | run 66 |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 22 classes pass (the logic checks, parasitics, corners, ir, power and the rest); routing, drc, lvs, antenna, slack, clocks and electrical are open, each failing item named in `signoff/pending` (run 59, before the mends: SIGNOFF OPEN with 26 classes passing); own checks: four-state reset, scan shift, floorplan and clock report pass | run 66, `make final` at 5e57783, `make -k power-sources signoff-command own-checks` and `make signoff-command` at 45c7416 |
 
 Placed timing uses ideal clocks and parasitics estimated from placement; timing after the
 tree uses the propagated clocks with parasitics from placement. Run numbers refer to the
@@ -129,29 +136,30 @@ This die area is the value for a `die_area_um2` goal in the limits.
   buffer per channel, and the power grid;
   the early sign-off run, the floorplan check, the four-state reset check and the scan shift
   check in CI, with coverage and mutants; `make signoff`; `make views` for the hand-off views,
-  so far built only from an earlier final database that does not route clean.
-- Open: a clean route of the mended RTL (b2b4b90). Run 64 went through a whole sign-off run (SIGNOFF
-  OPEN) with its detailed route stopped after pass 16 at 759 markers (`DETAIL_ROUTE_ITERATIONS` 16, three hours of
-  routing), and the ECO rounds off; every failing item is in `signoff/pending` (record 22).
-  The markers lie where the write channels are fullest: within 120 um of the core's west
-  edge in C1 and C3, on nets of each region's estimator 0 and the state stores beside it,
-  and in C1 beside the centre gap, on `g_track[1].u_fe`. The placer fills C1 and C3 to its
-  0.80 target from the channel pins east and leaves C1's east 400 um empty, and the repair
-  rounds take the west ends to 80-110% of their area. Tried without a faster route: density
-  0.76 (the estimators spilled into the west strips, run 60), a fence for the state stores
-  (the global placer stopped), the placer's routability mode (twice the study overflow;
-  record 21), and a density cap over the channels' west ends (record 22): over 300 um or the
-  whole channel it moved cells into C2 and wires over the macros (study overflow 3,491 and
-  27,659 against 757); at 60% over 130 um (run 65) the route's markers fell by a quarter
-  over its first passes, but it ran no faster after pass 10. A route of the mended RTL that
-  ends clean needs fewer cells in those places, from the RTL or the floorplan, which is
-  the next layout's first task.
-- Open: the setup miss, one gap estimator's partial products, about 12 to 13 ns of logic at
-  ss against the 12.0 ns clock, behind the same crowded west ends; it needs an RTL
-  rebalance of the estimator with its effect on the estimate latency, and that change has
-  not been made. The antenna nets (817) wait for the ECO's diode round, which is off while
-  the route leaves markers: every diode repair tried after the route repair stalled the
-  detailed router in the crowded channel ends (records 19 and 20).
+  so far built only from an earlier final database that does not route clean. The front
+  end's proof (`tb/formal/track_fe.sby`, two tasks, outside CI) passes on the mended RTL.
+- Open: a clean route of the RTL with all seven mends (5e57783). Run 66 went through a whole
+  sign-off run (SIGNOFF OPEN) with its detailed route stopped after pass 16 at 204 markers
+  (`DETAIL_ROUTE_ITERATIONS` 16, two hours of routing), and the ECO rounds off; every failing
+  item is in `signoff/pending` (record 23). The faults lie where the write channels are
+  fullest: within 100 um of the core's west edge in C1 and C3, on nets of each region's
+  estimator 0, the state stores and the reset and clock buffers beside them, and in C1 beside
+  the centre gap. The placer fills C1 and C3 to its 0.80 target from the channel pins east
+  and leaves C1's east 400 um empty. Tried without a cleaner route: density 0.76 (the
+  estimators spilled into the west strips, run 60), a fence for the state stores (the global
+  placer stopped), the placer's routability mode (twice the study overflow; record 21), a
+  density cap over the channels' west ends (record 22), and stretching each region's
+  estimator 0 east (record 23, study overflow 2,289 against 816). A longer route of run 66's
+  repair (run 67, to pass 32) did not fit in the working session. A route that ends clean
+  needs fewer cells in those places, from the RTL or the floorplan, or more router passes.
+- Open: the setup miss. In run 66 the worst path runs from the core reset synchronizer
+  through 7.1 ns of the reset's fanout tree to `g_track[8].u_fe` in C1
+  (-0.737 ns), and the next is a gap estimator's partial products (-0.531 ns), about 12 ns
+  of logic at ss against the 12.0 ns clock; the estimator needs an RTL rebalance with its
+  effect on the estimate latency, and the reset tree a faster path into the channels, and
+  neither change has been made. The antenna nets (816) wait for the ECO's diode round, which
+  is off while the route leaves markers: every diode repair tried after the route repair
+  stalled the detailed router in the crowded channel ends (records 19 and 20).
 - Open: revision B's layout. Revision B has a specification, review, patch, bench and
   synthesis, and a layout in the outline, rows, macro places and pins of revision A's grid
   database, which run 64's final database keeps (its frozen digest is the same). Since run
