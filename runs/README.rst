@@ -681,6 +681,16 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - run 66's markers exactly to pass 8 (1,597)
      - 447,597
      - 23
+   * - 68
+     - 3f14978 with ``ECO_ROUNDS=1 ECO_DIODE_ROUNDS=0``, a copy of run 66's build from its detailed route, the rounds at 8
+     - ECO round's route, stopped in pass 9
+     - -0.735 read by the round; +0.113 after its repair, before its route
+     - -3.264 read by the round
+     - +0.042 read by the round; +0.054 after its repair
+     - as run 66
+     - 257 router markers read by the round; its route 1,674 after pass 0, 502 after pass 8
+     - 447,597
+     - 23
    * - B4
      - b539d34 (revision B in revision A's grid database, run 42's settings)
      - global route

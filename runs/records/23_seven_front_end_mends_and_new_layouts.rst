@@ -185,6 +185,22 @@ repeated run 66's passes exactly to pass 8 (1,597 markers) beside the other runs
 stopped at 19:02, since its passes beyond 16 would not have ended in time for a sign-off run
 within the working session.
 
+Run 68: one ECO round on run 66's routed database
+--------------------------------------------------
+
+``make final ECO_ROUNDS=1 ECO_DIODE_ROUNDS=0`` on a copy of run 66's build from its detailed
+route, the rounds at 8 threads: one round of repair on the extracted routed wires, no diodes,
+then a route that keeps the wires of every net it does not change. The round read setup
+-0.735 ns (TNS -3.264 ns), hold +0.042 ns, 9 slew and 2 capacitance pins and 257 router
+markers, sized 21 cells up and swapped 3 pins to setup +0.113 ns, mended 5 slew pins with 3
+resized cells and added 1 hold buffer; legalizing moved 26 cells, one by 90.8 um, and left 77
+nets to route. Its route then went from 1,674 markers after pass 0 to 502 after pass 8,
+about twice the 257 it started from, and was stopped in pass 9 so that revision B's route had
+the cores; a round that leaves more markers than it found is dropped, so the round would not
+have been kept at that count. On the round's own extraction, before its route, sizing alone
+took run 66's setup miss to +0.113 ns; a round that keeps it needs a route that does not
+grow, and so cells that stay put (the round's detailed placement moved one by 90.8 um).
+
 Study: stretching each region's estimator 0 east
 ------------------------------------------------
 
