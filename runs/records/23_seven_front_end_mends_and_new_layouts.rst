@@ -295,3 +295,10 @@ revb-final`` at 2bdd3c1. Its first route was better than B16's, but its second r
 doubled the overflow (1,968 to 3,840 gcells, most of the new gcells in C1 and C3, where the
 round's buffers went) and took setup from -1.790 to -3.403 ns. The route then started from
 106,820 markers after pass 0 (B13: 61,903).
+
+CI
+--
+
+``bash .ci/run`` with an empty ``HOME`` in a fresh clone at 3f14978 (the three mends, the new
+cases and run 66's pending rows): 3 passed, 0 failed, in about 15 minutes beside run B17's
+route. ``signoff run --early`` on run 66's placed database with run 66's pending rows passes.

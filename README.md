@@ -160,22 +160,19 @@ This die area is the value for a `die_area_um2` goal in the limits.
   neither change has been made. The antenna nets (816) wait for the ECO's diode round, which
   is off while the route leaves markers: every diode repair tried after the route repair
   stalled the detailed router in the crowded channel ends (records 19 and 20).
-- Open: revision B's layout. Revision B has a specification, review, patch, bench and
-  synthesis, and a layout in the outline, rows, macro places and pins of revision A's grid
-  database, which run 64's final database keeps (its frozen digest is the same). Since run
-  B11 its data path takes its reset from a register of its own (record B5). With the four
-  mends and no diodes on the first route its route repair ends at -0.730 ns (run B13). Its
-  detailed route is slower than revision A's: run B14 took 3.6 hours to pass 11 (3,900
-  markers) and over 40 minutes a pass after it, so since 03370f7 revision B's route stops
-  after pass 3 (`REVB_ROUTE_ITERATIONS`), and run B15 takes that route to the final views for
-  revision B's first sign-off run (record 22): SIGNOFF FAIL, with the frozen class (outline,
-  pins and pin order against run 64's final database), the logic checks, ir and power
-  passing, and the route's 21,260 markers making routing, drc and lvs fail (15,346 routing
-  faults, 4,969 deck violations, 705 shorted nets); setup -1.427 ns, hold -0.013 ns at ff on 7
-  channel-input paths, 854 antenna nets, 4 clock and 23 slew or capacitance pins. `make
-  check-revb` passes, and so do the four-state reset, scan shift and clock report on its final
-  netlist. With a pending row for each failing item, `make revb-signoff-command` at
-  64cf0e2 reads the same figures with SIGNOFF OPEN.
+- Open: revision B's layout with the seven mends. Revision B has a specification, review,
+  patch, bench and synthesis, and a layout in the outline, rows, macro places and pins of
+  revision A's grid database, which run 66's final database keeps (its frozen digest is the
+  same). Since run B11 its data path takes its reset from a register of its own (record B5).
+  With the seven mends it spilled region 1 across row 3 again at density 0.80 (run B16:
+  5,506 gcells of overflow after the repair rounds); study routes at 0.80, 0.82 and 0.84
+  overflowed 1,727, 1,031 and 1,029 gcells, so since 2bdd3c1 it places at 0.84 and routes to
+  pass 6 (record 23). Run B17's first route overflowed 1,668 gcells, but its second repair
+  round took that to 3,840 and setup from -1.790 to -3.403 ns, and its detailed route started
+  from 106,820 markers; that route was still running when this was written, so revision B
+  has no sign-off run with the seven mends yet. Its last sign-off run is run B15's, with the
+  four mends (record 22): SIGNOFF OPEN with its pending rows, the frozen class passing and the
+  route stopped after pass 3. `signoff/pending` still holds run B15's rows for revision B.
 - The clock tree was rebuilt around the clock gates (record 11: `clk` spread at ss from 1.595
   to 0.281 ns on run 19's placement, run 32, and 0.230 ns on the kept placement, run 33).
 
@@ -190,22 +187,22 @@ a copy under `build/revb/src`.
 
 | target | limit | revision B | run, commit |
 |---|---|---|---|
-| bench runs, revision A's 16 cases and 8 legacy cases | all pass | 12 of 12 runs | `make revb-function`, 92b6be7 |
-| `merge_words_per_cycle`, current and legacy format | at least 1.0 | 1.0 and 1.0 | `make revb-function`, 92b6be7 |
-| `restore_latency_cycles`, current and legacy format | at most 4 | 4 and 4 | `make revb-function`, 92b6be7 |
-| coverage, lines and branches | 90% and 90% | 99.7% and 99.4% | `make revb-function`, 92b6be7 |
-| mutants, all and control | 26 of 30, 14 of 20 | 29 of 30 (one more proved equivalent), 19 of 20; the two survivors are listed in revision B's testbench note | `make revb-function`, 92b6be7 |
-| cell area after scan replacement | 526,429 um2 (48%) | 459,108 um2 (41.86%), 43,841 cells, with the four mends (452,388 um2 before them; 476,762 um2 with the delay script, run B1) | run B13, e3d8e52 |
+| bench runs, revision A's 19 cases and 10 legacy cases | all pass | 12 of 12 runs | `signoff run signoff/koror_tsm_revb.toml --only design,bench,coverage,mutants`, 2521b92 |
+| `merge_words_per_cycle`, current and legacy format | at least 1.0 | 1.0 and 1.0 | the same run, 2521b92 |
+| `restore_latency_cycles`, current and legacy format | at most 4 | 4 and 4 | the same run, 2521b92 |
+| coverage, lines and branches | 90% and 90% | 99.7% and 99.7% (796 of 798 lines, 336 of 337 branches) | `signoff --only coverage`, 72c81ef |
+| mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; the three survivors are listed in revision B's testbench note, two equivalent under the channel rules and one argued | `signoff --only mutants`, 2521b92 |
+| cell area after scan replacement | 526,429 um2 (48%) | 459,223 um2 (41.87%), 43,761 cells, with the seven mends (459,108 um2 with four; 452,388 um2 before them; 476,762 um2 with the delay script, run B1) | run B16, 76bf7d8 |
 | outline, macro places and pins | revision A's | as in revision A's grid database, at the grid and after detailed placement (`make check-revb`) | run B2, 555f35c |
-| setup at ss, func, placed | WNS no worse than -0.60 ns | -0.115 ns, TNS -0.300 ns (run B3 at 01fc6c0: -0.073 ns) | run B11, c62fa40 |
-| setup and hold after the tree and repair | 0 or better | -0.236 ns at ss and +0.050 ns at ff after the tree; -3.094 ns and -0.017 ns on the first route; -0.730 ns (TNS -9.618 ns) and +0.024 ns after the route repair (run B11 before the mends: -0.956 ns and +0.047 ns) | run B13, e3d8e52 |
-| global route overflow | none | 1,314 gcells on the first route, 1,577 after the route repair (run B11: 1,341 and 1,923; run B3: 5,941) | run B13, e3d8e52 |
-| detailed route | no violation | stopped after pass 3 (run B15, since 03370f7); run B14 reached 3,900 markers after pass 11 in 3.6 hours and was stopped; run B13 stopped after pass 9 at 5,605 | runs B15, B14 and B13 |
-| whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN with the pending rows of 64cf0e2 (SIGNOFF FAIL before them): 23 classes pass, frozen among them; routing, drc, lvs, antenna, slack (setup -1.427 ns, hold -0.013 ns), clocks and electrical fail on the route stopped after pass 3; `make check-revb` passes | run B15, afd4f06 and 64cf0e2 |
+| setup at ss, func, placed | WNS no worse than -0.60 ns | -0.175 ns, TNS -1.700 ns at density 0.84 (-0.390 ns at 0.80, run B16; run B11: -0.115 ns) | run B17, 2bdd3c1 |
+| setup and hold after the tree and repair | 0 or better | -0.615 ns at ss and +0.044 ns at ff after the tree; -2.168 ns and -0.085 ns on the first route; -1.790 ns after repair round 1, -3.403 ns (TNS -51.1 ns) and +0.010 ns after round 2 (run B13, the four mends: -0.730 ns and +0.024 ns) | run B17, 2bdd3c1 |
+| global route overflow | none | 1,668 gcells on the first route, 1,968 after repair round 1 and 3,840 after round 2 (run B16 at 0.80: 2,790 and 5,506; run B13: 1,314 and 1,577) | run B17, 2bdd3c1 |
+| detailed route | no violation | run B17 (to pass 6, since 2bdd3c1) was still routing when this was written: 106,820 markers after pass 0, 89,971 after pass 2, about 20 to 40 minutes a pass; run B15 (the four mends) stopped after pass 3 with 21,260; run B14 reached 3,900 after pass 11 in 3.6 hours | runs B17, B15 and B14 |
+| whole sign-off run | SIGNOFF PASS | none yet with the seven mends; run B15 (the four mends): SIGNOFF OPEN with the pending rows of 64cf0e2 (SIGNOFF FAIL before them), 23 classes passing, frozen among them, and routing, drc, lvs, antenna, slack, clocks and electrical failing on its route stopped after pass 3; `make check-revb` passed | run B15, afd4f06 and 64cf0e2 |
 
 Runs B2 and B3 were laid in an earlier floorplan of revision A, with a 22 um centre gap and
 a 75.88 um strip. Runs B10, B11 and B13 to B15 were laid in the current one (30 um gap, 67.88 um strip,
-record 13), in revision A's grid database. The figures above are those of the runs named.
+record 13), in revision A's grid database, and runs B16 and B17 in run 66's. The figures above are those of the runs named.
 
 | command | does |
 |---|---|
