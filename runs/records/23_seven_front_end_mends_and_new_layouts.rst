@@ -163,8 +163,11 @@ SIGNOFF_RECORD=--record`` on the same database read every figure again (below), 
      - 9 slew pins (worst ``g_slice[2].u_slice/_404_/B1``, 2.164 ns), 2 capacitance pins
      - 12 and 5
    * - clocks
-     - 20 clock pins over 150 ps at tt (worst ``g_track[0].u_fe/lead``, 207 ps); the cause
-       was not read
+     - 20 clock pins over 150 ps at tt (worst ``g_track[0].u_fe/lead``, 207 ps). Every front
+       end's lead register, clocked early by ``CLOCK_EARLY_NS`` (useful skew), hangs on an upper tree net
+       (``clkbuf_3_*`` nets of ``clkbuf_16`` cells, or ``clock_pad_*`` nets of ``clkbuf_2``
+       cells; the worst on ``clock_pad_246`` with 4 loads), read from the final database;
+       the other pins over the limit were not listed
      - 3 pins, 248 ps
    * - hold, worst corner
      - +0.041 ns at ff

@@ -30,8 +30,8 @@ classes pass, among them the logic checks (equiv, rtl, gatesim), parasitics, cor
 IR drop (0.157%) and power (127.4 mW); open are routing (193 faults, 48 shorts), drc (61
 violations of the kit's deck), lvs (25 shorted nets), antenna (816 nets), slack (setup -0.737
 ns at ss, 14 endpoints, on the core reset's fanout tree to a front end in C1, then -0.531 ns
-on an estimator's partial products; hold +0.041 ns), clocks (20 clock pins over 150 ps at tt,
-cause not read) and electrical (9 slew and 2 capacitance pins at ss). `signoff/pending` names
+on an estimator's partial products; hold +0.041 ns), clocks (20 clock pins over 150 ps at tt;
+the worst is a lead register clocked early from an upper tree net) and electrical (9 slew and 2 capacitance pins at ss). `signoff/pending` names
 each failing item of run 66 with its figure (with run 64's rows the same run reads SIGNOFF
 FAIL), so that a later run shows which of them it clears. The project's own checks pass on the
 final netlist: four-state reset, scan shift through all 16 chains, the floorplan check and the
