@@ -75,7 +75,8 @@ The front end's proof (``tb/formal/track_fe.sby``) now runs each property as a t
 own. On the mended RTL the queue property is proved in seconds and the record property in 1
 hour 52 minutes of ``abc pdr`` (about a minute before the mends); k-induction with ``smtbmc
 yices`` to depth 40 left the record property undecided. Both fail on their bad inputs (queue
-at step 107, record at step 23).
+at step 107, record at step 23). On revision B's front end with the mends both properties are
+proved, the record property in 4 minutes 42 seconds.
 
 Run 66: revision A
 ------------------
