@@ -20,16 +20,16 @@ koror_tsm_revb,bench_legacy_merge_words_per_cycle,1
 koror_tsm_revb,bench_legacy_restore_latency_cycles,4
 koror_tsm_revb,bench_merge_words_per_cycle,1
 koror_tsm_revb,bench_restore_latency_cycles,4
-koror_tsm_revb,cell_area_um2,540886
+koror_tsm_revb,cell_area_um2,541123
 koror_tsm_revb,core_area_um2,3.37304e+06
 koror_tsm_revb,die_area_um2,3.53121e+06
 koror_tsm_revb,excepted_endpoints,3453
 koror_tsm_revb,exceptions,10
-koror_tsm_revb,hold_slack_ns,-0.013063
+koror_tsm_revb,hold_slack_ns,-0.113832
 koror_tsm_revb,max_delays_ns,26
 koror_tsm_revb,period_ns,12
-koror_tsm_revb,power_mw,128.682
-koror_tsm_revb,setup_slack_ns,-1.42677
-koror_tsm_revb,synth_cells,43833
+koror_tsm_revb,power_mw,128.807
+koror_tsm_revb,setup_slack_ns,-6.18349
+koror_tsm_revb,synth_cells,43753
 koror_tsm_revb,timed_endpoints,41275
-koror_tsm_revb,wire_length_um,2.82772e+06
+koror_tsm_revb,wire_length_um,2.98251e+06

@@ -298,7 +298,59 @@ study`` in revision B's frozen outline, 4 threads):
 revb-final`` at 2bdd3c1. Its first route was better than B16's, but its second repair round
 doubled the overflow (1,968 to 3,840 gcells, most of the new gcells in C1 and C3, where the
 round's buffers went) and took setup from -1.790 to -3.403 ns. The route then started from
-106,820 markers after pass 0 (B13: 61,903).
+106,820 markers after pass 0 (B13: 61,903) and left 51,107 after pass 6 (95,125 89,971
+69,720 59,555 54,127 after passes 1 to 5), in 3 hours 11 minutes, 18 to 45 minutes a pass
+beside revision A's runs; the routed database went unchanged to the final views and the GDS.
+
+``make -k revb-signoff-command check-revb check-revb-fault revb-own-checks
+SIGNOFF_RECORD=--record`` at 1eb5cb9 on run B17's final database, with run B15's pending rows,
+about 13 minutes for the sign-off command::
+
+    SIGNOFF FAIL koror_tsm_revb (not signed off): 23 passed; failed: routing, drc, slack,
+    electrical; open: antenna, lvs, clocks; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - run B17
+     - run B15 (the four mends, route stopped after pass 3)
+   * - routing
+     - 18,726 faults (6,093 met1, 2,774 met2, 486 met3 and 132 met4 shorts, 9,041 spacing,
+       198 cut faults, 3 holes), 15,621 shorts between nets
+     - 15,346 faults
+   * - drc (the kit's deck)
+     - 7,663
+     - 4,969
+   * - lvs
+     - 403 shorted nets; 24 wires touch a macro's inner met1 at its edge
+     - 705 shorted nets
+   * - antenna
+     - 904 nets
+     - 854
+   * - setup at ss, func
+     - -6.183 ns, 90 endpoints, on ``g_region[1].g_estimator[0]``'s partial products
+     - -1.427 ns, 210 endpoints
+   * - hold
+     - -0.114 ns at tt (64 endpoints), -0.106 ns at ff (93), -0.057 ns at ss (5), from
+       ``ch_state`` inputs to the state stores
+     - -0.013 ns at ff (7)
+   * - electrical at ss
+     - 166 slew and 42 capacitance pins (worst ``g_track[3].u_fe/place6071/A``, 3.177 ns)
+     - 23 slew or capacitance pins
+   * - clocks
+     - 7 clock pins over 150 ps at tt (worst ``g_track[5].u_fe/lead``, 315 ps)
+     - 4 pins
+   * - static IR drop, power
+     - 0.179% (3.2 mV), 128.8 mW
+     - pass
+
+The other 23 classes pass, frozen among them (outline, pins and pin order against run 66's
+final database). ``make check-revb`` passes (41.87% of revision A's free area against 48%),
+its fault case fails as it should, and the four-state reset, scan shift and clock report
+pass on run B17's final netlist. ``signoff/pending`` now names each failing item of run B17
+in place of run B15's rows; the sign-off run was not repeated with the new rows within the
+working session, so its verdict with them was not read.
 
 CI
 --

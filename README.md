@@ -168,11 +168,19 @@ This die area is the value for a `die_area_um2` goal in the limits.
   5,506 gcells of overflow after the repair rounds); study routes at 0.80, 0.82 and 0.84
   overflowed 1,727, 1,031 and 1,029 gcells, so since 2bdd3c1 it places at 0.84 and routes to
   pass 6 (record 23). Run B17's first route overflowed 1,668 gcells, but its second repair
-  round took that to 3,840 and setup from -1.790 to -3.403 ns, and its detailed route started
-  from 106,820 markers; that route was still running when this was written, so revision B
-  has no sign-off run with the seven mends yet. Its last sign-off run is run B15's, with the
-  four mends (record 22): SIGNOFF OPEN with its pending rows, the frozen class passing and the
-  route stopped after pass 3. `signoff/pending` still holds run B15's rows for revision B.
+  round took that to 3,840 and setup from -1.790 to -3.403 ns, and its detailed route went
+  from 106,820 markers after pass 0 to 51,107 after pass 6 in 3 hours 11 minutes. Its
+  sign-off run reads SIGNOFF FAIL with run B15's pending rows: 23 classes pass, among them
+  frozen, the logic checks, ir (0.179%) and power (128.8 mW); routing (15,621 shorts), drc
+  (7,663 deck violations), lvs (403 shorted nets, 24 wires touching a macro's inner met1),
+  antenna (904 nets), slack (setup -6.183 ns on region 1's estimator 0, 90 endpoints; hold
+  -0.114 ns at tt on 64 channel-input paths), clocks (7 clock pins over 150 ps at tt) and
+  electrical (166 slew and 42 capacitance pins at ss) fail. `signoff/pending` names each
+  failing item of run B17 in place of run B15's rows; a sign-off run with those rows was not
+  made. `make check-revb` passes, and so do the four-state reset, scan shift and clock report
+  on its final netlist. Revision B needs a placement and repair that keep its channels out
+  of overflow before its route can end clean: the second repair round is where run B17 lost
+  most.
 - The clock tree was rebuilt around the clock gates (record 11: `clk` spread at ss from 1.595
   to 0.281 ns on run 19's placement, run 32, and 0.230 ns on the kept placement, run 33).
 
@@ -197,8 +205,8 @@ a copy under `build/revb/src`.
 | setup at ss, func, placed | WNS no worse than -0.60 ns | -0.175 ns, TNS -1.700 ns at density 0.84 (-0.390 ns at 0.80, run B16; run B11: -0.115 ns) | run B17, 2bdd3c1 |
 | setup and hold after the tree and repair | 0 or better | -0.615 ns at ss and +0.044 ns at ff after the tree; -2.168 ns and -0.085 ns on the first route; -1.790 ns after repair round 1, -3.403 ns (TNS -51.1 ns) and +0.010 ns after round 2 (run B13, the four mends: -0.730 ns and +0.024 ns) | run B17, 2bdd3c1 |
 | global route overflow | none | 1,668 gcells on the first route, 1,968 after repair round 1 and 3,840 after round 2 (run B16 at 0.80: 2,790 and 5,506; run B13: 1,314 and 1,577) | run B17, 2bdd3c1 |
-| detailed route | no violation | run B17 (to pass 6, since 2bdd3c1) was still routing when this was written: 106,820 markers after pass 0, 89,971 after pass 2, about 20 to 40 minutes a pass; run B15 (the four mends) stopped after pass 3 with 21,260; run B14 reached 3,900 after pass 11 in 3.6 hours | runs B17, B15 and B14 |
-| whole sign-off run | SIGNOFF PASS | none yet with the seven mends; run B15 (the four mends): SIGNOFF OPEN with the pending rows of 64cf0e2 (SIGNOFF FAIL before them), 23 classes passing, frozen among them, and routing, drc, lvs, antenna, slack, clocks and electrical failing on its route stopped after pass 3; `make check-revb` passed | run B15, afd4f06 and 64cf0e2 |
+| detailed route | no violation | stopped after pass 6 (`REVB_ROUTE_ITERATIONS` since 2bdd3c1) with 51,107 markers, 3 hours 11 minutes of routing; in sign-off 18,726 routing faults (15,621 shorts between nets), 7,663 violations of the kit's deck, 403 shorted nets in lvs, 904 antenna nets (run B15, the four mends: 21,260 markers after pass 3) | run B17, 2bdd3c1 |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL with run B15's pending rows: 23 classes pass, frozen among them (outline, pins and pin order against run 66's final database); routing, drc, slack (setup -6.183 ns on an estimator's partial products, 90 endpoints; hold -0.114 ns at tt on channel inputs), electrical (166 slew and 42 capacitance pins at ss), antenna, lvs and clocks fail on the route stopped after pass 6. `signoff/pending` now names each of its failing items; the run was not repeated with those rows. `make check-revb`, the four-state reset, scan shift and clock report pass | run B17, `make -k revb-signoff-command check-revb check-revb-fault revb-own-checks` at 1eb5cb9 |
 
 Runs B2 and B3 were laid in an earlier floorplan of revision A, with a 22 um centre gap and
 a 75.88 um strip. Runs B10, B11 and B13 to B15 were laid in the current one (30 um gap, 67.88 um strip,
