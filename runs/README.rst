@@ -852,8 +852,8 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 459,223
      - 23
    * - B17
-     - 2bdd3c1 (``REVB_PLACE_DENSITY`` 0.84, ``REVB_ROUTE_ITERATIONS`` 6) in run 66's grid database, ``make revb-final``, 4 threads, the router at 7; sign-off at 1eb5cb9
-     - sign-off run
+     - 2bdd3c1 (``REVB_PLACE_DENSITY`` 0.84, ``REVB_ROUTE_ITERATIONS`` 6) in run 66's grid database, ``make revb-final``, 4 threads, the router at 7; sign-off at 1eb5cb9 and a42ebbf
+     - sign-off run (SIGNOFF FAIL with run B15's pending rows: routing, drc, slack and electrical failed; SIGNOFF OPEN with run B17's rows)
      - -0.175 placed; -2.168 on the first route; -1.790 after round 1; -3.403 after round 2
      - -1.700 placed; -286.6 on the first route; -51.1 after round 2
      - -0.085 on the first route; +0.010 after round 2

@@ -317,7 +317,7 @@ about 13 minutes for the sign-off command::
      - run B15 (the four mends, route stopped after pass 3)
    * - routing
      - 18,726 faults (6,093 met1, 2,774 met2, 486 met3 and 132 met4 shorts, 9,041 spacing,
-       198 cut faults, 3 holes), 15,621 shorts between nets
+       197 cut faults, 3 holes), 15,621 shorts between nets
      - 15,346 faults
    * - drc (the kit's deck)
      - 7,663
@@ -349,8 +349,11 @@ The other 23 classes pass, frozen among them (outline, pins and pin order agains
 final database). ``make check-revb`` passes (41.87% of revision A's free area against 48%),
 its fault case fails as it should, and the four-state reset, scan shift and clock report
 pass on run B17's final netlist. ``signoff/pending`` now names each failing item of run B17
-in place of run B15's rows; the sign-off run was not repeated with the new rows within the
-working session, so its verdict with them was not read.
+in place of run B15's rows, and ``make revb-signoff-command SIGNOFF_RECORD=--record`` at
+a42ebbf on the same database then read every figure again, with::
+
+    SIGNOFF OPEN koror_tsm_revb (not signed off): 23 passed; open: routing, antenna, drc, lvs,
+    slack, clocks, electrical; not applicable: rebuilt, levels, faults, record
 
 CI
 --

@@ -176,8 +176,8 @@ This die area is the value for a `die_area_um2` goal in the limits.
   antenna (904 nets), slack (setup -6.183 ns on region 1's estimator 0, 90 endpoints; hold
   -0.114 ns at tt on 64 channel-input paths), clocks (7 clock pins over 150 ps at tt) and
   electrical (166 slew and 42 capacitance pins at ss) fail. `signoff/pending` names each
-  failing item of run B17 in place of run B15's rows; a sign-off run with those rows was not
-  made. `make check-revb` passes, and so do the four-state reset, scan shift and clock report
+  failing item of run B17 in place of run B15's rows, and with them the same sign-off run
+  reads SIGNOFF OPEN (`make revb-signoff-command` at a42ebbf). `make check-revb` passes, and so do the four-state reset, scan shift and clock report
   on its final netlist. Revision B needs a placement and repair that keep its channels out
   of overflow before its route can end clean: the second repair round is where run B17 lost
   most.
@@ -206,7 +206,7 @@ a copy under `build/revb/src`.
 | setup and hold after the tree and repair | 0 or better | -0.615 ns at ss and +0.044 ns at ff after the tree; -2.168 ns and -0.085 ns on the first route; -1.790 ns after repair round 1, -3.403 ns (TNS -51.1 ns) and +0.010 ns after round 2 (run B13, the four mends: -0.730 ns and +0.024 ns) | run B17, 2bdd3c1 |
 | global route overflow | none | 1,668 gcells on the first route, 1,968 after repair round 1 and 3,840 after round 2 (run B16 at 0.80: 2,790 and 5,506; run B13: 1,314 and 1,577) | run B17, 2bdd3c1 |
 | detailed route | no violation | stopped after pass 6 (`REVB_ROUTE_ITERATIONS` since 2bdd3c1) with 51,107 markers, 3 hours 11 minutes of routing; in sign-off 18,726 routing faults (15,621 shorts between nets), 7,663 violations of the kit's deck, 403 shorted nets in lvs, 904 antenna nets (run B15, the four mends: 21,260 markers after pass 3) | run B17, 2bdd3c1 |
-| whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL with run B15's pending rows: 23 classes pass, frozen among them (outline, pins and pin order against run 66's final database); routing, drc, slack (setup -6.183 ns on an estimator's partial products, 90 endpoints; hold -0.114 ns at tt on channel inputs), electrical (166 slew and 42 capacitance pins at ss), antenna, lvs and clocks fail on the route stopped after pass 6. `signoff/pending` now names each of its failing items; the run was not repeated with those rows. `make check-revb`, the four-state reset, scan shift and clock report pass | run B17, `make -k revb-signoff-command check-revb check-revb-fault revb-own-checks` at 1eb5cb9 |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL with run B15's pending rows: 23 classes pass, frozen among them (outline, pins and pin order against run 66's final database); routing, drc, slack (setup -6.183 ns on an estimator's partial products, 90 endpoints; hold -0.114 ns at tt on channel inputs), electrical (166 slew and 42 capacitance pins at ss), antenna, lvs and clocks fail on the route stopped after pass 6. `signoff/pending` now names each of its failing items, and with those rows `make revb-signoff-command` at a42ebbf reads SIGNOFF OPEN with the same figures. `make check-revb`, the four-state reset, scan shift and clock report pass | run B17, `make -k revb-signoff-command check-revb check-revb-fault revb-own-checks` at 1eb5cb9 |
 
 Runs B2 and B3 were laid in an earlier floorplan of revision A, with a 22 um centre gap and
 a 75.88 um strip. Runs B10, B11 and B13 to B15 were laid in the current one (30 um gap, 67.88 um strip,
