@@ -117,11 +117,13 @@ ANTENNA_ROUTE_ROUNDS = 0
 # antenna diodes, judged on the routed wires. Run 52's routed database missed setup by
 # 0.389 ns on one estimator, behind an a21oi_1 that drove 45.5 fF at a slew of 1.50 ns,
 # with one other slew pin and 395 antenna nets (run record 17).
-# The rounds are off while the route leaves markers: each round's route works through every
-# marker left as well as its own changes, at the route's late pace of 10 to 17 minutes a
-# pass, and its diodes stalled the router where the channels are fullest (run record 20).
-# With 0 the routed database goes to the final views unchanged (run record 22).
-ECO_ROUNDS = 0
+# Each round's route keeps the wires of every net that the round does not change, and works
+# through its changes and the input's markers (ECO_INPUT_MARKERS) at two to six minutes a
+# pass. Round 1 repairs timing, slew and capacitance and routes the markers again; round 2
+# adds the antenna diodes on the routed wires (ECO_DIODE_ROUNDS), and repairs the diodes'
+# nets on their routed wires (run record 24). With 0 the routed database goes to the final
+# views unchanged.
+ECO_ROUNDS = 2
 ECO_SETUP_MARGIN = 0.1
 ECO_HOLD_MARGIN = 0.05
 # Slew and capacitance margins of the round's repair (percent). The margins stood for the
@@ -142,6 +144,15 @@ ECO_ANTENNA_ROUNDS = 0
 ECO_MARKER_ROUTES = 2
 ECO_MARKER_RADIUS = 5
 ECO_MARKER_LIMIT = 50
+# With 1, the markers that the round's input holds are routed again in the round's route,
+# with the same radius (eco_round.tcl): the round's router sees only the nets that the round
+# takes out.
+ECO_INPUT_MARKERS = 1
+# Passes of each detailed route of a round.
+ECO_ROUTE_ITERATIONS = 32
+# A resized cell that the legalizer carries further than this (um) goes back to its cell and
+# place (eco_round.tcl).
+ECO_MOVE_LIMIT = 10
 # With 1, the round's route keeps the wires of every net whose pins and cells it did not
 # change (eco_round.tcl), and a route that stops with DRT-1231 is run again up to
 # ECO_ROUTE_RETRIES times with the named cells' nets taken out too. With 0 every signal
@@ -154,9 +165,9 @@ ECO_ROUTE_RETRIES = 3
 # routed database the round's 2,686 diodes for 395 nets at a 30% margin left the router at
 # 438 markers after pass 10 (run 59), where 1,309 diodes at no margin routed clean after 22
 # passes and left 66 nets, but their nets were sized on wire-load estimates and read setup
-# -2.497 ns with 46 slew pins (run record 20). The second round repairs them on their
-# routed wires.
-ECO_DIODE_ROUNDS = 1
+# -2.497 ns with 46 slew pins (run record 20). The diodes go in after the timing round, and
+# the diode round is kept only if its routed figures are no worse (eco.tcl).
+ECO_DIODE_ROUNDS = 2
 ECO_ANTENNA_MARGIN = 0
 
 # FINISH
@@ -171,7 +182,7 @@ export ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_GLOBAL_ITERATIONS DETAIL_ROUTE_ITERA
 export ROUTE_THREADS ROUTE_ALLOW_OVERFLOW DETAIL_ROUTE_ALLOW_MARKERS ROUTE_REPAIR_TIMING ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export ROUTE_REPAIR_ROUNDS ROUTE_ANTENNA_JUMPERS ROUTE_ANTENNA_ITERATIONS ROUTE_SETUP_MARGIN PORT_CLOCK_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN
 export ECO_ANTENNA_ROUNDS ECO_SETUP_BUFFERING ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_MARKER_ROUTES ECO_MARKER_RADIUS ECO_MARKER_LIMIT
-export ECO_ROUTE_KEEP_WIRES ECO_ROUTE_RETRIES ECO_DIODE_ROUNDS ECO_ANTENNA_MARGIN
+export ECO_ROUTE_KEEP_WIRES ECO_ROUTE_RETRIES ECO_DIODE_ROUNDS ECO_ANTENNA_MARGIN ECO_INPUT_MARKERS ECO_ROUTE_ITERATIONS ECO_MOVE_LIMIT
 
 # STAGE KEYS
 clock_key := $(call key,$(detail_key),$(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl \
@@ -194,7 +205,8 @@ eco_key := $(call key,$(detail_route_key),$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_ro
     $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/timing.tcl $(FUNC_SDC),$(call settings_of,THREADS ROUTE_THREADS ECO_ROUNDS ECO_SETUP_MARGIN \
     ECO_HOLD_MARGIN DONT_USE ROUTE_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
     DETAIL_ROUTE_ITERATIONS DETAIL_ROUTE_ALLOW_MARKERS ECO_ANTENNA_ROUNDS ECO_SETUP_BUFFERING ECO_SLEW_MARGIN ECO_CAP_MARGIN \
-    ECO_MARKER_ROUTES ECO_MARKER_RADIUS ECO_MARKER_LIMIT ECO_ROUTE_KEEP_WIRES ECO_ROUTE_RETRIES ECO_DIODE_ROUNDS ECO_ANTENNA_MARGIN ANTENNA_DIODE))
+    ECO_MARKER_ROUTES ECO_MARKER_RADIUS ECO_MARKER_LIMIT ECO_ROUTE_KEEP_WIRES ECO_ROUTE_RETRIES ECO_DIODE_ROUNDS ECO_ANTENNA_MARGIN ANTENNA_DIODE \
+    ECO_INPUT_MARKERS ECO_ROUTE_ITERATIONS ECO_MOVE_LIMIT))
 finish_key := $(call key,$(eco_key),$(FLOW_DIR)/finish.tcl,$(call settings_of,THREADS FILL_CELLS))
 gds_key := $(call key,$(finish_key),$(FLOW_DIR)/stream_gds.py $(FLOW_DIR)/picture.py,\
     $(call settings_of,PLATFORM_DIR CELL_GDS SRAM_GDS))

@@ -74,12 +74,15 @@ proc net_pins {net} {
 
 # BEFORE
 puts "ECO ROUND $round"
-set before [routed_figures [expr {$round == 1 ? "input" : "round_[expr {$round - 1}]"}] $::env(INPUT)]
+set input_state [expr {$round == 1 ? "input" : "round_[expr {$round - 1}]"}]
+set before [routed_figures $input_state $::env(INPUT)]
+set input_drc $::env(REPORTS)/eco_${input_state}_drc.rpt
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set timing_met [expr {[dict get $before setup_wns] >= $setup_margin && [dict get $before hold_wns] >= $hold_margin
     && [dict get $before slew] == 0 && [dict get $before capacitance] == 0}]
-if {$timing_met && ([dict get $before antennas] == 0 || !$diode_round)} {
+if {$timing_met && ([dict get $before antennas] == 0 || !$diode_round)
+    && ([dict get $before markers] == 0 || !$::env(ECO_INPUT_MARKERS))} {
     puts "round $round: nothing to fix beyond the margins, database passed through"
     write_figures $before $before passed
     exit
@@ -183,9 +186,56 @@ proc read_markers {drc_report} {
     return $markers
 }
 
-proc repair_markers {drc_report} {
+# The nets of each marker, and every signal net on a cell within ECO_MARKER_RADIUS um of
+# it, lose their wires; the count of nets whose wires were taken out is returned.
+proc destroy_marker_nets {markers verbose} {
     set dbu [$::block getDbUnitsPerMicron]
     set radius [expr {$::env(ECO_MARKER_RADIUS) * $dbu}]
+    set nets {}
+    foreach marker $markers {
+        lassign $marker names x0 y0 x1 y1 layer
+        if {$verbose} {
+            puts "round $::round: marker on $layer at ($x0 $y0) ($x1 $y1), nets $names"
+        }
+        foreach name $names {
+            dict set nets $name 1
+        }
+        set left [expr {$x0 * $dbu - $radius}]
+        set right [expr {$x1 * $dbu + $radius}]
+        set bottom [expr {$y0 * $dbu - $radius}]
+        set top [expr {$y1 * $dbu + $radius}]
+        foreach inst [$::block getInsts] {
+            set box [$inst getBBox]
+            if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set nets [$net getName] 1
+                }
+            }
+        }
+    }
+    set destroyed 0
+    foreach name [dict keys $nets] {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} {
+            error "marker net $name is not in the design"
+        }
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    return $destroyed
+}
+
+proc repair_markers {drc_report} {
     for {set attempt 1} {$attempt <= $::env(ECO_MARKER_ROUTES)} {incr attempt} {
         set markers [read_markers $drc_report]
         if {![llength $markers]} {
@@ -195,42 +245,7 @@ proc repair_markers {drc_report} {
             puts "round $::round: [llength $markers] markers left, more than ECO_MARKER_LIMIT, not routed again"
             return
         }
-        set nets {}
-        foreach marker $markers {
-            lassign $marker names x0 y0 x1 y1 layer
-            puts "round $::round: marker on $layer at ($x0 $y0) ($x1 $y1), nets $names"
-            foreach name $names {
-                dict set nets $name 1
-            }
-            set left [expr {$x0 * $dbu - $radius}]
-            set right [expr {$x1 * $dbu + $radius}]
-            set bottom [expr {$y0 * $dbu - $radius}]
-            set top [expr {$y1 * $dbu + $radius}]
-            foreach inst [$::block getInsts] {
-                set box [$inst getBBox]
-                if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} {
-                    continue
-                }
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                        dict set nets [$net getName] 1
-                    }
-                }
-            }
-        }
-        set destroyed 0
-        foreach name [dict keys $nets] {
-            set net [$::block findNet $name]
-            if {$net eq "NULL"} {
-                error "marker net $name is not in the design"
-            }
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr destroyed
-            }
-        }
+        set destroyed [destroy_marker_nets $markers 1]
         puts "round $::round: marker route $attempt, wires of $destroyed nets taken out around [llength $markers] markers"
         route_kept $drc_report
     }
@@ -241,7 +256,7 @@ proc repair_markers {drc_report} {
 # lose their wires too, and the route is run again, up to ECO_ROUTE_RETRIES times.
 proc route_kept {drc_report} {
     for {set attempt 0} {1} {incr attempt} {
-        if {![catch {detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1} \
+        if {![catch {detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1} \
             message]} {
             return
         }
@@ -288,7 +303,7 @@ proc route_round {drc_report} {
         route_kept $drc_report
     } else {
         destroy_signal_wires
-        detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
+        detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
     }
     for {set antenna_round 1} {$antenna_round <= $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr antenna_round} {
         repair_antennas_before_route
@@ -296,10 +311,28 @@ proc route_round {drc_report} {
             route_kept $drc_report
         } else {
             destroy_signal_wires
-            detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
+            detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
         }
     }
     repair_markers $drc_report
+}
+
+# MARKERS OF THE INPUT
+# The router of a round sees only the nets that the round takes out, so markers that the
+# input database holds stay where they are unless their nets are taken out too. With
+# ECO_INPUT_MARKERS 1 the nets of every marker of the input (the routing check of the round's
+# BEFORE figures) and the nets on cells within ECO_MARKER_RADIUS um of it are routed again
+# with the round's own changes, in the same route.
+proc route_input_markers {} {
+    if {!$::env(ECO_INPUT_MARKERS)} {
+        return
+    }
+    set markers [read_markers $::input_drc]
+    if {![llength $markers]} {
+        return
+    }
+    set destroyed [destroy_marker_nets $markers 0]
+    puts "round $::round: wires of $destroyed more nets taken out around the input's [llength $markers] markers"
 }
 
 proc finish_round {drc_report} {
@@ -385,12 +418,15 @@ foreach net [$block getNets] {
 }
 if {$added == 0 && $resized == 0 && $removed == 0 && [dict size $changed_nets] == 0} {
     global_route -end_incremental -allow_congestion
-    if {[dict get $before antennas] == 0 || !$diode_round} {
+    set input_markers [expr {$::env(ECO_INPUT_MARKERS) ? [dict get $before markers] : 0}]
+    if {([dict get $before antennas] == 0 || !$diode_round) && $input_markers == 0} {
         puts "round $round: the repair changed nothing, database passed through"
         write_figures $before $before passed
         exit
     }
-    puts "round $round: the repair changed nothing, [dict get $before antennas] antenna nets to repair"
+    puts "round $round: the repair changed nothing, [dict get $before antennas] antenna nets to repair,\
+        $input_markers router markers to route again"
+    route_input_markers
     route_round $drc_report
     finish_round $drc_report
     exit
@@ -417,6 +453,38 @@ foreach inst [$block getInsts] {
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+
+# MOVE LIMIT
+# Where the unchanged cells leave no room beside a resized cell, the legalizer carries it to
+# the nearest gap, which can lie tens of um away (90.8 um in run 68, run record 23), and its
+# nets then cross wires that the round keeps. A resized cell that moved further than
+# ECO_MOVE_LIMIT um goes back to its cell and its place, and the legalizer runs again.
+set dbu [$block getDbUnitsPerMicron]
+set reverted 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] || ![dict exists $changed_cells $name]} {
+        continue
+    }
+    lassign [dict get $cells $name] master x y orient
+    lassign [$inst getLocation] new_x new_y
+    set moved [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}]
+    if {$moved <= $::env(ECO_MOVE_LIMIT)} {
+        continue
+    }
+    puts [format "round %d: %s (%s for %s) moved %.1f um, back to its cell and place" $round $name \
+        [[$inst getMaster] getName] $master $moved]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setLocation $x $y
+    $inst setOrient $orient
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+    incr reverted
+}
+if {$reverted > 0} {
+    puts "round $round: $reverted resized cells back to their cells and places"
+    detailed_placement
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -453,6 +521,7 @@ foreach net [$block getNets] {
 }
 puts "round $round: $added cells added, $resized resized or moved, $removed removed, $fillers fill cells taken out,\
     $rerouted nets to route"
+route_input_markers
 # The route accepts the overflow along the macros' pin edges, as the first route does
 # (global_route.tcl); without -allow_congestion it stopped with GRT-0116.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS)/eco_congestion_$round.rpt
