@@ -433,8 +433,7 @@ if {$added == 0 && $resized == 0 && $removed == 0 && [dict size $changed_nets] =
 }
 
 # LEGALIZE
-# Fill is taken out so that the new cells find room. The unchanged cells are locked
-# through the legalizer, so that only new and resized cells move.
+# Fill is taken out so that the new cells find room.
 set fillers 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
@@ -444,50 +443,84 @@ foreach inst [$block getInsts] {
 if {$fillers > 0} {
     remove_fillers
 }
+# The unchanged cells are locked through the legalizer, except those within ECO_MOVE_WINDOW
+# um of a new or resized cell. With every unchanged cell locked, the legalizer carried a
+# resized cell to the nearest gap, up to 90.8 um away (run 68), and its nets then crossed
+# wires that the round keeps; with its neighbours free, they make room and the resized cell
+# stays within a few um of its place (run record 24). Every cell that moves counts as
+# changed below, and its nets are routed again.
+set dbu [$block getDbUnitsPerMicron]
+set window [expr {$::env(ECO_MOVE_WINDOW) * $dbu}]
+set bin [expr {20 * $dbu}]
+set bins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+        continue
+    }
+    set box [$inst getBBox]
+    for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
+        for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
+            dict lappend bins "$i $j" $inst
+        }
+    }
+}
+# The diodes were legalized on their own (repair_antennas_before_route) and free nothing.
+set free {}
+foreach name [dict keys $changed_cells] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] eq $::env(ANTENNA_DIODE)} {
+        continue
+    }
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] - $window}]
+    set right [expr {[$box xMax] + $window}]
+    set bottom [expr {[$box yMin] - $window}]
+    set top [expr {[$box yMax] + $window}]
+    for {set i [expr {max(0, $left) / $bin}]} {$i <= $right / $bin} {incr i} {
+        for {set j [expr {max(0, $bottom) / $bin}]} {$j <= $top / $bin} {incr j} {
+            if {![dict exists $bins "$i $j"]} {
+                continue
+            }
+            foreach other [dict get $bins "$i $j"] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] < $left || [$other_box xMin] > $right || [$other_box yMax] < $bottom
+                    || [$other_box yMin] > $top} {
+                    continue
+                }
+                dict set free [$other getName] 1
+            }
+        }
+    }
+}
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_cells [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_cells [$inst getName]]
+        && ![dict exists $free [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
+puts "round $round: [dict size $free] unchanged cells within ECO_MOVE_WINDOW free to move"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-
-# MOVE LIMIT
-# Where the unchanged cells leave no room beside a resized cell, the legalizer carries it to
-# the nearest gap, which can lie tens of um away (90.8 um in run 68, run record 23), and its
-# nets then cross wires that the round keeps. A resized cell that moved further than
-# ECO_MOVE_LIMIT um goes back to its cell and its place, and the legalizer runs again.
-set dbu [$block getDbUnitsPerMicron]
-set reverted 0
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set moved 0
+set farthest 0.0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $cells $name] || ![dict exists $changed_cells $name]} {
+    if {![dict exists $cells $name]} {
         continue
     }
     lassign [dict get $cells $name] master x y orient
     lassign [$inst getLocation] new_x new_y
-    set moved [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}]
-    if {$moved <= $::env(ECO_MOVE_LIMIT)} {
-        continue
+    if {$new_x != $x || $new_y != $y} {
+        incr moved
+        set farthest [expr {max($farthest, (abs($new_x - $x) + abs($new_y - $y)) / double($dbu))}]
     }
-    puts [format "round %d: %s (%s for %s) moved %.1f um, back to its cell and place" $round $name \
-        [[$inst getMaster] getName] $master $moved]
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    $inst setLocation $x $y
-    $inst setOrient $orient
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-    incr reverted
 }
-if {$reverted > 0} {
-    puts "round $round: $reverted resized cells back to their cells and places"
-    detailed_placement
-}
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+puts [format "round %d: legalizing moved %d cells, the farthest by %.1f um" $round $moved $farthest]
 check_placement -verbose
 global_connect
 
