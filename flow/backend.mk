@@ -118,12 +118,13 @@ ANTENNA_ROUTE_ROUNDS = 0
 # 0.389 ns on one estimator, behind an a21oi_1 that drove 45.5 fF at a slew of 1.50 ns,
 # with one other slew pin and 395 antenna nets (run record 17).
 # Each round's route keeps the wires of every net that the round does not change, and works
-# through its changes and the input's markers (ECO_INPUT_MARKERS) at two to six minutes a
-# pass. Round 1 repairs timing, slew and capacitance and routes the markers again; round 2
-# adds the antenna diodes on the routed wires (ECO_DIODE_ROUNDS), and repairs the diodes'
-# nets on their routed wires (run record 24). With 0 the routed database goes to the final
-# views unchanged.
-ECO_ROUNDS = 2
+# through its changes and the input's markers (ECO_INPUT_MARKERS) at three to six minutes a
+# pass. Round 1 repairs timing, slew and capacitance and routes the markers again. A second
+# round would add the antenna diodes on the routed wires (ECO_DIODE_ROUNDS); round 1 alone
+# takes about three hours on run 66's routed database, and with the diodes in round 1 the
+# route's first pass left 37,009 markers where round 1 alone left 18,731 (run record 24).
+# With 0 the routed database goes to the final views unchanged.
+ECO_ROUNDS = 1
 ECO_SETUP_MARGIN = 0.1
 ECO_HOLD_MARGIN = 0.05
 # Slew and capacitance margins of the round's repair (percent). The margins stood for the
