@@ -691,6 +691,36 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 257 router markers read by the round; its route 1,674 after pass 0, 502 after pass 8
      - 447,597
      - 23
+   * - 69
+     - 1317453 (``ECO_ROUNDS`` 2: timing and the input's markers, then diodes), ``make eco`` on run 66's routed database, the rounds at 8
+     - ECO round 1's route, stopped in pass 12
+     - -0.735 read by the round; +0.113 after its repair, before its route
+     - -3.264 read by the round
+     - +0.042 read by the round
+     - as run 66
+     - 257 router markers read by the round (the router's check); its route 18,731 after pass 0, 1,807 after pass 8, 696 after pass 11
+     - 447,597
+     - 24
+   * - 70
+     - 1317453 with ``ECO_DIODE_ROUNDS=1`` (diodes and timing in one round), a copy of run 66's build from its detailed route, the rounds at 7
+     - ECO round 1's route, stopped
+     - as run 69
+     - as run 69
+     - as run 69
+     - as run 66
+     - 2,325 diodes for 816 antenna nets; its route 37,009 after pass 0, 11,620 after pass 2
+     - 447,597
+     - 24
+   * - 71
+     - d979dfc (``ECO_ROUNDS`` 1), ``make eco`` in a copy of run 66's build from its detailed route, the round at 8
+     - ECO round 1's route
+     - as run 69
+     - as run 69
+     - as run 69
+     - as run 66
+     - the same passes as run 69 as far as both ran
+     - 447,597
+     - 24
    * - B4
      - b539d34 (revision B in revision A's grid database, run 42's settings)
      - global route

@@ -22,16 +22,21 @@ The layout figures below come from run 66 (`make final` at 5e57783, then `make -
 power-sources signoff-command own-checks SIGNOFF_RECORD=--record` and, with its pending rows,
 `make signoff-command SIGNOFF_RECORD=--record` at 45c7416; record 23), the first database
 with all seven mends. Its detailed route **stops after pass 16 with 204 router markers**
-(`DETAIL_ROUTE_ITERATIONS` 16 since 4868a6a, 1 hour 58 minutes of routing), and the ECO
-rounds are off (`ECO_ROUNDS` 0), so the routed database goes to the final views unchanged.
+(`DETAIL_ROUTE_ITERATIONS` 16 since 4868a6a, 1 hour 58 minutes of routing), and its ECO
+rounds were off (`ECO_ROUNDS` 0), so the routed database went to the final views unchanged.
+Since d979dfc the ECO stage runs one round on the routed database (record 24): it repairs
+setup, slew and capacitance, and routes again the nets of every router marker of its input
+with the nets around it, since a round's router sees only the nets that the round takes out.
+No final database of that flow has gone through a sign-off run yet.
 Of sign-off's 193 routing faults, 119 lie within 100 um of the core's west edge in C1 and C3
 and 65 in C1 beside the centre gap. The sign-off run gives SIGNOFF OPEN (not signed off): 22
 classes pass, among them the logic checks (equiv, rtl, gatesim), parasitics, corners, static
 IR drop (0.157%) and power (127.4 mW); open are routing (193 faults, 48 shorts), drc (61
 violations of the kit's deck), lvs (25 shorted nets), antenna (816 nets), slack (setup -0.737
 ns at ss, 14 endpoints, on the core reset's fanout tree to a front end in C1, then -0.531 ns
-on an estimator's partial products; hold +0.041 ns), clocks (20 clock pins over 150 ps at tt;
-the worst is a lead register clocked early from an upper tree net) and electrical (9 slew and 2 capacitance pins at ss). `signoff/pending` names
+on an estimator's partial products; hold +0.041 ns), clocks (20 clock pins over 150 ps at tt:
+six lead registers clocked early from clock pad and upper tree nets, the worst at 207 ps, and
+seven registers on each of two clock group buffers with 7 loads; record 24) and electrical (9 slew and 2 capacitance pins at ss). `signoff/pending` names
 each failing item of run 66 with its figure (with run 64's rows the same run reads SIGNOFF
 FAIL), so that a later run shows which of them it clears. The project's own checks pass on the
 final netlist: four-state reset, scan shift through all 16 chains, the floorplan check and the
@@ -61,9 +66,10 @@ and 58, record 19) and are off since 1f46253; since e3d8e52 the first route gets
 either (`ANTENNA_GLOBAL_ITERATIONS` 0): its 5,413 diodes had cost 247 gcells of overflow and
 0.27 ns of setup after the repair rounds (run 62). The ECO round keeps the wires of the nets
 it does not change (d2e7b9d); in run 59 each of its three attempts was dropped (record 20).
-The ECO's two rounds of 6b67a81 (diodes at no ratio margin in the first, a repair on their
-routed wires in the second) have never run on a routed database; 4868a6a turns them off
-while the route leaves markers, since each round's route works through every marker left.
+On run 66's routed database one ECO round (timing and the input's 257 markers, runs 69 and
+71) left 18,731 markers after its route's first pass and 696 after pass 11, at 5 to 13
+minutes a pass; with the diodes in the same round (run 70) the first pass left 37,009.
+Three clusters hold 194 of run 66's 257 markers, at 89% to 96% cell density (record 24).
 
 `runs/studies/channel_end_cap.patch` (the density cap of run 65) applies to 352e9e0 and is
 outside the build and CI.
@@ -150,16 +156,21 @@ This die area is the value for a `die_area_um2` goal in the limits.
   placer stopped), the placer's routability mode (twice the study overflow; record 21), a
   density cap over the channels' west ends (record 22), and stretching each region's
   estimator 0 east (record 23, study overflow 2,289 against 816). A longer route of run 66's
-  repair (run 67, to pass 32) did not fit in the working session. A route that ends clean
-  needs fewer cells in those places, from the RTL or the floorplan, or more router passes.
+  repair (run 67, to pass 32) did not fit in the working session. Three clusters hold 194 of
+  the 257 markers that the router's check reads, at 89% to 96% cell density; routing their
+  nets again with every other wire kept came down to 577 to 696 markers after 10 to 11
+  passes, at 5 to 13 minutes a pass (record 24). A route that ends clean needs fewer cells
+  in those places, from the RTL or the floorplan, or more router passes.
 - Open: the setup miss. In run 66 the worst path runs from the core reset synchronizer
   through 7.1 ns of the reset's fanout tree to `g_track[8].u_fe` in C1
   (-0.737 ns), and the next is a gap estimator's partial products (-0.531 ns), about 12 ns
   of logic at ss against the 12.0 ns clock; the estimator needs an RTL rebalance with its
   effect on the estimate latency, and the reset tree a faster path into the channels, and
-  neither change has been made. The antenna nets (816) wait for the ECO's diode round, which
-  is off while the route leaves markers: every diode repair tried after the route repair
-  stalled the detailed router in the crowded channel ends (records 19 and 20).
+  neither change has been made. On run 66's extracted wires the ECO round's sizing (21 cells
+  up, 3 pin swaps) reads +0.113 ns before its route (runs 68 and 69); no ECO round on run 66
+  has finished its route. The antenna nets (816) wait for the ECO's diode round, which waits
+  for a round without markers: every diode repair tried after the route repair stalled the
+  detailed router in the crowded channel ends (records 19, 20 and 24).
 - Open: revision B's layout with the seven mends. Revision B has a specification, review,
   patch, bench and synthesis, and a layout in the outline, rows, macro places and pins of
   revision A's grid database, which run 66's final database keeps (its frozen digest is the
