@@ -131,8 +131,8 @@ threads; it was stopped after pass 10. A second scratch study gave each cell wit
 marker (197 cells) a free site on each side, all other cells locked: the legalizer moved 173
 cells, the farthest by 144.6 um, and 575 nets lost their wires; its route read 10,456
 markers after pass 0, 6,113 after pass 1, 4,304 after pass 4 and 3,697 after pass 7 (7
-threads), where the first study had read 1,458 after pass 7, and it was stopped: cells
-carried out of a cluster land on wires that stay, and their shorts spread the route.
+threads), where the first study had read 1,458 after pass 7, and it was stopped. Its moved
+cells landed among wires that the study kept; the passes' markers were not read by place.
 
 Clock pins over 150 ps at tt
 ----------------------------
