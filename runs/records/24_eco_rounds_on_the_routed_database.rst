@@ -152,3 +152,19 @@ not kept): 29 clock pins lie over 150 ps, 9 of them clock gates' cells (``u_cell
 
 The pad and group buffers can be sized up; the lead registers on ``clkbuf_16`` nets need a
 leaf buffer of their own. Neither has been done.
+
+Study: a fence for region 0's estimator 0
+-----------------------------------------
+
+Estimator 0 of each region is 40% to 46% of the cell area in the two west-edge clusters
+(state stores 29% to 36%, port buffers 2%), and C1 holds no cell east of about x = 1,050 um
+(record 22). ``runs/studies/unit_fence.patch`` (applies to ffb305b, outside the build and
+CI) adds ``PLACE_FENCE_UNITS``: a unit's cells form the group of an exclusive region over a
+box, before global placement. ``make study`` with
+``g_region[0].g_estimator[0].u_gap_est`` fenced into x 1,060 to 1,180 um, y 472 to 693 um of
+C1 (1,759 cells, 13,880 um2, 52% of the box), 4 threads, from the netlist of the kept flow:
+the global placer found the fence's free area too small for its target (GPL-0302, target
+taken to -0.11), the fence's overflow stayed at 1.189 from the first iteration to iteration
+4,990 while the wire length grew from 1.1e6 to 7.3e7 um, and the study was stopped. The
+same placer had stopped on record 21's fence of the state stores. A fence in this placer
+does not serve; the estimators would have to move by other means.

@@ -71,7 +71,8 @@ On run 66's routed database one ECO round (timing and the input's 257 markers, r
 minutes a pass; with the diodes in the same round (run 70) the first pass left 37,009.
 Three clusters hold 194 of run 66's 257 markers, at 89% to 96% cell density (record 24).
 
-`runs/studies/channel_end_cap.patch` (the density cap of run 65) applies to 352e9e0 and is
+`runs/studies/channel_end_cap.patch` (the density cap of run 65) applies to 352e9e0, and
+`runs/studies/unit_fence.patch` (a fence for one unit, record 24) applies to ffb305b; both are
 outside the build and CI.
 
 ![Congestion of run 66's global route after its repair rounds (flow/picture.py congestion), which run 66 routed](runs/pictures/congestion_run66.png)
