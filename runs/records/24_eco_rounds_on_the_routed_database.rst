@@ -157,7 +157,7 @@ Study: a fence for region 0's estimator 0
 -----------------------------------------
 
 Estimator 0 of each region is 40% to 46% of the cell area in the two west-edge clusters
-(state stores 29% to 36%, port buffers 2%), and C1 holds no cell east of about x = 1,050 um
+(state stores 29% to 36%, port buffers 2%), and C1 holds no cell east of x = 1,100 um
 (record 22). ``runs/studies/unit_fence.patch`` (applies to ffb305b, outside the build and
 CI) adds ``PLACE_FENCE_UNITS``: a unit's cells form the group of an exclusive region over a
 box, before global placement. ``make study`` with
