@@ -121,8 +121,9 @@ ANTENNA_ROUTE_ROUNDS = 0
 # through its changes and the input's markers (ECO_INPUT_MARKERS) at three to six minutes a
 # pass. Round 1 repairs timing, slew and capacitance and routes the markers again. A second
 # round would add the antenna diodes on the routed wires (ECO_DIODE_ROUNDS); round 1 alone
-# takes about three hours on run 66's routed database, and with the diodes in round 1 the
-# route's first pass left 37,009 markers where round 1 alone left 18,731 (run record 24).
+# took about 2 hours 45 minutes to its route's pass 19 on run 66's routed database (258 markers),
+# and with the diodes in round 1 the route's first pass left 37,009 markers where round 1
+# alone left 18,731 (run record 24).
 # With 0 the routed database goes to the final views unchanged.
 ECO_ROUNDS = 1
 ECO_SETUP_MARGIN = 0.1
