@@ -183,3 +183,42 @@ taken to -0.11), the fence's overflow stayed at 1.189 from the first iteration t
 4,990 while the wire length grew from 1.1e6 to 7.3e7 um, and the study was stopped. The
 same placer had stopped on record 21's fence of the state stores. A fence in this placer
 does not serve; the estimators would have to move by other means.
+
+Placed and routed density of the channels' ends
+-----------------------------------------------
+
+Cell area in 25 um squares (cells cut at the squares' edges, taps counted; a scratch script,
+not kept), over the first 400 um of C1 and C3 and over x 680 to 880 um beside the centre gap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - run 66 placed: mean, max, squares at 85% / 90% or more
+     - run 66 routed (after the tree and the route repair)
+     - study: 1 site of padding beside each cell of both estimators 0
+   * - C1, first 400 um (128 squares)
+     - 74.3%, 96.2%, 17 / 8
+     - 81.7%, 98.2%, 65 / 42
+     - 74.3%, 96.2%, 17 / 9
+   * - C3, first 400 um (128 squares)
+     - 73.9%, 96.4%, 14 / 8
+     - 80.8%, 98.6%, 63 / 32
+     - 73.9%, 96.2%, 14 / 8
+   * - C1 beside the centre gap (64 squares)
+     - 78.3%, 97.5%, 10 / 4
+     - 84.1%, 98.5%, 27 / 16
+     - 78.3%, 97.5%, 10 / 4
+   * - C3 beside the centre gap (64 squares)
+     - 77.3%, 86.4%, 1 / 0
+     - 83.2%, 90.5%, 22 / 1
+     - 77.3%, 86.4%, 1 / 0
+
+The clock tree and the route repair add 6 to 8 points to every one of these areas and turn
+about a quarter of the west squares to 90% or more. The padding study is ``make study`` at
+4b88b57 with ``PLACE_PADDING_UNITS`` set to one site for ``g_region[0].g_estimator[0].u_gap_est``
+and ``g_region[1].g_estimator[0].u_gap_est`` (1,759 cells each), 4 threads, from the kept
+netlist: the legalizer moved cells by 3.8 um on average and 236.1 um at most, the squares
+kept their cell area (the padding took free sites of the same squares), the study route
+overflowed 811 gcells (816 without it, record 23) and placed setup stayed at -0.109 ns.
+Whether the free sites beside the estimators' cells help the detailed router was not run.
