@@ -214,8 +214,8 @@ not kept), over the first 400 um of C1 and C3 and over x 680 to 880 um beside th
      - 83.2%, 90.5%, 22 / 1
      - 77.3%, 86.4%, 1 / 0
 
-The clock tree and the route repair add 6 to 8 points to every one of these areas and turn
-about a quarter of the west squares to 90% or more. The padding study is ``make study`` at
+The clock tree and the route repair add 5.8 to 7.4 points to each of these areas and take a
+quarter to a third of the west squares to 90% or more. The padding study is ``make study`` at
 4b88b57 with ``PLACE_PADDING_UNITS`` set to one site for ``g_region[0].g_estimator[0].u_gap_est``
 and ``g_region[1].g_estimator[0].u_gap_est`` (1,759 cells each), 4 threads, from the kept
 netlist: the legalizer moved cells by 3.8 um on average and 236.1 um at most, the squares
