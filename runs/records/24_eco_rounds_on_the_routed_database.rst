@@ -131,8 +131,9 @@ their wires.
      -
      -
 
-Runs 69, 70 and 71 shared the cores (23 threads on 15 cores from 01:03 to 01:50, an
-oversight); run 69's passes 8 to 11 took 7 to 13 minutes. Run 70's log ends after pass 2, and
+Runs 69, 70 and 71 shared the cores (23 threads on 15 cores from 01:03 to 01:50: run 70's
+round went on after its make had been stopped); run 69's passes 8 to 11 took 7 to 13 minutes.
+Run 70's log ends after pass 2, and
 runs 69 and 70 were stopped at 01:50, in run 69's pass 12, so that run 71 had the cores.
 Run 71's passes 0 to 17 took 3 to 12 minutes each, passes 18 and 19 took 27 and 21 minutes
 with two or three threads busy, and pass 19 left 258 markers, one more than the round's
