@@ -713,12 +713,12 @@ something are in records/, the floorplan study reports of runs 8 to 13 in studie
      - 24
    * - 71
      - d979dfc (``ECO_ROUNDS`` 1), ``make eco`` in a copy of run 66's build from its detailed route, the round at 8
-     - ECO round 1's route, in pass 20 when the work stopped
+     - ECO round 1's route, in pass 24 when the work stopped
      - as run 69
      - as run 69
      - as run 69
      - as run 66
-     - the same passes as run 69 as far as both ran; 396 after pass 16, 833 after pass 17, 258 after pass 19
+     - the same passes as run 69 as far as both ran; 396 after pass 16, 833 after pass 17, 258 after pass 19, 173 after pass 23
      - 447,597
      - 24
    * - B4

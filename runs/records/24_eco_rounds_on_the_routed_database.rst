@@ -130,16 +130,25 @@ their wires.
      - 258
      -
      -
+   * - 21
+     - 175
+     -
+     -
+   * - 23
+     - 173
+     -
+     -
 
 Runs 69, 70 and 71 shared the cores (23 threads on 15 cores from 01:03 to 01:50: run 70's
 round went on after its make had been stopped); run 69's passes 8 to 11 took 7 to 13 minutes.
 Run 70's log ends after pass 2, and
 runs 69 and 70 were stopped at 01:50, in run 69's pass 12, so that run 71 had the cores.
-Run 71's passes 0 to 17 took 3 to 12 minutes each, passes 18 and 19 took 27 and 21 minutes
-with two or three threads busy, and pass 19 left 258 markers, one more than the round's
-input. At that pace its 32 passes end after the working session, and it was left running
-when the work stopped: no ECO round on run 66's database has finished, and none has gone
-to the final views.
+Run 71's passes 0 to 17 took 3 to 12 minutes each, passes 18 to 23 took 14 to 27 minutes
+with two or three threads busy; pass 19 left 258 markers, one more than the round's input,
+and pass 23 left 173. At that pace its 32 passes end after the working session, and it was
+left running when the work stopped: no ECO round on run 66's database has finished, and none
+has gone to the final views. Whether the round would be kept (no figure worse than the
+input's, antenna nets among them) was therefore not read.
 
 The scratch study took out the wires of the 257 markers' nets and of every net within 5 um
 of them (2,384 nets) in run 66's database and routed them with all other wires kept, 8

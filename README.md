@@ -67,7 +67,7 @@ either (`ANTENNA_GLOBAL_ITERATIONS` 0): its 5,413 diodes had cost 247 gcells of 
 0.27 ns of setup after the repair rounds (run 62). The ECO round keeps the wires of the nets
 it does not change (d2e7b9d); in run 59 each of its three attempts was dropped (record 20).
 On run 66's routed database one ECO round (timing and the input's 257 markers, runs 69 and
-71) left 18,731 markers after its route's first pass and 258 after pass 19, at 3 to 27
+71) left 18,731 markers after its route's first pass and 173 after pass 23, at 3 to 27
 minutes a pass, and did not reach its pass 32 within the working session; with the diodes in
 the same round (run 70) the first pass left 37,009.
 Three clusters hold 194 of run 66's 257 markers, at 89% to 96% cell density (record 24).
@@ -160,8 +160,8 @@ This die area is the value for a `die_area_um2` goal in the limits.
   estimator 0 east (record 23, study overflow 2,289 against 816). A longer route of run 66's
   repair (run 67, to pass 32) did not fit in the working session. Three clusters hold 194 of
   the 257 markers that the router's check reads, at 89% to 96% cell density; routing their
-  nets again with every other wire kept came down to 258 markers after 19 passes (run 71),
-  the last two at 21 to 27 minutes a pass (record 24). A route that ends clean needs fewer cells
+  nets again with every other wire kept came down to 173 markers after 23 passes (run 71),
+  passes 18 to 23 at 14 to 27 minutes each (record 24). A route that ends clean needs fewer cells
   in those places, from the RTL or the floorplan, or more router passes.
 - Open: the setup miss. In run 66 the worst path runs from the core reset synchronizer
   through 7.1 ns of the reset's fanout tree to `g_track[8].u_fe` in C1
